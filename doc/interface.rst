@@ -1,0 +1,694 @@
+Angara-DSK interface
+====================
+
+Angara-DSK takes four dual-channel 12-bit ADC links on the west edge and
+delivers the eight channels, aligned in time, as one 96-bit word per core
+cycle on the east edge. This document gives what is seen at the ports and in
+the registers, for the top (``angara_dsk``) and for the hardened partition
+(``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south). The
+numbers that the testbench needs are stated here once.
+
+Conventions
+-----------
+
+Samples are 12-bit two's complement. Channel ``c`` (0 to 7) belongs to ADC
+``c / 2`` and partition ``u_adc(c / 2)``. Within a link word, the even
+channel sits in bits [11:0] and the odd channel in bits [23:12]. One sample
+per channel arrives every link cycle, and every port that carries samples
+moves one sample per channel per core cycle. A "cycle" below is a
+``core_clk`` cycle unless it says otherwise.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``link0_clk`` to ``link3_clk``
+     - in
+     - own
+     - forwarded link clock of ADC N, 133 MHz
+   * - ``link0_data[23:0]`` to ``link3_data[23:0]``
+     - in
+     - linkN_clk
+     - two samples, channel 2N in [11:0], channel 2N+1 in [23:12]
+   * - ``link0_valid`` to ``link3_valid``
+     - in
+     - linkN_clk
+     - the word on ``linkN_data`` holds samples
+   * - ``core_clk``
+     - in
+     - own
+     - core clock, 133 MHz; 25 MHz during scan shift
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low; also resets the link write sides
+   * - ``out_data[95:0]``
+     - out
+     - core_clk
+     - aligned samples, channel c in [12c+11:12c]
+   * - ``out_valid``
+     - out
+     - core_clk
+     - all eight lanes of ``out_data`` are valid
+   * - ``step_fire``
+     - out
+     - core_clk
+     - step request to the calibration pulser, high for STEP_WIDTH cycles
+   * - ``ring_clk``
+     - in
+     - own
+     - register ring clock, 25 MHz
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low; resets only the ring nodes
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - ring_clk
+     - ring bytes from the host
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - ring_clk
+     - ring bytes to the host
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - tck
+     - IEEE 1149.1 test access port; ``trst_n`` resets only the TAP
+   * - ``tdo``
+     - out
+     - tck
+     - test data out, changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - static
+     - 1 puts every flop on ``core_clk`` and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - core_clk
+     - scan shift enable
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - in, out
+     - core_clk
+     - scan chains: 4N to 4N+3 run through ``u_adcN``, 16 and 17 through the top
+
+Every input is driven by ``sg13g2_buf_4`` (clock inputs by ``sg13g2_buf_8``)
+and every output drives 20 fF.
+
+Partition ports
+---------------
+
+Every port but clocks, resets and test controls is registered inside the
+partition next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``link_clk``, ``link_data[23:0]``, ``link_valid``
+     - in
+     - link_clk
+     - as ``linkN_*`` at the top
+   * - ``core_clk``
+     - in
+     - own
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - core_clk
+     - core reset, already synchronized by the top (asserted asynchronously,
+       released on a ``core_clk`` edge)
+   * - ``out_data[23:0]``
+     - out
+     - core_clk
+     - the partition's two delayed and filtered lanes
+   * - ``out_valid``
+     - out
+     - core_clk
+     - both lanes valid
+   * - ``out_marker[1:0]``
+     - out
+     - core_clk
+     - lane word carries the marked crossing sample of a step
+   * - ``out_overrange[1:0]``
+     - out
+     - core_clk
+     - lane's input sample was at a code limit, or the filter saturated
+   * - ``stamp_valid[1:0]``
+     - out
+     - core_clk
+     - one-cycle report of a channel's search result, once per search
+   * - ``stamp_found[1:0]``
+     - out
+     - core_clk
+     - with ``stamp_valid``: 1 if a crossing was found in the window
+   * - ``stamp_time[35:0]``
+     - out
+     - core_clk
+     - channel k's stamp in [18k+17:18k]: 12 whole cycles, 6 fraction bits
+   * - ``step_arm``
+     - in
+     - core_clk
+     - high while the search window is open
+   * - ``load_valid``, ``load_addr[4:0]``, ``load_data[11:0]``
+     - in
+     - core_clk
+     - write into the shadow delay and coefficient registers
+   * - ``load_commit``
+     - in
+     - core_clk
+     - one-cycle pulse: shadow registers become active
+   * - ``mbist_en``
+     - in
+     - core_clk
+     - memory BIST owns both macros
+   * - ``mbist_port``
+     - in
+     - core_clk
+     - 0: BIST works through port A, 1: through port B
+   * - ``mbist_write``, ``mbist_read``
+     - in
+     - core_clk
+     - BIST write or read in this cycle, both macros at once
+   * - ``mbist_addr[7:0]``, ``mbist_data``
+     - in
+     - core_clk
+     - BIST address, and the background bit written to every data bit
+   * - ``mbist_compare``, ``mbist_expect``
+     - in
+     - core_clk
+     - compare the data of the read issued in this cycle against ``mbist_expect``
+       in every bit
+   * - ``mbist_clear``
+     - in
+     - core_clk
+     - clears ``mbist_fail``
+   * - ``mbist_fail[1:0]``
+     - out
+     - core_clk
+     - sticky mismatch flag of the channel 0 and channel 1 macro
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_data[7:0]``
+     - as at the top
+     - ring_clk
+     - the ring's path through this partition
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static, core_clk
+     - as at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - core_clk
+     - the partition's four scan chains
+
+Data path
+---------
+
+Link capture
+~~~~~~~~~~~~
+
+The partition registers ``link_data`` and ``link_valid`` at its pins on
+``link_clk`` and writes every link cycle, valid or not, into a 16-entry
+asynchronous FIFO with 5-bit Gray pointers. Valid travels as a data bit. The
+core side is stopped after reset. It starts when the fill it sees (write
+pointer as synchronized, minus read pointer) reaches 6, and then reads one
+entry every cycle while the fill it sees is above zero.
+
+If the core side sees a fill of zero while running (underflow), or the write
+side sees a full FIFO (overflow, in which case it does not write), the lanes go
+invalid, reading stops until the start fill of 6 is seen again, and the sticky
+flag ``FIFO_ERROR`` is set in the partition's STATUS register. A new
+calibration is needed after it. With all link clocks running at the core
+frequency, at any phase, the flag never sets and no sample is lost or
+repeated.
+
+The FIFO read register is the partition's first core register. All latency
+figures count from it.
+
+Edge timestamper
+~~~~~~~~~~~~~~~~
+
+Each channel has a timestamper. A search opens on the cycle in which
+``step_arm`` is first seen high and stays open while it is high. Let the
+samples that leave the FIFO during the search be numbered ``x[0]``,
+``x[1]``, and so on, with ``x[0]`` the sample in the FIFO read register in
+the cycle the search opens. The first ``n >= 1`` with ``x[n-1] < T`` and
+``x[n] >= T``, where ``T`` is the channel's THRESH register, is the crossing.
+Invalid samples never form a crossing and break the pair. The stamp is
+
+    ``stamp = 64 * (n - 1) + floor(64 * (T - x[n-1]) / (x[n] - x[n-1]))``
+
+computed by a six-step restoring divider, so it is exact. The whole part is
+12 bits, so a window is at most 4095 cycles. Sample ``x[n]`` carries the
+marker bit through the delay line and filter.
+
+Each search ends with exactly one report, a one-cycle ``stamp_valid`` with
+``stamp_found`` and ``stamp_time``: found, no later than 8 cycles after the
+crossing sample; or not found, in the cycle after ``step_arm`` falls. A new
+search never opens while the divider of the last one is still busy, because
+the sequencer keeps ``step_arm`` low for at least 16 cycles between windows.
+
+Delay line
+~~~~~~~~~~
+
+Each channel writes a 16-bit word into its two-port 256x16 macro every
+cycle at write address ``w`` (incrementing), and reads at ``w - D`` through
+the other port. The word holds the sample in [11:0], over-range in [12]
+(the input sample is -2048 or +2047), the marker in [13] and valid in [14].
+For ``D = 0`` the word takes a register bypass of the same latency, because
+the macro gives no defined data when one address is read and written in the
+same cycle. The read data is registered at the macro's pins.
+
+Fractional-delay filter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has an FIR_TAPS-tap filter (FIR_TAPS = 6, fixed for the design)
+on the delay line output ``d[n]``:
+
+    ``y[n] = sat12((sum over k of c[k] * d[n-k] + 512) >>> 10)``
+
+with 12-bit two's complement coefficients ``c[k]`` (1024 is unity), an
+arithmetic shift, and saturation to -2048..2047. ``d[n-k]`` for an invalid
+word counts as 0. Valid, marker and over-range follow tap 0: the output word
+takes them from ``d[n]``, and over-range is also set when ``sat12`` clipped.
+Coefficients sit in shadow registers and become active on ``load_commit``.
+The reset value of every coefficient is 0, except tap 0, which resets to
+1024.
+
+Latency
+~~~~~~~
+
+A sample that enters the FIFO read register in cycle ``t`` leaves the top's
+east port in cycle ``t + 11 + D`` when it passes through tap 0 (unity in tap
+0, others zero). This is the same for every lane, after every reset, and
+for every D from 0 to 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage from the FIFO read register
+     - cycles
+   * - delay-line write register
+     - 1
+   * - macro write, read at distance D, read data register
+     - D + 2
+   * - tap register, product (2), sum (2), round and saturate (1)
+     - 6
+   * - partition output register
+     - 1
+   * - top port register at the east edge
+     - 1
+   * - total through tap 0
+     - 11 + D
+
+Partition load interface
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``load_addr``
+     - shadow register
+   * - 0 to 7
+     - channel 0, coefficient of tap 0 to 7
+   * - 8 to 15
+     - channel 1, coefficient of tap 0 to 7
+   * - 16
+     - channel 0 integer delay D in ``load_data[7:0]``
+   * - 17
+     - channel 1 integer delay D in ``load_data[7:0]``
+   * - 18 to 31
+     - ignored
+
+Taps at or beyond FIR_TAPS are accepted and ignored. ``load_commit`` copies
+every shadow register into the active one in one cycle, for both channels
+at once. The active D and coefficients change between two samples: the word
+that leaves the read register in the cycle after the commit is read at the
+new distance, so samples around a change of D are skipped or repeated, and
+the filter history mixes old and new delays for FIR_TAPS - 1 words. After
+reset, D is 0 in both channels and the shadow registers equal the active
+ones.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` from ``ring_in`` through the top node, then
+``u_adc0``, ``u_adc1``, ``u_adc2`` and ``u_adc3``, and back through the top
+to ``ring_out``. The host sends frames of four bytes on consecutive cycles
+with ``ring_in_valid`` high, and sends the next frame only after the answer
+to the last one has left ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: [7:6] kind (0 idle, 1 write, 2 read, 3 answer), [5:3] hop, [2:0] status
+   * - 1
+     - register address
+   * - 2
+     - data [15:8]
+   * - 3
+     - data [7:0]
+
+Each node stores a whole frame before it acts. A write or read whose hop is
+0 is for this node: the node performs it and sends on an answer frame with
+the same address, the read data (or the written data) and a status. A
+request with hop above 0 leaves with hop minus 1. Answers pass unchanged.
+The top node has hop 0 and ``u_adcN`` hop N + 1. A request that comes back to
+the top exit unanswered leaves as an answer with status 4. Each node adds a
+delay of at most 6 ring cycles plus the access time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - busy: the resource is in use; nothing was changed
+   * - 2
+     - core in reset, or the access timed out; a write may or may not have
+       taken effect
+   * - 3
+     - no register at this address; nothing was changed
+   * - 4
+     - no node at this hop
+
+A node hands each access to its core-clock registers by a four-phase request
+and acknowledge. The address, data and direction registers that it hands
+over have no reset and change only while request and acknowledge are both
+low, so a reset of either side alone cannot create or corrupt a register
+write: the write issued lands once or not at all. The core side accepts a
+request only after it has seen the request low at least once since its own
+reset. The node sees the core's reset through a reset synchronizer on
+``ring_clk``: while it is asserted, the node ends any access in flight and
+answers new ones with status 2. It also ends an access with status 2 when no
+acknowledge arrives within 64 ring cycles. After a ring reset the node is
+idle and any half-received frame is lost.
+
+Top registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~
+
+Registers are 16 bits. Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - R
+     - 0xD5C0
+     - block identity
+   * - 0x01
+     - CAL_CTRL
+     - W
+     - 0
+     - writing 1 to bit 0 starts a calibration (ignored while one runs)
+   * - 0x02
+     - STATUS
+     - R
+     - 0
+     - [0] calibration busy, [1] calibration done, [2] calibration failed,
+       [3] capture armed, [4] capture frozen, [5] capture froze without a
+       marker, [11:8] delay clamped for ADC 3..0, [15:12] stamp missing for
+       ADC 3..0
+   * - 0x03
+     - REF_ADC
+     - RW
+     - 0
+     - [1:0] reference ADC
+   * - 0x04
+     - BASE_DELAY
+     - RW
+     - 16
+     - [7:0] base delay in whole samples
+   * - 0x05
+     - STEP_INTERVAL
+     - RW
+     - 2048
+     - cycles from one firing to the next; values below STEP_WINDOW + 16
+       act as STEP_WINDOW + 16
+   * - 0x06
+     - STEP_WIDTH
+     - RW
+     - 8
+     - [7:0] cycles that ``step_fire`` stays high, at least 1
+   * - 0x07
+     - STEP_WINDOW
+     - RW
+     - 1024
+     - [11:0] cycles that ``step_arm`` stays high, at least 2
+   * - 0x08
+     - CAP_CTRL
+     - W
+     - 0
+     - writing 1 to bit 0 arms the capture buffer; 1 to bit 1 freezes it
+   * - 0x09
+     - CAP_POST
+     - RW
+     - 128
+     - [7:0] words kept after the marker word
+   * - 0x0A
+     - CAP_ADDR
+     - RW
+     - 0
+     - [10:3] word, [2:0] lane for the next CAP_DATA read
+   * - 0x0B
+     - CAP_DATA
+     - R
+     - 0
+     - [11:0] the sample at CAP_ADDR, relative to the oldest word; then
+       CAP_ADDR increments
+   * - 0x0C
+     - CAP_MARK
+     - R
+     - 0
+     - [7:0] position of the marker word, counted from the oldest word
+   * - 0x10
+     - COEF_ADDR
+     - RW
+     - 0
+     - [8:3] phase row, [2:0] tap for the next COEF_DATA access
+   * - 0x11
+     - COEF_DATA
+     - RW
+     - 0
+     - [11:0] coefficient at COEF_ADDR; every access increments COEF_ADDR
+   * - 0x20 to 0x23
+     - DELAY0 to DELAY3
+     - R
+     - 0
+     - [13:0] delay loaded for ADC N, in 1/64 samples
+
+Partition registers (hop N + 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - R
+     - 0xD5A0
+     - partition identity
+   * - 0x01
+     - STATUS
+     - R, W1C
+     - 0
+     - [0] FIFO_ERROR (write 1 to clear), [1] FIFO running (read only)
+   * - 0x02
+     - THRESH0
+     - RW
+     - 0
+     - [11:0] channel 0 threshold, two's complement
+   * - 0x03
+     - THRESH1
+     - RW
+     - 0
+     - [11:0] channel 1 threshold
+   * - 0x04
+     - DELAY
+     - R
+     - 0
+     - [7:0] active D of channel 0, [15:8] of channel 1
+
+Calibration
+-----------
+
+Writing CAL_CTRL starts a calibration. The sequencer fires 16 times. Each
+firing raises ``step_fire`` for STEP_WIDTH cycles and ``step_arm`` for
+STEP_WINDOW cycles, both starting in the same cycle, to all four partitions
+through the same number of registers. Firings start STEP_INTERVAL cycles
+apart.
+
+The solver waits for all 16 reports of each of the eight channels. It adds
+the found stamps of both channels of each ADC (23-bit sums). If an ADC has
+fewer than 32 found stamps, nothing is loaded, STATUS bit 2 and that ADC's
+stamp-missing bit are set, and the delays stay as they were. Otherwise, with
+``m(N) = floor(sum(N) / 32)`` in 1/64 samples:
+
+    ``delay(N) = 64 * BASE_DELAY + m(REF_ADC) - m(N)``
+
+clamped to 0..16383 with the ADC's clamp bit set when it clamps. Then
+``D = delay >> 6`` and the phase row ``p = delay & 63``. For each ADC the
+solver reads row ``p`` of the coefficient table, writes taps 0 to 7 and D of
+both channels over the load interface, and after the last ADC pulses
+``load_commit`` to all four partitions in one cycle. STATUS bit 1 is then
+set.
+
+The coefficient table
+~~~~~~~~~~~~~~~~~~~~~
+
+Row ``p`` holds the eight 12-bit taps of phase ``p``: taps 0 to 3 in the
+first 64x64 macro, taps 4 to 7 in the second, tap ``k`` in bits
+[12(k mod 4)+11 : 12(k mod 4)]. The table is written and read over the ring
+through COEF_ADDR and COEF_DATA. The solver has the table to itself from the
+cycle a calibration starts until its last row read; a COEF_DATA access in
+that time is answered busy and changes nothing. The table has no reset; its
+content after power-up is unknown.
+
+Capture buffer
+--------------
+
+Arming clears the frozen and no-marker flags and starts writing the east-port
+word (the value on ``out_data``) into the two 256x48 macros every cycle, as
+a ring of 256 words. The first word after arming whose reference lane
+(channel ``2 * REF_ADC``) carries a marker is the marker word. CAP_POST
+words after it, the buffer freezes. If the first search window after arming
+closes and 272 cycles later (the longest pipeline from a crossing to the
+east port) no marker word has been seen, it freezes with the no-marker flag.
+Writing bit 1 of CAP_CTRL freezes it at once. While armed, a CAP_DATA read
+completes at once with status busy.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on each of the 12 macros through its BIST ports, at
+the full core clock, with solid backgrounds of all zeros and all ones:
+up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0). Two-port
+macros are tested once through port A and once through port B. All macros
+run in parallel; the 64-word coefficient macros finish early. While BIST
+runs, functional writes to the macros are blocked, so a calibration or
+capture in progress is spoiled and must be repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro index
+     - macro
+   * - 0, 1
+     - ``u_adc0`` channel 0, channel 1 delay lines
+   * - 2 to 7
+     - ``u_adc1`` to ``u_adc3``, in the same order
+   * - 8, 9
+     - coefficient table, taps 0 to 3 and taps 4 to 7
+   * - 10, 11
+     - capture buffer, lanes 0 to 3 and lanes 4 to 7
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 for its state machine, instruction register
+(4 bits, captures 0001) and BYPASS. It holds no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE (after reset)
+     - 0001
+     - 32 bits, 0x0D5C0A01 (version 0, part 0xD5C0, manufacturer 0x500)
+   * - MBIST_CTRL
+     - 1000
+     - 8 bits; on Update-DR with bit 0 set the BIST starts; bit 1 asks for a
+       fault to be injected into the macro numbered in bits [7:4]; captures 0
+   * - MBIST_STATUS
+     - 1001
+     - 16 bits captured on Capture-DR: [0] busy, [1] done, [2] all passed,
+       [15:4] fail flag of macro 11..0
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+An injected fault inverts bit 0 of the data written to word 37 by the first
+w1 element of that macro, so the following r1 must fail. A start while busy
+is ignored. The status clears when a new run starts.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - does not touch
+   * - ``core_rst_n``
+     - every core-clock register at the top and in the partitions; the link
+       write sides, through a synchronizer on each link clock; the core halves
+       of the ring handshakes
+     - ring nodes, TAP, macro contents, coefficient table
+   * - ``ring_rst_n``
+     - the ring nodes (frame buffers, request and acknowledge on the ring side)
+     - everything on ``core_clk`` and ``tck``
+   * - ``trst_n``
+     - the TAP (Test-Logic-Reset, IDCODE selected)
+     - the BIST controller, which runs on ``core_clk``
+
+During a core reset the east port shows ``out_valid`` low, the calibration
+and capture state is cleared and the loaded delays return to D = 0 with tap 0
+at unity. A core reset moves the FIFO crossing by up to one cycle, so a
+calibration is needed after every core reset. A ring access in the first
+cycles after a reset of either side is answered normally or with status 2,
+never acted on twice. No port accepts a transfer while the logic behind it
+is in reset: link words before the core reset ends are not written, ring
+requests during a core reset are answered with status 2, and the TAP ignores
+``tms`` while ``trst_n`` is low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write and read of one delay-line word in one cycle (D = 0)
+     - the register bypass is used; the macro is not read
+   * - ring access to COEF_DATA while the solver owns the table
+     - answered busy, nothing changed
+   * - ring read of CAP_DATA while the capture is armed
+     - answered busy at once
+   * - CAL_CTRL written while a calibration runs
+     - ignored, answered done
+   * - ``load_commit`` while samples stream
+     - takes effect between two samples, as described under the load interface
+   * - MBIST start during a calibration or capture
+     - BIST runs; the calibration and capture results are not valid
+   * - ring reset while a write is in flight
+     - the write lands once or not at all
+   * - core reset while a ring write is in flight
+     - answered with status 2; the write landed once or not at all
