@@ -225,8 +225,10 @@ entry every cycle while the fill it sees is above zero.
 If the core side sees a fill of zero while running (underflow), or the write
 side sees a full FIFO (overflow, in which case it does not write), the lanes go
 invalid, reading stops until the start fill of 6 is seen again, and the sticky
-flag ``FIFO_ERROR`` is set in the partition's STATUS register. A new
-calibration is needed after it. With all link clocks running at the core
+flag ``FIFO_ERROR`` is set in the partition's STATUS register. After an
+overflow the write side stays stopped until it sees the FIFO empty, while the
+core side drains the remaining entries as invalid words, so the restart begins
+from an empty FIFO. A new calibration is needed after either error. With all link clocks running at the core
 frequency, at any phase, the flag never sets and no sample is lost or
 repeated.
 
@@ -252,7 +254,8 @@ marker bit through the delay line and filter.
 
 Each search ends with exactly one report, a one-cycle ``stamp_valid`` with
 ``stamp_found`` and ``stamp_time``: found, no later than 8 cycles after the
-crossing sample; or not found, in the cycle after ``step_arm`` falls. A new
+crossing sample; or not found, two cycles after ``step_arm`` falls at the partition pin
+(one pin register, then the search logic). A new
 search never opens while the divider of the last one is still busy, because
 the sequencer keeps ``step_arm`` low for at least 16 cycles between windows.
 
@@ -265,7 +268,10 @@ the other port. The word holds the sample in [11:0], over-range in [12]
 (the input sample is -2048 or +2047), the marker in [13] and valid in [14].
 For ``D = 0`` the word takes a register bypass of the same latency, because
 the macro gives no defined data when one address is read and written in the
-same cycle. The read data is registered at the macro's pins.
+same cycle. The read data is registered at the macro's pins. A word read from
+an address that has not been written since reset (or since a BIST run) is
+treated as invalid, so macro contents never reach the east port as valid
+samples after D is raised.
 
 Fractional-delay filter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +368,8 @@ to the last one has left ``ring_out``.
 
 Each node stores a whole frame before it acts. A write or read whose hop is
 0 is for this node: the node performs it and sends on an answer frame with
-the same address, the read data (or the written data) and a status. A
+the same address, the read data (or the written data), hop 0 and a status.
+A write to a read-only register is answered done and changes nothing. A
 request with hop above 0 leaves with hop minus 1. Answers pass unchanged.
 The top node has hop 0 and ``u_adcN`` hop N + 1. A request that comes back to
 the top exit unanswered leaves as an answer with status 4. Each node adds a
@@ -564,8 +571,9 @@ Row ``p`` holds the eight 12-bit taps of phase ``p``: taps 0 to 3 in the
 first 64x64 macro, taps 4 to 7 in the second, tap ``k`` in bits
 [12(k mod 4)+11 : 12(k mod 4)]. The table is written and read over the ring
 through COEF_ADDR and COEF_DATA. The solver has the table to itself from the
-cycle a calibration starts until its last row read; a COEF_DATA access in
-that time is answered busy and changes nothing. The table has no reset; its
+cycle a calibration starts until the taps of the last row it read have been
+loaded into the partitions. A COEF_DATA access in that time is answered busy
+and changes nothing. The table has no reset; its
 content after power-up is unknown.
 
 Capture buffer
@@ -578,7 +586,9 @@ a ring of 256 words. The first word after arming whose reference lane
 words after it, the buffer freezes. If the first search window after arming
 closes and 272 cycles later (the longest pipeline from a crossing to the
 east port) no marker word has been seen, it freezes with the no-marker flag.
-Writing bit 1 of CAP_CTRL freezes it at once. While armed, a CAP_DATA read
+Writing bit 1 of CAP_CTRL freezes it at once. A freeze while not armed does
+nothing, and a write with both bits set leaves the buffer frozen with no new
+words. While armed, a CAP_DATA read
 completes at once with status busy.
 
 Memory BIST
@@ -634,7 +644,9 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
      - 1 bit
 
 An injected fault inverts bit 0 of the data written to word 37 by the first
-w1 element of that macro, so the following r1 must fail. A start while busy
+w1 element of that macro, so the following r1 must fail. The two delay-line
+macros of a partition share one BIST data bit, so a fault injected into
+either of them (index 2N or 2N + 1) lands in both, and both fail. A start while busy
 is ignored. The status clears when a new run starts.
 
 Resets
