@@ -1,0 +1,277 @@
+// Delay solver.
+// We collect 16 stamp reports from each of the eight channels and add the
+// found stamps of both channels of an ADC into one 23-bit sum. When every
+// channel has reported, an ADC with fewer than 32 found stamps fails the run.
+// Otherwise each ADC gets 64 * BASE + m(ref) - m(N), clamped to 14 bits, and
+// we read its coefficient row and load taps and D into its partition before
+// one load_commit to all four.
+module dsk_solver (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic         cal_start,
+  input  logic [1:0]   ref_adc,
+  input  logic [7:0]   base_delay,
+  output logic         seq_start,
+
+  input  logic [7:0]   stamp_valid,
+  input  logic [7:0]   stamp_found,
+  input  logic [143:0] stamp_time,
+
+  output logic         table_owned,
+  output logic         coef_read,
+  output logic [5:0]   coef_row,
+  input  logic         row_ready,
+  input  logic [95:0]  row_taps,
+
+  output logic [3:0]   load_valid,
+  output logic [4:0]   load_addr,
+  output logic [11:0]  load_data,
+  output logic         load_commit,
+
+  output logic         busy,
+  output logic         done,
+  output logic         failed,
+  output logic [3:0]   clamped,
+  output logic [3:0]   missing,
+  output logic [55:0]  delays
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    COLLECT,
+    CHECK,
+    COMPUTE,
+    FETCH,
+    LOAD,
+    COMMIT
+  } solver_state_t;
+
+  solver_state_t state;
+
+  logic start_accept;
+
+  assign start_accept = cal_start && !busy;
+  assign seq_start    = start_accept;
+
+  // Report counters, one per channel
+  logic [4:0] report_count [8];
+  logic [7:0] report_accept;
+  logic [7:0] found_accept;
+  logic [7:0] channel_complete;
+
+  for (genvar c = 0; c < 8; c++) begin : g_channel
+    assign channel_complete[c] = report_count[c][4];
+    assign report_accept[c]    = (state == COLLECT) && stamp_valid[c] && !channel_complete[c];
+    assign found_accept[c]     = report_accept[c] && stamp_found[c];
+
+    always_ff @(posedge clk) begin
+      if (start_accept) begin
+        report_count[c] <= 5'd0;
+      end else if (report_accept[c]) begin
+        report_count[c] <= report_count[c] + 5'd1;
+      end
+    end
+  end
+
+  // Stamp sums and found counts, one gated bank per ADC
+  logic [5:0]  found_count [4];
+  logic [17:0] mean        [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_adc
+    logic        sum_clk;
+    logic [17:0] even_stamp;
+    logic [17:0] odd_stamp;
+    logic [22:0] sum;
+    logic [5:0]  count;
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (start_accept || found_accept[2*n] || found_accept[2*n+1]),
+      .test_enable (test_enable),
+      .gated_clk   (sum_clk)
+    );
+
+    assign even_stamp = found_accept[2*n] ? stamp_time[36*n+17 -: 18] : 18'd0;
+    assign odd_stamp  = found_accept[2*n+1] ? stamp_time[36*n+35 -: 18] : 18'd0;
+
+    always_ff @(posedge sum_clk) begin
+      if (start_accept) begin
+        sum   <= 23'd0;
+        count <= 6'd0;
+      end else begin
+        sum   <= sum + {5'd0, even_stamp} + {5'd0, odd_stamp};
+        count <= count + {5'd0, found_accept[2*n]} + {5'd0, found_accept[2*n+1]};
+      end
+    end
+
+    assign found_count[n] = count;
+    assign mean[n]        = sum[22:5];
+  end
+
+  // Delay of the current ADC
+  logic [1:0]         adc;
+  logic signed [19:0] raw_delay;
+  logic [13:0]        new_delay;
+  logic               new_clamp;
+
+  assign raw_delay = $signed({6'd0, base_delay, 6'd0}) + $signed({2'd0, mean[ref_adc]}) - $signed({2'd0, mean[adc]});
+
+  always_comb begin
+    if (raw_delay < 0) begin
+      new_delay = 14'd0;
+      new_clamp = 1'b1;
+    end else if (raw_delay > 20'sd16383) begin
+      new_delay = 14'd16383;
+      new_clamp = 1'b1;
+    end else begin
+      new_delay = raw_delay[13:0];
+      new_clamp = 1'b0;
+    end
+  end
+
+  // Loaded delays, read back as DELAY0 to DELAY3
+  logic [13:0] delay_q [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_delay
+    logic        delay_clk;
+    logic [13:0] delay;
+
+    clock_gate u_delay_gate (
+      .clk         (clk),
+      .enable      ((state == COMPUTE) && (adc == n)),
+      .test_enable (test_enable),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay <= 14'd0;
+      end else begin
+        delay <= new_delay;
+      end
+    end
+
+    assign delay_q[n]            = delay;
+    assign delays[14*n+13 -: 14] = delay;
+  end
+
+  // Load words, taps of both channels then D
+  logic [4:0]  load_index;
+  logic [11:0] tap_word;
+  logic [7:0]  whole_delay;
+
+  assign tap_word    = row_taps[12*load_index[2:0] +: 12];
+  assign whole_delay = delay_q[adc][13:6];
+
+  always_ff @(posedge clk) begin
+    load_addr <= load_index;
+    if (load_index[4]) begin
+      load_data <= {4'd0, whole_delay};
+    end else begin
+      load_data <= tap_word;
+    end
+  end
+
+  // Sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      adc         <= 2'd0;
+      load_index  <= 5'd0;
+      busy        <= 1'b0;
+      done        <= 1'b0;
+      failed      <= 1'b0;
+      clamped     <= 4'd0;
+      missing     <= 4'd0;
+      table_owned <= 1'b0;
+      coef_read   <= 1'b0;
+      coef_row    <= 6'd0;
+      load_valid  <= 4'd0;
+      load_commit <= 1'b0;
+    end else begin
+      coef_read   <= 1'b0;
+      load_valid  <= 4'd0;
+      load_commit <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (start_accept) begin
+            state       <= COLLECT;
+            busy        <= 1'b1;
+            done        <= 1'b0;
+            failed      <= 1'b0;
+            clamped     <= 4'd0;
+            missing     <= 4'd0;
+            table_owned <= 1'b1;
+          end
+        end
+
+        COLLECT: begin
+          if (&channel_complete) begin
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          adc <= 2'd0;
+          for (int n = 0; n < 4; n++) begin
+            missing[n] <= !found_count[n][5];
+          end
+          if (!(found_count[0][5] && found_count[1][5] && found_count[2][5] && found_count[3][5])) begin
+            state       <= IDLE;
+            busy        <= 1'b0;
+            failed      <= 1'b1;
+            table_owned <= 1'b0;
+          end else begin
+            state <= COMPUTE;
+          end
+        end
+
+        COMPUTE: begin
+          clamped[adc] <= new_clamp;
+          coef_read    <= 1'b1;
+          coef_row     <= new_delay[5:0];
+          load_index   <= 5'd0;
+          state        <= FETCH;
+        end
+
+        FETCH: begin
+          if (row_ready) begin
+            state <= LOAD;
+          end
+        end
+
+        LOAD: begin
+          load_valid[adc] <= 1'b1;
+          load_index      <= load_index + 5'd1;
+          // The table is free once the last row's taps have been taken
+          if (adc == 2'd3 && load_index == 5'd15) begin
+            table_owned <= 1'b0;
+          end
+          if (load_index == 5'd17) begin
+            adc <= adc + 2'd1;
+            if (adc == 2'd3) begin
+              state <= COMMIT;
+            end else begin
+              state <= COMPUTE;
+            end
+          end
+        end
+
+        COMMIT: begin
+          load_commit <= 1'b1;
+          busy        <= 1'b0;
+          done        <= 1'b1;
+          state       <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
