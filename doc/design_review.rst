@@ -1,0 +1,202 @@
+Angara-DSK design review
+========================
+
+The specification was reviewed against the requirements before any RTL was
+written, by engineers who had not worked on it. They worked concrete cases
+through the plan, recomputed its budgets and reported only faults they could
+show with a failing case. Rows R1 to R11 come from that review and rows S1
+to S4 from a second reading of the fixed plan. Every fix is already part of
+Angara-DSK specification and Angara-DSK interface.
+
+A row stays open until the test or run that covers it exists. None of the
+runs below has passed on the full design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The solver subtracted in the wrong direction. With a reference mean
+       of 40.00 samples, ADC 1 at 43.25 and a base of 16, ADC 1 was loaded
+       with 19.25 and its skew grew from 3.25 to 6.5 samples. A model and a
+       bench written from the same text would have agreed with the wrong
+       RTL.
+     - high
+     - Delay is base + mean(reference) - mean(ADC), here 12.75. The base
+       must cover the latest ADC behind the reference, and each ADC has a
+       clamp flag.
+     - Testbench ``+test=skews`` (known skews of both signs, whole and
+       fractional, on the four links, with the loaded D and phase and the
+       aligned east output checked) and ``+test=clamp`` (both clamp ends).
+   * - R2
+     - An 8-entry link FIFO starting at a seen fill of 4. With two to three
+       cycles of synchronizer lag each way the write side sees 7 or 8 of 8,
+       so overflow sets in normal running at some link phases.
+     - high
+     - 16 entries, 5-bit Gray pointers, start at a seen fill of 6. A
+       cycle-by-cycle count gives at most 11 of 16 on the write side and at
+       least 5 on the read side.
+     - Testbench ``+test=phase``, which sweeps each link clock's phase
+       across the core period and checks that no flag sets and no sample is
+       lost or repeated.
+   * - R3
+     - The link clock stops after edge m. The reader kept reading and
+       returned entries m-7 to m again as valid, and after the clock came
+       back the crossing delay was off by up to 7 cycles.
+     - high
+     - Read only while the seen fill is above zero. On underflow or
+       overflow the lanes go invalid, reading restarts at the start fill
+       and the sticky FIFO_ERROR flag asks for a new calibration.
+     - Testbench ``+test=linkstop``, which stops and restarts a link clock
+       in mid-traffic and checks the invalid lanes, the flag and the
+       restart.
+   * - R4
+     - One channel misses one of 16 steps. Dividing 31 stamps by 32 put
+       that ADC 1.25 samples off, or the solver waited for a stamp that
+       never came. With no marker the capture buffer never froze and a ring
+       read of it could not finish.
+     - medium
+     - Search window after ``step_arm`` and a stamp count per channel. A
+       missing stamp loads nothing and sets calibration-failed. The capture
+       freezes without a marker, and a ring read while armed is answered
+       busy at once.
+     - Testbench ``+test=missed``, with steps lost on one channel, checking
+       the status, the unchanged delays, the capture freeze and the busy
+       read.
+   * - R5
+     - The host writes 0x5A to register 0x12. A ring reset cleared the
+       address and data while the core's synchronizer already held the
+       request, so the core wrote 0 to register 0.
+     - medium
+     - The node's outgoing address, data and direction registers have no
+       reset and change only while request and acknowledge are both low.
+     - Testbench ``+test=ringreset`` (``ring_rst_n`` at each phase of a
+       write in flight, checking that it lands once or not at all) and
+       ``+test=resets`` (core reset under a ring read).
+   * - R6
+     - ``shift`` held ``scan_en`` at 1 and the other modes run each domain on
+       its own clock. In a capture cycle the core-to-link synchronizer paths
+       become ``core_clk`` paths through two trees with about 0.15 ns of data
+       delay at the fast corner, and no mode timed their hold.
+     - medium
+     - ``shift`` holds only ``test_mode`` and leaves ``scan_en`` free, so one
+       40 ns analysis times shift and capture. Test-mode branches are
+       balanced to the core tree within 300 ps.
+     - Sign-off timing in mode ``shift`` at the fast corner, and the scan
+       shift simulation through every chain. Open until the scan shift
+       simulation is written.
+   * - R7
+     - Two 784 um coefficient macros at mid-height left a 55 um gap (about
+       210 tracks) for at least 209 north-south signals plus the BIST group,
+       right where the clock spine passes.
+     - medium
+     - Coefficient table at the north end, capture buffer at the south end,
+       and a macro-free corridor of at least 100 um along the partitions'
+       east edges for the spine and the vertical buses.
+     - Global route of the top with zero overflow, and the floorplan check
+       holding the corridor and macro positions. Open until the top's
+       floorplan is written.
+   * - R8
+     - Four chains of 900 flops meant 3,600 scan flops (229,000 um2 of a
+       250,000 um2 budget), while the registers of the plan count about
+       2,400 flops, which gives about 276,000 um2 and a larger die.
+     - medium
+     - Area and chains derived from one flop count (2,400 flops, four
+       chains of 600), partition 1,052 by 701 um, die about 2,050 by
+       2,970 um, all replaced by the first synthesis.
+     - First synthesis cell and flop counts in Angara-DSK specification,
+       section Size, and the floorplan check (53%, 1.5:1). Open until the
+       first synthesis.
+   * - R9
+     - The plan claimed no hold padding across the partition boundary. At
+       the fast corner 150 ps of skew plus about 0.18 ns of OCV on the
+       unshared clock path beat a 0.18 ns data path, giving -0.11 ns, and
+       only +0.04 ns at zero skew.
+     - medium
+     - Claim dropped. Top sinks balanced to partition flops within 100 ps,
+       and boundary hold fixed with delay cells on the top side.
+     - Flat timing across the hierarchy at the fast corner. Open until the
+       flat timing script is written.
+   * - R10
+     - Port registers clocked at 4.4 ns would miss a 3.0 ns output delay
+       counted from the clock port.
+     - not a fault
+     - No change. Port budgets count from the mean clock arrival at the
+       level's registers (``at_mean_arrival``), so insertion cancels. An
+       early branch for the port registers would break the 300 ps
+       port-register skew check. The plan now says so.
+     - Sign-off timing on the top (constraints, slack and clocks). Open
+       until the top's sign-off configuration is written.
+   * - R11
+     - The latency table left out the macro's write edge. With two top
+       stages it read 11 + D, while the count is 12 + D.
+     - low
+     - One top port register. The table is recounted to 11 + D through tap
+       0, and 15 + D for a main tap at the centre of 8 taps.
+     - Testbench ``+test=latency``, at D = 0, 1 and 255 in every lane and
+       across core resets.
+   * - S1
+     - ``at_mean_arrival`` also hides the link tree. Link data may change
+       0 to 3.4 ns after the ``linkN_clk`` edge at the port, while the pin
+       registers see that edge up to 2.7 ns later, so an unpadded input
+       captures a torn word.
+     - high
+     - A separate link input check at both corners with clock and data
+       referenced to the ports, and hold repair of the link inputs in the
+       flow.
+     - Link input check (``scripts/link_check.tcl``). It is written but
+       only means something on a built clock tree and has not run on one.
+       Open.
+   * - S2
+     - A crossing late in the window but still valid had not been stamped
+       yet when the window closed. The solver and the capture buffer acted
+       at the close and treated the stamp or marker as missing.
+     - medium
+     - Each timestamper reports exactly once per search, found or not, and
+       the solver waits for every report. The capture's no-marker freeze
+       waits 272 cycles after the window closes.
+     - Testbench ``+test=missed``, whose last calibration has a late
+       crossing and checks that the stamp is used and the capture keeps the
+       marker.
+   * - S3
+     - A ring write to COEF_DATA during a calibration met the solver's read
+       on the single-port coefficient macro, so the write or the solver's
+       row was lost.
+     - medium
+     - The solver owns the table from the start of a calibration to its
+       last row read. A COEF_DATA access in that time is answered busy and
+       changes nothing.
+     - Testbench ``+test=skews``, which writes and reads COEF_DATA during a
+       calibration and checks the busy status, COEF_ADDR and the table.
+   * - S4
+     - A core reset while a ring write was in flight. The request was still
+       high when the core came out of reset, and the core side executed the
+       completed write a second time.
+     - medium
+     - The core side accepts a request only after it has seen it low once
+       since its own reset. The node sees the core reset through a reset
+       synchronizer and ends accesses with status 2, with a 64-cycle
+       timeout.
+     - Testbench ``+test=ringreset``, which asserts ``core_rst_n`` at many
+       points of a ring write and checks status 2 or done and that the write
+       landed once or not at all, and ``+test=resets`` (an access as the
+       core reset ends).
+
+The review also checked the following and found them sound:
+
+* the D = 0 bypass, and that D = 1 to 255 never read the address being
+  written
+* macro sizes, bottom-edge pins and registered reads at the slow-corner
+  access time
+* the solver widths (23-bit sums, 18-bit stamps, 1/64 result)
+* one coefficient row per phase, with four 12-bit taps in each 64-bit word
+* port widths, lane mapping, the 18 scan ports and the pin count on every
+  edge
+* two-stage multipliers at the slow corner
+* the 2.2 and 2.5 ns insertion budgets
+* IR drop and electromigration at an estimated 130 mW

@@ -1,0 +1,536 @@
+Angara-DSK specification
+========================
+
+Angara-DSK lines up the eight channels of four dual-channel 12-bit ADCs, so
+that samples taken at one instant leave the east edge in one 96-bit word.
+Each ADC sends two samples per cycle of its forwarded link clock into a
+partition. The partition moves them into the core clock, finds the injected
+reference step on each channel, and delays each channel by whole samples in
+an SRAM delay line and by a fraction of a sample in a FIR filter. The top
+averages the step timestamps, works out each ADC's delay against the
+reference ADC and loads the partitions.
+
+The block is built in IHP SG13G2 for a 133 MHz core clock (7.52 ns). It is a
+top, ``angara_dsk``, that holds four copies of one hardened partition,
+``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south. What is
+seen at the ports and in the registers is given in Angara-DSK interface.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - job
+   * - ``dsk_adc``
+     - ``dsk_link_fifo``
+     - link word registered at the pins, 16-entry asynchronous FIFO into
+       ``core_clk`` with 5-bit Gray pointers
+   * - ``dsk_adc``
+     - ``dsk_timestamper`` (one per channel)
+     - first threshold crossing in the search window, interpolated to 1/64
+       sample by a six-step divider, marker on the crossing sample
+   * - ``dsk_adc``
+     - ``dsk_delay_line`` (one per channel)
+     - 0 to 255 samples in one two-port 256x16 macro, with a register bypass
+       for D = 0
+   * - ``dsk_adc``
+     - ``dsk_fir`` (one per channel)
+     - FIR_TAPS taps, two-stage multipliers, two-stage adder tree, rounding
+       and saturation to 12 bits
+   * - ``dsk_adc``
+     - ``dsk_ring_node``, ``dsk_adc_regs``, ``dsk_adc_bist``
+     - the partition's registers on the ring, BIST access to both macros
+       with local compare
+   * - ``angara_dsk``
+     - ``dsk_solver``
+     - averages 16 firings per ADC, computes and clamps the delays, reads
+       the coefficient rows and loads the partitions
+   * - ``angara_dsk``
+     - ``dsk_coef_table``
+     - 64 phases of up to 8 taps in two single-port 64x64 macros
+   * - ``angara_dsk``
+     - ``dsk_capture``
+     - 256 east-port words around the step in two single-port 256x48 macros
+   * - ``angara_dsk``
+     - ``dsk_step_seq``
+     - ``step_fire`` and ``step_arm`` for the 16 firings
+   * - ``angara_dsk``
+     - ``dsk_mbist``, ``dsk_tap``
+     - March C- on all 12 macros, started and read through the TAP
+   * - ``angara_dsk``
+     - ``dsk_ring_node``, ``dsk_ring_exit``
+     - ring entry and exit and the top's registers
+
+Macros, clock gates, clock multiplexers and synchronizers are used only
+through the wrappers ``sram_2p_256x16``, ``sram_1p_64x64``,
+``sram_1p_256x48``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
+``reset_sync``.
+
+The only sizing parameter is ``FIR_TAPS`` in ``dsk_adc``. It is planned at 6
+and the accepted range is 4 to 8. We fix it once after the first synthesis
+and never override it at an instance, so all four partitions stay one
+hardened view.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (port and SDC name)
+     - ``func``
+     - ``mbist``
+     - ``shift``
+     - reaches
+   * - ``core_clk``
+     - 7.52 ns
+     - 7.52 ns
+     - 40 ns
+     - all core registers and macros, and the other domains in
+       ``test_mode``
+   * - ``link0_clk`` to ``link3_clk`` (``link_clk`` in the partition)
+     - 7.52 ns
+     - 7.52 ns
+     - replaced by ``core_clk``
+     - FIFO write side and the link pin registers
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - replaced by ``core_clk``
+     - ring nodes
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+     - replaced by ``core_clk``
+     - TAP
+
+Each mode has its own SDC. ``func`` and ``mbist`` set ``test_mode`` and
+``scan_en`` to 0 by case analysis. ``shift`` sets only ``test_mode`` to 1 and
+leaves ``scan_en`` free, so one 40 ns analysis times both the shift and the
+capture cycles, including the paths between domains that share
+``core_clk`` in test mode. The link clocks run at the core frequency at an
+unknown, slowly changing phase. We time them as asynchronous to the core
+and to each other, and each crossing goes through ``sync_2ff`` or the
+FIFO's Gray pointers.
+
+Setup uncertainty is 3% of each period (0.226 ns at 7.52 ns, 1.2 ns at
+40 ns) and hold uncertainty is 50 ps, with 5% OCV. Setup is closed at the
+slow corner (1.08 V, 125 C) and hold at both the slow and the fast corner.
+
+Port budgets count from the mean arrival of the port's clock at the level's
+registers (``at_mean_arrival`` in the SDC), so the insertion delay of the
+block's tree does not enter them. Port registers must stay within
+300 ps of that mean. For the east outputs this leaves
+7.52 - 3.0 - 0.226 = 4.29 ns for the port register's clock-to-output and
+the wire to the pin.
+
+The link inputs need more care, because the same reference hides the link
+tree. The ADC side may change ``linkN_data`` anywhere from 0 to 3.4 ns
+after the ``linkN_clk`` edge at the port, while the pin registers see that
+edge only after the link tree's insertion, which may be up to 2.7 ns. A
+path without padding would then fail hold by about the insertion delay. We
+check the link inputs separately with clock and data both referenced to the
+ports, at both corners, and the flow repairs hold on the link inputs after
+the clock tree is built. Setup has room for the padding because the capture
+edge moves by the same insertion. Of the period, 7.52 - 3.4 - 0.226 =
+3.89 ns remain for the register's setup and for the difference between the
+padded input path and the tree.
+
+Resets
+------
+
+``core_rst_n`` is synchronized once at the top by ``reset_sync`` and reaches
+the partitions through the same number of register stages, so all four
+partitions leave reset in the same cycle and the lanes keep one latency.
+Inside each partition a ``reset_sync`` on ``link_clk`` resets the FIFO write
+side from the same core reset. The link domains have no reset of their own,
+so the two FIFO pointers always restart together. A core
+reset alone clears the datapath, the calibration and capture state and the
+loaded delays, and leaves the macro contents, the coefficient table, the
+ring nodes and the TAP alone. Because the FIFO crossing can come back one
+cycle different, a calibration must follow every core reset.
+
+``ring_rst_n`` alone resets only the ring nodes. The registers that a node
+hands to the core (address, data and direction) have no reset and change
+only while request and acknowledge are both low. A ring reset in the middle
+of a write therefore lands that write once or not at all, and never writes
+a cleared address. A half-received frame is dropped.
+
+A core reset under a ring access is handled from both sides. The core half
+of each handshake accepts a request only after it has seen the request low
+once since its own reset, so a request that was already high when the core
+came out of reset is not executed a second time. The node sees the core
+reset through a ``reset_sync`` on ``ring_clk``. While it is asserted the node
+ends the access in flight and answers new ones with status 2, and it also
+ends an access with status 2 when no acknowledge comes within 64 ring
+cycles.
+
+``trst_n`` alone resets only the TAP into Test-Logic-Reset with IDCODE
+selected. The BIST controller runs on ``core_clk`` and keeps going. In
+``test_mode`` the reset synchronizers are bypassed so that scan controls the
+resets directly. What each reset does at the ports is listed in Angara-DSK
+interface, section Resets.
+
+Datapath timing
+---------------
+
+The SRAM read path is the one that binds. The slow-corner Liberty of the
+three macros gives a clock-to-output delay of 5.09 to 5.41 ns at the clock
+slews and loads we expect, which the 5% derate takes to 5.68 ns. Read data
+therefore goes straight into a register placed at the macro's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - core clock period
+     - 7.52
+   * - macro access, slow corner, with 5% derate (5.41 x 1.05)
+     - -5.68
+   * - setup uncertainty
+     - -0.23
+   * - setup of a scan flop with sharp edges, slow corner
+     - about -0.35
+   * - left for the wire from the macro pins and the clock skew
+     - about 1.26
+
+The fixed latency keeps us from pipelining this path away, so the read
+register must sit within a few tens of microns of the macro's bottom edge,
+and the macro and its register should share a clock leaf.
+
+Latency
+~~~~~~~
+
+Counting the stages in Angara-DSK interface, section Latency, a sample
+through tap 0 takes 1 + (D + 2) + 6 + 1 + 1 = 11 + D cycles from the FIFO
+read register to the east port, against a limit of 16 + D. A filter that
+puts its main tap at the centre of 8 taps adds 4 cycles (15 + D), and at the
+centre of the planned 6 taps it adds 3 (14 + D), so any accepted
+``FIR_TAPS`` meets the limit. The latency does not depend on reset history
+because all partitions leave reset together and each stage after the FIFO
+read register has a fixed length.
+
+Link FIFO depth
+~~~~~~~~~~~~~~~
+
+Each pointer crosses through a Gray register and a two-flop synchronizer,
+so each side sees the other's pointer two to three cycles late. The reader
+starts at a seen fill of 6 and then reads every cycle while the writer
+writes every cycle. The cycle-by-cycle count in Angara-DSK design review
+(R2) gives, over all link phases, at most 11 of 16 entries as seen by the
+write side and at least 5 as seen by the read side. Both overflow and
+underflow are thus five entries away, which covers the phase wander of the
+mesochronous link clock. For
+comparison, 8 entries with a start at 4 leave the write side seeing 7 or 8
+of 8, so overflow would set in normal running at some link phases.
+
+Size
+----
+
+The planned counts below come from the register inventory of the units
+above. The first synthesis replaces them, and its figures are filled in
+from the first synthesis run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - Planned
+     - First synthesis
+   * - ``dsk_adc`` instances
+     - 16,000
+     - pending first synthesis
+   * - ``dsk_adc`` flops
+     - 2,400
+     - pending first synthesis
+   * - ``dsk_adc`` cell area with scan
+     - 275,000 um2
+     - pending first synthesis
+   * - ``angara_dsk`` instances, partitions excluded
+     - 10,000
+     - pending first synthesis
+   * - ``angara_dsk`` flops, partitions excluded
+     - at most 1,800
+     - pending first synthesis
+   * - ``angara_dsk`` cell area with scan, partitions excluded
+     - 188,000 um2
+     - pending first synthesis
+   * - unique instances (one partition and the top)
+     - 26,000
+     - pending first synthesis
+   * - placed instances (4 x 16,000 + 10,000)
+     - 74,000
+     - pending first synthesis
+   * - ``FIR_TAPS``
+     - 6
+     - pending first synthesis
+
+Cell area is estimated from the IHP cell LEF. A scan flop
+(``sg13g2_sdfrbpq_1``) is 63.5 um2, and we take 9.0 um2 for an average
+logic cell, between a NAND2 (7.3 um2) and an XOR2 (14.5 um2). For a
+partition that gives 2,400 x 63.5 + 13,600 x 9.0 = 274,800 um2. For the top
+we take the flop count at its ceiling of two chains of 900, so
+1,800 x 63.5 + 8,200 x 9.0 = 188,100 um2.
+
+Macro areas come from the SIZE lines of the macro LEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 419.95 x 136.97
+     - 57,521
+     - 2 per partition
+     - 115,041 per partition
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 50,489
+     - 2 at the top
+     - 100,978
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 70,850
+     - 2 at the top
+     - 141,700
+
+The macros have their signal pins on the bottom edge and its supply pins
+running upright on Metal4. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+At the required 53% starting utilization (cells and macros over the core
+area) a partition needs (274,800 + 115,041) / 0.53 = 735,900 um2. A 1.5:1
+rectangle of that area is 1,051 by 700 um, which we round up to 1,052 by
+701 um (737,500 um2, 52.9% utilization).
+
+Inside the partition the data flows from west to east. The link pins are on
+the west edge, so the FIFO and the timestampers sit in the western half.
+The two delay-line macros stand against the north edge (R0, pins facing
+south) and the south edge (MX, pins facing north), also in the western
+half, which leaves 701 - 2 x 137 = 427 um between them for each channel's
+FIFO output, timestamper, write register and read register. The FIR arrays
+fill the eastern half next to the east pins, where the lanes leave for the
+top.
+
+::
+
+    +--------------------------+--------------------------+
+    | delay line ch0 (R0)      |                          |
+    |--------------------------+                          |
+    | link pins, FIFO,         |   FIR ch0 and ch1,       |
+    | timestampers, read regs  |   output registers       |  east pins
+    |--------------------------+                          |
+    | delay line ch1 (MX)      |                          |
+    +--------------------------+--------------------------+
+      west pins                                  1,052 x 701 um
+
+Metal5 carries power only over the macros, where it has to cross their
+Metal4 supply pins. Elsewhere the partition grid goes from the Metal1 rails
+straight to TopMetal1, which leaves Metal5 (horizontal) to the FIR arrays
+and the east-bound lanes.
+
+Die outline
+~~~~~~~~~~~
+
+The four partitions stand in one column against the west edge with 40 um
+channels between them, which is 4 x 701 + 3 x 40 = 2,924 um tall. Each
+ADC's link pins then sit at the height of its partition.
+
+The top's strip lies east of the column. A corridor at least 100 um wide
+runs north to south along the partitions' east edges and holds no macro. It
+carries the ``core_clk`` spine and the vertical buses between the
+partitions and the top's units. Angara-DSK design review (R7) counted at
+least 209 north-south signals plus the BIST group there, and 100 um gives 208 tracks
+on each of Metal2 and Metal4 at 0.48 um pitch. The rest of the strip's
+width is set by the 784.5 um coefficient macro plus the east port registers
+and pins, which gives about 940 um.
+
+With about 25 um at each edge for pins and the keep-out to the chip's core
+ring, the die is 25 + 1,052 + 940 + 25 = 2,042 um wide and
+25 + 2,924 + 25 = 2,974 um tall, about 2,050 by 2,970 um after snapping to
+the row and track grid. The strip holds only about 430,800 um2 of
+cells and macros, and (188,100 + 242,678) / (940 x 2,924) = 16%, so the
+top's size is set by the column height and the macro width, not by its
+logic.
+
+::
+
+          north: step_fire, ring, 3 supply taps per rail
+    +--------------+---+-----------------------------+
+    | u_adc0       |   | coefficient table (2 macros)|
+    |              | c | ring entry, step sequencer  |
+    +--------------+ o |                             |
+    | u_adc1       | r |                             |
+    |              | r | solver                      |
+    +--------------+ i |                             |  east: out_data,
+    | u_adc2       | d |                             |  one lane group at
+    |              | o |                             |  each partition's
+    +--------------+ r |                             |  height
+    | u_adc3       |   | capture buffer (2 macros)   |
+    |              |   | BIST controller, TAP        |
+    +--------------+---+-----------------------------+
+          south: TAP, test controls, 3 supply taps per rail
+
+The placement of the top's units follows their pins and their traffic.
+Each partition's lanes run straight east to port registers at the east edge
+at the same height, and no macro sits across those paths. The coefficient
+table sits at the north end, next to the ring entry and the step sequencer,
+whose pins are on the north edge. The capture buffer sits at the south end,
+next to the BIST controller and the TAP, whose pins are on the south edge.
+The solver sits at mid-height, where the stamps of all four partitions
+arrive over similar distances. ``core_clk`` and ``core_rst_n`` enter at the
+middle of the east edge.
+
+Signals route on Metal1 to Metal5. The partition grids use Metal5 and
+TopMetal1, and the top adds TopMetal2.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the east edge, runs west to a spine in
+the corridor along the strip's west side and branches to each partition's
+``core_clk`` pin at its mid-height. Inside a partition the tree fans out
+from that pin. The top's sinks hang off the spine and are balanced to
+the partitions' flops within 100 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - limit
+     - margin
+   * - block port to partition pin
+     - 2.2 ns
+     - part of 5.1 ns
+     - see below
+   * - partition pin to any flop or macro clock pin
+     - 2.5 ns
+     - 2.7 ns
+     - 0.2 ns
+   * - block port to any flop or macro clock pin (2.2 + 2.5)
+     - 4.7 ns
+     - 5.1 ns
+     - 0.4 ns
+
+The trunks from the block port to each partition and from the partition pin
+to the leaf buffers are routed at twice the minimum width, 0.40 um on
+Metal2 to Metal5. This load is the main risk to the budget, since the same
+tree drives twelve macros and four partitions. IHP's fanout limit of 8
+applies on clock nets as well.
+
+Hold on the registered paths across the partition boundary is fixed with
+delay cells on the top side. At the fast corner the OCV on the unshared
+part of the two clock paths is larger than such a path's delay, so the
+balance of the tree alone does not cover it.
+
+Each ``linkN_clk`` enters on the west edge at its partition's height and
+has a tree inside the partition, within the same 2.7 ns.
+``ring_clk`` enters on the north edge and ``tck`` on the south edge. In
+``test_mode`` a ``clock_mux`` puts each non-core domain on ``core_clk``, and
+those branches are balanced to the core tree within 300 ps so that the
+capture cycle between domains holds at the fast corner.
+
+Power grid
+----------
+
+Supply enters at six TopMetal2 taps per rail, three on the north edge and
+three on the south edge, from the chip's core ring. The taps sit over the
+strip's TopMetal1 trunks. TopMetal2 straps (horizontal) cross the whole die
+and land on the partitions' TopMetal1 pins. The macros' ``VDD!`` and
+``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS.
+
+IR drop
+~~~~~~~
+
+The requirement is a static drop of at most 2% per rail at 1.25 times peak
+power. The drops of the two levels add, so we share the 2% as 1.4% for the
+top (taps to partition pins) and 0.6% inside a partition. Static drop is
+linear in current, so at the peak workload's power itself the limits are
+1.4 / 1.25 = 1.12% for the top and 0.6 / 1.25 = 0.48% for a partition.
+At 1.2 V these are 13.4 mV and 5.8 mV.
+
+The peak workload is a step calibration while all eight channels stream
+full-scale noise through the filters and the capture buffer writes. The
+testbench's sustained workload run produces its activity.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+The DC limits in the technology LEF are halved for 15 years at a 110 C
+junction, and every strap, ring and via must stay under 70% of that, so
+under 35% of the LEF figure at 1.25 times peak power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape
+     - LEF DC limit
+     - allowed (35%)
+   * - Metal1 rail
+     - 1 mA/um
+     - 0.35 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.70 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.14 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 5.25 mA/um
+   * - TopVia2
+     - 10 mA a cut
+     - 3.5 mA a cut
+   * - TopMetal2
+     - 16 mA/um
+     - 5.6 mA/um
+
+Our first estimate of peak power is 100 to 150 mW. At the upper end and
+1.08 V that is 139 mA a rail, or 174 mA at 1.25 times, which is 29 mA a tap
+if the six taps share it evenly. Each tap then needs at least
+29 / 5.6 = 5.2 um of TopMetal2 and 9 TopVia2 cuts. These figures are
+estimates until the power analysis of the routed design.
+
+Test
+----
+
+All flops are mux-D scan flops, and all of them shift on ``core_clk`` in
+``test_mode``. Clock gates take ``scan_en`` on their test enable.
+
+The interface fixes 18 chains: four per partition (chains 4N to 4N + 3 run
+through ``u_adcN``) and two at the top. With 2,400 flops a partition chain
+holds 600. We keep chains at no more than 900 flops, which leaves the
+partition room to grow to 3,600 flops and the top to 1,800 before the
+1,000-flop limit comes near. The longest chain sets the shift time, at most
+1,000 x 40 ns = 40 us a pattern.
+
+Memory BIST runs March C- on all 12 macros at 7.52 ns in the ``mbist``
+mode, both ports of each two-port macro, with pass and fail per macro read
+through the TAP. A 256-word two-port macro takes
+256 x 10 x 2 backgrounds x 2 ports = 10,240 accesses, about 77 us at one
+access a cycle.
+
+Checks
+------
+
+``signoff`` runs each level. The project's scripts cover the scan shift through
+every chain, the four-state reset simulation, flat timing across the
+hierarchy, the link input check, insertion delay, trunk width, utilization
+and floorplan rules, latency, and IR drop and electromigration at 1.25
+times peak power. The testbench's sustained workload run reports the
+samples leaving the east port per core cycle (8 expected) and those of the
+slowest partition (2 expected).
