@@ -1,0 +1,101 @@
+include = "signoff/angara_dsk.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/angara_dsk/synth.v"
+def = "build/angara_dsk/final.def"
+gds = "build/angara_dsk/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/angara_dsk/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/angara_dsk/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/angara_dsk/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "dsk_adc"
+lef = "build/dsk_adc/dsk_adc.lef"
+gds = "build/dsk_adc/final.gds"
+lib = { slow = "build/dsk_adc/dsk_adc_slow.lib", typical = "build/dsk_adc/dsk_adc_typ.lib", fast = "build/dsk_adc/dsk_adc_fast.lib" }
+
+# Test access port and scan, which the specification leaves to the block. The tester
+# gets 40% of each period outside.
+[[timing.port]]
+name = ["tms", "tdi"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["func", "mbist"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Ring node at the top
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request*", "u_ring_node.ack*"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.xfer_*", "u_ring_node.answer_*"]
+reason = "address, data and answer are held while the request or acknowledge is seen"
+
+# TAP and memory BIST
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle*", "u_tap.inject*", "u_mbist.busy*", "u_mbist.done*", "u_capture.bist_fail*", "u_coef_table.bist_fail*", "u_adc*mbist_fail*"]
+reason = "the BIST start toggle, its fault select and the BIST status each pass a two-flop synchronizer, and change only between runs"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "trst_n clears the TAP directly, as IEEE 1149.1 allows, and is released while tms is high, which holds the TAP in Test-Logic-Reset on any tck edge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "reset_stage*"]
+modes = ["func", "mbist"]
+reason = "each domain releases a reset through its own reset synchronizer, and the core reset status enters the ring domain through one"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+[power]
+workload = "test=workload"

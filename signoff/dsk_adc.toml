@@ -1,0 +1,114 @@
+include = "signoff/dsk_adc.limits.toml"
+design = "designs/dsk_adc.json"
+
+[files]
+synth = "build/dsk_adc/synth.v"
+def = "build/dsk_adc/final.def"
+gds = "build/dsk_adc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsk_adc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsk_adc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dsk_adc/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Pin budgets, derived from the top's port budgets. Every pin but clocks, resets and
+# test controls is registered next to it, so the top gets most of each period.
+[[timing.port]]
+name = ["link_data*", "link_valid"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["step_arm", "load_*", "mbist_en", "mbist_port", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data", "mbist_compare", "mbist_expect", "mbist_clear", "scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["out_*", "stamp_*", "mbist_fail*", "scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 28.0]
+
+[[timing.port]]
+name = ["ring_out_valid", "ring_out_data*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 28.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 28.0]
+output_ns = [0.0, 28.0]
+
+[[timing.port]]
+name = ["core_clk", "link_clk", "ring_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Link FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.write_gray*", "u_link_fifo.read_gray*", "u_link_fifo.overflow_toggle*"]
+reason = "Gray pointers and the overflow toggle each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.g_entry*"]
+reason = "a FIFO word is read only after its write pointer has passed the synchronizer"
+
+# Ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request*", "u_ring_node.ack*"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.xfer_*", "u_ring_node.answer_*"]
+reason = "address, data and answer are held while the request or acknowledge is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "the ring reset is released through the node's own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_link_fifo.u_link_reset.*", "u_ring_node.u_core_ready.*"]
+modes = ["func", "mbist"]
+reason = "the core reset reaches the link write side and the ring node's core status through a reset synchronizer on each clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+[power]
+workload = "test=workload"
