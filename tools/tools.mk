@@ -1,0 +1,61 @@
+# Tool command lines for the Makefile. Nothing outside tools/ names a tool.
+
+THREADS ?= 8
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# Synthesis: $(call synth_run,TOP,SDC,NETLIST,LIBS,FILES)
+synth_run = $(SYNTH_TOOL) tools/synth.tcl top $(1) sdc $(2) sdc_dir $(SDC_PROCS_DIR) out $(3) \
+  stages $(3:.v=_stages) threads $(THREADS) lef $(TECH_LEF) \
+  libs "$(4)" files "$(5)" > $(3:.v=.log) 2>&1 \
+  || { tail -20 $(3:.v=.log); exit 1; }
+
+# Constraint lines that match nothing, as synthesis and the layout tool
+# report them
+SYNTH_SDC_FAULTS := SDC-002
+PNR_SDC_FAULTS := WARNING STA-[0-9]+\].*(not found|is left out)
+
+synth_check = ! grep -E '$(SYNTH_SDC_FAULTS)' $(1:.v=.log) \
+  || { echo "constraints: lines that match nothing in $(1:.v=.log)"; exit 1; }
+
+# Layout stage: $(call pnr_run,BLOCK,SCRIPT,LOG)
+pnr_run = FLOW_BLOCK=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) \
+  FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }; \
+  ! grep -E '$(PNR_SDC_FAULTS)' $(3) \
+  || { echo "constraints: lines that match nothing in $(3)"; exit 1; }
+
+# Equivalence of the placed netlist with the RTL: $(call equiv_run,BLOCK)
+# The checker refuses paths through a symbolic link, so it runs in the real
+# folder behind build/, with its inputs one folder below.
+equiv_dir = $(realpath build)/$(1)/equiv
+equiv_run = rm -rf $(call equiv_dir,$(1)) && mkdir -p $(call equiv_dir,$(1))/in && \
+  $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(call libs_slow,$(1)),--lib $(lib)) \
+    --remove-port scan_out -o $(call equiv_dir,$(1))/in/ref.v \
+    --findings $(call equiv_dir,$(1))/findings.txt $($(1)_RTL) && \
+  cp build/$(1)/3_place_equiv.v $(call equiv_dir,$(1))/in/net.v && \
+  { echo "input_paths:"; \
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+    echo "verilog_design1_top: '$(1)'"; \
+    echo "verilog_design2_top: '$(1)'"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call libs_slow,$(1)),'$(lib)'))]"; \
+    echo "mode: replace"; \
+    echo "golden_x: free"; \
+    echo "coarse_cells: true"; \
+    echo "clock: [$(subst $(space),$(comma) ,$($(1)_CLOCKS))]"; \
+    echo "control_rule: off"; \
+    echo "constants: {$(SCAN_ENABLE): 0}"; \
+    echo "hints: ['$(realpath build)/$(1)/synth_stages']"; \
+    echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+    echo "threads: $(THREADS)"; \
+    echo "report_json: 'report.json'"; \
+  } > $(call equiv_dir,$(1))/job.yaml && \
+  cd $(call equiv_dir,$(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -5 $(call equiv_dir,$(1))/equiv.log; exit $$status
+
+comma := ,
+space := $(empty) $(empty)
+EQUIV_BUDGET ?= 1200
