@@ -1,0 +1,135 @@
+# Angara-DSK implementation
+
+.DEFAULT_GOAL := ci-flow
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case picture \
+  top-place top-check top-picture clean
+
+include tools/tools.mk
+
+# Kit views
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LIB_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_ENABLE := scan_en
+CORNERS := slow typ fast
+
+# The constraints source the sign-off command's procs for port budgets
+SDC_PROCS_DIR := /opt/signoff
+SDC_PROCS := $(SDC_PROCS_DIR)/sdc.tcl
+
+# Partition
+dsk_adc_RTL := $(sort $(wildcard rtl/common/*.sv rtl/adc/*.sv))
+dsk_adc_SDC ?= constraints/dsk_adc/func.sdc
+dsk_adc_MACROS := RM_IHPSG13_2P_256x16_c2_bm_bist
+dsk_adc_PARTITIONS :=
+dsk_adc_CLOCKS := core_clk link_clk ring_clk
+
+# Top
+angara_dsk_RTL := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+angara_dsk_SDC ?= constraints/angara_dsk/func.sdc
+angara_dsk_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+angara_dsk_PARTITIONS := dsk_adc
+angara_dsk_CLOCKS := core_clk link0_clk link1_clk link2_clk link3_clk ring_clk tck
+
+# The standard cells come first, since the first library sets the units
+libs_slow = $(CELL_LIB_slow) \
+  $(foreach macro,$($(1)_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
+  $(foreach part,$($(1)_PARTITIONS),build/$(part)/abstract/$(part)_slow.lib)
+sdc_files = $(wildcard $(dir $($(1)_SDC))*.sdc) $(SDC_PROCS)
+flow_lib = $(wildcard flow/lib/*.tcl) flow/$(1)/setup.tcl
+abstract_views = $(foreach part,$($(1)_PARTITIONS),build/$(part)/abstract/$(part).lef \
+  $(foreach corner,$(CORNERS),build/$(part)/abstract/$(part)_$(corner).lib))
+
+# Stage keys
+# A key holds the hash of a stage's inputs and changes only when their
+# content does, so a stage reruns only when that happens.
+define stage_key
+build/$(1)/$(2).key: $(3) FORCE
+	@mkdir -p $$(@D)/reports
+	@{ echo '$(4)'; cat $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Stages of one level
+define level_rules
+$(call stage_key,$(1),synth,$($(1)_RTL) $(call sdc_files,$(1)) tools/synth.tcl \
+  tools/tools.mk $(call libs_slow,$(1)))
+$(call stage_key,$(1),floorplan,build/$(1)/synth.v $(call sdc_files,$(1)) \
+  $(call flow_lib,$(1)) $(call abstract_views,$(1)) flow/$(1)/floorplan.tcl \
+  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl)
+$(call stage_key,$(1),pdn,build/$(1)/1_floorplan.odb $(call flow_lib,$(1)) flow/scripts/pdn.tcl)
+$(call stage_key,$(1),place,build/$(1)/2_pdn.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl)
+
+build/$(1)/synth.v: build/$(1)/synth.key
+	$$(call synth_run,$(1),$($(1)_SDC),$$@,$(call libs_slow,$(1)),$($(1)_RTL))
+	$$(call synth_check,$$@)
+
+build/$(1)/1_floorplan.odb: build/$(1)/floorplan.key
+	$$(call pnr_run,$(1),flow/scripts/floorplan.tcl,build/$(1)/floorplan.log)
+
+build/$(1)/2_pdn.odb: build/$(1)/pdn.key
+	$$(call pnr_run,$(1),flow/scripts/pdn.tcl,build/$(1)/pdn.log)
+
+build/$(1)/3_place.odb: build/$(1)/place.key
+	$$(call pnr_run,$(1),flow/scripts/place.tcl,build/$(1)/place.log)
+endef
+
+$(eval $(call level_rules,dsk_adc))
+$(eval $(call level_rules,angara_dsk))
+
+# Partition abstract, one session a corner
+$(eval $(call stage_key,dsk_adc,abstract,build/dsk_adc/3_place.odb \
+  $(call sdc_files,dsk_adc) $(call flow_lib,dsk_adc) flow/scripts/abstract.tcl))
+
+build/dsk_adc/abstract/dsk_adc_%.lib: build/dsk_adc/abstract.key
+	@mkdir -p $(@D)
+	FLOW_CORNER=$* $(call pnr_run,dsk_adc,flow/scripts/abstract.tcl,build/dsk_adc/abstract_$*.log)
+
+build/dsk_adc/abstract/dsk_adc.lef: build/dsk_adc/abstract/dsk_adc_slow.lib
+
+# Synthesis through placement of the partition, held to the flow's own checks
+ci-flow: build/dsk_adc/3_place.odb check-floorplan
+
+# Floorplan and scan targets of the placed partition
+check-floorplan: build/dsk_adc/3_place.odb
+	FLOW_BLOCK=dsk_adc CHECK_SETTINGS=flow/dsk_adc/setup.tcl \
+	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check must reject a south macro that faces away from the core
+check-floorplan-case:
+	@mkdir -p build/dsk_adc
+	FLOW_BLOCK=dsk_adc CHECK_SETTINGS=flow/dsk_adc/setup.tcl \
+	  CHECK_FLOORPLAN=tests/cases/floorplan_south_macro_r0.def \
+	  CHECK_PLACED=tests/cases/floorplan_south_macro_r0.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/dsk_adc/check_case.log 2>&1; \
+	  test $$? -eq 1 && grep -q "MISS south macro line_south in R0" build/dsk_adc/check_case.log \
+	  || { cat build/dsk_adc/check_case.log; exit 1; }
+
+# Placed partition netlist against the RTL
+equiv: build/dsk_adc/3_place.odb
+	$(call equiv_run,dsk_adc)
+
+picture: build/dsk_adc/3_place.odb
+	FLOW_BLOCK=dsk_adc PICTURE_DEF=build/dsk_adc/3_place.def PICTURE_PNG=build/dsk_adc/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Top through placement, on the partition's placed abstract
+top-place: build/angara_dsk/3_place.odb
+
+top-check: build/angara_dsk/3_place.odb
+	FLOW_BLOCK=angara_dsk CHECK_SETTINGS=flow/angara_dsk/setup.tcl \
+	  CHECK_PLACED=build/angara_dsk/3_place.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+top-picture: build/angara_dsk/3_place.odb
+	FLOW_BLOCK=angara_dsk PICTURE_DEF=build/angara_dsk/3_place.def \
+	  PICTURE_PNG=build/angara_dsk/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+clean:
+	rm -rf build/dsk_adc build/angara_dsk

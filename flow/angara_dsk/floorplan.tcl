@@ -1,0 +1,121 @@
+# angara_dsk die, partitions, macros and pins
+
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Partitions, found by master and ordered by name, u_adc0 first
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $block(partitions)} {
+    lappend partitions [list [$inst getName] $inst]
+  }
+}
+set partitions [lsort -index 0 $partitions]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found [llength $partitions]"
+}
+set part_master [[lindex $partitions 0 1] getMaster]
+set part_width [um [$part_master getWidth]]
+set part_height [um [$part_master getHeight]]
+set channel [expr {$block(channel_rows) * $kit(row_height)}]
+
+# Core size
+# The column of partitions sets the height. The width is the column, the
+# macro-free corridor east of it, the widest macro and room for the east
+# port registers.
+set widest 0.0
+foreach master $block(macros) {
+  set widest [expr {max($widest, [um [[$db findMaster $master] getWidth]])}]
+}
+set core_width [expr {$part_width + $block(corridor) + $widest + $block(east_margin)}]
+set core_height [expr {4 * $part_height + 3 * $channel}]
+set rows [expr {int(ceil($core_height / $kit(row_height) - 1e-6))}]
+set sites [expr {int(ceil($core_width / $kit(site_width)))}]
+puts [format "floorplan: partitions %.2f x %.2f um, core %d rows x %d sites" \
+  $part_width $part_height $rows $sites]
+
+initialize_floorplan -site $kit(site) -rows $rows -sites $sites -core_space $block(core_space)
+kit_make_tracks
+set_routing_layers -signal $block(signal_layers) -clock $block(signal_layers)
+
+set block_db [ord::get_db_block]
+set core [$block_db getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+
+# Partition column against the west edge
+set index 0
+foreach entry $partitions {
+  set inst [lindex $entry 1]
+  set y [expr {$core_uy - ($index + 1) * $part_height - $index * $channel}]
+  place_macro -macro_name [$inst getName] -orientation R0 -location [list $core_lx $y] -exact
+  $inst setPlacementStatus FIRM
+  set part_y($index) $y
+  incr index
+}
+set strip_x [expr {$core_lx + $part_width + $block(corridor)}]
+
+# Coefficient table at the north end of the strip
+# Both macros face south. The gap between them takes the upper macro's pins.
+set coefficient {}
+set capture {}
+foreach inst [$block_db getInsts] {
+  switch -- [[$inst getMaster] getName] \
+    $block(coefficient_macro) {lappend coefficient [list [$inst getName] $inst]} \
+    $block(capture_macro) {lappend capture [list [$inst getName] $inst]}
+}
+set y $core_uy
+foreach entry [lsort -index 0 $coefficient] {
+  set inst [lindex $entry 1]
+  set y [expr {$y - [um [[$inst getMaster] getHeight]]}]
+  place_macro -macro_name [$inst getName] -orientation R0 -location [list $strip_x $y]
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $block(macro_gap)}]
+}
+
+# Capture buffer at the south end, both macros facing north
+set y $core_ly
+foreach entry [lsort -index 0 $capture] {
+  set inst [lindex $entry 1]
+  place_macro -macro_name [$inst getName] -orientation MX -location [list $strip_x $y]
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + [um [[$inst getMaster] getHeight]] + $block(macro_gap)}]
+}
+
+# Keep-outs
+cut_rows -halo_width_x $block(halo_x) -halo_width_y $block(halo_y)
+
+# Pins
+# Each link enters at its partition's link pins, and each partition's lanes
+# leave the east edge at the height of its lane pins, so both run straight.
+lassign $block(link_band) link_low link_high
+lassign $block(lane_band) lane_low lane_high
+for {set part 0} {$part < 4} {incr part} {
+  set_io_pin_constraint -pin_names [get_ports "link${part}_*"] \
+    -region left:[expr {$part_y($part) + $link_low}]-[expr {$part_y($part) + $link_high}]
+  set lanes {}
+  for {set bit [expr {24 * $part}]} {$bit < 24 * ($part + 1)} {incr bit} {
+    lappend lanes [get_ports "out_data\[$bit\]"]
+  }
+  set_io_pin_constraint -pin_names $lanes \
+    -region right:[expr {$part_y($part) + $lane_low}]-[expr {$part_y($part) + $lane_high}]
+}
+set middle [expr {($core_ly + $core_uy) / 2}]
+set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n out_valid}] \
+  -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
+foreach {edge region} {north top south bottom} {
+  set names {}
+  foreach {pattern side} $block(pin_edges) {
+    if {$side eq $edge} {
+      lappend names $pattern
+    }
+  }
+  set_io_pin_constraint -pin_names [get_ports $names] -region $region:*
+}
+place_pins -hor_layers $block(pin_layer) -ver_layers Metal2 -corner_avoidance 10

@@ -1,0 +1,61 @@
+# angara_dsk settings by stage of the flow
+
+set block(name) angara_dsk
+set block(macros) {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set block(partitions) {dsk_adc}
+set block(coefficient_macro) RM_IHPSG13_1P_64x64_c2_bm_bist
+set block(capture_macro) RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Floorplan
+# Partitions stand in a column on the west edge, u_adc0 at the north end. A
+# channel of ten rows (37.8 um) keeps within the 40 um limit and leaves the
+# partitions on the row grid.
+set block(core_space) {3.78 3.78 4.80 4.80}
+set block(channel_rows) 10
+set block(corridor) 120.0
+set block(east_margin) 60.0
+set block(macro_gap) 40.0
+set block(signal_layers) Metal2-Metal5
+set block(pin_layer) Metal3
+set block(halo_x) 10.0
+set block(halo_y) 10.0
+
+# Pin edges, first match wins, the rest on the east edge
+set block(pin_edges) {
+  link* west
+  step_fire north ring_* north
+  tck south tms south tdi south tdo south trst_n south
+  test_mode south scan_* south
+}
+
+# Partition pin bands as placed in the partition, from its bottom edge (um)
+set block(link_band) {151 567}
+set block(lane_band) {300 520}
+
+# Power grid
+set block(supply_layer) TopMetal2
+set block(rail_width) 0.44
+set block(strap_width) 2.2
+set block(strap_pitch) 50.4
+set block(strap_offset) 12.0
+set block(top_strap_width) 5.0
+set block(top_strap_pitch) 60.0
+set block(top_strap_offset) 20.0
+set block(macro_strap_width) 2.0
+set block(macro_strap_pitch) 12.0
+set block(macro_strap_offset) 4.0
+
+# Placement
+set block(density) 0.60
+
+# Scan
+# The top's own flops form chains 16 and 17. Chains 0 to 15 run through the
+# partitions.
+set block(scan_chains) 2
+set block(scan_first_port) 16
+set block(scan_max_length) 1000
+set block(scan_enable) scan_en
+set block(scan_in) scan_in
+set block(scan_out) scan_out
+set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$*}
+set block(lockup_latch) sg13g2_dllrq_1

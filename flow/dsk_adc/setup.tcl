@@ -1,0 +1,54 @@
+# dsk_adc settings by stage of the flow
+
+set block(name) dsk_adc
+set block(macros) {RM_IHPSG13_2P_256x16_c2_bm_bist}
+set block(partitions) {}
+set block(delay_line) RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# Floorplan
+set block(utilization) 0.53
+set block(aspect) 1.5
+set block(core_space) {3.78 3.78 4.80 4.80}
+set block(signal_layers) Metal2-Metal5
+set block(pin_layer) Metal3
+set block(west_pins) {link_*}
+
+# Lane outputs sit 300 to 520 um above the bottom edge. At the top that keeps
+# them clear of the capture macros beside u_adc3 and the coefficient macros
+# beside u_adc0.
+set block(lane_pins) {out_*}
+set block(lane_band) {300 520}
+
+# The read data register has to sit at the macro pins, so the pin side keeps
+# only a narrow keep-out. Across, the keep-out leaves room for the channel's
+# wiring into the filter.
+set block(halo_x) 20.0
+set block(halo_y) 10.0
+
+# Power grid
+set block(supply_layer) TopMetal1
+set block(rail_width) 0.44
+set block(strap_width) 2.2
+set block(strap_pitch) 50.4
+set block(strap_offset) 12.0
+set block(macro_strap_width) 2.0
+set block(macro_strap_pitch) 12.0
+set block(macro_strap_offset) 4.0
+
+# Placement
+set block(density) 0.62
+
+# Scan
+set block(scan_chains) 4
+set block(scan_first_port) 0
+set block(scan_max_length) 1000
+set block(scan_enable) scan_en
+set block(scan_in) scan_in
+set block(scan_out) scan_out
+set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$*}
+set block(lockup_latch) sg13g2_dllrq_1
+
+# Abstract for the top
+# Until the partition is routed, the top works from the placed database, so
+# the views' delays are estimates.
+set block(abstract_stage) 3_place

@@ -1,0 +1,41 @@
+# Abstract of a hardened partition: LEF and one Liberty view per session
+# Each corner is written in a session that loads only that corner, because
+# with several loaded the fast view takes the slow corner's clock-to-output
+# and hides hold misses at the top.
+
+set flow(block) $::env(FLOW_BLOCK)
+set flow(build) $::env(FLOW_BUILD)
+set corner $::env(FLOW_CORNER)
+source flow/lib/kit.tcl
+source flow/lib/scan.tcl
+source flow/$flow(block)/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# Constraints without driving cells
+# The views are read at the top with its own drivers. A driving cell here
+# would count into every arc of the model.
+set abstract_dir $flow(build)/abstract
+set sdc_dir $abstract_dir/sdc_$corner
+file mkdir $sdc_dir
+foreach path [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
+  set source_file [open $path]
+  set copy [open $sdc_dir/[file tail $path] w]
+  foreach line [split [read $source_file] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $copy $line
+    }
+  }
+  close $source_file
+  close $copy
+}
+
+kit_read_views $block(macros) $corner
+read_db $flow(build)/$block(abstract_stage).odb
+read_sdc $sdc_dir/[file tail $::env(FLOW_SDC)]
+kit_wire_rc
+estimate_parasitics -placement
+
+write_timing_model -library_name $block(name)_$corner $abstract_dir/$block(name)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$block(name).lef
+}
