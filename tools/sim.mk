@@ -1,0 +1,14 @@
+# Simulator command lines for the gate-level checks. The check scripts add
+# the file list as the last argument.
+
+SIM_TOOL := poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+
+SIM_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Netlist run from an unknown start, with the cells' specify blocks off:
+# $(call sim_netlist_run,TOP)
+sim_netlist_run = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  -nospecify +define+FUNCTIONAL --top $(1) -f
