@@ -75,6 +75,24 @@ build/$(1)/2_pdn.odb: build/$(1)/pdn.key
 
 build/$(1)/3_place.odb: build/$(1)/place.key
 	$$(call pnr_run,$(1),flow/scripts/place.tcl,build/$(1)/place.log)
+
+$(call stage_key,$(1),tree,build/$(1)/3_place.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/clock_trunks.tcl)
+$(call stage_key,$(1),cts,build/$(1)/4_1_tree.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  flow/scripts/clock_repair.tcl flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
+
+build/$(1)/4_1_tree.odb: build/$(1)/tree.key
+	$$(call pnr_run,$(1),flow/scripts/clock.tcl,build/$(1)/tree.log)
+
+build/$(1)/4_cts.odb: build/$(1)/cts.key
+	$$(call pnr_run,$(1),flow/scripts/clock_repair.tcl,build/$(1)/cts.log)
+
+$(call stage_key,$(1),route,build/$(1)/4_cts.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  $(call abstract_views,$(1)) flow/scripts/route.tcl flow/scripts/partition_diodes.tcl \
+  flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
+
+build/$(1)/5_route.odb: build/$(1)/route.key
+	$$(call pnr_run,$(1),flow/scripts/route.tcl,build/$(1)/route.log)
 endef
 
 $(eval $(call level_rules,dsk_adc))
@@ -133,3 +151,6 @@ top-picture: build/angara_dsk/3_place.odb
 
 clean:
 	rm -rf build/dsk_adc build/angara_dsk
+
+include checks.mk
+include ci.mk

@@ -57,5 +57,5 @@ set block(scan_max_length) 1000
 set block(scan_enable) scan_en
 set block(scan_in) scan_in
 set block(scan_out) scan_out
-set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$*}
+set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$* *.meta\[*\]$*}
 set block(lockup_latch) sg13g2_dllrq_1

@@ -1,0 +1,13 @@
+# Checks run on every landing
+
+.PHONY: ci ci-bench ci-early
+
+ci: ci-bench ci-flow equiv check-floorplan-case ci-early
+
+ci-bench:
+	signoff run signoff/angara_dsk.toml --only lock,design,bench --out build/ci/angara_dsk_bench
+	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
+
+ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v
+	signoff run signoff/dsk_adc.toml --early build/dsk_adc/3_place.def --out build/ci/dsk_adc_early
+	signoff run signoff/angara_dsk.toml --early build/angara_dsk/synth.v --out build/ci/angara_dsk_early
