@@ -21,6 +21,13 @@ sdc = ["constraints/dsk_adc/mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The top's macros, which the top's testbench needs around this partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # Pin budgets, derived from the top's port budgets. Every pin but clocks, resets and
 # test controls is registered next to it, so the top gets most of each period.
 [[timing.port]]

@@ -1,0 +1,661 @@
+#!/usr/bin/env python3
+"""Static IR drop and supply electromigration at 1.25 times peak power."""
+
+import argparse
+import csv
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# The LEF's DC limits are for the kit's reference lifetime. 15 years at a
+# 110 C junction halves them, and we then allow 70% of what is left.
+LIFETIME_DERATE = 0.5
+EM_SHARE = 0.7
+BIN_UM = 20.0
+TOLERANCE_UM = 0.002
+VIA_REACH_UM = 1.5
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+PIN_KINDS = {"cell pin", "macro pin", "block pin"}
+
+
+class CannotRun(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise CannotRun(f"{where}: '{text}' is not a number") from None
+
+
+# Technology and cell LEF
+
+class Lef:
+    def __init__(self):
+        self.order = []
+        self.kind = {}
+        self.width = {}
+        self.limit = {}
+        self.unparsed_limit = {}
+        self.via_cuts = {}
+        self.via_layers = {}
+        self.macros = {}
+
+    def read(self, path):
+        text = Path(path).read_text()
+        lines = [re.sub(r"#.*", "", line).strip() for line in text.splitlines()]
+        index = 0
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:1] == ["PROPERTYDEFINITIONS"]:
+                index = skip_to_end(lines, index, "PROPERTYDEFINITIONS")
+            elif len(words) == 2 and words[0] == "LAYER":
+                index = self._layer(lines, index, words[1], path)
+            elif len(words) >= 2 and words[0] == "VIA":
+                index = self._via(lines, index, words[1])
+            elif len(words) >= 2 and words[0] == "MACRO":
+                index = self._macro(lines, index, words[1], path)
+            elif len(words) >= 2 and words[0] in ("VIARULE", "SITE", "NONDEFAULTRULE"):
+                index = skip_to_end(lines, index, words[1])
+
+    def _layer(self, lines, index, name, path):
+        self.order.append(name)
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                return index
+            if words[:1] == ["TYPE"] and len(words) >= 2:
+                self.kind[name] = words[1]
+            elif words[:1] == ["WIDTH"] and len(words) == 3 and words[2] == ";":
+                self.width.setdefault(name, number(words[1], f"{path} layer {name}"))
+            elif words[:1] == ["DCCURRENTDENSITY"]:
+                if len(words) == 4 and words[1] == "AVERAGE" and words[3] == ";":
+                    self.limit[name] = number(words[2], f"{path} layer {name}")
+                else:
+                    self.unparsed_limit[name] = lines[index - 1]
+        raise CannotRun(f"{path}: layer {name} has no END")
+
+    def _via(self, lines, index, name):
+        cuts = defaultdict(int)
+        layer = None
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                self.via_cuts[name] = dict(cuts)
+                return index
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] in (["RECT"], ["POLYGON"]) and layer:
+                cuts[layer] += 1
+        return index
+
+    def _macro(self, lines, index, name, path):
+        macro = {"size": (0.0, 0.0), "class": "", "pins": defaultdict(list)}
+        pin = None
+        layer = None
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                self.macros[name] = macro
+                return index
+            if words[:1] == ["CLASS"] and len(words) >= 2 and not pin:
+                macro["class"] = words[1]
+            elif words[:1] == ["SIZE"] and len(words) >= 4:
+                macro["size"] = (number(words[1], path), number(words[3], path))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["OBS"]:
+                pin = None
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"]:
+                values = [number(word, f"{path} macro {name}") for word in words[1:5]]
+                macro["pins"][pin].append((layer, *values))
+            elif pin and words[:1] == ["POLYGON"]:
+                values = [number(word, f"{path} macro {name}") for word in words[1:] if word != ";"]
+                xs, ys = values[0::2], values[1::2]
+                macro["pins"][pin].append((layer, min(xs), min(ys), max(xs), max(ys)))
+        raise CannotRun(f"{path}: macro {name} has no END")
+
+    def cut_between(self, lower, upper):
+        if lower not in self.order or upper not in self.order:
+            return None
+        low, high = sorted((self.order.index(lower), self.order.index(upper)))
+        between = [name for name in self.order[low + 1:high] if self.kind.get(name) == "CUT"]
+        return between[0] if len(between) == 1 else None
+
+
+def skip_to_end(lines, index, name):
+    while index < len(lines):
+        if lines[index].replace(";", " ").split()[:2] == ["END", name]:
+            return index + 1
+        index += 1
+    return index
+
+
+# DEF: supply wiring, vias, placed cells and supply pins
+
+def transform(orient, x, y, width, height):
+    if orient == "N":
+        return x, y
+    if orient == "S":
+        return width - x, height - y
+    if orient == "FN":
+        return width - x, y
+    if orient == "FS":
+        return x, height - y
+    raise CannotRun(f"orientation {orient} is not handled")
+
+
+def placed_box(orient, box, size, origin):
+    width, height = size
+    x1, y1 = transform(orient, box[0], box[1], width, height)
+    x2, y2 = transform(orient, box[2], box[3], width, height)
+    return (origin[0] + min(x1, x2), origin[1] + min(y1, y2),
+            origin[0] + max(x1, x2), origin[1] + max(y1, y2))
+
+
+class Def:
+    def __init__(self, path, lef):
+        self.path = path
+        self.lef = lef
+        self.scale = 1000.0
+        self.vias = {}
+        self.components = {}
+        self.supplies = {}
+        self.connections = defaultdict(list)
+        self.wires = []
+        self.via_shapes = []
+        self.pins = []
+        self._read()
+
+    def _sections(self):
+        text = Path(self.path).read_text()
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        if not units:
+            raise CannotRun(f"{self.path}: no UNITS DISTANCE MICRONS")
+        self.scale = float(units.group(1))
+        found = {}
+        for name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"):
+            match = re.search(rf"^\s*{name}\s+\d+\s*;(.*?)^\s*END\s+{name}\b", text, re.S | re.M)
+            found[name] = match.group(1) if match else ""
+        if not found["SPECIALNETS"]:
+            raise CannotRun(f"{self.path}: no SPECIALNETS section")
+        return found
+
+    def _read(self):
+        sections = self._sections()
+        for statement in sections["VIAS"].split(";"):
+            words = statement.split()
+            if words:
+                self._via(words)
+        for statement in sections["COMPONENTS"].split(";"):
+            words = statement.split()
+            if len(words) >= 3 and words[0] == "-":
+                self._component(words)
+        for statement in sections["SPECIALNETS"].split(";"):
+            words = statement.split()
+            if len(words) >= 2 and words[0] == "-":
+                self._special_net(words)
+        for statement in sections["PINS"].split(";"):
+            words = statement.split()
+            if len(words) >= 2 and words[0] == "-":
+                self._pin(words)
+        self._cell_pins()
+
+    def um(self, text):
+        return number(text, self.path) / self.scale
+
+    def _via(self, words):
+        name = words[1]
+        options = " ".join(words[2:])
+        if "+ PATTERN" in options or "+ POLYGON" in options:
+            raise CannotRun(f"{self.path}: via {name} uses a form that is not handled")
+        if "+ VIARULE" in options:
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", options)
+            cut = re.search(r"\+ CUTSIZE (\S+) (\S+)", options)
+            spacing = re.search(r"\+ CUTSPACING (\S+) (\S+)", options)
+            enclosure = re.search(r"\+ ENCLOSURE (\S+) (\S+) (\S+) (\S+)", options)
+            rowcol = re.search(r"\+ ROWCOL (\S+) (\S+)", options)
+            if not (layers and cut and spacing and enclosure):
+                raise CannotRun(f"{self.path}: via {name} lacks LAYERS, CUTSIZE, CUTSPACING or ENCLOSURE")
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+            cut_x, cut_y = self.um(cut.group(1)), self.um(cut.group(2))
+            space_x, space_y = self.um(spacing.group(1)), self.um(spacing.group(2))
+            reach = max(self.um(value) for value in enclosure.groups())
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2 + reach
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + reach
+            bottom, cut_layer, top = layers.groups()
+            self.vias[name] = (bottom, cut_layer, top, rows * columns, (-half_x, -half_y, half_x, half_y))
+            return
+        rects = re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", options)
+        if not rects:
+            raise CannotRun(f"{self.path}: via {name} has no cuts that can be read")
+        self.vias[name] = self._via_from_rects(name, [(layer, *map(self.um, values)) for layer, *values in rects])
+
+    def _via_from_rects(self, name, rects):
+        layers = {layer for layer, *_ in rects}
+        cuts = [layer for layer in layers if self.lef.kind.get(layer) == "CUT"]
+        metals = sorted((layer for layer in layers if self.lef.kind.get(layer) == "ROUTING"), key=self.lef.order.index)
+        if len(cuts) != 1 or len(metals) != 2:
+            raise CannotRun(f"via {name}: layers {sorted(layers)} are not one cut between two metals")
+        box = (min(r[1] for r in rects), min(r[2] for r in rects), max(r[3] for r in rects), max(r[4] for r in rects))
+        count = sum(1 for layer, *_ in rects if layer == cuts[0])
+        return (metals[0], cuts[0], metals[1], count, box)
+
+    def via_definition(self, name):
+        if name in self.vias:
+            return self.vias[name]
+        if name in self.lef.via_cuts:
+            return None
+        raise CannotRun(f"{self.path}: via {name} is defined in neither the DEF nor a LEF")
+
+    def _component(self, words):
+        name, master = words[1], words[2]
+        text = " ".join(words[3:])
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", text)
+        if placed:
+            self.components[name] = (master, (self.um(placed.group(1)), self.um(placed.group(2))), placed.group(3))
+
+    def _special_net(self, words):
+        net = words[1]
+        index = 2
+        while index < len(words) and words[index] == "(":
+            self.connections[net].append((words[index + 1], words[index + 2]))
+            index += 4
+        use = re.search(r"\+ USE (\S+)", " ".join(words))
+        self.supplies[net] = use.group(1) if use else "POWER"
+        while index < len(words):
+            word = words[index]
+            if word == "+" and index + 1 < len(words) and words[index + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                index += 3 if words[index + 1] == "SHIELD" else 2
+                index = self._wiring(net, words, index)
+            else:
+                index += 1
+
+    def _wiring(self, net, words, index):
+        while index < len(words):
+            if words[index] == "+" and words[index + 1] == "RECT":
+                layer = words[index + 2]
+                values = [self.um(words[index + position]) for position in (4, 5, 8, 9)]
+                box = (min(values[0], values[2]), min(values[1], values[3]), max(values[0], values[2]), max(values[1], values[3]))
+                self.wires.append((net, layer, box, min(box[2] - box[0], box[3] - box[1]), "rect"))
+                index += 11
+                continue
+            if words[index] == "+" and words[index + 1] in ("POLYGON", "VIA"):
+                raise CannotRun(f"{self.path}: net {net} has + {words[index + 1]} wiring, which is not handled")
+            if words[index] == "NEW":
+                index += 1
+            if index + 1 >= len(words) or words[index] == "+":
+                return index
+            layer, width = words[index], self.um(words[index + 1])
+            index += 2
+            kind = "wire"
+            points = []
+            while index < len(words) and words[index] not in ("NEW",):
+                word = words[index]
+                if word == "+":
+                    option = words[index + 1]
+                    if option == "SHAPE":
+                        kind = words[index + 2].lower()
+                        index += 3
+                    elif option in ("STYLE", "MASK"):
+                        index += 3
+                    else:
+                        break
+                elif word == "(":
+                    end = words.index(")", index)
+                    values = words[index + 1:end]
+                    last = points[-1] if points else (None, None, None)
+                    x = last[0] if values[0] == "*" else self.um(values[0])
+                    y = last[1] if values[1] == "*" else self.um(values[1])
+                    extension = self.um(values[2]) if len(values) > 2 else width / 2
+                    if x is None or y is None:
+                        raise CannotRun(f"{self.path}: net {net} starts a path with '*'")
+                    points.append((x, y, extension))
+                    index = end + 1
+                elif word == "MASK":
+                    index += 2
+                elif word == "DO":
+                    columns, rows = int(words[index + 1]), int(words[index + 3])
+                    step_x, step_y = self.um(words[index + 5]), self.um(words[index + 6])
+                    name, base_x, base_y = self.via_shapes.pop()[1:4]
+                    for column in range(columns):
+                        for row in range(rows):
+                            self._place_via(net, name, base_x + column * step_x, base_y + row * step_y)
+                    index += 7
+                else:
+                    if not points:
+                        raise CannotRun(f"{self.path}: net {net} places via {word} before any point")
+                    self._place_via(net, word, points[-1][0], points[-1][1])
+                    index += 1
+                    if index < len(words) and words[index] in ORIENTATIONS:
+                        index += 1
+            for start, end in zip(points, points[1:]):
+                self._segment(net, layer, width, kind, start, end)
+        return index
+
+    def _segment(self, net, layer, width, kind, start, end):
+        half = width / 2
+        if start[1] == end[1]:
+            box = (min(start[0], end[0]) - start[2], start[1] - half, max(start[0], end[0]) + end[2], start[1] + half)
+        elif start[0] == end[0]:
+            box = (start[0] - half, min(start[1], end[1]) - start[2], start[0] + half, max(start[1], end[1]) + end[2])
+        else:
+            raise CannotRun(f"{self.path}: net {net} has a diagonal wire on {layer}")
+        self.wires.append((net, layer, box, width, kind))
+
+    def _place_via(self, net, name, x, y):
+        definition = self.via_definition(name)
+        if definition is None:
+            cuts = self.lef.via_cuts[name]
+            cut_layers = [layer for layer in cuts if self.lef.kind.get(layer) == "CUT"]
+            if len(cut_layers) != 1:
+                raise CannotRun(f"LEF via {name} has no single cut layer")
+            metals = sorted((layer for layer in cuts if self.lef.kind.get(layer) == "ROUTING"), key=self.lef.order.index)
+            definition = (metals[0], cut_layers[0], metals[-1], cuts[cut_layers[0]], (-0.5, -0.5, 0.5, 0.5))
+        bottom, cut, top, count, box = definition
+        self.via_shapes.append((net, name, x, y, bottom, cut, top, count,
+                                (x + box[0], y + box[1], x + box[2], y + box[3])))
+
+    def _pin(self, words):
+        text = " ".join(words)
+        net = re.search(r"\+ NET (\S+)", text)
+        if not net or net.group(1) not in self.supplies:
+            return
+        for port in re.split(r"\+ PORT", text)[1:] or [text]:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", port) or \
+                re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", text)
+            if not place:
+                raise CannotRun(f"{self.path}: supply pin {words[1]} is not placed")
+            origin = (self.um(place.group(1)), self.um(place.group(2)))
+            for layer, *values in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (\S+) (\S+) \) \( (\S+) (\S+) \)", port):
+                x1, y1, x2, y2 = map(self.um, values)
+                box = placed_box(place.group(3), (x1, y1, x2, y2), (0.0, 0.0), origin)
+                self.pins.append((net.group(1), layer, box, min(box[2] - box[0], box[3] - box[1]), "block pin"))
+
+    def _cell_pins(self):
+        for net, pairs in self.connections.items():
+            for component, pin in pairs:
+                names = self.components if component == "*" else [component]
+                for name in names:
+                    if name not in self.components:
+                        continue
+                    master, origin, orient = self.components[name]
+                    macro = self.lef.macros.get(master)
+                    if macro is None:
+                        raise CannotRun(f"no LEF for {master}, placed as {name}")
+                    for layer, *box in macro["pins"].get(pin, []):
+                        placed = placed_box(orient, box, macro["size"], origin)
+                        self.pins.append((net, layer, placed, min(placed[2] - placed[0], placed[3] - placed[1]),
+                                          "cell pin" if macro["class"] == "CORE" else "macro pin"))
+
+
+# Spatial lookup
+
+class Bins:
+    def __init__(self):
+        self.bins = defaultdict(list)
+
+    def add(self, key, box, item, margin=TOLERANCE_UM):
+        for bx in range(int(math.floor((box[0] - margin) / BIN_UM)), int(math.floor((box[2] + margin) / BIN_UM)) + 1):
+            for by in range(int(math.floor((box[1] - margin) / BIN_UM)), int(math.floor((box[3] + margin) / BIN_UM)) + 1):
+                self.bins[(key, bx, by)].append(item)
+
+    def at(self, key, x, y):
+        return self.bins.get((key, int(math.floor(x / BIN_UM)), int(math.floor(y / BIN_UM))), [])
+
+
+def inside(box, x, y):
+    return box[0] - TOLERANCE_UM <= x <= box[2] + TOLERANCE_UM and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM
+
+
+# Current rows onto shapes
+
+def read_rows(path):
+    rows = []
+    unread = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        expected = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+        if header is None or [item.strip() for item in header] != expected:
+            raise CannotRun(f"{path}: the header is not {','.join(expected)}")
+        for line, row in enumerate(reader, start=2):
+            try:
+                if len(row) != 7:
+                    raise ValueError
+                rows.append((row[0].strip(), float(row[1]), float(row[2]), row[3].strip(),
+                             float(row[4]), float(row[5]), float(row[6])))
+            except ValueError:
+                unread.append(f"{path}:{line}: {','.join(row)}")
+    return rows, unread
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--ir", required=True, help="folder with NET.current.csv and NET.voltage.csv")
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF that the solver ran on")
+    parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell and macro LEFs")
+    parser.add_argument("--supply", type=float, required=True, help="voltage of the power nets in the files (V)")
+    parser.add_argument("--drop-limit", type=float, required=True, help="static drop limit at the scaled power (%% of supply)")
+    parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
+    parser.add_argument("--report", required=True, help="file for every shape and via")
+    parser.add_argument("--level", default="", help="name in the summary lines")
+    options = parser.parse_args()
+    label = f"ir_em {options.level}".strip()
+    try:
+        failures, summary = check(options)
+    except (CannotRun, OSError) as error:
+        print(f"FAIL {label}: {error}")
+        return 1
+    except Exception as error:
+        print(f"FAIL {label}: the check stopped on {type(error).__name__}: {error}")
+        return 1
+    print("\n".join(summary))
+    if failures:
+        for failure in failures[:20]:
+            print(f"FAIL {label}: {failure}")
+        if len(failures) > 20:
+            print(f"FAIL {label}: and {len(failures) - 20} more")
+        return 1
+    print(f"PASS {label}: drop and current within limits at {options.scale:g} times peak power")
+    return 0
+
+
+def check(options):
+    lef = Lef()
+    for path in options.lef:
+        lef.read(path)
+    if not lef.order:
+        raise CannotRun(f"{options.lef[0]} has no layers")
+    layout = Def(options.def_path, lef)
+    ir_folder = Path(options.ir)
+
+    failures = []
+    summary = []
+    table = [["net", "kind", "layer", "x1_um", "y1_um", "x2_um", "y2_um", "width_um", "cuts",
+              "current_ma", "limit_ma", "ratio", "worst_x_um", "worst_y_um"]]
+    share = LIFETIME_DERATE * EM_SHARE
+
+    shapes = Bins()
+    grid = []
+    for net, layer, box, width, kind in layout.wires:
+        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "current": None})
+        shapes.add((net, layer), box, grid[-1])
+    for net, layer, box, width, kind in layout.pins:
+        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "current": None})
+        shapes.add((net, layer), box, grid[-1])
+    vias = Bins()
+    placed_vias = []
+    for net, name, x, y, bottom, cut, top, count, box in layout.via_shapes:
+        placed_vias.append({"net": net, "name": name, "x": x, "y": y, "layer": cut, "box": box,
+                            "cuts": count, "current": None})
+        vias.add((net, cut), box, placed_vias[-1], VIA_REACH_UM)
+
+    for net, use in sorted(layout.supplies.items()):
+        stem = re.sub(r"[^\w.!-]", "_", net)
+        current_file = ir_folder / f"{stem}.current.csv"
+        voltage_file = ir_folder / f"{stem}.voltage.csv"
+        for path in (current_file, voltage_file):
+            if not path.is_file():
+                raise CannotRun(f"no {path} for supply net {net}")
+
+        # Static drop
+        nominal = options.supply if use == "POWER" else 0.0
+        drops = []
+        with open(voltage_file, newline="") as stream:
+            for line, row in enumerate(csv.DictReader(stream), start=2):
+                try:
+                    volts = float(row["Voltage"])
+                except (KeyError, TypeError, ValueError):
+                    failures.append(f"{voltage_file}:{line} cannot be read")
+                    continue
+                drops.append((abs(volts - nominal), row.get("Instance", "?"), volts))
+        if not drops:
+            raise CannotRun(f"{voltage_file} has no voltages")
+        highest = max(volts for _, _, volts in drops)
+        if use == "POWER" and not (options.supply * 0.9 <= highest <= options.supply + 1e-6):
+            raise CannotRun(f"{voltage_file} reaches {highest:.4f} V, which does not fit a supply of {options.supply:g} V")
+        worst, instance, _ = max(drops)
+        scaled = worst * options.scale
+        percent = 100 * scaled / options.supply
+        summary.append(f"{net:6} drop {worst * 1e3:7.3f} mV, {scaled * 1e3:7.3f} mV at {options.scale:g} times "
+                       f"= {percent:.3f}% of {options.supply:g} V (limit {options.drop_limit:g}%) at {instance}")
+        if percent > options.drop_limit:
+            failures.append(f"{net} drops {percent:.3f}% at {options.scale:g} times peak power, over {options.drop_limit:g}%")
+
+        # Current on every shape and via
+        rows, unread = read_rows(current_file)
+        failures.extend(f"{item} cannot be read" for item in unread[:5])
+        if len(unread) > 5:
+            failures.append(f"{len(unread) - 5} more rows of {current_file} cannot be read")
+        if not rows:
+            raise CannotRun(f"{current_file} has no rows")
+        unplaced = []
+        for row in rows:
+            layer_a, xa, ya, layer_b, xb, yb, amps = row
+            for layer in (layer_a, layer_b):
+                if layer not in lef.kind:
+                    raise CannotRun(f"{current_file}: layer {layer} is not in the technology LEF")
+            milliamps = abs(amps) * 1e3 * options.scale
+            if layer_a == layer_b:
+                target = wire_under(shapes, net, layer_a, xa, ya, xb, yb)
+                if target is None:
+                    unplaced.append(row)
+                    continue
+            else:
+                cut = lef.cut_between(layer_a, layer_b)
+                target = via_under(vias, net, cut, (xa, ya), (xb, yb)) if cut else None
+                if target is None:
+                    unplaced.append(row)
+                    continue
+                milliamps /= target["cuts"]
+            if target["current"] is None or milliamps > target["current"]:
+                target["current"] = milliamps
+                target["at"] = ((xa + xb) / 2, (ya + yb) / 2)
+        for row in unplaced[:5]:
+            failures.append(f"{current_file}: no {net} shape or via under {row[0]} ({row[1]:g}, {row[2]:g}) "
+                            f"to {row[3]} ({row[4]:g}, {row[5]:g})")
+        if len(unplaced) > 5:
+            failures.append(f"{len(unplaced) - 5} more rows of {current_file} lie on no {net} shape or via")
+
+        # Limits, layer by layer
+        # Cell, macro and block pins are listed with their figures but not
+        # judged, since they are not part of our grid. Fill patches inside via
+        # stacks carry current only through their vias.
+        worst_by_layer = {}
+        uncovered = defaultdict(int)
+        for item in [shape for shape in grid if shape["net"] == net] + [via for via in placed_vias if via["net"] == net]:
+            layer = item["layer"]
+            is_via = "cuts" in item
+            kind = "via" if is_via else item["kind"]
+            judged = kind not in PIN_KINDS
+            if item["current"] is None:
+                uncovered[(kind, layer)] += 1
+                continue
+            if layer not in lef.limit:
+                raise CannotRun(f"layer {layer} has no DCCURRENTDENSITY AVERAGE in the technology LEF"
+                                + (f" ({lef.unparsed_limit[layer]})" if layer in lef.unparsed_limit else ""))
+            if is_via:
+                limit = lef.limit[layer] * share
+                width, cuts = "", str(item["cuts"])
+            else:
+                limit = lef.limit[layer] * item["width"] * share
+                width, cuts = f"{item['width']:.3f}", ""
+            ratio = item["current"] / limit
+            box = item["box"]
+            table.append([net, kind if judged else f"{kind} (not judged)", layer,
+                          *(f"{value:.3f}" for value in box), width, cuts,
+                          f"{item['current']:.6g}", f"{limit:.6g}", f"{ratio:.4g}",
+                          *(f"{value:.3f}" for value in item["at"])])
+            key = (kind, layer)
+            count = worst_by_layer.get(key, (0, None, 0, 0))[3] + 1
+            if key not in worst_by_layer or ratio > worst_by_layer[key][0]:
+                worst_by_layer[key] = (ratio, item, limit, count)
+            else:
+                worst_by_layer[key] = (*worst_by_layer[key][:3], count)
+            if judged and ratio > 1:
+                failures.append(f"{net} {kind} on {layer} at ({item['at'][0]:.2f}, {item['at'][1]:.2f}) carries "
+                                f"{item['current']:.4g} mA{' a cut' if is_via else ''}, over its {limit:.4g} mA")
+        for (kind, layer), (ratio, item, limit, count) in sorted(worst_by_layer.items(),
+                                                                  key=lambda entry: (lef.order.index(entry[0][1]), entry[0][0])):
+            note = ", not judged" if kind in PIN_KINDS else ""
+            summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} covered, worst {item['current']:.4g} of {limit:.4g} mA"
+                           f"{' a cut' if kind == 'via' else ''} ({ratio:.3f}) at ({item['at'][0]:.2f}, {item['at'][1]:.2f}){note}")
+        for (kind, layer), count in sorted(uncovered.items()):
+            if kind in PIN_KINDS or kind == "drcfill":
+                summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} without a current of their own")
+            else:
+                failures.append(f"{count} {net} {kind} shapes on {layer} carry no current in the solver's network, so they are not covered")
+
+    report = Path(options.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text("\n".join("\t".join(row) for row in table) + "\n")
+    summary.append(f"{len(table) - 1} shapes and vias in {report}")
+    return failures, summary
+
+
+def wire_under(shapes, net, layer, xa, ya, xb, yb):
+    first = [shape for shape in shapes.at((net, layer), xa, ya) if inside(shape["box"], xa, ya)]
+    second = [shape for shape in shapes.at((net, layer), xb, yb) if inside(shape["box"], xb, yb)]
+    if not first or not second:
+        return None
+    both = [shape for shape in first if shape in second]
+    grid = [shape for shape in both if shape["kind"] not in PIN_KINDS]
+    if both:
+        return max(grid or both, key=lambda shape: shape["width"])
+    ends = [max(shapes_at_end, key=lambda shape: (shape["kind"] not in PIN_KINDS, shape["width"]))
+            for shapes_at_end in (first, second)]
+    return min(ends, key=lambda shape: shape["width"])
+
+
+# The solver puts a via's nodes at its cuts, and the node on the wider metal
+# can lie outside the via's own enclosure, so the nearest via of the right cut
+# layer within a short reach is taken.
+def via_under(vias, net, cut, point_a, point_b):
+    middle = ((point_a[0] + point_b[0]) / 2, (point_a[1] + point_b[1]) / 2)
+    found = []
+    for x, y in (point_a, point_b, middle):
+        for via in vias.at((net, cut), x, y):
+            box = via["box"]
+            near = box[0] - VIA_REACH_UM <= x <= box[2] + VIA_REACH_UM and box[1] - VIA_REACH_UM <= y <= box[3] + VIA_REACH_UM
+            if near and via not in found:
+                found.append(via)
+    if not found:
+        return None
+    return min(found, key=lambda via: math.dist((via["x"], via["y"]), middle))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
