@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case picture \
-  top-place top-check top-picture clean
+  top-place top-check top-picture dsk_adc angara_dsk signoff clean
 
 include tools/tools.mk
 
@@ -12,6 +12,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LIB_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SCAN_ENABLE := scan_en
 CORNERS := slow typ fast
 
@@ -36,11 +37,11 @@ angara_dsk_CLOCKS := core_clk link0_clk link1_clk link2_clk link3_clk ring_clk t
 # The standard cells come first, since the first library sets the units
 libs_slow = $(CELL_LIB_slow) \
   $(foreach macro,$($(1)_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib) \
-  $(foreach part,$($(1)_PARTITIONS),build/$(part)/abstract/$(part)_slow.lib)
+  $(foreach part,$($(1)_PARTITIONS),build/$(part)/$(part)_slow.lib)
 sdc_files = $(wildcard $(dir $($(1)_SDC))*.sdc) $(SDC_PROCS)
 flow_lib = $(wildcard flow/lib/*.tcl) flow/$(1)/setup.tcl
-abstract_views = $(foreach part,$($(1)_PARTITIONS),build/$(part)/abstract/$(part).lef \
-  $(foreach corner,$(CORNERS),build/$(part)/abstract/$(part)_$(corner).lib))
+abstract_views = $(foreach part,$($(1)_PARTITIONS),build/$(part)/$(part).lef \
+  $(foreach corner,$(CORNERS),build/$(part)/$(part)_$(corner).lib))
 
 # Stage keys
 # A key holds the hash of a stage's inputs and changes only when their
@@ -93,20 +94,46 @@ $(call stage_key,$(1),route,build/$(1)/4_cts.odb $(call sdc_files,$(1)) $(call f
 
 build/$(1)/5_route.odb: build/$(1)/route.key
 	$$(call pnr_run,$(1),flow/scripts/route.tcl,build/$(1)/route.log)
+
+$(call stage_key,$(1),eco,build/$(1)/5_route.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  $(call abstract_views,$(1)) flow/$(1)/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
+  flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
+
+build/$(1)/6_final.odb: build/$(1)/eco.key
+	$$(call pnr_run,$(1),flow/scripts/eco.tcl,build/$(1)/eco.log)
+
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/6_final.odb
 endef
 
 $(eval $(call level_rules,dsk_adc))
 $(eval $(call level_rules,angara_dsk))
 
-# Partition abstract, one session a corner
-$(eval $(call stage_key,dsk_adc,abstract,build/dsk_adc/3_place.odb \
+# Partition views for the top, one session a corner
+$(eval $(call stage_key,dsk_adc,abstract,build/dsk_adc/6_final.odb \
   $(call sdc_files,dsk_adc) $(call flow_lib,dsk_adc) flow/scripts/abstract.tcl))
 
-build/dsk_adc/abstract/dsk_adc_%.lib: build/dsk_adc/abstract.key
-	@mkdir -p $(@D)
+build/dsk_adc/dsk_adc_%.lib: build/dsk_adc/abstract.key
+	@mkdir -p build/dsk_adc/abstract
 	FLOW_CORNER=$* $(call pnr_run,dsk_adc,flow/scripts/abstract.tcl,build/dsk_adc/abstract_$*.log)
 
-build/dsk_adc/abstract/dsk_adc.lef: build/dsk_adc/abstract/dsk_adc_slow.lib
+build/dsk_adc/dsk_adc.lef: build/dsk_adc/dsk_adc_slow.lib
+
+# GDS of a routed level, with the cells', macros' and partitions' own layouts
+gds_lefs = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$($(1)_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef) \
+  $(foreach part,$($(1)_PARTITIONS),build/$(part)/$(part).lef)
+gds_cells = $(CELL_GDS) $(foreach macro,$($(1)_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) \
+  $(foreach part,$($(1)_PARTITIONS),build/$(part)/final.gds)
+
+define gds_rule
+build/$(1)/final.gds: build/$(1)/final.def flow/scripts/gds.py $(call gds_cells,$(1))
+	klayout -zz -rd def_file=build/$(1)/final.def -rd out_file=$$@ \
+	  -rd top=$(1) -rd tech=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(call gds_lefs,$(1))" -rd gds_files="$(call gds_cells,$(1))" -r flow/scripts/gds.py \
+	  > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+endef
+$(eval $(call gds_rule,dsk_adc))
+$(eval $(call gds_rule,angara_dsk))
 
 # Synthesis through placement of the partition, held to the flow's own checks
 ci-flow: build/dsk_adc/3_place.odb check-floorplan
@@ -136,7 +163,7 @@ picture: build/dsk_adc/3_place.odb
 	FLOW_BLOCK=dsk_adc PICTURE_DEF=build/dsk_adc/3_place.def PICTURE_PNG=build/dsk_adc/3_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 
-# Top through placement, on the partition's placed abstract
+# Top through placement, on the routed partition's views
 top-place: build/angara_dsk/3_place.odb
 
 top-check: build/angara_dsk/3_place.odb
@@ -148,6 +175,36 @@ top-picture: build/angara_dsk/3_place.odb
 	FLOW_BLOCK=angara_dsk PICTURE_DEF=build/angara_dsk/3_place.def \
 	  PICTURE_PNG=build/angara_dsk/3_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Supply taps of the top for the IR-drop analysis
+build/angara_dsk/supply_taps.txt: build/angara_dsk/6_final.odb flow/scripts/supply_taps.tcl
+	$(call pnr_run,angara_dsk,flow/scripts/supply_taps.tcl,build/angara_dsk/supply_taps.log)
+
+# Layout picture of a routed level
+build/%/final.png: build/%/final.def flow/scripts/picture.tcl
+	FLOW_BLOCK=$* PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	  > build/$*/picture.log 2>&1 || { tail -20 build/$*/picture.log; exit 1; }
+
+# Each level to its routed GDS, netlist and pictures, the partition with its
+# views for the top
+dsk_adc: build/dsk_adc/final.gds build/dsk_adc/final.v build/dsk_adc/dsk_adc.lef \
+  $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib) build/dsk_adc/final.png
+
+angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v \
+  build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
+
+# Sign-off of every level, then the project's own checks. Every step runs,
+# each leaves its exit status, and the target fails at the end if any of
+# them failed.
+signoff: angara_dsk
+	@mkdir -p build/signoff && rm -f build/signoff/*.status
+	signoff run signoff/dsk_adc.toml --out build/signoff/dsk_adc; \
+	  echo $$? > build/signoff/dsk_adc.status
+	signoff run signoff/angara_dsk.toml --out build/signoff/angara_dsk; \
+	  echo $$? > build/signoff/angara_dsk.status
+	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
+	@! grep -qvx 0 build/signoff/*.status
 
 clean:
 	rm -rf build/dsk_adc build/angara_dsk

@@ -47,3 +47,94 @@ reset-x-case: build/dsk_adc/synth.v
 	  test $$? -eq 1 && test `grep -c '^FAIL' build/checks/reset_case.log` -eq 1 \
 	  && grep -q '^FAIL mbist_fail\[0\]: unknown' build/checks/reset_case.log \
 	  || { cat build/checks/reset_case.log; exit 1; }
+
+# Checks on the routed levels, from the sign-off runs' netlists and parasitics
+SO_dsk_adc := build/signoff/dsk_adc
+SO_angara_dsk := build/signoff/angara_dsk
+rc_slow := slow_1p08V_125C
+rc_fast := fast_1p32V_m40C
+STA_RUN := sta -no_init -exit -threads 4
+OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: own-checks own-check-cases check-flat check-insertion check-trunks check-ir-em check-link \
+  check-phys-cases
+
+own-checks: check-floorplan scan-shift scan-shift-top reset-x reset-x-top check-flat \
+  check-insertion check-trunks check-ir-em check-link
+
+own-check-cases: check-floorplan-case scan-shift-case reset-x-case check-phys-cases
+
+# Flat timing of both levels in every mode, slow and fast
+check-flat:
+	@status=0; for mode in func shift mbist; do for corner in slow fast; do \
+	  rc=$$( [ $$corner = slow ] && echo $(rc_slow) || echo $(rc_fast) ); \
+	  TOP_NETLIST=$(SO_angara_dsk)/layout/final.v PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
+	  TOP_SPEF=$(SO_angara_dsk)/parasitics/$$rc.spef PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$$rc.spef \
+	  MODE=$$mode CORNER=$$corner REPORT=build/checks/flat \
+	  $(STA_RUN) scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' build/checks/flat_$${mode}_$$corner.log || { echo "FAIL flat_timing $$mode $$corner: no verdict"; status=1; }; \
+	done; done; exit $$status
+
+# Insertion delay from block and partition clock ports
+check-insertion:
+	@mkdir -p build/checks
+	LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
+	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/insertion_dsk_adc.rpt \
+	  $(STA_RUN) scripts/insertion.tcl
+	LEVEL=angara_dsk CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
+	  TOP_NETLIST=$(SO_angara_dsk)/layout/final.v TOP_SPEF=$(SO_angara_dsk)/parasitics/$(rc_slow).spef \
+	  PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef \
+	  REPORT=build/checks/insertion_angara_dsk.rpt $(STA_RUN) scripts/insertion.tcl
+
+# Clock trunks at twice the minimum width on the routed layouts
+check-trunks:
+	@mkdir -p build/checks
+	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
+	  REPORT=build/checks/trunk_dsk_adc.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
+	LEVEL=angara_dsk DESIGN=build/angara_dsk/final.def CLOCK_PORTS="$(angara_dsk_CLOCKS)" \
+	  REPORT=build/checks/trunk_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
+
+# IR drop and electromigration at 1.25 times the workload's power
+check-ir-em:
+	@mkdir -p build/checks
+	python3 scripts/ir_em.py --level dsk_adc --ir $(SO_dsk_adc)/ir --def $(SO_dsk_adc)/layout/final.def \
+	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(dsk_adc_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
+	  --supply 1.2 --drop-limit 0.6 --report build/checks/ir_em_dsk_adc.tsv
+	python3 scripts/ir_em.py --level angara_dsk --ir $(SO_angara_dsk)/ir --def $(SO_angara_dsk)/layout/final.def \
+	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
+	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report build/checks/ir_em_angara_dsk.tsv
+
+# Link capture against the link clock's edge at the port, after the clock tree
+check-link:
+	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def \
+	  SPEF_SLOW=$(SO_dsk_adc)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc)/parasitics/$(rc_fast).spef \
+	  $(OPENROAD_RUN) scripts/link_check.tcl
+	LEVEL=angara_dsk DESIGN=build/angara_dsk/final.def \
+	  SPEF_SLOW=$(SO_angara_dsk)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_angara_dsk)/parasitics/$(rc_fast).spef \
+	  $(OPENROAD_RUN) scripts/link_check.tcl
+
+# Each bad input must fail with its own line
+expect_fail = { $(1) > $(2) 2>&1; test $$? -ne 0 && grep -q '$(3)' $(2); } || { cat $(2); exit 1; }
+
+check-phys-cases:
+	@mkdir -p build/checks
+	@$(call expect_fail,LEVEL=dsk_adc DESIGN=tests/cases/trunk_width/narrow_segment.def CLOCK_PORTS=core_clk \
+	  $(OPENROAD_RUN) scripts/trunk_width.tcl,build/checks/case_trunk.log,FAIL trunk_width: 1 of 2)
+	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/via_over_limit \
+	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
+	  --report build/checks/case_ir_em.tsv,build/checks/case_ir_em.log,over its)
+	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/unknown_layer \
+	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
+	  --report build/checks/case_ir_layer.tsv,build/checks/case_ir_layer.log,is not in the technology LEF)
+	@$(call expect_fail,LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
+	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/case_insertion.rpt \
+	  CASE=tests/cases/insertion/late_core_clock.tcl $(STA_RUN) scripts/insertion.tcl,build/checks/case_insertion.log,FAIL dsk_adc core_clk)
+	@$(call expect_fail,TOP_NETLIST=$(SO_angara_dsk)/layout/final.v PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
+	  TOP_SPEF=$(SO_angara_dsk)/parasitics/$(rc_slow).spef PARTITION_SPEF=tests/cases/flat_timing/partition_one_net.spef \
+	  MODE=func CORNER=slow REPORT=build/checks/flat_case $(STA_RUN) scripts/flat_timing.tcl,build/checks/case_flat.log,drivers lack parasitics)
+	@$(call expect_fail,LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def CASE=tests/cases/link_check/late_link_clock.tcl \
+	  SPEF_SLOW=$(SO_dsk_adc)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc)/parasitics/$(rc_fast).spef \
+	  $(OPENROAD_RUN) scripts/link_check.tcl,build/checks/case_link.log,FAIL link_check)
+	@echo "every bad input failed as expected"

@@ -34,7 +34,7 @@ if {[catch {
     read_lef [kit_macro_lef $master]
   }
   foreach part $block(partitions) {
-    read_lef build/$part/abstract/$part.lef
+    read_lef build/$part/$part.lef
   }
 } message]} {
   puts "MISS unreadable settings or views: $message"

@@ -91,6 +91,11 @@ from = ["core_rst_n", "ring_rst_n", "reset_stage*"]
 modes = ["func", "mbist"]
 reason = "each domain releases a reset through its own reset synchronizer, and the core reset status enters the ring domain through one"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another hold the shifted bit for half a cycle"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -99,3 +104,23 @@ reason = "scan flops are swapped and stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# Six TopMetal2 taps a rail, three on the north edge and three on the south,
+# where the outermost TopMetal2 straps cross the strip's TopMetal1 trunks
+# (the power grid stage lists them in build/angara_dsk/supply_taps.txt)
+sources.VDD = [
+  ["TopMetal2", 1352.400, 2933.780],
+  ["TopMetal2", 1352.400, 53.780],
+  ["TopMetal2", 1604.400, 2933.780],
+  ["TopMetal2", 1604.400, 53.780],
+  ["TopMetal2", 1906.800, 2933.780],
+  ["TopMetal2", 1906.800, 53.780]
+]
+sources.VSS = [
+  ["TopMetal2", 1327.200, 2963.780],
+  ["TopMetal2", 1327.200, 23.780],
+  ["TopMetal2", 1629.600, 2963.780],
+  ["TopMetal2", 1629.600, 23.780],
+  ["TopMetal2", 1932.000, 2963.780],
+  ["TopMetal2", 1932.000, 23.780]
+]

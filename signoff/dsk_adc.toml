@@ -111,6 +111,11 @@ to = ["u_link_fifo.u_link_reset.*", "u_ring_node.u_core_ready.*"]
 modes = ["func", "mbist"]
 reason = "the core reset reaches the link write side and the ring node's core status through a reset synchronizer on each clock"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another hold the shifted bit for half a cycle"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

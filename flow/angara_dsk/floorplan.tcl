@@ -92,13 +92,30 @@ foreach entry [lsort -index 0 $capture] {
 cut_rows -halo_width_x $block(halo_x) -halo_width_y $block(halo_y)
 
 # Pins
-# Each link enters at its partition's link pins, and each partition's lanes
-# leave the east edge at the height of its lane pins, so both run straight.
-lassign $block(link_band) link_low link_high
+# Each link port stands on the west edge exactly opposite its partition pin,
+# because the partitions abut the die edge and leave no room to route along
+# it. Each partition's lanes leave the east edge at the height of its lane
+# pins, so both run straight.
+set die_lx [um [[$block_db getDieArea] xMin]]
+foreach entry $partitions {
+  foreach iterm [[lindex $entry 1] getITerms] {
+    if {![string match $block(partition_west_pins) [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$iterm getBBox]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      place_pin -pin_name [$bterm getName] -layer $block(pin_layer) -location [list $die_lx $y] \
+        -pin_size {0.72 0.20} -force_to_die_boundary
+    }
+  }
+}
 lassign $block(lane_band) lane_low lane_high
 for {set part 0} {$part < 4} {incr part} {
-  set_io_pin_constraint -pin_names [get_ports "link${part}_*"] \
-    -region left:[expr {$part_y($part) + $link_low}]-[expr {$part_y($part) + $link_high}]
   set lanes {}
   for {set bit [expr {24 * $part}]} {$bit < 24 * ($part + 1)} {incr bit} {
     lappend lanes [get_ports "out_data\[$bit\]"]

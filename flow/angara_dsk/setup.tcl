@@ -28,8 +28,9 @@ set block(pin_edges) {
   test_mode south scan_* south
 }
 
-# Partition pin bands as placed in the partition, from its bottom edge (um)
-set block(link_band) {151 567}
+# Partition pins that face the west edge, and the lane band as placed in the
+# partition, from its bottom edge (um)
+set block(partition_west_pins) link_*
 set block(lane_band) {300 520}
 
 # Power grid
@@ -59,3 +60,26 @@ set block(scan_in) scan_in
 set block(scan_out) scan_out
 set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$* *.meta\[*\]$*}
 set block(lockup_latch) sg13g2_dllrq_1
+
+# Clock tree
+# The partitions' clock pins are sinks with the latency that their views give,
+# so the top's own registers are balanced to the partitions' registers.
+set block(clock_fanout) 8
+set block(clock_skew) 0.10
+set block(trunk_rule) clock_trunk
+set block(trunk_width) 0.40
+set block(clock_ports) {core_clk link0_clk link1_clk link2_clk link3_clk ring_clk tck}
+
+# Repair after the tree
+# Only the outputs get port buffers here. The link ports meet the partition
+# pins a few microns away, and a buffer for them would land far off in a
+# channel, since the partitions abut the west edge.
+set block(port_buffers) {-outputs}
+set block(setup_margin) 0.05
+set block(hold_margin) 0.03
+set block(hold_uncertainty) 0.05
+set block(sram_hold_margin) 0.10
+
+# Routing
+set block(route_adjustment) {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+set block(antenna_margin) 10

@@ -74,12 +74,21 @@ set band_high [expr {$core_uy - $line_height - $block(halo_y)}]
 lassign $block(lane_band) lane_low lane_high
 set west_ports [get_ports $block(west_pins)]
 set lane_ports [get_ports $block(lane_pins)]
+set clock_port [get_ports $block(clock_pin)]
 set east_ports {}
 foreach port [get_ports *] {
-  if {[lsearch -exact $west_ports $port] < 0 && [lsearch -exact $lane_ports $port] < 0} {
+  if {[lsearch -exact [concat $west_ports $lane_ports $clock_port] $port] < 0} {
     lappend east_ports $port
   }
 }
+
+# core_clk sits at the middle of the east edge, where the top's spine branches
+# to each partition at the same height
+set die [$block_db getDieArea]
+set die_ux [expr {double([$die xMax]) / $dbu}]
+set middle [expr {round(($core_ly + $core_uy) / 2 / $kit(row_height) * 9) * $kit(row_height) / 9}]
+place_pin -pin_name $block(clock_pin) -layer $block(pin_layer) -location [list $die_ux $middle] \
+  -pin_size {0.72 0.20} -force_to_die_boundary
 set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $lane_ports -region right:$lane_low-$lane_high
 set_io_pin_constraint -pin_names $east_ports -region right:*

@@ -18,6 +18,7 @@ set block(west_pins) {link_*}
 # beside u_adc0.
 set block(lane_pins) {out_*}
 set block(lane_band) {300 520}
+set block(clock_pin) core_clk
 
 # The read data register has to sit at the macro pins, so the pin side keeps
 # only a narrow keep-out. Across, the keep-out leaves room for the channel's
@@ -49,6 +50,23 @@ set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$*}
 set block(lockup_latch) sg13g2_dllrq_1
 
 # Abstract for the top
-# Until the partition is routed, the top works from the placed database, so
-# the views' delays are estimates.
-set block(abstract_stage) 3_place
+# The top works from the routed partition and its extracted parasitics.
+set block(abstract_stage) 6_final
+
+# Clock tree
+set block(clock_fanout) 8
+set block(clock_skew) 0.10
+set block(trunk_rule) clock_trunk
+set block(trunk_width) 0.40
+set block(clock_ports) {core_clk link_clk ring_clk}
+
+# Repair after the tree
+set block(port_buffers) {-inputs -outputs}
+set block(setup_margin) 0.05
+set block(hold_margin) 0.03
+set block(hold_uncertainty) 0.05
+set block(sram_hold_margin) 0.10
+
+# Routing
+set block(route_adjustment) {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+set block(antenna_margin) 10

@@ -52,20 +52,59 @@ proc kit_read_views {macros corner {partitions {}}} {
     read_lef [kit_macro_lef $master]
   }
   foreach part $partitions {
-    read_lef build/$part/abstract/$part.lef
+    read_lef [kit_partition_lef $part]
   }
-  read_liberty $kit(platform)/lib/$kit(cells,$corner).lib
+  foreach lib [kit_corner_libs $macros $corner $partitions] {
+    read_liberty $lib
+  }
+}
+
+# Partition views, as the partition's own flow writes them
+proc kit_partition_lef {part} {
+  return build/$part/$part.lef
+}
+
+proc kit_partition_lib {part corner} {
+  return build/$part/${part}_$corner.lib
+}
+
+proc kit_corner_libs {macros corner {partitions {}}} {
+  global kit
+  set libs [list $kit(platform)/lib/$kit(cells,$corner).lib]
   foreach master $macros {
-    read_liberty [kit_macro_lib $master $corner]
+    lappend libs [kit_macro_lib $master $corner]
   }
   foreach part $partitions {
-    read_liberty build/$part/abstract/${part}_$corner.lib
+    lappend libs [kit_partition_lib $part $corner]
   }
+  return $libs
 }
 
 proc kit_wire_rc {} {
   global kit
   source $kit(platform)/setRC.tcl
+}
+
+# The kit's extraction rules are nominal only. The corners scale capacitance
+# by the spread of its other rule sets, as sign-off does.
+set kit(extraction_rules) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set kit(capacitance_scale,slow) 1.12
+set kit(capacitance_scale,fast) 0.88
+set kit(capacitance_scale,typ) 1.0
+
+# Kit files that the layout and the GDS merge take
+set kit(cell_gds) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set kit(layer_tech) $kit(platform)/sg13g2.lyt
+set kit(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kit(antenna_cell) sg13g2_antennanp
+
+proc kit_macro_gds {master} {
+  global kit
+  set path $kit(sram)/gds/$master.gds
+  if {![file exists $path]} {
+    error "no GDS for macro $master"
+  }
+  return $path
 }
 
 # Tracks on the cells' grid: 0.48 um across and 0.42 um up on every layer

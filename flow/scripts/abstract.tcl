@@ -1,4 +1,4 @@
-# Abstract of a hardened partition: LEF and one Liberty view per session
+# Views of a hardened partition for the top: LEF and one Liberty a session
 # Each corner is written in a session that loads only that corner, because
 # with several loaded the fast view takes the slow corner's clock-to-output
 # and hides hold misses at the top.
@@ -14,8 +14,7 @@ set_thread_count $::env(FLOW_THREADS)
 # Constraints without driving cells
 # The views are read at the top with its own drivers. A driving cell here
 # would count into every arc of the model.
-set abstract_dir $flow(build)/abstract
-set sdc_dir $abstract_dir/sdc_$corner
+set sdc_dir $flow(build)/abstract/sdc_$corner
 file mkdir $sdc_dir
 foreach path [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
   set source_file [open $path]
@@ -29,13 +28,14 @@ foreach path [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
   close $copy
 }
 
+# Routed partition with its extracted parasitics
 kit_read_views $block(macros) $corner
 read_db $flow(build)/$block(abstract_stage).odb
+read_spef $flow(build)/final_$corner.spef
+set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $::env(FLOW_SDC)]
-kit_wire_rc
-estimate_parasitics -placement
 
-write_timing_model -library_name $block(name)_$corner $abstract_dir/$block(name)_$corner.lib
+write_timing_model -library_name $block(name)_$corner [kit_partition_lib $block(name) $corner]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/$block(name).lef
+  write_abstract_lef -bloat_occupied_layers [kit_partition_lef $block(name)]
 }

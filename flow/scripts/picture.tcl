@@ -11,7 +11,7 @@ foreach master $block(macros) {
   read_lef [kit_macro_lef $master]
 }
 foreach part $block(partitions) {
-  read_lef build/$part/abstract/$part.lef
+  read_lef [kit_partition_lef $part]
 }
 read_def $def_file
 

@@ -76,7 +76,8 @@ foreach root [dict keys $groups] {
   lappend roots [list $root [llength [dict get $groups $root]]]
 }
 set roots [lsort -integer -decreasing -index 1 [lsort -index 0 $roots]]
-set order [lindex $roots 0 0]
+set core_root [lindex $roots 0 0]
+set order $core_root
 if {[llength $roots] > 1} {
   set order [concat [list [lindex $roots 1 0]] $order]
   foreach entry [lrange $roots 2 end] {
@@ -135,15 +136,17 @@ set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set links [lrange $sequence [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
-  # The last flop must not be a synchronizer's first stage
+  # The last flop must be a core flop and not a synchronizer's first stage,
+  # because the scan output is timed on the core clock in every mode
   set last [expr {[llength $links] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![scan_is_first_stage [lindex $links $index 0]]} {
+    lassign [lindex $links $index] candidate root
+    if {$root eq $core_root && ![scan_is_first_stage $candidate]} {
       break
     }
   }
   if {$index < 0} {
-    error "chain $chain holds only synchronizer first stages"
+    error "chain $chain has no core flop to end on"
   }
   if {$index != $last} {
     set tail [lindex $links $index]

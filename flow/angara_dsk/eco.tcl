@@ -1,0 +1,3 @@
+# angara_dsk ECO on the routed top
+
+source flow/scripts/eco_round.tcl

@@ -1,0 +1,3 @@
+# dsk_adc ECO on the routed partition
+
+source flow/scripts/eco_round.tcl
