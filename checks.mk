@@ -122,6 +122,8 @@ check-phys-cases:
 	@mkdir -p build/checks
 	@$(call expect_fail,LEVEL=dsk_adc DESIGN=tests/cases/trunk_width/narrow_segment.def CLOCK_PORTS=core_clk \
 	  $(OPENROAD_RUN) scripts/trunk_width.tcl,build/checks/case_trunk.log,FAIL trunk_width: 1 of 2)
+	@$(call expect_fail,LEVEL=dsk_adc DESIGN=tests/cases/trunk_width/port_long_taper.def CLOCK_PORTS=core_clk \
+	  $(OPENROAD_RUN) scripts/trunk_width.tcl,build/checks/case_trunk_port.log,beyond pin access: Metal4 18.48 um)
 	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/via_over_limit \
 	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
 	  --report build/checks/case_ir_em.tsv,build/checks/case_ir_em.log,over its)

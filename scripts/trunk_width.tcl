@@ -38,10 +38,17 @@ set db_block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Cell roles
-# A register clock pin or a macro pin ends the tree, and a partition pin ends
-# the trunk. Every other cell that the clock enters (buffer, inverter, clock
-# gate, clock mux) passes it on through its outputs.
+# Pin-access allowance
+# A wire may narrow to the layer's own width only within one row height of
+# the pin or port shape that it enters. Every cell pin lies inside its
+# 3.78 um row, so this covers the router's way out of the cell and nothing
+# that runs on between cells.
+set allowance [expr {round($kit(row_height) * $dbu)}]
+
+# Load roles
+# A register, latch or SRAM clock pin is a sink, and so is a clock gate's
+# clock pin, but the walk goes on through the gate's output. Buffers,
+# inverters and muxes pass the clock, and a partition pin ends the trunk.
 proc pin_role {iterm} {
   global block pin_roles
   set master [[$iterm getInst] getMaster]
@@ -59,15 +66,23 @@ proc pin_role {iterm} {
   }
   set pin [get_lib_pins -quiet -of_objects $cell -filter "name == [[$iterm getMTerm] getName]"]
   set sequential 0
+  set outputs 0
   foreach other [get_lib_pins -of_objects $cell] {
     if {[get_property $other is_register_clock]} {
       set sequential 1
+    }
+    if {[get_property $other direction] eq "output"} {
+      incr outputs
     }
   }
   if {$pin ne "" && [get_property $pin is_register_clock]} {
     set pin_roles($key) sink
   } elseif {$sequential} {
     set pin_roles($key) data
+  } elseif {!$outputs} {
+    set pin_roles($key) end
+  } elseif {$pin ne "" && [get_property $pin is_clock]} {
+    set pin_roles($key) gate
   } else {
     set pin_roles($key) pass
   }
@@ -88,6 +103,8 @@ foreach port $::env(CLOCK_PORTS) {
   lappend queue [list $net $port]
 }
 
+# A net is a trunk when it feeds a partition or a cell that passes the clock
+# on. A net whose loads are all sinks is a leaf and keeps the default rule.
 set trunks {}
 set leaf_count 0
 while {[llength $queue]} {
@@ -105,7 +122,7 @@ while {[llength $queue]} {
     }
     set role [pin_role $iterm]
     lappend roles $role
-    if {$role ne "pass"} {
+    if {$role ni {pass gate}} {
       continue
     }
     foreach output [[$iterm getInst] getITerms] {
@@ -114,9 +131,9 @@ while {[llength $queue]} {
       }
     }
   }
-  if {"partition" in $roles || ("pass" in $roles && "sink" ni $roles)} {
+  if {"partition" in $roles || "pass" in $roles} {
     lappend trunks [list $net $port]
-  } elseif {"sink" in $roles} {
+  } elseif {"sink" in $roles || "gate" in $roles} {
     incr leaf_count
   }
 }
@@ -125,11 +142,25 @@ if {![llength $trunks]} {
   fail "no clock trunk net found from $::env(CLOCK_PORTS) ($leaf_count leaf nets)"
 }
 
-# Routed width of each trunk segment
-# The wire decoder gives the rule of each path. A path without one, or a
-# tapered one, has the layer's own width.
-proc segment_widths {net} {
-  global dbu
+# Shapes of the terminals that a net connects
+proc terminal_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Routed wire of a net as boxes, each with its layer and drawn width
+# A path with a rule draws at the rule's width, and a tapered path, which
+# has none, at the layer's own width. Patches are skipped, because the router
+# adds them beside a via for minimum area and they carry no run of the trunk.
+proc wire_segments {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
@@ -159,8 +190,10 @@ proc segment_widths {net} {
     } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       set next [lrange [$decoder getPoint] 0 1]
       if {[llength $point] && $next ne $point} {
-        set length [expr {double(abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])) / $dbu}]
-        lappend found [list [$layer getName] [expr {double($width) / $dbu}] $length]
+        lassign $point x0 y0
+        lassign $next x1 y1
+        lappend found [list [$layer getName] $width [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+          [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
       }
       set point $next
     } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
@@ -186,62 +219,85 @@ proc segment_widths {net} {
   return $found
 }
 
+# Is a segment, drawn at its width, inside a terminal grown by the allowance
+proc near_terminal {segment boxes} {
+  global allowance
+  lassign $segment layer_name width x0 y0 x1 y1
+  set half [expr {$width / 2}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 - $half >= $bx0 - $allowance && $x1 + $half <= $bx1 + $allowance
+        && $y0 - $half >= $by0 - $allowance && $y1 + $half <= $by1 + $allowance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set failures 0
+set taper_total 0.0
+set taper_longest 0.0
 set lines {}
-set longest_narrow 0.0
-lappend lines [format "%-40s %-10s %-24s %9s %9s %s" net port layers narrowest required result]
+lappend lines [format "%-40s %-10s %-24s %6s %9s %9s %s" net port layers tapers "total um" "longest" result]
 foreach entry $trunks {
   lassign $entry net port
-  set segments [segment_widths $net]
+  set segments [wire_segments $net]
   if {![llength $segments]} {
     incr failures
-    lappend lines [format "%-40s %-10s %-24s %9s %9s %s" [$net getName] $port - - - "FAIL no routing"]
+    lappend lines [format "%-40s %-10s %-24s %6s %9s %9s %s" [$net getName] $port - - - - "FAIL no routing"]
     continue
   }
+  set boxes [terminal_boxes $net]
   set layers {}
-  set narrowest {}
-  set worst_ratio {}
-  set narrow 0
-  set narrow_length 0.0
+  set tapers 0
+  set net_total 0.0
+  set net_longest 0.0
+  set far {}
   foreach segment $segments {
-    lassign $segment layer_name width length
+    lassign $segment layer_name width x0 y0 x1 y1
     if {$layer_name ni $layers} {
       lappend layers $layer_name
     }
-    set required [expr {2.0 * [[$tech findLayer $layer_name] getWidth] / $dbu}]
-    set ratio [expr {$width / $required}]
-    if {$worst_ratio eq "" || $ratio < $worst_ratio} {
-      set worst_ratio $ratio
-      set narrowest [list $width $required $layer_name]
+    set required [expr {2 * [[$tech findLayer $layer_name] getWidth]}]
+    if {$width >= $required} {
+      continue
     }
-    if {$width < $required - 0.5 / $dbu} {
-      incr narrow
-      set narrow_length [expr {max($narrow_length, $length)}]
+    set length [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    incr tapers
+    set net_total [expr {$net_total + $length}]
+    set net_longest [expr {max($net_longest, $length)}]
+    if {![near_terminal $segment $boxes]} {
+      lappend far [format "%s %.2f um at (%.2f %.2f)" $layer_name $length \
+        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
     }
   }
-  lassign $narrowest width required layer_name
-  if {$narrow} {
+  set taper_total [expr {$taper_total + $net_total}]
+  set taper_longest [expr {max($taper_longest, $net_longest)}]
+  if {[llength $far]} {
     incr failures
-    set result [format "FAIL %d segments below twice minimum width, narrowest on %s, longest %.2f um" \
-      $narrow $layer_name $narrow_length]
-    set longest_narrow [expr {max($longest_narrow, $narrow_length)}]
+    set result "FAIL [llength $far] narrow segments beyond pin access: [join $far {, }]"
   } else {
     set result ok
   }
-  lappend lines [format "%-40s %-10s %-24s %9.3f %9.3f %s" [$net getName] $port [join $layers ,] \
-    $width $required $result]
+  lappend lines [format "%-40s %-10s %-24s %6d %9.2f %9.2f %s" [$net getName] $port [join $layers ,] \
+    $tapers $net_total $net_longest $result]
 }
 
+set summary [format "%s: %d clock trunk nets, tapered wire %.2f um in all, longest %.2f um, allowed within %.2f um of a pin" \
+  $level [llength $trunks] $taper_total $taper_longest [expr {double($allowance) / $dbu}]]
+if {$failures} {
+  set verdict "FAIL trunk_width: $failures of [llength $trunks] clock trunk nets narrower than twice minimum width beyond pin access, or unrouted"
+} else {
+  set verdict "PASS trunk_width: [llength $trunks] clock trunk nets at twice minimum width outside pin access ($leaf_count leaf nets not judged)"
+}
+lappend lines $summary $verdict
 if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
   file mkdir [file dirname $::env(REPORT)]
   set out [open $::env(REPORT) w]
   puts $out [join $lines \n]
   close $out
 }
-puts [join $lines \n]
-
-if {$failures} {
-  fail [format "%d of %d clock trunk nets are narrower than twice minimum width or unrouted (longest narrow segment %.2f um)" \
-    $failures [llength $trunks] $longest_narrow]
+foreach line $lines {
+  puts $line
 }
-puts "PASS trunk_width: [llength $trunks] clock trunk nets at twice minimum width or more ($leaf_count leaf nets not judged)"
+exit [expr {$failures ? 1 : 0}]

@@ -70,6 +70,10 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 set block(clock_ports) {core_clk link0_clk link1_clk link2_clk link3_clk ring_clk tck}
 
+# The link ports end at partition pins beside them, and ring_clk and tck reach
+# their first cells within a row, so only core_clk gets a port buffer
+set block(clock_port_buffers) {core_clk}
+
 # Repair after the tree
 # Only the outputs get port buffers here. The link ports meet the partition
 # pins a few microns away, and a buffer for them would land far off in a

@@ -60,6 +60,10 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 set block(clock_ports) {core_clk link_clk ring_clk}
 
+# ring_clk reaches its mux 8 um from the pin on the pin's own layer and needs
+# no port buffer
+set block(clock_port_buffers) {core_clk link_clk}
+
 # Repair after the tree
 set block(port_buffers) {-inputs -outputs}
 set block(setup_margin) 0.05
