@@ -232,42 +232,53 @@ Size
 ----
 
 The planned counts below come from the register inventory of the units
-above. The first synthesis replaces them, and its figures are filled in
-from the first synthesis run recorded in runs/.
+above. The measured column comes from the first full-size synthesis and
+placement, recorded in runs/ as the trial placement (commit 0368a5f), with
+the placed counts taken after scan, timing repair and, for the last two
+rows, the clock tree and routing of commit c30e659.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - Planned
-     - First synthesis
-   * - ``dsk_adc`` instances
-     - 16,000
-     - pending first synthesis
+     - Measured
+   * - ``dsk_adc`` cells after synthesis
+     - not planned
+     - 14,908 (11,821 logic, 2,685 flops, 358 buffers, 36 clock gates)
    * - ``dsk_adc`` flops
      - 2,400
-     - pending first synthesis
+     - 2,685
    * - ``dsk_adc`` cell area with scan
      - 275,000 um2
-     - pending first synthesis
-   * - ``angara_dsk`` instances, partitions excluded
+     - 287,321 um2
+   * - ``dsk_adc`` placed instances
+     - 16,000
+     - 16,394 placed, 17,524 routed (fill excluded)
+   * - ``angara_dsk`` cells after synthesis, partitions excluded
+     - not planned
+     - 4,946 (1,077 flops)
+   * - ``angara_dsk`` placed instances, partitions excluded
      - 10,000
-     - pending first synthesis
-   * - ``angara_dsk`` flops, partitions excluded
-     - at most 1,800
-     - pending first synthesis
+     - 7,883 placed, 8,671 routed (fill excluded)
    * - ``angara_dsk`` cell area with scan, partitions excluded
      - 188,000 um2
-     - pending first synthesis
+     - 134,665 um2 placed
    * - unique instances (one partition and the top)
      - 26,000
-     - pending first synthesis
-   * - placed instances (4 x 16,000 + 10,000)
+     - 26,195 routed
+   * - placed instances (4 partitions and the top)
      - 74,000
-     - pending first synthesis
+     - 78,767 routed
    * - ``FIR_TAPS``
      - 6
-     - pending first synthesis
+     - 6
+
+The partition came out within 3% of its planned instance count at
+placement with FIR_TAPS at 6, so the parameter stays there. The clock tree, hold buffers and
+the antenna diodes at the top add about 7% after placement. The top holds
+fewer cells than planned, because its strip is sized by the coefficient
+macro's width and the corridor, not by its logic.
 
 Cell area is estimated from the IHP cell LEF. A scan flop
 (``sg13g2_sdfrbpq_1``) is 63.5 um2, and we take 9.0 um2 for an average
