@@ -142,17 +142,19 @@ Resets
 ------
 
 The three resets are independent and may be asserted and released in any
-order. Each one is asserted asynchronously and released inside the block on
-its own clock.
+order. ``core_rst_n`` and ``trst_n`` are asserted asynchronously and
+released inside the block on their own clocks. ``ring_rst_n`` is driven on
+``ring_clk`` by the ring host, with the budget of the ring bytes.
 
 * ``core_rst_n``: keep ``core_clk`` running and hold the reset for at least
   16 core cycles, because the synchronized reset reaches the partitions
   through register stages. It also resets the link write sides, which
   release on the first link clock edges after it ends, whether the link
   clocks run during the reset or start later.
-* ``ring_rst_n``: hold for at least 4 ``ring_clk`` cycles with the clock
-  running. A half-received frame is lost, so the host should resend a frame
-  whose answer it has not seen.
+* ``ring_rst_n``: hold for at least one ``ring_clk`` cycle with the clock
+  running. A frame can start in the first cycle after the reset. A
+  half-received frame is lost, so the host should resend a frame whose answer
+  it has not seen.
 * ``trst_n``: hold low at power-up. The TAP can also be reset at any time
   by five ``tck`` cycles with ``tms`` high.
 

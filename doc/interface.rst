@@ -66,8 +66,9 @@ Top ports
      - register ring clock, 25 MHz
    * - ``ring_rst_n``
      - in
-     - async
-     - ring reset, active low; resets only the ring nodes
+     - ring_clk
+     - ring reset, active low, driven by the ring host on ``ring_clk``; resets
+       only the ring nodes
    * - ``ring_in_valid``, ``ring_in_data[7:0]``
      - in
      - ring_clk
@@ -401,8 +402,11 @@ request only after it has seen the request low at least once since its own
 reset. The node sees the core's reset through a reset synchronizer on
 ``ring_clk``: while it is asserted, the node ends any access in flight and
 answers new ones with status 2. It also ends an access with status 2 when no
-acknowledge arrives within 64 ring cycles. After a ring reset the node is
-idle and any half-received frame is lost.
+acknowledge arrives within 64 ring cycles. The ring host drives
+``ring_rst_n`` on ``ring_clk``, like the ring bytes, and the nodes take it
+without a synchronizer, so a frame may start in the first ring cycle after
+the reset ends. After a ring reset every node is idle and any half-received
+frame is lost.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~

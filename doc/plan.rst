@@ -157,7 +157,9 @@ cycle different, a calibration must follow every core reset.
 hands to the core (address, data and direction) have no reset and change
 only while request and acknowledge are both low. A ring reset in the middle
 of a write therefore lands that write once or not at all, and never writes
-a cleared address. A half-received frame is dropped.
+a cleared address. A half-received frame is dropped. The ring host drives
+``ring_rst_n`` on ``ring_clk``, so the nodes take it without a synchronizer
+and accept a frame in the first cycle after the reset ends.
 
 A core reset under a ring access is handled from both sides. The core half
 of each handshake accepts a request only after it has seen the request low

@@ -36,6 +36,11 @@ lib = { slow = "build/dsk_adc/dsk_adc_slow.lib", typical = "build/dsk_adc/dsk_ad
 # Test access port and scan, which the specification leaves to the block. The tester
 # gets 40% of each period outside.
 [[timing.port]]
+name = "ring_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
 name = ["tms", "tdi"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 16.0]
@@ -87,7 +92,7 @@ reason = "trst_n clears the TAP directly, as IEEE 1149.1 allows, and is released
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "reset_stage*"]
+from = ["core_rst_n", "reset_stage*"]
 modes = ["func", "mbist"]
 reason = "each domain releases a reset through its own reset synchronizer, and the core reset status enters the ring domain through one"
 

@@ -51,7 +51,7 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["ring_in_valid", "ring_in_data*"]
+name = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 28.0]
 
@@ -98,12 +98,6 @@ from = ["u_ring_node.xfer_*", "u_ring_node.answer_*"]
 reason = "address, data and answer are held while the request or acknowledge is seen"
 
 # Resets
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-modes = ["func", "mbist"]
-reason = "the ring reset is released through the node's own reset synchronizer"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

@@ -7,10 +7,10 @@ set_output_delay {*}$host -max 18.0 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$host -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Ring reset
-# ring_rst_n is asynchronous and enters a reset synchronizer in every ring node. Bound it
-# to one ring period and drop the hold check, which has no clock to refer to.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# The ring host drives ring_rst_n on ring_clk with the ring bytes, so it has their budget
+# and the nodes' recovery and removal checks time its release.
+set_input_delay {*}$host -max 18.0 [get_ports ring_rst_n]
+set_input_delay {*}$host -min 0.0 [get_ports ring_rst_n]
 
 # Ring to core crossing
 # Request and acknowledge pass two-flop synchronizers, and address and data are held

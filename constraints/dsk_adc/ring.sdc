@@ -9,11 +9,10 @@ set_output_delay {*}$ring -max 28.0 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data*}]
 
 # Ring reset
-# ring_rst_n is asynchronous and enters the node's reset synchronizer. The top bounds it to
-# one ring period from its port and leaves 30% of that (12 ns) to this pin. Hold has no
-# clock to refer to and is dropped.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# The ring host drives ring_rst_n on ring_clk with the ring bytes. It reaches this pin
+# straight from the top's port, so it gets the ring pins' budget.
+set_input_delay {*}$ring -max 28.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 
 # Ring to core crossing
 # Request and acknowledge pass two-flop synchronizers, and address and data are held

@@ -42,15 +42,12 @@ module dsk_ring_node (
   } ring_state_t;
 
   // Resets seen on the ring clock
+  // The ring host drives ring_rst_n on ring_clk like the ring bytes, so it is
+  // used as it arrives and a frame can start in the first cycle after it.
   logic ring_reset_n;
   logic core_ready;
 
-  reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_reset_n)
-  );
+  assign ring_reset_n = ring_rst_n;
 
   reset_sync u_core_ready (
     .clk       (ring_clk),

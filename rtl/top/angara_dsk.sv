@@ -347,7 +347,6 @@ module angara_dsk (
   dsk_ring_exit u_ring_exit (
     .ring_clk   (ring_clock),
     .ring_rst_n (ring_rst_n),
-    .test_mode  (test_mode),
     .in_valid   (adc_ring_valid[4]),
     .in_data    (adc_ring_data[4]),
     .out_valid  (ring_out_valid),

@@ -2,7 +2,6 @@
 module dsk_ring_exit (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
-  input  logic       test_mode,
   input  logic       in_valid,
   input  logic [7:0] in_data,
   output logic       out_valid,
@@ -15,14 +14,10 @@ module dsk_ring_exit (
 
   localparam logic [2:0] STATUS_NO_NODE = 3'd4;
 
+  // The ring host drives ring_rst_n on ring_clk
   logic ring_reset_n;
 
-  reset_sync u_reset (
-    .clk       (ring_clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_reset_n)
-  );
+  assign ring_reset_n = ring_rst_n;
 
   // Byte position within the frame
   logic [1:0] byte_index;
