@@ -179,10 +179,11 @@ partition next to its pin.
      - in
      - core_clk
      - BIST write or read in this cycle, both macros at once
-   * - ``mbist_addr[7:0]``, ``mbist_data``
+   * - ``mbist_addr[7:0]``, ``mbist_data[1:0]``
      - in
      - core_clk
-     - BIST address, and the background bit written to every data bit
+     - BIST address, and the background bit written to every data bit of the
+       channel 0 and channel 1 macro
    * - ``mbist_compare``, ``mbist_expect``
      - in
      - core_clk
@@ -647,10 +648,10 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
      - 1111 and every other code
      - 1 bit
 
-An injected fault inverts bit 0 of the data written to word 37 by the first
-w1 element of that macro, so the following r1 must fail. The two delay-line
-macros of a partition share one BIST data bit, so a fault injected into
-either of them (index 2N or 2N + 1) lands in both, and both fail. A start while busy
+An injected fault inverts the data written to word 37 by the first w1
+element of that macro (bit 0 of a top macro's word, every bit of a
+delay-line word, whose background bit is the macro's own at the partition's
+pins), so the following r1 must fail in that macro and in no other. A start while busy
 is ignored. The status clears when a new run starts.
 
 Resets

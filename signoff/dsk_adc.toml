@@ -36,7 +36,7 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["step_arm", "load_*", "mbist_en", "mbist_port", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data", "mbist_compare", "mbist_expect", "mbist_clear", "scan_in*"]
+name = ["step_arm", "load_*", "mbist_en", "mbist_port", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "mbist_compare", "mbist_expect", "mbist_clear", "scan_in*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 5.2]
 

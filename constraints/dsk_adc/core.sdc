@@ -3,7 +3,7 @@
 # Every pin here is registered next to it, so the top gets 70% of the period (5.2 ns)
 # to reach it from its own registers across the strip.
 set top [at_mean_arrival core_clk]
-set inputs [get_ports {step_arm load_* mbist_en mbist_port mbist_write mbist_read mbist_addr* mbist_data mbist_compare mbist_expect mbist_clear scan_in*}]
+set inputs [get_ports {step_arm load_* mbist_en mbist_port mbist_write mbist_read mbist_addr* mbist_data* mbist_compare mbist_expect mbist_clear scan_in*}]
 set outputs [get_ports {out_* stamp_* mbist_fail* scan_out*}]
 set_input_delay {*}$top -max 5.2 $inputs
 set_input_delay {*}$top -min 0.0 $inputs

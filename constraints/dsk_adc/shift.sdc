@@ -19,7 +19,7 @@ source /opt/signoff/sdc.tcl
 # The tester's 40% and the path across the top take 70% of the period (28 ns), as in
 # the functional modes.
 set top [at_mean_arrival core_clk]
-set inputs [get_ports {link_data* link_valid core_rst_n step_arm load_* mbist_en mbist_port mbist_write mbist_read mbist_addr* mbist_data mbist_compare mbist_expect mbist_clear ring_rst_n ring_in_* scan_en scan_in*}]
+set inputs [get_ports {link_data* link_valid core_rst_n step_arm load_* mbist_en mbist_port mbist_write mbist_read mbist_addr* mbist_data* mbist_compare mbist_expect mbist_clear ring_rst_n ring_in_* scan_en scan_in*}]
 set_input_delay {*}$top -max 28.0 $inputs
 set_input_delay {*}$top -min 0.0 $inputs
 set_output_delay {*}$top -max 28.0 [all_outputs]

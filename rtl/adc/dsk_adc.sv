@@ -35,7 +35,7 @@ module dsk_adc #(
   input  logic        mbist_write,
   input  logic        mbist_read,
   input  logic [7:0]  mbist_addr,
-  input  logic        mbist_data,
+  input  logic [1:0]  mbist_data,
   input  logic        mbist_compare,
   input  logic        mbist_expect,
   input  logic        mbist_clear,
@@ -175,7 +175,7 @@ module dsk_adc #(
   logic        bist_write;
   logic        bist_read;
   logic [7:0]  bist_addr;
-  logic [15:0] bist_data;
+  logic [15:0] bist_data [2];
   logic [15:0] bist_a_rdata [2];
   logic [15:0] bist_b_rdata [2];
 
@@ -253,7 +253,7 @@ module dsk_adc #(
       .bist_write        (bist_write),
       .bist_read         (bist_read),
       .bist_addr         (bist_addr),
-      .bist_data         (bist_data),
+      .bist_data         (bist_data[c]),
       .bist_a_rdata      (bist_a_rdata[c]),
       .bist_b_rdata      (bist_b_rdata[c])
     );

@@ -8,7 +8,7 @@ module dsk_adc_bist (
   input  logic        mbist_write,
   input  logic        mbist_read,
   input  logic [7:0]  mbist_addr,
-  input  logic        mbist_data,
+  input  logic [1:0]  mbist_data,
   input  logic        mbist_compare,
   input  logic        mbist_expect,
   input  logic        mbist_clear,
@@ -20,17 +20,17 @@ module dsk_adc_bist (
   output logic        bist_write,
   output logic        bist_read,
   output logic [7:0]  bist_addr,
-  output logic [15:0] bist_data,
+  output logic [15:0] bist_data [2],
   input  logic [15:0] bist_a_rdata [2],
   input  logic [15:0] bist_b_rdata [2]
 );
 
   // Pin registers
-  logic port_q;
-  logic data_q;
-  logic compare_q;
-  logic expect_q;
-  logic clear_q;
+  logic       port_q;
+  logic [1:0] data_q;
+  logic       compare_q;
+  logic       expect_q;
+  logic       clear_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +57,8 @@ module dsk_adc_bist (
 
   assign bist_a_en = bist_en && !port_q;
   assign bist_b_en = bist_en && port_q;
-  assign bist_data = {16{data_q}};
+  assign bist_data[0] = {16{data_q[0]}};
+  assign bist_data[1] = {16{data_q[1]}};
 
   // Compare two cycles later, when the read data register holds the word
   logic [1:0] compare_pipe;

@@ -126,7 +126,7 @@ module angara_dsk (
   logic       adc_bist_port;
   logic       adc_bist_write;
   logic       adc_bist_read;
-  logic [3:0] adc_bist_data;
+  logic [7:0] adc_bist_data;
 
   // Partitions, north to south
   dsk_adc u_adc0 (
@@ -152,7 +152,7 @@ module angara_dsk (
     .mbist_write    (adc_bist_write),
     .mbist_read     (adc_bist_read),
     .mbist_addr     (bist_addr),
-    .mbist_data     (adc_bist_data[0]),
+    .mbist_data     (adc_bist_data[1:0]),
     .mbist_compare  (adc_bist_read),
     .mbist_expect   (bist_expect),
     .mbist_clear    (bist_clear),
@@ -192,7 +192,7 @@ module angara_dsk (
     .mbist_write    (adc_bist_write),
     .mbist_read     (adc_bist_read),
     .mbist_addr     (bist_addr),
-    .mbist_data     (adc_bist_data[1]),
+    .mbist_data     (adc_bist_data[3:2]),
     .mbist_compare  (adc_bist_read),
     .mbist_expect   (bist_expect),
     .mbist_clear    (bist_clear),
@@ -232,7 +232,7 @@ module angara_dsk (
     .mbist_write    (adc_bist_write),
     .mbist_read     (adc_bist_read),
     .mbist_addr     (bist_addr),
-    .mbist_data     (adc_bist_data[2]),
+    .mbist_data     (adc_bist_data[5:4]),
     .mbist_compare  (adc_bist_read),
     .mbist_expect   (bist_expect),
     .mbist_clear    (bist_clear),
@@ -272,7 +272,7 @@ module angara_dsk (
     .mbist_write    (adc_bist_write),
     .mbist_read     (adc_bist_read),
     .mbist_addr     (bist_addr),
-    .mbist_data     (adc_bist_data[3]),
+    .mbist_data     (adc_bist_data[7:6]),
     .mbist_compare  (adc_bist_read),
     .mbist_expect   (bist_expect),
     .mbist_clear    (bist_clear),

@@ -19,7 +19,7 @@ module dsk_mbist (
   output logic        adc_port,
   output logic        adc_write,
   output logic        adc_read,
-  output logic [3:0]  adc_data,
+  output logic [7:0]  adc_data,
   input  logic [7:0]  adc_fail,
 
   output logic        coef_write,
@@ -200,10 +200,8 @@ module dsk_mbist (
     bist_addr   <= addr;
     bist_expect <= read_value;
     top_data    <= write_value;
-    for (int p = 0; p < 4; p++) begin
-      // Both macros of a partition share one background bit, so a fault
-      // aimed at either of them lands in both.
-      adc_data[p] <= write_value ^ (injecting && (inject_target[3:1] == 3'(p)));
+    for (int m = 0; m < 8; m++) begin
+      adc_data[m] <= write_value ^ (injecting && (inject_target == 4'(m)));
     end
   end
 
