@@ -99,10 +99,10 @@ $(call stage_key,$(1),eco,build/$(1)/5_route.odb $(call sdc_files,$(1)) $(call f
   $(call abstract_views,$(1)) flow/$(1)/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
   flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
 
-build/$(1)/6_final.odb: build/$(1)/eco.key
+# The ECO stage writes the final DEF and netlist beside its database, so the
+# three are one grouped target and whatever reads them is remade with them.
+build/$(1)/6_final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/eco.key
 	$$(call pnr_run,$(1),flow/scripts/eco.tcl,build/$(1)/eco.log)
-
-build/$(1)/final.def build/$(1)/final.v: build/$(1)/6_final.odb
 endef
 
 $(eval $(call level_rules,dsk_adc))

@@ -21,7 +21,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/dsk_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/dsk_adc/setup.tcl", "sdc": ["constraints/dsk_adc/func.sdc"]},
   "goal": {"figure": "bench_partition_samples_per_cycle", "claimed": null},
