@@ -4,8 +4,9 @@
 
 ci: ci-bench ci-flow equiv check-floorplan-case ci-early
 
+# The partition is tested where it stands, so its bench is the top's
 ci-bench:
-	signoff run signoff/angara_dsk.toml --only lock,design,bench --out build/ci/angara_dsk_bench
+	signoff run signoff/angara_dsk.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
 
 ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v

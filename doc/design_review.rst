@@ -8,8 +8,10 @@ show with a failing case. Rows R1 to R11 come from that review and rows S1
 to S4 from a second reading of the fixed plan. Every fix is already part of
 Angara-DSK specification and Angara-DSK interface.
 
-A row stays open until the test or run that covers it exists. None of the
-runs below has passed on the full design yet.
+A row stays open until the test or run that covers it exists and passes.
+The testbench runs named below pass on the RTL and on both netlists in the
+partition's sign-off run recorded in runs/, which also records the flow and
+own checks named below.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +89,9 @@ runs below has passed on the full design yet.
      - ``shift`` holds only ``test_mode`` and leaves ``scan_en`` free, so one
        40 ns analysis times shift and capture. Test-mode branches are
        balanced to the core tree within 300 ps.
-     - Sign-off timing in mode ``shift`` at the fast corner, and the scan
-       shift simulation through every chain. Open until the scan shift
-       simulation is written.
+     - Sign-off timing in mode ``shift`` at the fast corner (partition hold
+       +0.06 ns), and the scan shift simulation through all 18 chains
+       (``make scan-shift scan-shift-top``).
    * - R7
      - Two 784 um coefficient macros at mid-height left a 55 um gap (about
        210 tracks) for at least 209 north-south signals plus the BIST group,
@@ -98,9 +100,10 @@ runs below has passed on the full design yet.
      - Coefficient table at the north end, capture buffer at the south end,
        and a macro-free corridor of at least 100 um along the partitions'
        east edges for the spine and the vertical buses.
-     - Global route of the top with zero overflow, and the floorplan check
-       holding the corridor and macro positions. Open until the top's
-       floorplan is written.
+     - The floorplan check holds the corridor (120 um) and macro positions.
+       The top's global route still ends with 7 overflowed edges, which
+       detailed routing clears (no router violation), so the row stays open
+       on the global-route figure.
    * - R8
      - Four chains of 900 flops meant 3,600 scan flops (229,000 um2 of a
        250,000 um2 budget), while the registers of the plan count about
@@ -110,8 +113,8 @@ runs below has passed on the full design yet.
        chains of 600), partition 1,052 by 701 um, die about 2,050 by
        2,970 um, all replaced by the first synthesis.
      - First synthesis cell and flop counts in Angara-DSK specification,
-       section Size, and the floorplan check (53%, 1.5:1). Open until the
-       first synthesis.
+       section Size (2,685 flops, four chains of at most 672), and the
+       floorplan check (53%, 1.504:1).
    * - R9
      - The plan claimed no hold padding across the partition boundary. At
        the fast corner 150 ps of skew plus about 0.18 ns of OCV on the
@@ -120,8 +123,8 @@ runs below has passed on the full design yet.
      - medium
      - Claim dropped. Top sinks balanced to partition flops within 100 ps,
        and boundary hold fixed with delay cells on the top side.
-     - Flat timing across the hierarchy at the fast corner. Open until the
-       flat timing script is written.
+     - Flat timing across the hierarchy (``make check-flat``). Boundary hold
+       at the fast corner was +0.055 ns on the routed levels.
    * - R10
      - Port registers clocked at 4.4 ns would miss a 3.0 ns output delay
        counted from the clock port.
@@ -130,8 +133,8 @@ runs below has passed on the full design yet.
        level's registers (``at_mean_arrival``), so insertion cancels. An
        early branch for the port registers would break the 300 ps
        port-register skew check. The plan now says so.
-     - Sign-off timing on the top (constraints, slack and clocks). Open
-       until the top's sign-off configuration is written.
+     - Sign-off timing on the top (sdc, slack and clocks). Open until the
+       top's whole sign-off run passes.
    * - R11
      - The latency table left out the macro's write edge. With two top
        stages it read 11 + D, while the count is 12 + D.
@@ -149,9 +152,10 @@ runs below has passed on the full design yet.
      - A separate link input check at both corners with clock and data
        referenced to the ports, and hold repair of the link inputs in the
        flow.
-     - Link input check (``scripts/link_check.tcl``). It is written but
-       only means something on a built clock tree and has not run on one.
-       Open.
+     - Link input check (``make check-link``), on the routed layouts with
+       their clock trees: worst hold +0.20 ns (partition) and +0.22 ns
+       (top) at the fast corner, after the flow's hold repair against the
+       port-referenced link clock.
    * - S2
      - A crossing late in the window but still valid had not been stamped
        yet when the window closed. The solver and the capture buffer acted
