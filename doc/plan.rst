@@ -547,3 +547,31 @@ and floorplan rules, latency, and IR drop and electromigration at 1.25
 times peak power. The testbench's sustained workload run reports the
 samples leaving the east port per core cycle (8 expected) and those of the
 slowest partition (2 expected).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cee1e39, after the last changes that the bench
+and the sign-off runs asked for (the ring reset taken on ``ring_clk``, one
+BIST data bit for each delay-line macro, and ``tdo`` held low outside the
+shift states). At that point the bench covered 90% of lines and branches
+and its ten runs passed on the RTL and both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - synthesized cells
+     - flops
+   * - ``dsk_adc``
+     - die 1078.08 x 718.20, core 1068.48 x 710.64
+     - 14,875
+     - 2,684
+   * - ``angara_dsk``
+     - die about 2,062 x 2,994, partitions in a column on the west edge
+     - 4,929 without the partitions
+     - 1,077
+
+Any later RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded with it.

@@ -42,3 +42,25 @@ wires.
      - 7,904 (4 partitions as macros)
      - 3,473,301 (57%)
      - `trial placement <trial_place.rst>`_
+   * - first-route
+     - dsk_adc
+     - GDS and sign-off
+     - +0.468
+     - 0.00
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 14,875 synthesized, 17,524 routed
+     - 312,743 cells, die 774,277
+     - `routing and sign-off <route_signoff.rst>`_
+   * - first-route
+     - angara_dsk
+     - GDS and sign-off
+     - +0.833
+     - 0.00
+     - +0.057 (fast)
+     - 7 at global route, 0 after
+     - 0
+     - 4,929 synthesized, 8,671 routed
+     - 137,500 cells, die 6,144,600
+     - `routing and sign-off <route_signoff.rst>`_

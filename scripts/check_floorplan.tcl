@@ -180,8 +180,9 @@ if {!$is_top} {
   foreach entry $parts {
     set inst [lindex $entry 1]
     set box [$inst getBBox]
-    if {[$box xMin] != [$core xMin]} {
-      miss "[$inst getName] is not against the west edge of the core"
+    # Only the input buffer strip may stand between the column and the edge
+    if {[$box xMin] != [$core xMin] + round($block(input_strip) * $dbu)} {
+      miss "[$inst getName] is not against the west edge of the core, behind the input strip"
     }
     if {$previous ne ""} {
       set channel [um [expr {[[$previous getBBox] yMin] - [$box yMax]}]]

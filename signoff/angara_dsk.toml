@@ -92,7 +92,7 @@ reason = "trst_n clears the TAP directly, as IEEE 1149.1 allows, and is released
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reset_stage*"]
+from = ["core_rst_n"]
 modes = ["func", "mbist"]
 reason = "each domain releases a reset through its own reset synchronizer, and the core reset status enters the ring domain through one"
 
@@ -116,14 +116,14 @@ workload = "test=workload"
 sources.VDD = [
   ["TopMetal2", 1352.400, 2933.780],
   ["TopMetal2", 1352.400, 53.780],
-  ["TopMetal2", 1604.400, 2933.780],
-  ["TopMetal2", 1604.400, 53.780],
+  ["TopMetal2", 1654.800, 2933.780],
+  ["TopMetal2", 1654.800, 53.780],
   ["TopMetal2", 1906.800, 2933.780],
   ["TopMetal2", 1906.800, 53.780]
 ]
 sources.VSS = [
-  ["TopMetal2", 1327.200, 2963.780],
-  ["TopMetal2", 1327.200, 23.780],
+  ["TopMetal2", 1377.600, 2963.780],
+  ["TopMetal2", 1377.600, 23.780],
   ["TopMetal2", 1629.600, 2963.780],
   ["TopMetal2", 1629.600, 23.780],
   ["TopMetal2", 1932.000, 2963.780],

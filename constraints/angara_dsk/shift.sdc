@@ -11,6 +11,12 @@ set_timing_derate -late 1.05
 # paths between domains that now share core_clk.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds the link and ring clocks low in scan mode. test_mode hands
+# their domains to core_clk inside the partitions as well, which the
+# partitions' timing views cannot show, so the held ports keep the views'
+# link and ring clock pins quiet.
+set_case_analysis 0 [get_ports {link0_clk link1_clk link2_clk link3_clk ring_clk}]
+
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/boundary.sdc
 source /opt/signoff/sdc.tcl

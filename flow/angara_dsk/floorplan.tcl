@@ -31,7 +31,7 @@ set widest 0.0
 foreach master $block(macros) {
   set widest [expr {max($widest, [um [[$db findMaster $master] getWidth]])}]
 }
-set core_width [expr {$part_width + $block(corridor) + $widest + $block(east_margin)}]
+set core_width [expr {$block(input_strip) + $part_width + $block(corridor) + $widest + $block(east_margin)}]
 set core_height [expr {4 * $part_height + 3 * $channel}]
 set rows [expr {int(ceil($core_height / $kit(row_height) - 1e-6))}]
 set sites [expr {int(ceil($core_width / $kit(site_width)))}]
@@ -49,17 +49,18 @@ set core_ly [um [$core yMin]]
 set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 
-# Partition column against the west edge
+# Partition column against the west edge, behind the input strip
+set column_x [expr {$core_lx + $block(input_strip)}]
 set index 0
 foreach entry $partitions {
   set inst [lindex $entry 1]
   set y [expr {$core_uy - ($index + 1) * $part_height - $index * $channel}]
-  place_macro -macro_name [$inst getName] -orientation R0 -location [list $core_lx $y] -exact
+  place_macro -macro_name [$inst getName] -orientation R0 -location [list $column_x $y] -exact
   $inst setPlacementStatus FIRM
   set part_y($index) $y
   incr index
 }
-set strip_x [expr {$core_lx + $part_width + $block(corridor)}]
+set strip_x [expr {$column_x + $part_width + $block(corridor)}]
 
 # Coefficient table at the north end of the strip
 # Both macros face south. The gap between them takes the upper macro's pins.

@@ -13,6 +13,8 @@ set block(capture_macro) RM_IHPSG13_1P_256x48_c2_bm_bist
 set block(core_space) {3.78 3.78 4.80 4.80}
 set block(channel_rows) 10
 set block(corridor) 120.0
+# A strip of 20 sites west of the column holds the link input buffers
+set block(input_strip) 9.6
 set block(east_margin) 60.0
 set block(macro_gap) 40.0
 set block(signal_layers) Metal2-Metal5
@@ -36,10 +38,10 @@ set block(lane_band) {300 520}
 # Power grid
 set block(supply_layer) TopMetal2
 set block(rail_width) 0.44
-set block(strap_width) 2.2
+set block(strap_width) 6.0
 set block(strap_pitch) 50.4
 set block(strap_offset) 12.0
-set block(top_strap_width) 5.0
+set block(top_strap_width) 10.0
 set block(top_strap_pitch) 60.0
 set block(top_strap_offset) 20.0
 set block(macro_strap_width) 2.0
@@ -75,10 +77,9 @@ set block(clock_ports) {core_clk link0_clk link1_clk link2_clk link3_clk ring_cl
 set block(clock_port_buffers) {core_clk}
 
 # Repair after the tree
-# Only the outputs get port buffers here. The link ports meet the partition
-# pins a few microns away, and a buffer for them would land far off in a
-# channel, since the partitions abut the west edge.
-set block(port_buffers) {-outputs}
+# Every switching port gets a buffer. The link input buffers land in the
+# strip between the west edge and the partition column, beside their ports.
+set block(port_buffers) {-inputs -outputs}
 set block(setup_margin) 0.05
 set block(hold_margin) 0.03
 set block(hold_uncertainty) 0.05

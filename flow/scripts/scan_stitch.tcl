@@ -153,6 +153,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set links [concat [lreplace $links $index $index] [list $tail]]
   }
 
+  # The first flop must be a core flop too, because the scan input is timed
+  # on the core clock, and a partition's view shows no scan enable
+  if {[lindex $links 0 1] ne $core_root} {
+    for {set index 1} {$index < [llength $links]} {incr index} {
+      if {[lindex $links $index 1] eq $core_root} {
+        break
+      }
+    }
+    set head [lindex $links $index]
+    set links [concat [list $head] [lreplace $links $index $index]]
+  }
+
+  # A synchronizer's first stage may feed its second stage and the next
+  # scan flop, but no lockup latch, so none stands where the clock changes
+  for {set index 0} {$index < [llength $links] - 1} {incr index} {
+    lassign [lindex $links $index] flop root
+    if {$root eq [lindex $links [expr {$index + 1}] 1] || ![scan_is_first_stage $flop]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      lassign [lindex $links $other] candidate candidate_root
+      if {$candidate_root eq $root && ![scan_is_first_stage $candidate]} {
+        break
+      }
+    }
+    if {$other < 0} {
+      error "chain $chain: no flop to take the place of [$flop getName] before a clock change"
+    }
+    set moved [lindex $links $other]
+    set links [lreplace $links $other $other [lindex $links $index]]
+    set links [lreplace $links $index $index $moved]
+  }
+
   set port_index [expr {$block(scan_first_port) + $chain}]
   set scan_in_port [$block_db findBTerm "$block(scan_in)\[$port_index\]"]
   if {$scan_in_port eq "NULL"} {
