@@ -64,7 +64,7 @@ module angara_dsk_tb;
   localparam int QUIET_GUARD  = 40;
   // Window opening after step_fire is seen at the port, as assumed for the late crossing
   localparam int ARM_GUESS    = 2;
-  localparam int LATE_MARGIN  = 6;
+  localparam int LATE_MARGIN  = 2;
 
   // The FIFO crossing (link pin to FIFO read register) must fall in this range
   localparam int FIFO_MIN     = 6;
@@ -1514,6 +1514,7 @@ module angara_dsk_tb;
     cal_plan_t p;
     int        stop_cycle;
     int        low_seen;
+    int        offset_before;
     bring_up(1.5, 4.4, 0.2, 6.1);
     p = default_plan();
     p.base_delay = 40;
@@ -1526,6 +1527,7 @@ module angara_dsk_tb;
       @(posedge core_clk);
       link_enable[adc] = 1'b0;
       lane_state[adc]  = LANE_DRAIN;
+      offset_before    = lane_offset[adc];
       stop_cycle       = core_count;
       low_seen         = -1;
       for (int i = 0; i < 120; i++) begin
@@ -1551,8 +1553,8 @@ module angara_dsk_tb;
       lane_state[adc]  = LANE_ACQUIRE;
       link_enable[adc] = 1'b1;
       wait_lanes(400 + lane_delay[adc], $sformatf("link %0d restart", adc));
-      $display("link %0d restarted, offset %0d (was %0d before the stop)", adc, lane_offset[adc],
-               fifo_offset[adc] + lane_delay[adc]);
+      $display("link %0d restarted at word %0d, offset %0d (%0d before the stop)", adc, acquired_first[adc],
+               lane_offset[adc], offset_before);
       reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0003, "FIFO_ERROR sticky, FIFO running");
       reg_write(adc + 1, PART_STATUS, 1);
       reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0002, "FIFO_ERROR cleared");
@@ -1569,7 +1571,7 @@ module angara_dsk_tb;
 
     p = default_plan();
     p.ref_adc    = 0;
-    p.base_delay = 250;
+    p.base_delay = 255;
     calibrate(p, "large delay");
 
     arm_capture(60);
@@ -1755,7 +1757,7 @@ module angara_dsk_tb;
     tap_reset();
     tap_instruction(IR_BYPASS);
 
-    // Core reset with a ring read in flight and another inside the reset
+    $display("resets: core reset with ring reads in flight");
     fork
       begin
         reg_read(TOP_HOP, REG_ID, data);
@@ -1791,7 +1793,7 @@ module angara_dsk_tb;
     if (value[2:0] !== 3'b010)
       fail($sformatf("BYPASS selected before the core reset shifts %b", value[2:0]));
 
-    // Ring reset alone; the east port keeps its strict check
+    $display("resets: ring reset alone, east port checked throughout");
     reg_write(TOP_HOP, REG_BASE_DELAY, 91);
     reg_write(2, PART_THRESH0, 'h2AA);
     @(negedge ring_clk);
@@ -1807,7 +1809,7 @@ module angara_dsk_tb;
       fail($sformatf("first access after ring reset answered with status %0d", status));
     reg_expect(2, PART_THRESH0, 'h0FFF, 'h2AA, "THRESH0 after ring reset");
 
-    // TAP reset alone, in the middle of an IDCODE scan, with tms moving
+    $display("resets: TAP reset in the middle of an IDCODE scan");
     tap_instruction(IR_IDCODE);
     fork
       begin
@@ -1894,11 +1896,27 @@ module angara_dsk_tb;
   // ---------------------------------------------------------------------------
   // Watchdog and run selection
 
+  // About twice each run's own length, so that a hung design fails quickly
+  function automatic real watchdog_us(string name);
+    case (name)
+      "workload":  return 250.0;
+      "skews":     return 450.0;
+      "clamp":     return 220.0;
+      "phase":     return 100.0;
+      "linkstop":  return 230.0;
+      "missed":    return 350.0;
+      "ringreset": return 600.0;
+      "latency":   return 450.0;
+      "resets":    return 80.0;
+      "mbist":     return 300.0;
+      default:     return 10.0;
+    endcase
+  endfunction
+
   initial begin
     real limit_us;
-    limit_us = 4000.0;
-    void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
+    limit_us = watchdog_us(test_name);
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
     finish_bench();
