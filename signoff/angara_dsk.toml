@@ -96,6 +96,15 @@ from = ["core_rst_n"]
 modes = ["func", "mbist"]
 reason = "each domain releases a reset through its own reset synchronizer, and the core reset status enters the ring domain through one"
 
+# The partition's own run checks the rest of this path, where the reset
+# reaches its link and ring domains only through reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["reset_stage*"]
+to = ["u_adc*.core_rst_n"]
+modes = ["func", "mbist"]
+reason = "the synchronized core reset enters each partition on core_clk; inside, dsk_adc's crossings check holds it to reset synchronizers on link_clk and ring_clk"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
