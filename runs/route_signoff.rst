@@ -74,5 +74,16 @@ The top's run failed five checks:
 * ``mutants``: 23 of 30 caught (76.7%, at least 85%). The survivors are in
   signoff/pending and need better tests.
 
-The runs with these fixes had not finished when this record was written.
-Not run here: the top's density rules, the stricter antenna deck.
+After these fixes the partition's whole run passed again on its rebuilt
+layout (setup +0.959 ns, hold +0.054 ns, 26.2 mW; commit 29368b1), and
+runs/signoff.csv was renewed from it. A partial run of the top (ir,
+electrical, constrained, slack, clocks, power, crossings) then passed ir
+(within 1.12%), electrical and constrained, with setup +0.579 ns, hold
++0.060 ns and 118.9 mW. crossings still failed on a TAP status synchronizer's
+first stage ahead of a lockup latch, because the database keeps a bus bit's
+brackets escaped and the first-stage patterns missed that form (mended in
+commit 549b467, not yet measured). No whole run of the top was made on the
+mended layout, so the top has no row in runs/signoff.csv.
+
+Not run here: the top's density rules, the stricter antenna deck, and the
+own IR and electromigration check on the widened top grid.
