@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-// System testbench of angara_dsk. Every run streams samples into the four links,
-// follows them to the east port through dsk_model_pkg, and drives the register
-// ring and the TAP as the host would. The run is chosen with +test=NAME.
+// Self-checking testbench of angara_dsk; the run is chosen with +test=NAME
 module angara_dsk_tb;
 
   import dsk_model_pkg::*;
@@ -233,7 +231,7 @@ module angara_dsk_tb;
   int  plan_sample [CHANNELS][HISTORY];
   int  hole_index  [ADCS][HISTORY];
 
-  // Quiet noise stays below the threshold so that only the ramp can crossing it
+  // Quiet noise stays below the threshold so that only the ramp can cross it
   int  quiet_from  [ADCS];
   int  quiet_until [ADCS];
   int  quiet_next  [ADCS];
