@@ -9,6 +9,9 @@ ci-bench:
 	signoff run signoff/angara_dsk.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
 
-ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v
+# The top's early run times the partition through its views, so the
+# partition is taken to its routed views first
+ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v \
+  build/dsk_adc/dsk_adc.lef $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib)
 	signoff run signoff/dsk_adc.toml --early build/dsk_adc/3_place.def --out build/ci/dsk_adc_early
 	signoff run signoff/angara_dsk.toml --early build/angara_dsk/synth.v --out build/ci/angara_dsk_early
