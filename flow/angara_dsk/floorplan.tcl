@@ -90,7 +90,34 @@ foreach entry [lsort -index 0 $capture] {
 }
 
 # Keep-outs
+# The partitions' halo also takes the rows of the input strip, so those rows
+# are put back after the cut, beside each partition and clear of the channels'
+# own rows.
+set strip_sites [expr {int(round($block(input_strip) / $kit(site_width)))}]
+set full_rows {}
+foreach row [$block_db getRows] {
+  lappend full_rows [list [lindex [$row getOrigin] 1] [$row getOrient] [$row getSite]]
+}
 cut_rows -halo_width_x $block(halo_x) -halo_width_y $block(halo_y)
+
+set left_rows {}
+foreach row [$block_db getRows] {
+  lassign [$row getOrigin] x y
+  if {$x == [$core xMin]} {
+    lappend left_rows $y
+  }
+}
+set count 0
+foreach entry $full_rows {
+  lassign $entry y orient site
+  if {$y in $left_rows} {
+    continue
+  }
+  odb::dbRow_create $block_db input_strip_$count $site [$core xMin] $y $orient HORIZONTAL \
+    $strip_sites [$site getWidth]
+  incr count
+}
+puts "floorplan: $count rows in the input strip"
 
 # Pins
 # Each link port stands on the west edge exactly opposite its partition pin,
@@ -127,6 +154,9 @@ for {set part 0} {$part < 4} {incr part} {
 set middle [expr {($core_ly + $core_uy) / 2}]
 set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n out_valid}] \
   -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
+# North and south pins stay east of the partition column, whose ends leave
+# no room to route along the die edge
+set pins_lx [expr {$column_x + $part_width + $block(halo_x)}]
 foreach {edge region} {north top south bottom} {
   set names {}
   foreach {pattern side} $block(pin_edges) {
@@ -134,6 +164,7 @@ foreach {edge region} {north top south bottom} {
       lappend names $pattern
     }
   }
-  set_io_pin_constraint -pin_names [get_ports $names] -region $region:*
+  set_io_pin_constraint -pin_names [get_ports $names] -region $region:$pins_lx-$core_ux
 }
-place_pins -hor_layers $block(pin_layer) -ver_layers Metal2 -corner_avoidance 10
+place_pins -hor_layers $block(pin_layer) -ver_layers $block(pin_layer_vertical) -corner_avoidance 10 \
+  -min_distance $block(pin_spacing)

@@ -13,12 +13,17 @@ set block(capture_macro) RM_IHPSG13_1P_256x48_c2_bm_bist
 set block(core_space) {3.78 3.78 4.80 4.80}
 set block(channel_rows) 10
 set block(corridor) 120.0
-# A strip of 20 sites west of the column holds the link input buffers
-set block(input_strip) 9.6
+# A strip of 30 sites west of the column holds the link input buffers, with a
+# pair of TopMetal1 straps of its own wide enough for TopVia2
+set block(input_strip) 14.4
 set block(east_margin) 60.0
 set block(macro_gap) 40.0
 set block(signal_layers) Metal2-Metal5
 set block(pin_layer) Metal3
+# North and south pins take two layers and stand 4 um apart, so that the
+# scan and test group does not crowd one layer's tracks where it leaves
+set block(pin_layer_vertical) {Metal2 Metal4}
+set block(pin_spacing) 4
 set block(halo_x) 10.0
 set block(halo_y) 10.0
 
@@ -42,6 +47,9 @@ set block(strap_width) 6.0
 set block(strap_pitch) 50.4
 set block(strap_offset) 12.0
 set block(top_strap_width) 10.0
+set block(strip_strap_width) 2.0
+set block(strip_strap_spacing) 1.64
+set block(strip_strap_offset) 1.2
 set block(top_strap_pitch) 60.0
 set block(top_strap_offset) 20.0
 set block(macro_strap_width) 2.0
@@ -88,5 +96,7 @@ set block(hold_uncertainty) 0.05
 set block(sram_hold_margin) 0.10
 
 # Routing
-set block(route_adjustment) {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+# The corridor east of the partitions carries the vertical buses and the
+# scan group, so the top keeps more of Metal2 than the partition does
+set block(route_adjustment) {Metal2 0.50 Metal3 0.50 Metal4-Metal5 0.15}
 set block(antenna_margin) 10

@@ -29,6 +29,15 @@ if {$block(supply_layer) eq "TopMetal2"} {
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 
+# Input strip
+# The regular TopMetal1 straps miss the narrow strip west of the partitions,
+# so one pair of its own feeds the rails of the link input buffers there.
+if {[info exists block(strip_strap_width)]} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $block(strip_strap_width) \
+    -spacing $block(strip_strap_spacing) -pitch $block(input_strip) \
+    -offset $block(strip_strap_offset) -number_of_straps 2 -starts_with POWER
+}
+
 # SRAM grids
 foreach master $block(macros) {
   define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
