@@ -105,6 +105,13 @@ to = ["u_adc*.core_rst_n"]
 modes = ["func", "mbist"]
 reason = "the synchronized core reset enters each partition on core_clk; inside, dsk_adc's crossings check holds it to reset synchronizers on link_clk and ring_clk"
 
+[[crossing]]
+scheme = "reset"
+from = ["reset_stage[4]"]
+to = ["u_ring_node.u_core_ready.*"]
+modes = ["func", "mbist"]
+reason = "the synchronized core reset clears the ring node's core-ready flag through a reset synchronizer on ring_clk, which releases it two ring cycles after the core reset ends"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
