@@ -97,7 +97,7 @@ build/$(1)/5_route.odb: build/$(1)/route.key
 
 $(call stage_key,$(1),eco,build/$(1)/5_route.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   $(call abstract_views,$(1)) flow/$(1)/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
-  flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
+  flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl flow/scripts/trunk_tapers.tcl)
 
 # The ECO stage writes the final DEF and netlist beside its database, so the
 # three are one grouped target and whatever reads them is remade with them.

@@ -10,6 +10,7 @@ repair_timing -setup -setup_margin $block(setup_margin)
 repair_timing -hold -hold_margin $block(hold_margin)
 detailed_placement
 check_placement -verbose
+source flow/scripts/trunk_tapers.tcl
 
 global_route -end_incremental
 detailed_route -output_drc [stage_report eco_drc.rpt] -verbose 1
