@@ -7,16 +7,17 @@ include tools/sim.mk
 # Gate-level checks: $(call sim_env,BENCH)
 sim_env = SIM_RUN="$(call sim_netlist_run,$(1))" SIM_CELL_MODELS="$(SIM_CELL_MODELS)"
 
-# Scan shift through every chain of the placed netlists
-scan-shift: build/dsk_adc/3_place.odb
+# Scan shift through every chain of the final netlists, with the clock tree
+# and every repair buffer in
+scan-shift: build/dsk_adc/final.v
 	$(call sim_env,scan_shift_tb) SCAN_BLOCK=dsk_adc SCAN_WORK=build/checks/scan_dsk_adc \
-	  SCAN_NETLIST=build/dsk_adc/3_place.v SCAN_REPORT=build/dsk_adc/place.log \
+	  SCAN_NETLIST=build/dsk_adc/final.v SCAN_REPORT=build/dsk_adc/place.log \
 	  tclsh scripts/scan_shift.tcl
 
-scan-shift-top: build/angara_dsk/3_place.odb build/dsk_adc/3_place.odb
+scan-shift-top: build/angara_dsk/final.v build/dsk_adc/final.v
 	$(call sim_env,scan_shift_tb) SCAN_BLOCK=angara_dsk SCAN_WORK=build/checks/scan_angara_dsk \
-	  SCAN_NETLIST=build/angara_dsk/3_place.v SCAN_REPORT=build/angara_dsk/place.log \
-	  SCAN_PARTITION_NETLIST=build/dsk_adc/3_place.v SCAN_PARTITION_REPORT=build/dsk_adc/place.log \
+	  SCAN_NETLIST=build/angara_dsk/final.v SCAN_REPORT=build/angara_dsk/place.log \
+	  SCAN_PARTITION_NETLIST=build/dsk_adc/final.v SCAN_PARTITION_REPORT=build/dsk_adc/place.log \
 	  tclsh scripts/scan_shift.tcl
 
 # A cut chain must fail, and only that chain
@@ -59,7 +60,7 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
 .PHONY: own-checks own-check-cases check-flat check-insertion check-trunks check-ir-em check-link \
   check-phys-cases
 
-own-checks: check-floorplan scan-shift scan-shift-top reset-x reset-x-top check-flat \
+own-checks: check-floorplan top-check scan-shift scan-shift-top reset-x reset-x-top check-flat \
   check-insertion check-trunks check-ir-em check-link
 
 own-check-cases: check-floorplan-case scan-shift-case reset-x-case check-phys-cases

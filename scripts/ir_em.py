@@ -175,6 +175,8 @@ class Def:
         self.connections = defaultdict(list)
         self.wires = []
         self.via_shapes = []
+        self.enclosures = {}
+        self.patches = []
         self.pins = []
         self._read()
 
@@ -236,11 +238,26 @@ class Def:
             half_y = (rows * cut_y + (rows - 1) * space_y) / 2 + reach
             bottom, cut_layer, top = layers.groups()
             self.vias[name] = (bottom, cut_layer, top, rows * columns, (-half_x, -half_y, half_x, half_y))
+            array_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            array_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            below_x, below_y, above_x, above_y = (self.um(value) for value in enclosure.groups())
+            self.enclosures[name] = {
+                bottom: (-array_x - below_x, -array_y - below_y, array_x + below_x, array_y + below_y),
+                top: (-array_x - above_x, -array_y - above_y, array_x + above_x, array_y + above_y),
+            }
             return
         rects = re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", options)
         if not rects:
             raise CannotRun(f"{self.path}: via {name} has no cuts that can be read")
-        self.vias[name] = self._via_from_rects(name, [(layer, *map(self.um, values)) for layer, *values in rects])
+        rects = [(layer, *map(self.um, values)) for layer, *values in rects]
+        self.vias[name] = self._via_from_rects(name, rects)
+        bottom, _, top = self.vias[name][:3]
+        self.enclosures[name] = {}
+        for metal in (bottom, top):
+            boxes = [rect[1:] for rect in rects if rect[0] == metal]
+            if boxes:
+                self.enclosures[name][metal] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                                max(b[2] for b in boxes), max(b[3] for b in boxes))
 
     def _via_from_rects(self, name, rects):
         layers = {layer for layer, *_ in rects}
@@ -366,6 +383,9 @@ class Def:
         bottom, cut, top, count, box = definition
         self.via_shapes.append((net, name, x, y, bottom, cut, top, count,
                                 (x + box[0], y + box[1], x + box[2], y + box[3])))
+        for metal, patch in self.enclosures.get(name, {}).items():
+            placed = (x + patch[0], y + patch[1], x + patch[2], y + patch[3])
+            self.patches.append((net, metal, placed, min(placed[2] - placed[0], placed[3] - placed[1])))
 
     def _pin(self, words):
         text = " ".join(words)
@@ -496,6 +516,14 @@ def check(options):
     for net, layer, box, width, kind in layout.pins:
         grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "current": None})
         shapes.add((net, layer), box, grid[-1])
+    # The solver splits a wide via stack into nodes along its cut rows, and
+    # the metal between two nodes of one layer is the vias' own enclosure.
+    # Such a row is taken onto that patch, and judged at its narrow side.
+    patches = Bins()
+    for net, layer, box, width in layout.patches:
+        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": "via enclosure",
+                     "current": None})
+        patches.add((net, layer), box, grid[-1])
     vias = Bins()
     placed_vias = []
     for net, name, x, y, bottom, cut, top, count, box in layout.via_shapes:
@@ -551,6 +579,8 @@ def check(options):
             milliamps = abs(amps) * 1e3 * options.scale
             if layer_a == layer_b:
                 target = wire_under(shapes, net, layer_a, xa, ya, xb, yb)
+                if target is None:
+                    target = wire_under(patches, net, layer_a, xa, ya, xb, yb)
                 if target is None:
                     unplaced.append(row)
                     continue
@@ -614,7 +644,7 @@ def check(options):
             summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} covered, worst {item['current']:.4g} of {limit:.4g} mA"
                            f"{' a cut' if kind == 'via' else ''} ({ratio:.3f}) at ({item['at'][0]:.2f}, {item['at'][1]:.2f}){note}")
         for (kind, layer), count in sorted(uncovered.items()):
-            if kind in PIN_KINDS or kind == "drcfill":
+            if kind in PIN_KINDS or kind in ("drcfill", "via enclosure"):
                 summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} without a current of their own")
             else:
                 failures.append(f"{count} {net} {kind} shapes on {layer} carry no current in the solver's network, so they are not covered")
