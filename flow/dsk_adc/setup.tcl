@@ -46,7 +46,9 @@ set block(scan_max_length) 1000
 set block(scan_enable) scan_en
 set block(scan_in) scan_in
 set block(scan_out) scan_out
-set block(sync_first_stage) {*.meta *.meta\[*\] *.meta$*}
+# Built with list so that each pattern keeps its escapes; the database keeps
+# a bus bit's brackets escaped in an instance name
+set block(sync_first_stage) [list {*.meta} {*.meta$*} {*.meta\[*\]*} {*.meta\\\[*\\\]*}]
 set block(lockup_latch) sg13g2_dllrq_1
 
 # Abstract for the top
