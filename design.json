@@ -21,7 +21,7 @@
     "files": ["tb/dsk_model_pkg.sv", "tb/angara_dsk_tb.sv"],
     "inc": [],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist"]
+    "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist", "+test=testmode", "+test=shortreset"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dsk_model_pkg.sv",

@@ -17,7 +17,7 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "instance": "dut.u_adc0",
-    "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist"]
+    "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist", "+test=testmode", "+test=shortreset"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dsk_model_pkg.sv",

@@ -168,6 +168,7 @@ module angara_dsk_tb;
   int  reset_cycles = 0;
   bit  link_enable [ADCS];
   real link_phase  [ADCS];
+  real link_speed  [ADCS];
   int  link_count  [ADCS];
 
   initial begin
@@ -180,14 +181,25 @@ module angara_dsk_tb;
 
   initial forever begin
     #(ring_period / 2.0);
-    ring_clk = ~ring_clk;
+    if (!test_mode)
+      ring_clk = ~ring_clk;
   end
 
   initial begin
     #7.0;
     forever begin
       #(tck_period / 2.0);
-      tck = ~tck;
+      if (!test_mode)
+        tck = ~tck;
+    end
+  end
+
+  // In test mode the design runs the ring and the TAP on core_clk, so the
+  // ring host and the JTAG controller follow it
+  always @(core_clk) begin
+    if (test_mode) begin
+      ring_clk = core_clk;
+      tck      = core_clk;
     end
   end
 
@@ -209,10 +221,10 @@ module angara_dsk_tb;
         #(link_phase[adc]);
         while (link_enable[adc]) begin
           link_clk[adc] = 1'b1;
-          #(core_period / 2.0);
+          #(core_period / (2.0 * link_speed[adc]));
           link_clk[adc] = 1'b0;
           drive_link_word(adc);
-          #(core_period / 2.0);
+          #(core_period / (2.0 * link_speed[adc]));
         end
       end
     end
@@ -942,12 +954,21 @@ module angara_dsk_tb;
   // ---------------------------------------------------------------------------
   // TAP host
 
+  function automatic real tap_period();
+    return test_mode ? core_period : tck_period;
+  endfunction
+
+  // tdo is read a tenth of a period after the falling edge, where it has just
+  // changed, and tms and tdi change at the same moment. No host action then
+  // falls on a clock edge, which matters in test mode, where the TAP runs on
+  // core_clk.
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    #(tap_period() * 0.1);
+    tdo_value = tdo;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
-    tdo_value = tdo;
   endtask
 
   task automatic tap_reset();
@@ -1008,11 +1029,14 @@ module angara_dsk_tb;
   // ---------------------------------------------------------------------------
   // Bench state on resets
 
+  // In test mode the link write side leaves reset with core_rst_n itself,
+  // without its synchronizer, and first writes the word already held in the
+  // link pin register. The first word after a reset is then not checked.
   task automatic lanes_restart(bit after_core_reset);
     for (int adc = 0; adc < ADCS; adc++) begin
       lane_state[adc]     = LANE_ACQUIRE;
       acq_count[adc]      = 0;
-      acq_floor[adc]      = after_core_reset ? link_count[adc] : -NEVER;
+      acq_floor[adc]      = (after_core_reset && !test_mode) ? link_count[adc] : -NEVER;
       acq_exact[adc]      = 1'b0;
       commit_pending[adc] = 1'b0;
       if (after_core_reset) begin
@@ -1445,11 +1469,13 @@ module angara_dsk_tb;
     access_status(1'b0, 5, REG_ID, 0, RING_NO_NODE, "hop with no node");
   endtask
 
-  // Delay clamped at both ends
+  // Delay clamped at both ends; a capture that keeps no word after the marker
   task automatic test_clamp();
     cal_plan_t p;
     bring_up(2.2, 2.2, 6.0, 0.4);
 
+    arm_capture(0);
+    repeat (300) @(posedge core_clk);
     p = default_plan();
     p.ref_adc    = 3;
     p.base_delay = 0;
@@ -1457,6 +1483,7 @@ module angara_dsk_tb;
     calibrate(p, "clamp at zero");
     if (cal_expected.clamped != 4'b0001)
       fail($sformatf("bench: low clamp plan clamps %b", cal_expected.clamped));
+    check_capture_content("clamp at zero");
 
     p.ref_adc    = 0;
     p.base_delay = 255;
@@ -1507,21 +1534,37 @@ module angara_dsk_tb;
     end
   endtask
 
-  // A link clock stops mid-traffic and comes back
+  // FIFO_ERROR once its cause is gone: sticky in that partition only, kept
+  // on a write of 0 and cleared by a write of 1
+  task automatic check_fifo_error(int adc, string what);
+    for (int other = 0; other < ADCS; other++)
+      if (other != adc)
+        reg_expect(other + 1, PART_STATUS, 'h0003, 'h0002, $sformatf("%s: other links undisturbed", what));
+    reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0003, $sformatf("%s: FIFO_ERROR sticky, FIFO running", what));
+    reg_write(adc + 1, PART_STATUS, 0);
+    reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0003, $sformatf("%s: FIFO_ERROR kept on a write of 0", what));
+    reg_write(adc + 1, PART_STATUS, 1);
+    reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0002, $sformatf("%s: FIFO_ERROR cleared", what));
+  endtask
+
+  // Each link clock stops mid-traffic and comes back, then one link runs fast
+  // until its FIFO overflows
   task automatic test_linkstop();
     cal_plan_t p;
     int        stop_cycle;
     int        low_seen;
     int        offset_before;
+    int        order [ADCS];
+    int        adc;
     bring_up(1.5, 4.4, 0.2, 6.1);
     p = default_plan();
     p.base_delay = 40;
     p.skew = '{0, 64 + 20, -30, 2 * 64};
     calibrate(p, "before link stop");
 
-    for (int round = 0; round < 2; round++) begin
-      int adc;
-      adc = (round == 0) ? 2 : 0;
+    order = '{2, 0, 3, 1};
+    for (int round = 0; round < ADCS; round++) begin
+      adc = order[round];
       @(posedge core_clk);
       link_enable[adc] = 1'b0;
       lane_state[adc]  = LANE_DRAIN;
@@ -1553,11 +1596,39 @@ module angara_dsk_tb;
       wait_lanes(400 + lane_delay[adc], $sformatf("link %0d restart", adc));
       $display("link %0d restarted at word %0d, offset %0d (%0d before the stop)", adc, acquired_first[adc],
                lane_offset[adc], offset_before);
-      reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0003, "FIFO_ERROR sticky, FIFO running");
-      reg_write(adc + 1, PART_STATUS, 1);
-      reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0002, "FIFO_ERROR cleared");
+      check_fifo_error(adc, $sformatf("link %0d stop", adc));
       repeat (200) @(posedge core_clk);
     end
+
+    // Link 1 at 1.5 times the core rate for 24 cycles brings 12 words more
+    // than the reads, which fills the FIFO. The words already written still
+    // leave in order; the words sent while the write side holds are lost.
+    adc = 1;
+    lane_state[adc] = LANE_DRAIN;
+    stop_cycle      = core_count;
+    link_speed[adc] = 1.5;
+    low_seen        = -1;
+    for (int i = 0; i < 200 && low_seen < 0; i++) begin
+      @(negedge core_clk);
+      if (i == 24)
+        link_speed[adc] = 1.0;
+      if (out_valid === 1'b0)
+        low_seen = core_count;
+    end
+    link_speed[adc] = 1.0;
+    if (low_seen < 0)
+      fail("out_valid stayed high with link 1 overrunning its FIFO");
+    else
+      $display("link 1 fast from cycle %0d, east invalid from cycle %0d", stop_cycle, low_seen);
+    acq_count[adc]  = 0;
+    acq_floor[adc]  = last_index[adc] + 1;
+    acq_exact[adc]  = 1'b0;
+    lane_state[adc] = LANE_ACQUIRE;
+    wait_lanes(400 + lane_delay[adc], "link 1 after overflow");
+    check_fifo_offsets("link 1 after overflow");
+    $display("link 1 resumed at word %0d after word %0d", acquired_first[adc], last_index[adc]);
+    check_fifo_error(adc, "link 1 overflow");
+    repeat (100) @(posedge core_clk);
   endtask
 
   // A step lost on one channel fails the calibration and freezes the capture
@@ -1891,23 +1962,126 @@ module angara_dsk_tb;
     end
   endtask
 
+  // Test mode with scan_en low: every domain on core_clk and the reset
+  // synchronizers bypassed, so core_rst_n acts directly everywhere
+  task automatic test_testmode();
+    int          reference [ADCS];
+    logic [31:0] value;
+    test_mode = 1'b1;
+    bring_up(0.0, 1.1, 2.2, 3.3);
+
+    for (int adc = 0; adc < ADCS; adc++) begin
+      reference[adc] = lane_latency(adc);
+      if (reference[adc] != reference[0])
+        fail($sformatf("test mode: lane pair %0d leaves %0d cycles after its link word, lane pair 0 after %0d",
+                       adc, reference[adc], reference[0]));
+      reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0002, "test mode: FIFO running, no error");
+      reg_expect(adc + 1, PART_ID, 'hFFFF, PART_ID_VALUE, "test mode: partition ID");
+    end
+    reg_expect(TOP_HOP, REG_ID, 'hFFFF, TOP_ID_VALUE, "test mode: top ID");
+    $display("test mode: link word to east port %0d cycles", reference[0]);
+
+    tap_reset();
+    tap_instruction(IR_IDCODE);
+    check_idcode();
+    tap_instruction(IR_BYPASS);
+    tap_dr(4, 32'b1011, value);
+    if (value[3:1] !== 3'b011)
+      fail($sformatf("test mode: BYPASS shifts %b", value[3:0]));
+
+    // A short core reset, then a long one
+    reg_write(TOP_HOP, REG_BASE_DELAY, 99);
+    reg_write(3, PART_THRESH0, 'h3C3);
+    for (int round = 0; round < 2; round++) begin
+      core_reset(round == 0 ? 2 : 30);
+      wait_lanes(300, $sformatf("test mode reset %0d", round));
+      for (int adc = 0; adc < ADCS; adc++) begin
+        if (lane_latency(adc) != reference[adc])
+          fail($sformatf("test mode reset %0d: lane pair %0d leaves after %0d cycles, before %0d", round, adc,
+                         lane_latency(adc), reference[adc]));
+        reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0002, $sformatf("test mode reset %0d: FIFO status", round));
+      end
+      reg_expect(TOP_HOP, REG_BASE_DELAY, 'h00FF, 16, "test mode: BASE_DELAY after core reset");
+      reg_expect(3, PART_THRESH0, 'h0FFF, 0, "test mode: THRESH0 after core reset");
+    end
+    tap_instruction(IR_IDCODE);
+    check_idcode();
+  endtask
+
+  // Core reset of one cycle at each core cycle of a COEF_DATA write in flight
+  task automatic test_shortreset();
+    int base_address;
+    int status;
+    int echo;
+    int data;
+    int old_value;
+    bring_up(2.0, 5.0, 1.0, 6.5);
+    base_address = (9 << 3) + 2;
+    reg_write(TOP_HOP, REG_COEF_ADDR, 0);
+    reg_write(TOP_HOP, REG_COEF_DATA, 'h123);
+    reg_write(TOP_HOP, REG_COEF_ADDR, base_address);
+    reg_write(TOP_HOP, REG_COEF_DATA, 'h111);
+    old_value = 'h111;
+
+    for (int delay = 20; delay < 52; delay++) begin
+      int value;
+      value = 'h500 + delay;
+      reg_write(TOP_HOP, REG_COEF_ADDR, base_address);
+      @(negedge ring_clk);
+      fork
+        begin
+          ring_access(1'b1, TOP_HOP, REG_COEF_DATA, value, status, echo);
+        end
+        begin
+          repeat (delay) @(posedge core_clk);
+          #(core_period * 0.3);
+          core_rst_n = 1'b0;
+          for (int adc = 0; adc < ADCS; adc++)
+            lane_state[adc] = LANE_OFF;
+          forget_core_registers();
+          #(core_period);
+          core_rst_n = 1'b1;
+          lanes_restart(1'b1);
+        end
+      join
+      if (status != RING_RESET && status != RING_DONE)
+        fail($sformatf("short core reset at %0d: write answered with status %0d", delay, status));
+      reg_expect(TOP_HOP, REG_COEF_ADDR, 'h01FF, 0, $sformatf("short core reset at %0d: COEF_ADDR", delay));
+      reg_write(TOP_HOP, REG_COEF_ADDR, 0);
+      reg_expect(TOP_HOP, REG_COEF_DATA, 'h0FFF, 'h123, $sformatf("short core reset at %0d: word 0", delay));
+      reg_write(TOP_HOP, REG_COEF_ADDR, base_address);
+      reg_read(TOP_HOP, REG_COEF_DATA, data);
+      if (data[11:0] == value)
+        old_value = value;
+      else if (data[11:0] != old_value || status == RING_DONE)
+        fail($sformatf("short core reset at %0d: word holds 0x%03h after status %0d", delay, data[11:0], status));
+
+      // Put word 0 back for the next point
+      reg_write(TOP_HOP, REG_COEF_ADDR, 0);
+      reg_write(TOP_HOP, REG_COEF_DATA, 'h123);
+      wait_lanes(300, "after short core reset");
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Watchdog and run selection
 
   // About twice each run's own length, so that a hung design fails quickly
   function automatic real watchdog_us(string name);
     case (name)
-      "workload":  return 250.0;
-      "skews":     return 450.0;
-      "clamp":     return 220.0;
-      "phase":     return 100.0;
-      "linkstop":  return 230.0;
-      "missed":    return 350.0;
-      "ringreset": return 600.0;
-      "latency":   return 450.0;
-      "resets":    return 80.0;
-      "mbist":     return 300.0;
-      default:     return 10.0;
+      "workload":   return 250.0;
+      "skews":      return 450.0;
+      "clamp":      return 270.0;
+      "phase":      return 100.0;
+      "linkstop":   return 370.0;
+      "missed":     return 350.0;
+      "ringreset":  return 600.0;
+      "latency":    return 450.0;
+      "resets":     return 80.0;
+      "mbist":      return 300.0;
+      "testmode":   return 25.0;
+      "shortreset": return 600.0;
+      default:      return 10.0;
     endcase
   endfunction
 
@@ -1939,6 +2113,7 @@ module angara_dsk_tb;
       table_known[phase] = 1'b0;
     for (int adc = 0; adc < ADCS; adc++) begin
       link_enable[adc]    = 1'b0;
+      link_speed[adc]     = 1.0;
       link_count[adc]     = 0;
       lane_state[adc]     = LANE_OFF;
       lane_delay[adc]     = 0;
@@ -1951,17 +2126,19 @@ module angara_dsk_tb;
     $display("test %s, core period %0.3f ns", test_name, core_period);
 
     case (test_name)
-      "workload":  test_workload();
-      "skews":     test_skews();
-      "clamp":     test_clamp();
-      "phase":     test_phase();
-      "linkstop":  test_linkstop();
-      "missed":    test_missed();
-      "ringreset": test_ringreset();
-      "latency":   test_latency();
-      "resets":    test_resets();
-      "mbist":     test_mbist();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "skews":      test_skews();
+      "clamp":      test_clamp();
+      "phase":      test_phase();
+      "linkstop":   test_linkstop();
+      "missed":     test_missed();
+      "ringreset":  test_ringreset();
+      "latency":    test_latency();
+      "resets":     test_resets();
+      "mbist":      test_mbist();
+      "testmode":   test_testmode();
+      "shortreset": test_shortreset();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
     finish_bench();
