@@ -101,9 +101,10 @@ own checks named below.
        and a macro-free corridor of at least 100 um along the partitions'
        east edges for the spine and the vertical buses.
      - The floorplan check holds the corridor (120 um) and macro positions.
-       The top's global route still ends with 7 overflowed edges, which
-       detailed routing clears (no router violation), so the row stays open
-       on the global-route figure.
+       The top's global route ends with 5 edges over by one track each, all
+       in the corridor under the via stacks of TopMetal1 straps, and
+       detailed routing clears them (no router violation). The row stays
+       open on the global-route figure (run record: top closure).
    * - R8
      - Four chains of 900 flops meant 3,600 scan flops (229,000 um2 of a
        250,000 um2 budget), while the registers of the plan count about
@@ -190,6 +191,19 @@ own checks named below.
        points of a ring write and checks status 2 or done and that the write
        landed once or not at all, and ``+test=resets`` (an access as the
        core reset ends).
+   * - S4a
+     - A core reset of one core cycle during a COEF_DATA write. The
+       request synchronizer's reset value (low) counted as the request seen
+       low, the ring side had not yet dropped the request, and the write ran
+       again after the reset, into word 0, sometimes after it had already
+       landed at its own address.
+     - medium
+     - The request synchronizer leaves reset showing the request high, so
+       only a sampled low arms the core side (RTL change after freeze, for
+       this failing run).
+     - Testbench ``+test=shortreset``, a one-cycle core reset at each core
+       cycle from 20 to 51 after the write frame starts. It failed before
+       the change and passes after it.
 
 The review also checked the following and found them sound:
 

@@ -400,7 +400,9 @@ over have no reset and change only while request and acknowledge are both
 low, so a reset of either side alone cannot create or corrupt a register
 write: the write issued lands once or not at all. The core side accepts a
 request only after it has seen the request low at least once since its own
-reset. The node sees the core's reset through a reset synchronizer on
+reset, sampled through its synchronizer. The synchronizer comes out of reset
+showing the request high, so a core reset of any length, even one core
+cycle, cannot make a request that is still high look new. The node sees the core's reset through a reset synchronizer on
 ``ring_clk``: while it is asserted, the node ends any access in flight and
 answers new ones with status 2. It also ends an access with status 2 when no
 acknowledge arrives within 64 ring cycles. The ring host drives

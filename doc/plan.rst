@@ -164,7 +164,10 @@ and accept a frame in the first cycle after the reset ends.
 A core reset under a ring access is handled from both sides. The core half
 of each handshake accepts a request only after it has seen the request low
 once since its own reset, so a request that was already high when the core
-came out of reset is not executed a second time. The node sees the core
+came out of reset is not executed a second time. The request synchronizer
+leaves reset showing the request high, because a reset of one or two core
+cycles can end before the ring side has dropped the request, and a reset
+value of low would then count as that low. The node sees the core
 reset through a ``reset_sync`` on ``ring_clk``. While it is asserted the node
 ends the access in flight and answers new ones with status 2, and it also
 ends an access with status 2 when no acknowledge comes within 64 ring
@@ -173,8 +176,11 @@ cycles.
 ``trst_n`` alone resets only the TAP into Test-Logic-Reset with IDCODE
 selected. The BIST controller runs on ``core_clk`` and keeps going. In
 ``test_mode`` the reset synchronizers are bypassed so that scan controls the
-resets directly. What each reset does at the ports is listed in Angara-DSK
-interface, section Resets.
+resets directly. The link write side then leaves reset with the core, and
+the first word that it writes is the one already in the link pin register,
+sampled before the reset ended. Test mode makes no promise about that word.
+What each reset does at the ports is listed in Angara-DSK interface, section
+Resets.
 
 Datapath timing
 ---------------
@@ -361,6 +367,14 @@ Die outline
 The four partitions stand in one column against the west edge with 40 um
 channels between them, which is 4 x 701 + 3 x 40 = 2,924 um tall. Each
 ADC's link pins then sit at the height of its partition.
+
+Between the west edge and the column a strip of 14.4 um (30 sites) holds
+the link input buffers, each beside its port and its partition pin. The
+partitions' 10 um halo would take its rows, so the floorplan puts them back
+after the cut, and the strip gets a pair of 2 um TopMetal1 straps of its own,
+because the regular straps miss it. A first layout without those rows
+legalized the buffers into the channels, up to 750 um from their ports, and
+its global route overflowed 1,422 tracks along the west edge.
 
 The top's strip lies east of the column. A corridor at least 100 um wide
 runs north to south along the partitions' east edges and holds no macro. It
@@ -569,9 +583,24 @@ and its ten runs passed on the RTL and both netlists.
      - 14,875
      - 2,684
    * - ``angara_dsk``
-     - die about 2,062 x 2,994, partitions in a column on the west edge
+     - die 2,066.88 x 2,993.76, partitions in a column on the west edge
      - 4,929 without the partitions
      - 1,077
 
+The top's die grew from 2,062.08 to 2,066.88 um in width after the freeze,
+when the input strip was widened to hold its own rows and straps (commit
+ab9519e). The RTL did not change.
+
 Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after the freeze
+     - reason
+   * - The ring node's request synchronizer leaves reset showing the request
+       high (``dsk_ring_node``, both levels).
+     - Testbench run ``shortreset`` failed: a one-cycle core reset during a
+       COEF_DATA write let the write run a second time (Angara-DSK design
+       review, row S4a).

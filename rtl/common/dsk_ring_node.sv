@@ -230,9 +230,13 @@ module dsk_ring_node (
   logic armed;
   logic pending;
 
+  // The synchronizer comes out of reset showing the request high, so the
+  // core side arms only on a low that it has really sampled. A reset shorter
+  // than the ring side's reaction would otherwise let a request still held
+  // high be taken a second time.
   sync_2ff #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
