@@ -1,8 +1,11 @@
 # angara_dsk clock trees
 
-# Trunk rule, twice the minimum width and spacing on Metal2 to Metal5
-create_ndr -name $block(trunk_rule) -width [list Metal2:Metal5 $block(trunk_width)] \
-  -spacing {Metal2:Metal5 *2}
+# Trunk rule, twice the minimum width on Metal2 to Metal5
+# The top's trunks run beside the via stacks of the TopMetal1 straps, one at
+# every rail. At twice the spacing the router tapered a trunk to minimum
+# width wherever it turned next to a stack, so the top keeps the layers' own
+# spacing. The partition keeps twice the spacing.
+create_ndr -name $block(trunk_rule) -width [list Metal2:Metal5 $block(trunk_width)]
 
 # Trees
 # Each clock gets its own tree below its test mux. The tree builder's own
