@@ -91,7 +91,10 @@ set block(clock_port_buffers) {core_clk}
 # strip between the west edge and the partition column, beside their ports.
 set block(port_buffers) {-inputs -outputs}
 set block(setup_margin) 0.05
-set block(hold_margin) 0.03
+# With both corners loaded the flow read hold on scan_en into the capture
+# buffer's registers 75 ps better than sign-off and flat timing did (+0.089
+# against +0.014 and -0.001 ns), so the top repairs hold to 0.10 ns
+set block(hold_margin) 0.10
 set block(hold_uncertainty) 0.05
 set block(sram_hold_margin) 0.10
 
