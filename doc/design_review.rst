@@ -101,10 +101,12 @@ own checks named below.
        and a macro-free corridor of at least 100 um along the partitions'
        east edges for the spine and the vertical buses.
      - The floorplan check holds the corridor (120 um) and macro positions.
-       The top's global route ends with 5 edges over by one track each, all
-       in the corridor under the via stacks of TopMetal1 straps, and
-       detailed routing clears them (no router violation). The row stays
-       open on the global-route figure (run record: top closure).
+       The top's global route ends with 6 edges over by 8 tracks in all,
+       in the corridor beside the partitions' east edge and under the via
+       stacks of one TopMetal1 strap, down from 1,422 tracks before
+       the input strip got its rows. Detailed routing clears them (no router
+       violation). The row stays open on the global-route figure (run
+       record: top closure).
    * - R8
      - Four chains of 900 flops meant 3,600 scan flops (229,000 um2 of a
        250,000 um2 budget), while the registers of the plan count about
@@ -134,8 +136,9 @@ own checks named below.
        level's registers (``at_mean_arrival``), so insertion cancels. An
        early branch for the port registers would break the 300 ps
        port-register skew check. The plan now says so.
-     - Sign-off timing on the top (sdc, slack and clocks). Open until the
-       top's whole sign-off run passes.
+     - Sign-off timing on the top (sdc, slack and clocks), passed in the
+       top's whole run on commit 2e807e1 (east outputs and ``step_fire``
+       meet their output delays at every corner).
    * - R11
      - The latency table left out the macro's write edge. With two top
        stages it read 11 + D, while the count is 12 + D.

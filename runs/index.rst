@@ -64,3 +64,69 @@ wires.
      - 4,929 synthesized, 8,671 routed
      - 137,500 cells, die 6,144,600
      - `routing and sign-off <route_signoff.rst>`_
+   * - strip-route
+     - angara_dsk
+     - routing (flow reports)
+     - +0.682 (flow)
+     - 0.00
+     - +0.079 (fast, flow)
+     - 1,422 before, 5 after the strip and pin fixes
+     - 0
+     - 8,900 routed
+     - die 6,187,742
+     - `top closure <top_closure.rst>`_
+   * - top-closure
+     - angara_dsk
+     - GDS and sign-off (OPEN: mutants, record)
+     - +0.720
+     - 0.00
+     - +0.089
+     - 5 at global route, 0 after
+     - 0
+     - 4,932 synthesized
+     - 137,900 cells, die 6,187,742
+     - `top closure <top_closure.rst>`_
+   * - ring-node
+     - dsk_adc
+     - GDS and sign-off (PASS)
+     - +0.827
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 14,914 synthesized, 17,679 routed
+     - 311,297 cells, die 773,932
+     - `top closure <top_closure.rst>`_
+   * - ring-node
+     - angara_dsk
+     - GDS and sign-off (FAIL: electrical)
+     - +0.879
+     - 0.00
+     - +0.105
+     - 4 at global route, 0 after
+     - 0
+     - 4,939 synthesized
+     - 137,854 cells, die 6,186,305
+     - `top closure <top_closure.rst>`_
+   * - final
+     - dsk_adc
+     - GDS and sign-off (PASS)
+     - +0.827
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 14,914 synthesized, 17,679 routed
+     - 311,297 cells, die 773,932
+     - `top closure <top_closure.rst>`_
+   * - final
+     - angara_dsk
+     - GDS and sign-off (PASS)
+     - +0.791
+     - 0.00
+     - +0.077
+     - 8 on 6 edges at global route, 0 after
+     - 0
+     - 4,939 synthesized, 8,925 routed
+     - 138,170 cells, die 6,186,305
+     - `top closure <top_closure.rst>`_
