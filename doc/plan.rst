@@ -583,13 +583,16 @@ and its ten runs passed on the RTL and both netlists.
      - 14,875
      - 2,684
    * - ``angara_dsk``
-     - die 2,066.88 x 2,993.76, partitions in a column on the west edge
+     - die about 2,062 x 2,994, partitions in a column on the west edge
      - 4,929 without the partitions
      - 1,077
 
-The top's die grew from 2,062.08 to 2,066.88 um in width after the freeze,
-when the input strip was widened to hold its own rows and straps (commit
-ab9519e). The RTL did not change.
+The outlines moved after the freeze. The top's die grew by 4.8 um in
+width when the input strip was widened to hold its own rows and straps
+(commit ab9519e). After the ring node change below, the partition
+synthesizes to 14,914 cells and its floorplan comes out one site narrower,
+so the signed-off outlines are 1,077.60 x 718.20 um for ``dsk_adc`` and
+2,066.40 x 2,993.76 um for the top, which synthesizes to 4,939 cells.
 
 Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded with it.
