@@ -215,3 +215,19 @@ adds hold buffers only.
 
 Not run here: the top's density rules, which sign-off leaves out at a level
 with black boxes.
+
+Clean sign-off
+--------------
+
+``make clean`` and then ``make signoff`` on commit e6ec84e rebuilt both levels
+from synthesis to GDS and views and ran both whole sign-off runs and the
+project's own checks in 33 minutes at 8 threads:
+
+::
+
+    SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       17 of 17 items passed
+
+The record check compared every figure with runs/signoff.csv and found them
+equal, so the rebuild reproduced the recorded layouts.
