@@ -84,3 +84,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# Outline at RTL freeze: the partition column with its channels and input
+# strip, and a strip of about 370 um east of it for the top's own cells and
+# macros (the capture macro turned north-south, its halos, and a corridor
+# no narrower than the first full pass routed beside its macros)
+[[goal]]
+figure = "die_area_um2"
+max = 4400000.0

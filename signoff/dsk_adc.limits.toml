@@ -39,3 +39,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_partition_samples_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: 1.5:1 at 53% starting utilization, (287,300 um2 of
+# cells with scan + 115,040 um2 of macros) / 0.53, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 780000.0
