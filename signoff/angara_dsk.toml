@@ -127,21 +127,22 @@ reason = "scan flops are swapped and stitched after the floorplan"
 workload = "test=workload"
 
 # Six TopMetal2 taps a rail, three on the north edge and three on the south,
-# where the outermost TopMetal2 straps cross the strip's TopMetal1 trunks
+# where the outermost TopMetal2 straps cross the rail's TopMetal1 trunks over
+# the macro column
 # (the power grid stage lists them in build/angara_dsk/supply_taps.txt)
 sources.VDD = [
-  ["TopMetal2", 1352.400, 2933.780],
-  ["TopMetal2", 1352.400, 53.780],
-  ["TopMetal2", 1654.800, 2933.780],
-  ["TopMetal2", 1654.800, 53.780],
-  ["TopMetal2", 1906.800, 2933.780],
-  ["TopMetal2", 1906.800, 53.780]
+  ["TopMetal2", 1351.100, 2933.780],
+  ["TopMetal2", 1351.100, 53.780],
+  ["TopMetal2", 1393.100, 2933.780],
+  ["TopMetal2", 1393.100, 53.780],
+  ["TopMetal2", 1435.100, 2933.780],
+  ["TopMetal2", 1435.100, 53.780]
 ]
 sources.VSS = [
-  ["TopMetal2", 1377.600, 2963.780],
-  ["TopMetal2", 1377.600, 23.780],
-  ["TopMetal2", 1629.600, 2963.780],
-  ["TopMetal2", 1629.600, 23.780],
-  ["TopMetal2", 1932.000, 2963.780],
-  ["TopMetal2", 1932.000, 23.780]
+  ["TopMetal2", 1330.100, 2963.780],
+  ["TopMetal2", 1330.100, 23.780],
+  ["TopMetal2", 1372.100, 2963.780],
+  ["TopMetal2", 1372.100, 23.780],
+  ["TopMetal2", 1414.100, 2963.780],
+  ["TopMetal2", 1414.100, 23.780]
 ]

@@ -24,14 +24,14 @@ set part_height [um [$part_master getHeight]]
 set channel [expr {$block(channel_rows) * $kit(row_height)}]
 
 # Core size
-# The column of partitions sets the height. The width is the column, the
-# macro-free corridor east of it, the widest macro and room for the east
-# port registers.
-set widest 0.0
+# The column of partitions sets the height. The width is the input strip,
+# the column, the corridor east of it, the macro column (the macros turned a
+# quarter, so their height is its width) and the east keep-out.
+set column_width 0.0
 foreach master $block(macros) {
-  set widest [expr {max($widest, [um [[$db findMaster $master] getWidth]])}]
+  set column_width [expr {max($column_width, [um [[$db findMaster $master] getHeight]])}]
 }
-set core_width [expr {$block(input_strip) + $part_width + $block(corridor) + $widest + $block(east_margin)}]
+set core_width [expr {$block(input_strip) + $part_width + $block(corridor) + $column_width + $block(east_margin)}]
 set core_height [expr {4 * $part_height + 3 * $channel}]
 set rows [expr {int(ceil($core_height / $kit(row_height) - 1e-6))}]
 set sites [expr {int(ceil($core_width / $kit(site_width)))}]
@@ -60,10 +60,13 @@ foreach entry $partitions {
   set part_y($index) $y
   incr index
 }
-set strip_x [expr {$column_x + $part_width + $block(corridor)}]
+set column_ux [expr {$column_x + $part_width}]
+set strip_x [expr {$column_ux + $block(corridor)}]
 
-# Coefficient table at the north end of the strip
-# Both macros face south. The gap between them takes the upper macro's pins.
+# Macro column
+# The coefficient pair runs down from the north end and the capture pair up
+# from the south end. The capture macro that holds the lanes of u_adc0 and
+# u_adc1 (g_macro[0]) is the upper one, so those lanes stop short of u_adc3.
 set coefficient {}
 set capture {}
 foreach inst [$block_db getInsts] {
@@ -74,20 +77,26 @@ foreach inst [$block_db getInsts] {
 set y $core_uy
 foreach entry [lsort -index 0 $coefficient] {
   set inst [lindex $entry 1]
-  set y [expr {$y - [um [[$inst getMaster] getHeight]]}]
-  place_macro -macro_name [$inst getName] -orientation R0 -location [list $strip_x $y]
+  set y [expr {$y - [um [[$inst getMaster] getWidth]]}]
+  place_macro -macro_name [$inst getName] -orientation $block(macro_orientation) \
+    -location [list $strip_x $y]
   $inst setPlacementStatus FIRM
+  set gap_uy $y
   set y [expr {$y - $block(macro_gap)}]
 }
-
-# Capture buffer at the south end, both macros facing north
 set y $core_ly
-foreach entry [lsort -index 0 $capture] {
+foreach entry [lsort -index 0 -decreasing $capture] {
   set inst [lindex $entry 1]
-  place_macro -macro_name [$inst getName] -orientation MX -location [list $strip_x $y]
+  place_macro -macro_name [$inst getName] -orientation $block(macro_orientation) \
+    -location [list $strip_x $y]
   $inst setPlacementStatus FIRM
-  set y [expr {$y + [um [[$inst getMaster] getHeight]] + $block(macro_gap)}]
+  set y [expr {$y + [um [[$inst getMaster] getWidth]]}]
+  set gap_ly $y
+  set y [expr {$y + $block(macro_gap)}]
 }
+set gap_middle [expr {($gap_ly + $gap_uy) / 2}]
+puts [format "floorplan: corridor %.2f um, macro column %.2f um, gap %.2f to %.2f um" \
+  $block(corridor) $column_width $gap_ly $gap_uy]
 
 # Keep-outs
 # The partitions' halo also takes the rows of the input strip, so those rows
@@ -119,6 +128,20 @@ foreach entry $full_rows {
 }
 puts "floorplan: $count rows in the input strip"
 
+# No rows east of the corridor
+# Row segments that start in the macro column, east of the coefficient
+# macros, are removed, so the supply trunks over the column reach no rails.
+# Only the rows through the gap between the macro pairs stay, for the clock
+# and reset port buffers.
+set removed 0
+foreach row [$block_db getRows] {
+  if {[lindex [$row getOrigin] 0] >= round($strip_x * $dbu)} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed row segments east of the corridor removed"
+
 # Pins
 # Each link port stands on the west edge exactly opposite its partition pin,
 # because the partitions abut the die edge and leave no room to route along
@@ -142,21 +165,25 @@ foreach entry $partitions {
     }
   }
 }
-lassign $block(lane_band) lane_low lane_high
+# Each lane port stands on the east edge at the height of its partition's
+# own lane pin, on Metal5, which crosses the macro column
+set die_ux [um [[$block_db getDieArea] xMax]]
 for {set part 0} {$part < 4} {incr part} {
-  set lanes {}
-  for {set bit [expr {24 * $part}]} {$bit < 24 * ($part + 1)} {incr bit} {
-    lappend lanes [get_ports "out_data\[$bit\]"]
+  set inst [lindex $partitions $part 1]
+  for {set bit 0} {$bit < 24} {incr bit} {
+    set box [[$inst findITerm "out_data\[$bit\]"] getBBox]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    place_pin -pin_name "out_data\[[expr {24 * $part + $bit}]\]" -layer $block(lane_pin_layer) \
+      -location [list $die_ux $y] -pin_size {0.72 0.20} -force_to_die_boundary
   }
-  set_io_pin_constraint -pin_names $lanes \
-    -region right:[expr {$part_y($part) + $lane_low}]-[expr {$part_y($part) + $lane_high}]
 }
-set middle [expr {($core_ly + $core_uy) / 2}]
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n out_valid}] \
-  -region right:[expr {$middle - 40}]-[expr {$middle + 40}]
-# North and south pins stay east of the partition column, whose ends leave
-# no room to route along the die edge
-set pins_lx [expr {$column_x + $part_width + $block(halo_x)}]
+set_io_pin_constraint -pin_names [get_ports $block(gap_pins)] \
+  -region right:[expr {$gap_middle - 20}]-[expr {$gap_middle + 20}]
+# North and south pins stay in the corridor, because the partition column's
+# ends leave no room to route along the die edge and the macros block Metal2
+# to Metal4
+set pins_lx [expr {$column_ux + $block(halo_x)}]
+set pins_ux [expr {$strip_x - $block(halo_x)}]
 foreach {edge region} {north top south bottom} {
   set names {}
   foreach {pattern side} $block(pin_edges) {
@@ -164,7 +191,7 @@ foreach {edge region} {north top south bottom} {
       lappend names $pattern
     }
   }
-  set_io_pin_constraint -pin_names [get_ports $names] -region $region:$pins_lx-$core_ux
+  set_io_pin_constraint -pin_names [get_ports $names] -region $region:$pins_lx-$pins_ux
 }
 place_pins -hor_layers $block(pin_layer) -ver_layers $block(pin_layer_vertical) -corner_avoidance 10 \
   -min_distance $block(pin_spacing)

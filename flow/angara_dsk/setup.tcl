@@ -12,20 +12,31 @@ set block(capture_macro) RM_IHPSG13_1P_256x48_c2_bm_bist
 # partitions on the row grid.
 set block(core_space) {3.78 3.78 4.80 4.80}
 set block(channel_rows) 10
-set block(corridor) 120.0
 # A strip of 30 sites west of the column holds the link input buffers, with a
 # pair of TopMetal1 straps of its own wide enough for TopVia2
 set block(input_strip) 14.4
-set block(east_margin) 60.0
-set block(macro_gap) 40.0
+# The corridor between the column and the macros holds the top's cells, the
+# clock spine and every north-south bus (its width is derived in the plan)
+set block(corridor) 230.0
+# The four macros stand in one column east of the corridor, turned so that
+# their bottom-edge pins face west. The column's east side keeps only the
+# keep-out, since the lanes cross the macros on Metal5 to the east pins.
+set block(macro_orientation) R270
+set block(pin_edge_facing) west
+set block(east_margin) 10.0
+set block(macro_gap) 20.0
 set block(signal_layers) Metal2-Metal5
 set block(pin_layer) Metal3
+set block(lane_pin_layer) Metal5
 # North and south pins take two layers and stand 4 um apart, so that the
 # scan and test group does not crowd one layer's tracks where it leaves
 set block(pin_layer_vertical) {Metal2 Metal4}
 set block(pin_spacing) 4
 set block(halo_x) 10.0
 set block(halo_y) 10.0
+# The core clock and reset enter the east edge in the gap between the
+# coefficient and capture macros, with out_valid beside them
+set block(gap_pins) {core_clk core_rst_n out_valid}
 
 # Pin edges, first match wins, the rest on the east edge
 set block(pin_edges) {
@@ -46,18 +57,29 @@ set block(rail_width) 0.44
 set block(strap_width) 6.0
 set block(strap_pitch) 50.4
 set block(strap_offset) 12.0
+# Each rail joins a corridor strap through a stack two cuts wide, so the
+# stacks leave most of the Metal2 and Metal4 tracks under the strap free for
+# the north-south buses. A row draws a few microamperes at each strap.
+set block(rail_via_columns) 2
 set block(top_strap_width) 10.0
 set block(strip_strap_width) 2.0
 set block(strip_strap_spacing) 1.64
 set block(strip_strap_offset) 1.2
 set block(top_strap_pitch) 60.0
 set block(top_strap_offset) 20.0
-set block(macro_strap_width) 2.0
-set block(macro_strap_pitch) 12.0
-set block(macro_strap_offset) 4.0
+# Three pairs of TopMetal1 trunks over the macro column, ground first, where
+# the turned macros have their ground pins (derived in the plan)
+set block(supply_trunk_pairs) 3
+set block(supply_trunk_width) 18.6
+set block(supply_trunk_spacing) 2.4
+set block(supply_trunk_overhang) 6.0
 
 # Placement
 set block(density) 0.60
+# Each SRAM gets its own buffer on the nets that reach several of them
+set block(branch_buffer) sg13g2_buf_4
+set block(branch_buffer_offset) 4.0
+set block(branch_fanout) 8
 
 # Scan
 # The top's own flops form chains 16 and 17. Chains 0 to 15 run through the
@@ -101,5 +123,5 @@ set block(sram_hold_margin) 0.10
 # Routing
 # The corridor east of the partitions carries the vertical buses and the
 # scan group, so the top keeps more of Metal2 than the partition does
-set block(route_adjustment) {Metal2 0.50 Metal3 0.50 Metal4-Metal5 0.15}
+set block(route_adjustment) {Metal2 0.40 Metal3 0.50 Metal4-Metal5 0.15}
 set block(antenna_margin) 10

@@ -20,13 +20,47 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $block(supply_layer)
 add_pdn_stripe -grid core -layer Metal1 -width $block(rail_width) -followpins
+set strap_count {}
+if {[info exists block(supply_trunk_width)]} {
+  # The regular straps stop short of the supply trunks over the macro column
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set column_x [[ord::get_db_block] getDieArea]
+  set column_x [$column_x xMax]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $block(macros)} {
+      set column_x [expr {min($column_x, [[$inst getBBox] xMin])}]
+    }
+  }
+  set trunk_x [expr {double($column_x) / $dbu - $block(supply_trunk_overhang)}]
+  set room [expr {$trunk_x - $block(supply_trunk_spacing) - double([$core xMin]) / $dbu \
+    - $block(strap_offset) - $block(strap_pitch) / 2 - $block(strap_width)}]
+  set strap_count [list -number_of_straps [expr {int(floor($room / $block(strap_pitch))) + 1}]]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $block(strap_width) \
-  -pitch $block(strap_pitch) -offset $block(strap_offset)
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  -pitch $block(strap_pitch) -offset $block(strap_offset) {*}$strap_count
+set rail_vias {}
+if {[info exists block(rail_via_columns)]} {
+  set rail_vias [list -max_columns $block(rail_via_columns)]
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_vias
 if {$block(supply_layer) eq "TopMetal2"} {
   add_pdn_stripe -grid core -layer TopMetal2 -width $block(top_strap_width) \
     -pitch $block(top_strap_pitch) -offset $block(top_strap_offset)
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+}
+
+# Supply trunks over the macro column
+# The whole column's current runs north-south to the taps at both ends in
+# these TopMetal1 trunks, which alternate from ground on the west side, where
+# the turned macros have their ground pins. No rows lie under them, so they
+# join the TopMetal2 straps and the macros' Metal4 pins only.
+if {[info exists block(supply_trunk_width)]} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $block(supply_trunk_width) \
+    -spacing $block(supply_trunk_spacing) -starts_with GROUND \
+    -offset [expr {$trunk_x + $block(supply_trunk_width) / 2 - double([$core xMin]) / $dbu}] \
+    -pitch [expr {2 * ($block(supply_trunk_width) + $block(supply_trunk_spacing))}] \
+    -number_of_straps $block(supply_trunk_pairs)
 }
 
 # Input strip
@@ -39,13 +73,20 @@ if {[info exists block(strip_strap_width)]} {
 }
 
 # SRAM grids
+# Upright macros get Metal5 straps across their Metal4 pins. Turned macros
+# have those pins lying east-west under the TopMetal1 trunks, which reach
+# them through via stacks, so Metal5 over them keeps only the stacks' pads.
 foreach master $block(macros) {
   define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
     -grid_over_boundary
-  add_pdn_stripe -grid $master -layer Metal5 -width $block(macro_strap_width) \
-    -pitch $block(macro_strap_pitch) -offset $block(macro_strap_offset)
-  add_pdn_connect -grid $master -layers {Metal4 Metal5}
-  add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
+  if {[info exists block(macro_orientation)] && $block(macro_orientation) in {R90 R270}} {
+    add_pdn_connect -grid $master -layers {Metal4 TopMetal1}
+  } else {
+    add_pdn_stripe -grid $master -layer Metal5 -width $block(macro_strap_width) \
+      -pitch $block(macro_strap_pitch) -offset $block(macro_strap_offset)
+    add_pdn_connect -grid $master -layers {Metal4 Metal5}
+    add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
+  }
 }
 
 # Partitions join the top's TopMetal2 straps through their own pins

@@ -5,6 +5,9 @@ stage_open 2_pdn
 set_dont_use $kit(dont_use)
 
 # Global placement
+if {[info exists block(branch_buffer)]} {
+  source flow/scripts/macro_branches.tcl
+}
 global_placement -timing_driven -density $block(density)
 
 source flow/scripts/scan_stitch.tcl

@@ -1,7 +1,7 @@
 # Supply taps of the top, three on the north edge and three on the south edge
 # for each rail. Each tap sits on the outermost TopMetal2 strap of its rail,
-# where the strap crosses one of the rail's TopMetal1 straps in the strip east
-# of the partitions. The points are written for the IR-drop analysis.
+# where the strap crosses one of the rail's three TopMetal1 trunks over the
+# macro column. The points are written for the IR-drop analysis.
 
 source flow/lib/stage.tcl
 kit_read_views $block(macros) slow $block(partitions)
@@ -9,17 +9,9 @@ read_db $flow(build)/6_final.odb
 
 set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block_db getCoreArea]
 
-# Strip east of the partitions and their corridor
-set strip_lx 0
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] in $block(partitions)} {
-    set strip_lx [expr {max($strip_lx, [[$inst getBBox] xMax])}]
-  }
-}
-set strip_lx [expr {$strip_lx + int($block(corridor) * $dbu)}]
-set strip_ux [$core xMax]
+# Trunks are the TopMetal1 straps wider than the regular ones
+set trunk_width [expr {round($block(strap_width) * $dbu)}]
 
 set taps [open $flow(build)/supply_taps.txt w]
 puts $taps "# net layer x_um y_um edge"
@@ -36,7 +28,7 @@ foreach net_name {VDD VSS} {
       set layer [[$box getTechLayer] getName]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$layer eq "TopMetal1" && [$box getDY] > [$box getDX] && $x > $strip_lx && $x < $strip_ux} {
+      if {$layer eq "TopMetal1" && [$box getDY] > [$box getDX] && [$box getDX] > $trunk_width} {
         lappend trunks $x
       }
       if {$layer eq "TopMetal2" && [$box getDX] > [$box getDY]} {
@@ -50,23 +42,10 @@ foreach net_name {VDD VSS} {
     }
   }
   set trunks [lsort -integer -unique $trunks]
-  if {[llength $trunks] < 3 || $north eq ""} {
-    error "supply taps: $net_name has [llength $trunks] TopMetal1 trunks in the strip and no TopMetal2 strap"
+  if {[llength $trunks] != $block(supply_trunk_pairs) || $north eq ""} {
+    error "supply taps: $net_name has [llength $trunks] TopMetal1 trunks, expected $block(supply_trunk_pairs), and a TopMetal2 strap"
   }
-
-  # Three trunks spread over the strip, at a sixth, a half and five sixths
-  set chosen {}
-  foreach share {0.1667 0.5 0.8333} {
-    set target [expr {$strip_lx + $share * ($strip_ux - $strip_lx)}]
-    set best [lindex $trunks 0]
-    foreach x $trunks {
-      if {abs($x - $target) < abs($best - $target)} {
-        set best $x
-      }
-    }
-    lappend chosen $best
-  }
-  foreach x $chosen {
+  foreach x $trunks {
     foreach {edge y} [list north $north south $south] {
       puts $taps [format "%s TopMetal2 %.3f %.3f %s" $net_name \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $edge]
