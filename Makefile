@@ -3,7 +3,7 @@
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case picture \
-  top-place top-check top-picture dsk_adc angara_dsk signoff clean
+  top-place top-check top-check-case top-picture dsk_adc angara_dsk signoff clean
 
 include tools/tools.mk
 
@@ -156,6 +156,18 @@ check-floorplan-case:
 	  test $$? -eq 1 && grep -q "MISS south macro line_south in R0" build/dsk_adc/check_case.log \
 	  || { cat build/dsk_adc/check_case.log; exit 1; }
 
+# The floorplan check must reject a top macro whose pins face east, away from
+# the corridor. The check reads the partition's LEF, so the partition views
+# must have been built.
+top-check-case:
+	@mkdir -p build/checks
+	FLOW_BLOCK=angara_dsk CHECK_SETTINGS=flow/angara_dsk/setup.tcl \
+	  CHECK_PLACED=tests/cases/floorplan_top_macro_east.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/checks/floorplan_top_case.log 2>&1; \
+	  test $$? -eq 1 && grep -qF 'MISS macro u_coef_table.g_macro\[1\].u_sram.u_macro signal pins face east' \
+	  build/checks/floorplan_top_case.log || { cat build/checks/floorplan_top_case.log; exit 1; }
+
 # Placed partition netlist against the RTL
 equiv: build/dsk_adc/3_place.odb
 	$(call equiv_run,dsk_adc)
@@ -176,6 +188,16 @@ top-picture: build/angara_dsk/3_place.odb
 	FLOW_BLOCK=angara_dsk PICTURE_DEF=build/angara_dsk/3_place.def \
 	  PICTURE_PNG=build/angara_dsk/3_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+# Congestion map of the top after the clock tree, from the open global
+# router with the top's own capacity settings
+build/angara_dsk/congestion.png: build/angara_dsk/4_cts.odb flow/scripts/congestion_map.tcl \
+  flow/scripts/heatmap.py
+	FLOW_BLOCK=angara_dsk PICTURE_DEF=build/angara_dsk/4_cts.def HEATMAP_CSV=$(realpath build)/angara_dsk/congestion.csv \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/congestion_map.tcl \
+	  > build/angara_dsk/congestion.log 2>&1 || { tail -20 build/angara_dsk/congestion.log; exit 1; }
+	python3 flow/scripts/heatmap.py --csv build/angara_dsk/congestion.csv --def build/angara_dsk/4_cts.def \
+	  --png $@ --width 500 $(foreach lef,$(filter-out $(TECH_LEF) %stdcell.lef,$(call gds_lefs,angara_dsk)),--lef $(lef))
 
 # Supply taps of the top for the IR-drop analysis
 build/angara_dsk/supply_taps.txt: build/angara_dsk/6_final.odb flow/scripts/supply_taps.tcl

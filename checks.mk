@@ -63,7 +63,7 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
 own-checks: check-floorplan top-check scan-shift scan-shift-top reset-x reset-x-top check-flat \
   check-insertion check-trunks check-ir-em check-link
 
-own-check-cases: check-floorplan-case scan-shift-case reset-x-case check-phys-cases
+own-check-cases: check-floorplan-case top-check-case scan-shift-case reset-x-case check-phys-cases
 
 # Flat timing of both levels in every mode, slow and fast
 check-flat:

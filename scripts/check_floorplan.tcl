@@ -11,8 +11,11 @@ set target(aspect) 1.5
 set target(aspect_tolerance) 0.01
 set target(chain_length) 1000
 set target(top_layer) Metal5
+set target(partitions) 4
+set target(pair) 2
 set target(channel) 40.0
-set target(corridor) 100.0
+set target(corridor) 190.0
+set target(strip) 370.0
 
 set misses {}
 proc miss {text} {
@@ -22,6 +25,9 @@ proc miss {text} {
 }
 proc pass {text} {
   puts "ok   $text"
+}
+proc note {text} {
+  puts "info $text"
 }
 
 if {[catch {
@@ -61,7 +67,11 @@ if {$block(halo_x) <= 0 || $block(halo_y) <= 0} {
   miss "setting macro keep-out $block(halo_x) x $block(halo_y) um"
 }
 set layers [split $block(signal_layers) -]
-foreach layer [concat $layers $block(pin_layer)] {
+set pin_layers $block(pin_layer)
+if {$is_top} {
+  lappend pin_layers $block(lane_pin_layer)
+}
+foreach layer [concat $layers $pin_layers] {
   if {![regexp {^Metal([1-5])$} $layer]} {
     miss "setting routes signals on $layer, above $target(top_layer)"
   }
@@ -162,20 +172,37 @@ if {!$is_top} {
     lappend pin_edges $pattern west
   }
 } else {
-  # Partition column against the west edge, u_adc0 at the north end
+  # Partitions and the two macro pairs
   set parts {}
   set srams {}
+  set coefficient {}
+  set capture {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] in $block(partitions)} {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master in $block(partitions)} {
       lappend parts [list [$inst getName] $inst]
-    } else {
-      lappend srams $inst
+      continue
+    }
+    lappend srams $inst
+    if {$master eq $block(coefficient_macro)} {
+      lappend coefficient [list [$box yMax] $inst]
+    } elseif {$master eq $block(capture_macro)} {
+      lappend capture [list [$box yMin] $inst]
     }
   }
   set parts [lsort -index 0 $parts]
-  if {[llength $parts] != 4} {
-    miss "[llength $parts] partitions, expected 4"
+  # The corridor, the gap and the lanes are all measured from these, so the
+  # check stops here when any is missing.
+  if {[llength $parts] != $target(partitions) || [llength $coefficient] != $target(pair)
+      || [llength $capture] != $target(pair)} {
+    miss "[llength $parts] partitions, [llength $coefficient] coefficient and\
+      [llength $capture] capture macros, expected $target(partitions), $target(pair) and $target(pair)"
+    puts "floorplan check: [llength $misses] misses"
+    exit 1
   }
+
+  # Partition column against the west edge, u_adc0 at the north end
   set previous ""
   foreach entry $parts {
     set inst [lindex $entry 1]
@@ -196,33 +223,123 @@ if {!$is_top} {
   }
   set column_east [[[lindex $parts 0 1] getBBox] xMax]
 
-  # Corridor east of the column, lane bands, and the macros at the strip's ends
-  lassign $block(lane_band) lane_low lane_high
+  # Macro orientation and the side the signal pins face
+  # The side comes from the placed pin shapes, each pin taken to the nearest
+  # edge of the macro, so a wrong transform shows even under the right name.
   foreach inst $srams {
-    set box [$inst getBBox]
     set name [$inst getName]
-    set gap [um [expr {[$box xMin] - $column_east}]]
-    if {$gap < $target(corridor)} {
-      miss [format "%s stands %.1f um east of the partitions, corridor %.0f" $name $gap $target(corridor)]
+    set orient [$inst getOrient]
+    if {$orient ne $block(macro_orientation)} {
+      miss "macro $name in $orient, expected $block(macro_orientation)"
     }
-    foreach entry $parts {
-      set part_box [[lindex $entry 1] getBBox]
-      set low [expr {[$part_box yMin] + int($lane_low * $dbu)}]
-      set high [expr {[$part_box yMin] + int($lane_high * $dbu)}]
-      if {[$box yMin] < $high && [$box yMax] > $low} {
-        miss "$name blocks the lanes of [lindex $entry 0]"
+    set box [$inst getBBox]
+    set faces [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
       }
+      set pin [$iterm getBBox]
+      set nearest ""
+      foreach {side distance} [list \
+        west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+        south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]] {
+        if {$nearest eq "" || $distance < $least} {
+          set nearest $side
+          set least $distance
+        }
+      }
+      dict incr faces $nearest
     }
-    set master [[$inst getMaster] getName]
-    if {$master eq $block(coefficient_macro) && [$box yMin] < [[[lindex $parts 0 1] getBBox] yMin]} {
-      miss "coefficient macro $name is not at the north end"
-    }
-    if {$master eq $block(capture_macro) && [$box yMax] > [[[lindex $parts end 1] getBBox] yMax]} {
-      miss "capture macro $name is not at the south end"
+    set sides [lsort -stride 2 -index 1 -integer -decreasing $faces]
+    if {[dict size $faces] == 0} {
+      miss "macro $name shows no signal pins"
+    } elseif {[dict keys $sides] ne [list $block(pin_edge_facing)]} {
+      miss "macro $name signal pins face [join [dict keys $sides] {, }], expected $block(pin_edge_facing)"
+    } else {
+      pass "macro $name in $orient, [dict get $faces $block(pin_edge_facing)] signal pins face\
+        $block(pin_edge_facing)"
     }
   }
-  pass [format "%d SRAMs checked against the %.0f um corridor and the lane bands" \
-    [llength $srams] $target(corridor)]
+
+  # Macro column
+  # Coefficient pair stacked down from the north edge of the core, capture
+  # pair up from the south edge, the gap between the pairs
+  lassign [lmap entry [lsort -integer -decreasing -index 0 $coefficient] {lindex $entry 1}] \
+    coefficient_upper coefficient_lower
+  lassign [lmap entry [lsort -integer -index 0 $capture] {lindex $entry 1}] capture_lower capture_upper
+  set spacing [expr {round($block(macro_gap) * $dbu)}]
+  set stacked 1
+  if {[[$coefficient_upper getBBox] yMax] != [$core yMax]} {
+    miss "coefficient macro [$coefficient_upper getName] is not against the north edge of the core"
+    set stacked 0
+  }
+  if {[[$coefficient_lower getBBox] yMax] != [[$coefficient_upper getBBox] yMin] - $spacing} {
+    miss "coefficient macro [$coefficient_lower getName] is not $block(macro_gap) um below its pair"
+    set stacked 0
+  }
+  if {[[$capture_lower getBBox] yMin] != [$core yMin]} {
+    miss "capture macro [$capture_lower getName] is not against the south edge of the core"
+    set stacked 0
+  }
+  if {[[$capture_upper getBBox] yMin] != [[$capture_lower getBBox] yMax] + $spacing} {
+    miss "capture macro [$capture_upper getName] is not $block(macro_gap) um above its pair"
+    set stacked 0
+  }
+  set column_west [[$coefficient_upper getBBox] xMin]
+  set column_ux $column_west
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {[$box xMin] != $column_west} {
+      miss [format "macro %s at x %.2f um, out of the column at %.2f" [$inst getName] \
+        [um [$box xMin]] [um $column_west]]
+      set stacked 0
+    }
+    set column_ux [expr {max($column_ux, [$box xMax])}]
+  }
+  set margin [um [expr {[$core xMax] - $column_ux}]]
+  if {$margin < $block(east_margin) - 1e-6} {
+    miss [format "macro column %.2f um from the east edge of the core, margin %.0f" $margin $block(east_margin)]
+    set stacked 0
+  }
+  if {$stacked} {
+    pass [format "coefficient pair from the north edge, capture pair from the south edge,\
+      one column at x %.2f um, %.2f um from the east edge" [um $column_west] $margin]
+  }
+  set gap_low [[$capture_upper getBBox] yMax]
+  set gap_high [[$coefficient_lower getBBox] yMin]
+  if {$gap_high <= $gap_low} {
+    miss "no gap between the coefficient and capture pairs"
+  } else {
+    pass [format "gap between the pairs from %.2f to %.2f um" [um $gap_low] [um $gap_high]]
+  }
+
+  # Corridor and strip widths
+  set corridor [um [expr {$column_west - $column_east}]]
+  set corridor_ok 1
+  if {$corridor < $target(corridor)} {
+    miss [format "corridor %.2f um, below the %.0f um minimum" $corridor $target(corridor)]
+    set corridor_ok 0
+  }
+  if {abs($corridor - $block(corridor)) > 1e-3} {
+    miss [format "corridor %.2f um, settings ask for %.2f" $corridor $block(corridor)]
+    set corridor_ok 0
+  }
+  if {$corridor_ok} {
+    pass [format "corridor %.2f um, %.2f um between the keep-outs" $corridor \
+      [expr {$corridor - 2 * $block(halo_x)}]]
+  }
+  set strip [um [expr {[$core xMax] - $column_east}]]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set die_text [format "die %.2f x %.2f um, %.3f mm2" $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}]]
+  if {$strip > $target(strip)} {
+    miss [format "strip %.2f um wide, limit %.0f, %s" $strip $target(strip) $die_text]
+  } else {
+    pass [format "strip %.2f um wide, %s" $strip $die_text]
+  }
+  set corridor_lx [expr {$column_east + round($block(halo_x) * $dbu)}]
+  set corridor_ux [expr {$column_west - round($block(halo_x) * $dbu)}]
   set pin_edges $block(pin_edges)
 }
 
@@ -252,6 +369,16 @@ if {$intruders} {
 # Pin edges and layers
 # The first pattern that fits a pin gives its edge, and the east edge takes
 # the rest.
+proc pin_edge {name} {
+  global pin_edges
+  foreach {pattern side} $pin_edges {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return east
+}
+
 set wrong_side 0
 set wrong_layer 0
 foreach bterm [$block_db getBTerms] {
@@ -259,13 +386,7 @@ foreach bterm [$block_db getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set edge east
-  foreach {pattern side} $pin_edges {
-    if {[string match $pattern $name]} {
-      set edge $side
-      break
-    }
-  }
+  set edge [pin_edge $name]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
@@ -295,6 +416,159 @@ if {$wrong_layer} {
   miss "$wrong_layer pins above $target(top_layer)"
 } else {
   pass "pins on Metal1 to $target(top_layer)"
+}
+
+if {$is_top} {
+  # Lane ports
+  # Lane N is out_data[24N+23:24N] of u_adcN, as wide as the partition's own
+  # out_data bus.
+  set lane_bits 0
+  foreach mterm [[[lindex $parts 0 1] getMaster] getMTerms] {
+    if {[regexp {^out_data\[[0-9]+\]$} [$mterm getName]]} {
+      incr lane_bits
+    }
+  }
+  set lanes 0
+  set stray_lanes 0
+  foreach bterm [$block_db getBTerms] {
+    if {![regexp {^out_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    incr lanes
+    set name [$bterm getName]
+    set part [expr {$lane_bits ? $bit / $lane_bits : -1}]
+    if {$part < 0 || $part >= [llength $parts]} {
+      incr stray_lanes
+      puts "  pin $name belongs to no partition"
+      continue
+    }
+    lassign [lindex $parts $part] part_name part_inst
+    set part_box [$part_inst getBBox]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$layer ne $block(lane_pin_layer)} {
+          incr stray_lanes
+          puts "  pin $name on $layer"
+        }
+        if {$y < [$part_box yMin] || $y > [$part_box yMax]} {
+          incr stray_lanes
+          puts [format "  pin %s at y %.2f um, outside %s" $name [um $y] $part_name]
+        }
+      }
+    }
+  }
+  if {$lanes != [llength $parts] * $lane_bits || $lane_bits == 0} {
+    miss "$lanes lane ports, expected [llength $parts] lanes of $lane_bits"
+  }
+  if {$stray_lanes} {
+    miss "$stray_lanes lane port shapes off their layer or their partition"
+  } elseif {$lanes} {
+    pass "$lanes lane ports on $block(lane_pin_layer), each beside its own partition"
+  }
+
+  # Clock, reset and valid in the gap
+  set gap_ok 1
+  foreach name $block(gap_pins) {
+    set bterm [$block_db findBTerm $name]
+    if {$bterm eq "NULL"} {
+      miss "no gap pin $name"
+      set gap_ok 0
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] < $gap_low || [$box yMax] > $gap_high} {
+          miss [format "gap pin %s at y %.2f um, outside the gap" $name [um [$box yMin]]]
+          set gap_ok 0
+        }
+      }
+    }
+  }
+  if {$gap_ok} {
+    pass "[join $block(gap_pins) {, }] within the gap"
+  }
+
+  # North and south pins within the corridor
+  set corridor_pins 0
+  set outside 0
+  foreach bterm [$block_db getBTerms] {
+    set name [$bterm getName]
+    if {[pin_edge $name] ni {north south}} {
+      continue
+    }
+    incr corridor_pins
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] < $corridor_lx || [$box xMax] > $corridor_ux} {
+          incr outside
+          puts [format "  pin %s at x %.2f um, outside the corridor" $name [um [$box xMin]]]
+        }
+      }
+    }
+  }
+  set corridor_text [format "%.2f to %.2f um" [um $corridor_lx] [um $corridor_ux]]
+  if {$corridor_pins == 0} {
+    miss "no north or south pins"
+  } elseif {$outside} {
+    miss "$outside north and south pin shapes outside the corridor, $corridor_text"
+  } else {
+    pass "$corridor_pins north and south pins within the corridor, $corridor_text"
+  }
+
+  # No cells east of the corridor outside the gap
+  set east_cells 0
+  foreach cell $cells {
+    set box [$cell getBBox]
+    if {[$box xMax] > $column_west && ([$box yMin] < $gap_low || [$box yMax] > $gap_high)} {
+      incr east_cells
+      if {$east_cells <= 10} {
+        puts [format "  cell %s at %.2f %.2f um" [$cell getName] [um [$box xMin]] [um [$box yMin]]]
+      }
+    }
+  }
+  if {$east_cells} {
+    miss "$east_cells cells east of the corridor outside the gap"
+  } else {
+    pass "no cells east of the corridor outside the gap"
+  }
+
+  # Signal nets across the corridor at the capture pair
+  # A net counts when its pins lie on both sides of the cut.
+  set cut_top [[$capture_upper getBBox] yMax]
+  set cut_middle [expr {([[$capture_lower getBBox] yMin] + $cut_top) / 2}]
+  set across_top 0
+  set across_middle 0
+  foreach net [$block_db getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set heights {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $heights] < 2} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$heights]
+    set high [tcl::mathfunc::max {*}$heights]
+    if {$low < $cut_top && $high > $cut_top} {
+      incr across_top
+    }
+    if {$low < $cut_middle && $high > $cut_middle} {
+      incr across_middle
+    }
+  }
+  note [format "%d signal nets cross the corridor at y %.2f um, top of the capture pair" \
+    $across_top [um $cut_top]]
+  note [format "%d signal nets cross the corridor at y %.2f um, middle of the capture pair" \
+    $across_middle [um $cut_middle]]
 }
 
 # Scan chains, traced from each scan input to its scan output

@@ -46,10 +46,8 @@ set block(pin_edges) {
   test_mode south scan_* south
 }
 
-# Partition pins that face the west edge, and the lane band as placed in the
-# partition, from its bottom edge (um)
+# Partition pins that face the west edge
 set block(partition_west_pins) link_*
-set block(lane_band) {300 520}
 
 # Power grid
 set block(supply_layer) TopMetal2
