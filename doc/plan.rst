@@ -364,9 +364,9 @@ and the east-bound lanes.
 Die outline
 ~~~~~~~~~~~
 
-The four partitions stand in one column against the west edge with 40 um
-channels between them, which is 4 x 701 + 3 x 40 = 2,924 um tall. Each
-ADC's link pins then sit at the height of its partition.
+The four partitions stand in one column against the west edge with 37.8 um
+(ten-row) channels between them, which is 4 x 718.2 + 3 x 37.8 = 2,986.2 um
+tall. Each ADC's link pins then sit at the height of its partition.
 
 Between the west edge and the column a strip of 14.4 um (30 sites) holds
 the link input buffers, each beside its port and its partition pin. The
@@ -376,50 +376,79 @@ because the regular straps miss it. A first layout without those rows
 legalized the buffers into the channels, up to 750 um from their ports, and
 its global route overflowed 1,422 tracks along the west edge.
 
-The top's strip lies east of the column. A corridor at least 100 um wide
-runs north to south along the partitions' east edges and holds no macro. It
-carries the ``core_clk`` spine and the vertical buses between the
-partitions and the top's units. Angara-DSK design review (R7) counted at
-least 209 north-south signals plus the BIST group there, and 100 um gives 208 tracks
-on each of Metal2 and Metal4 at 0.48 um pitch. The rest of the strip's
-width is set by the 784.5 um coefficient macro plus the east port registers
-and pins, which gives about 940 um.
+East of the column the strip holds the top's own cells and macros, and we
+size it by what it holds. The four macros are turned a quarter turn to R270
+(DEF ``E``), so their long sides run north-south and their bottom-edge pins
+face west, toward the logic. They stand in one column along the east side:
+the two coefficient macros (64.4 x 784.5 um each) from the north end down,
+the two capture macros (118.8 x 596.5 um) from the south end up, 20 um
+apart within a pair. That leaves a gap from 1,216.7 to 1,401.0 um beside
+``u_adc2``, where ``core_clk``, ``core_rst_n`` and ``out_valid`` enter the
+east edge. The capture macro that holds the lanes of ``u_adc0`` and
+``u_adc1`` is the upper one, so those lanes stop short of ``u_adc3``.
 
-With about 25 um at each edge for pins and the keep-out to the chip's core
-ring, the die is 25 + 1,052 + 940 + 25 = 2,042 um wide and
-25 + 2,924 + 25 = 2,974 um tall, about 2,050 by 2,970 um after snapping to
-the row and track grid. The strip holds only about 430,800 um2 of
-cells and macros, and (188,100 + 242,678) / (940 x 2,924) = 16%, so the
-top's size is set by the column height and the macro width, not by its
-logic.
+Between the column and the macros runs the corridor. It holds the top's
+cells, the clock spine and every north-south bus, because the macro column
+blocks Metal1 to Metal4 over 2,760 um of the 2,986 um height. We size it
+from the nets that must cross it beside the capture pair: the lanes of
+``u_adc0`` and ``u_adc1`` on their way to the capture buffer (48), the
+stamps of the far partitions to the solver (about 80), the load, BIST, ring
+and scan groups and the test controls. On the placed top, 302 signal nets
+cross a cut through the corridor at the top of the capture pair and 231 at
+its middle (floorplan check). Local wiring of the corridor's own cells takes
+about as much again, so we want about 600 vertical tracks at global route.
+Metal2 and Metal4 (vertical, 0.48 um pitch) give 2 / 0.48 = 4.2 tracks per
+um, and the global route keeps 60% of Metal2 and 85% of Metal4, which is
+(0.60 + 0.85) / 0.48 = 3.0 tracks per um. Metal3 and Metal5 run east-west.
+600 tracks then need 200 um between the keep-outs, and with the two 10 um
+keep-outs and the rail stacks under the corridor's straps we take 230 um.
+The first full pass routed a corridor of about 100 um between keep-outs
+with the same nets and ended global routing 8 tracks over.
+
+The core is then 14.4 + 1,077.6 + 230 + 118.8 + 10 = 1,450.8 um wide, and
+the die 1,460.64 x 2,993.76 um = 4,372,800 um2 after snapping to the row
+and site grid, within the outline goal of 4,400,000 um2. The strip from the
+column's east edge to the core's is 359.0 um and holds 137,000 um2 of cells
+and 242,700 um2 of macros, 35% of its area. No rows lie east of the
+corridor except through the gap, so the supply trunks over the macros reach
+no rails.
 
 ::
 
-          north: step_fire, ring, 3 supply taps per rail
-    +--------------+---+-----------------------------+
-    | u_adc0       |   | coefficient table (2 macros)|
-    |              | c | ring entry, step sequencer  |
-    +--------------+ o |                             |
-    | u_adc1       | r |                             |
-    |              | r | solver                      |
-    +--------------+ i |                             |  east: out_data,
-    | u_adc2       | d |                             |  one lane group at
-    |              | o |                             |  each partition's
-    +--------------+ r |                             |  height
-    | u_adc3       |   | capture buffer (2 macros)   |
-    |              |   | BIST controller, TAP        |
-    +--------------+---+-----------------------------+
-          south: TAP, test controls, 3 supply taps per rail
+          north: step_fire, ring (within the corridor)
+    +--------------+---------+---+
+    | u_adc0       |         | c |
+    |              | c       | o |  east: out_data on Metal5,
+    +--------------+ o       | e |  one lane group at each
+    | u_adc1       | r       | f |  partition's height
+    |              | r       +---+
+    +--------------+ i    gap     <- core_clk, core_rst_n, out_valid
+    | u_adc2       | d       +---+
+    |              | o       | c |
+    +--------------+ r       | a |
+    | u_adc3       |         | p |
+    |              |         |   |
+    +--------------+---------+---+
+          south: TAP, test controls, scan (within the corridor)
 
 The placement of the top's units follows their pins and their traffic.
-Each partition's lanes run straight east to port registers at the east edge
-at the same height, and no macro sits across those paths. The coefficient
-table sits at the north end, next to the ring entry and the step sequencer,
-whose pins are on the north edge. The capture buffer sits at the south end,
-next to the BIST controller and the TAP, whose pins are on the south edge.
-The solver sits at mid-height, where the stamps of all four partitions
-arrive over similar distances. ``core_clk`` and ``core_rst_n`` enter at the
-middle of the east edge.
+Each partition's lanes are registered in the corridor at their own height
+and cross the macro column to the east pins on Metal5, which the macros
+leave free, so the lane ports stand at the height of the partition's own
+lane pins. The coefficient table's logic sits at the north end next to the
+ring entry and the step sequencer, whose pins are on the north edge, and
+the capture buffer's at the south end next to the BIST controller and the
+TAP. The solver sits near mid-height, where the stamps of all four
+partitions arrive over similar distances. The north and south pins stay
+within the corridor, because the partition column's ends leave no room to
+route along the die edge and the macros block Metal2 to Metal4.
+
+Nets that reach several of the top's SRAMs (the BIST data bit reaches 220
+pins on all four) get a two-level buffer tree at each macro before
+placement: one buffer for every eight pins along the macro's pin edge and
+one that drives those from the middle. The SRAMs' slow-corner hold time is
+0.86 ns, and left to repair such a net became one chain along the whole
+column, padded at its root, so its far end missed setup by 0.13 ns.
 
 Signals route on Metal1 to Metal5. The partition grids use Metal5 and
 TopMetal1, and the top adds TopMetal2.
@@ -427,9 +456,12 @@ TopMetal1, and the top adds TopMetal2.
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the east edge, runs west to a spine in
-the corridor along the strip's west side and branches to each partition's
-``core_clk`` pin at its mid-height. Inside a partition the tree fans out
+``core_clk`` enters the east edge in the gap between the coefficient and
+capture macros (1,309 um from the south edge), runs west through the gap
+to a spine in the corridor and branches to each partition's ``core_clk``
+pin at its mid-height, about 1,300 um north to ``u_adc0`` and 1,000 um
+south to ``u_adc3``. The port buffer stands against the pin in the gap's
+rows, so the trunk starts at a cell. Inside a partition the tree fans out
 from that pin. The top's sinks hang off the spine and are balanced to
 the partitions' flops within 100 ps at the slow corner.
 
@@ -475,10 +507,41 @@ Power grid
 ----------
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and
-three on the south edge, from the chip's core ring. The taps sit over the
-strip's TopMetal1 trunks. TopMetal2 straps (horizontal) cross the whole die
-and land on the partitions' TopMetal1 pins. The macros' ``VDD!`` and
-``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS.
+three on the south edge, from the chip's core ring. TopMetal2 straps
+(horizontal, 10 um at a 60 um pitch) cross the whole die and land on the
+partitions' TopMetal1 pins. The macros' ``VDD!`` and ``VDDARRAY!`` connect
+to VDD and ``VSS!`` to VSS.
+
+The whole column's current runs north-south to the taps at both ends, and
+it does so in TopMetal1, which carries no signal at the top. At 1.25 times
+the measured 119 mW, about 124 mA a rail drawn evenly over 2,990 um and fed
+from both ends, TopMetal1 at 0.021 ohm/sq drops I R / 8 = 0.97 / W volts at
+mid-column for W um of TopMetal1 a rail. 1.4% of 1.2 V is 16.8 mV, so W
+must be well above 58 um to leave room for the TopMetal2 straps, the vias
+and the rails. The macro column is the place for it. Its macros block
+Metal1 to Metal4 and no rows lie under it, so three pairs of 18.6 um
+TopMetal1 trunks (2.4 um apart, ground first) stand over it and reach no
+rail. The turned macros' supply pins lie east-west on Metal4 under them and
+join them through via stacks, whose Metal5 pads are the only Metal5 over
+the macros, so the lanes cross there on Metal5. Ground comes first because
+the macros' ``VSS!`` pins lie only in the 38.8 um next to their pin edge.
+The corridor keeps the regular 6 um straps at a 50.4 um pitch, which run
+the full height too, so each rail has 3 x 18.6 = 55.8 um of trunk plus 30 um
+(VDD) or 24 um (VSS) of corridor straps, about 80 um in all, or 12 mV at
+mid-column by the estimate above.
+
+The taps stand where the outermost TopMetal2 strap of each rail crosses
+that rail's three trunks. The rails join each corridor strap through a via
+stack two cuts wide instead of one as wide as the strap, because full stacks
+blocked most of the Metal2 and Metal4 tracks under the nine corridor
+straps (global route capacity 3 instead of 19 tracks in those gcells). A
+rail segment draws a few microamperes at each strap.
+
+TopMetal1 across the channels that joined the partitions' own straps north
+to south would share the column's current, but the top's analysis reads a
+partition only as current at its pins, and the partition's straps are
+signed off for its own current alone, so we do not route the column's
+current through them.
 
 IR drop
 ~~~~~~~

@@ -153,6 +153,15 @@ def transform(orient, x, y, width, height):
         return width - x, y
     if orient == "FS":
         return x, height - y
+    # Quarter turns swap the placed outline's sides
+    if orient == "W":
+        return height - y, x
+    if orient == "E":
+        return y, width - x
+    if orient == "FW":
+        return height - y, width - x
+    if orient == "FE":
+        return y, x
     raise CannotRun(f"orientation {orient} is not handled")
 
 
