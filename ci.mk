@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-bench ci-early
 
-ci: ci-bench ci-flow equiv check-floorplan-case ci-early
+ci: ci-bench ci-flow equiv check-floorplan-case ci-early top-check top-check-case
 
 # The partition is tested where it stands, so its bench is the top's
 ci-bench:

@@ -130,3 +130,47 @@ wires.
      - 4,939 synthesized, 8,925 routed
      - 138,170 cells, die 6,186,305
      - `top closure <top_closure.rst>`_
+   * - resize-tree
+     - angara_dsk
+     - clock tree
+     - -0.131
+     - -0.78
+     - +0.056
+     - not routed
+     - not routed
+     - 4,939 synthesized
+     - die 4,372,800
+     - `top resize <top_resize.rst>`_
+   * - resize-gr
+     - angara_dsk
+     - global route
+     - +0.945 after the tree
+     - 0.00
+     - +0.071
+     - 323 on 319 edges, 52 after repair
+     - not routed
+     - 4,939 synthesized
+     - die 4,372,800
+     - `top resize <top_resize.rst>`_
+   * - resize
+     - angara_dsk
+     - GDS and sign-off (goals and record pending)
+     - +0.584
+     - 0.00
+     - +0.124
+     - 0
+     - 0
+     - 4,939 synthesized, 8,582 routed
+     - 137,020 cells, die 4,372,800
+     - `top resize <top_resize.rst>`_
+   * - final
+     - dsk_adc
+     - sign-off with the outline goal (PASS)
+     - +0.827
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 14,914 synthesized, 17,679 routed
+     - 311,297 cells, die 773,930
+     - `top resize <top_resize.rst>`_

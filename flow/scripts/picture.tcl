@@ -15,4 +15,8 @@ foreach part $block(partitions) {
 }
 read_def $def_file
 
-save_image -width 1600 $png_file
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $png_file
