@@ -5,7 +5,10 @@ The specification was reviewed against the requirements before any RTL was
 written, by engineers who had not worked on it. They worked concrete cases
 through the plan, recomputed its budgets and reported only faults they could
 show with a failing case. Rows R1 to R11 come from that review and rows S1
-to S4 from a second reading of the fixed plan. Every fix is already part of
+to S4 from a second reading of the fixed plan. Rows T1 to T3 come from a
+review of the top's outline as revised after the first full pass, which
+narrowed the strip east of the partitions and turned the top's macros into
+one column. Every fix is already part of
 Angara-DSK specification and Angara-DSK interface.
 
 A row stays open until the test or run that covers it exists and passes.
@@ -100,13 +103,11 @@ own checks named below.
      - Coefficient table at the north end, capture buffer at the south end,
        and a macro-free corridor of at least 100 um along the partitions'
        east edges for the spine and the vertical buses.
-     - The floorplan check holds the corridor (120 um) and macro positions.
-       The top's global route ends with 6 edges over by 8 tracks in all,
-       in the corridor beside the partitions' east edge and under the via
-       stacks of one TopMetal1 strap, down from 1,422 tracks before
-       the input strip got its rows. Detailed routing clears them (no router
-       violation). The row stays open on the global-route figure (run
-       record: top closure).
+     - Global route of the resized top ends with no overflow, before and
+       after the repairs at global route (run record: top resize, with its
+       congestion map). The floorplan check holds the corridor (210 um
+       between keep-outs) and the macro column. The first full pass, with a
+       100 um corridor, ended 8 tracks over on 6 edges.
    * - R8
      - Four chains of 900 flops meant 3,600 scan flops (229,000 um2 of a
        250,000 um2 budget), while the registers of the plan count about
@@ -208,6 +209,51 @@ own checks named below.
        cycle from 20 to 51 after the write frame starts. It failed before
        the change and passes after it.
 
+Revised top outline
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - A 300 um strip left at most 181 um beside the turned capture pair
+       less keep-outs, narrower than the first pass's corridor that still
+       overflowed, while the macro column blocks Metal1 to Metal4 over
+       2,762 of 2,994 um, so every north-south net, including the 48 lane
+       bits of ``u_adc0`` and ``u_adc1`` on their way to the capture
+       buffer, must pass there.
+     - high
+     - Corridor sized from the nets that cross it beside the capture pair
+       (302 on the placed top) and the vertical tracks at global route:
+       230 um, 210 um between keep-outs, strip 359 um, die 4,372,800 um2
+       within the 4,400,000 um2 goal.
+     - Global route with no overflow and its congestion map (run record:
+       top resize); the floorplan check holds the corridor and strip width.
+   * - T2
+     - A quarter turn R90 (DEF ``W``) put the macros' pin edges east, facing
+       the die edge.
+     - medium
+     - R270 (DEF ``E``) for all four macros, pins facing the corridor.
+     - The floorplan check reads each macro's pin side from its placed pin
+       shapes, and fails on a case with one macro in R90
+       (``make top-check-case``).
+   * - T3
+     - The gap between the macro pairs lies at about 1,285 to 1,425 um,
+       beside ``u_adc2``, while ``core_clk`` was still to enter at
+       mid-height (1,497 um), behind a macro.
+     - low
+     - ``core_clk`` and ``core_rst_n`` enter the east edge in the gap
+       (1,317 and 1,321 um; the gap runs from 1,216.7 to 1,401.0 um), and
+       the tree is built from there.
+     - Insertion script (1.92 ns at the top against 5.1 ns) and the
+       sign-off clock checks on the resized top.
+
 The review also checked the following and found them sound:
 
 * the D = 0 bypass, and that D = 1 to 255 never read the address being
@@ -221,3 +267,6 @@ The review also checked the following and found them sound:
 * two-stage multipliers at the slow corner
 * the 2.2 and 2.5 ns insertion budgets
 * IR drop and electromigration at an estimated 130 mW
+* for the revised outline: its arithmetic, 99 east pins against 523 Metal5
+  tracks in each lane band, the 3.0 ns output budget across the strip, a
+  shorter clock trunk, and the TopMetal1 trunk arithmetic

@@ -1,8 +1,8 @@
 Angara-DSK integration notes
 ============================
 
-Angara-DSK is handed to the chip as one hard block, ``angara_dsk``, about
-2,050 by 2,970 um, with its four partitions already merged in. The link
+Angara-DSK is handed to the chip as one hard block, ``angara_dsk``,
+1,460.64 by 2,993.76 um, with its four partitions already merged in. The link
 inputs are on the west edge, the aligned samples on the east edge, the ring
 and ``step_fire`` on the north edge and the TAP and test controls on the
 south edge. Supply comes in from the chip's core ring through taps on the
@@ -46,6 +46,32 @@ Views
 The block uses every metal up to TopMetal2, so the chip should route
 nothing over it. Signals inside use Metal1 to Metal5 and the supply grid
 uses Metal5 to TopMetal2.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - place (um from the die's lower left corner)
+   * - ``linkN_clk``, ``linkN_data``, ``linkN_valid``
+     - west, Metal3
+     - opposite partition N's own link pins
+   * - ``out_data[24N+23:24N]``
+     - east, Metal5
+     - y 2,572 to 2,790 (N = 0), 1,816 to 2,034 (1), 1,060 to 1,278 (2),
+       304 to 522 (3)
+   * - ``core_clk``, ``core_rst_n``, ``out_valid``
+     - east, Metal3
+     - y 1,316.7, 1,320.9 and 1,325.1, in the gap between the macros
+   * - ``step_fire`` and the ring group
+     - north, Metal2 and Metal4
+     - x 1,106.8 to 1,316.8
+   * - TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, Metal2 and Metal4
+     - x 1,106.8 to 1,316.8
 
 Port timing
 -----------
@@ -166,22 +192,31 @@ Supply taps
 -----------
 
 There is one supply (VDD, 1.2 V) and one ground (VSS). Each rail has six
-taps on TopMetal2, three on the north edge and three on the south edge, at
-the positions in the LEF abstract. The chip's core ring must connect to all
+taps on TopMetal2, three on the north edge and three on the south edge,
+where the outermost TopMetal2 strap of the rail crosses its three TopMetal1
+trunks over the macro column. The chip's core ring must connect to all
 twelve taps.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - taps
+     - taps (x in um)
+     - strap centre (y in um)
      - current a tap at 1.25 times peak power
    * - VDD
-     - 3 north, 3 south
-     - about 29 mA (estimate)
+     - 1,351.1, 1,393.1 and 1,435.1
+     - 53.78 (south) and 2,933.78 (north)
+     - about 21 mA
    * - VSS
-     - 3 north, 3 south
-     - about 29 mA (estimate)
+     - 1,330.1, 1,372.1 and 1,414.1
+     - 23.78 (south) and 2,963.78 (north)
+     - about 21 mA
+
+The currents share the 124 mA a rail of 1.25 times the measured 118.8 mW
+peak evenly. The block holds its static drop to 0.55% (VDD) and 0.66%
+(VSS) of 1.2 V at 1.25 times peak power in the top and under 0.1% in each
+partition (commit eadec2d).
 
 The block holds its static drop under 2% at 1.25 times peak power,
 counted from the taps. Any drop in the core ring up to the taps belongs to

@@ -457,7 +457,8 @@ Clock tree
 ----------
 
 ``core_clk`` enters the east edge in the gap between the coefficient and
-capture macros (1,309 um from the south edge), runs west through the gap
+capture macros (at 1,317 um from the south edge, near the gap's centre at
+1,309 um), runs west through the gap
 to a spine in the corridor and branches to each partition's ``core_clk``
 pin at its mid-height, about 1,300 um north to ``u_adc0`` and 1,000 um
 south to ``u_adc3``. The port buffer stands against the pin in the gap's
