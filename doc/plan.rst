@@ -395,7 +395,7 @@ from the nets that must cross it beside the capture pair: the lanes of
 stamps of the far partitions to the solver (about 80), the load, BIST, ring
 and scan groups and the test controls. On the placed top, 302 signal nets
 cross a cut through the corridor at the top of the capture pair and 231 at
-its middle (floorplan check). Local wiring of the corridor's own cells takes
+its middle (floorplan check on the layout of commit eadec2d). Local wiring of the corridor's own cells takes
 about as much again, so we want about 600 vertical tracks at global route.
 Metal2 and Metal4 (vertical, 0.48 um pitch) give 2 / 0.48 = 4.2 tracks per
 um, and the global route keeps 60% of Metal2 and 85% of Metal4, which is
@@ -655,8 +655,12 @@ The outlines moved after the freeze. The top's die grew by 4.8 um in
 width when the input strip was widened to hold its own rows and straps
 (commit ab9519e). After the ring node change below, the partition
 synthesizes to 14,914 cells and its floorplan comes out one site narrower,
-so the signed-off outlines are 1,077.60 x 718.20 um for ``dsk_adc`` and
-2,066.40 x 2,993.76 um for the top, which synthesizes to 4,939 cells.
+so the outlines of the first full pass were 1,077.60 x 718.20 um for
+``dsk_adc`` and 2,066.40 x 2,993.76 um for the top, which synthesizes to
+4,939 cells. The top was then resized to its contents (section Die
+outline), to 1,460.64 x 2,993.76 um = 4,372,800 um2 (commit eadec2d). With
+the freeze the outlines joined the targets as goals of at most 780,000 um2
+for the partition (773,930 um2 measured) and 4,400,000 um2 for the top.
 
 Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded with it.

@@ -121,8 +121,8 @@ Before and after
      - 0.81% / 0.86%
      - 0.55% / 0.66% (limit 1.4%)
    * - worst EM, share of 35%
-     - 0.49
-     - 0.33
+     - 0.49 (Metal1 rail)
+     - 0.48 (Metal1 rail); supply straps 0.33 (TopMetal2 at the south VDD taps)
    * - wire length
      - 1,167,290 um
      - 925,876 um
