@@ -1,19 +1,19 @@
 name,figure,value
 angara_dsk,bench_partition_samples_per_cycle,2
 angara_dsk,bench_samples_per_cycle,8
-angara_dsk,cell_area_um2,138172
-angara_dsk,core_area_um2,6.14202e+06
-angara_dsk,die_area_um2,6.18631e+06
+angara_dsk,cell_area_um2,137020
+angara_dsk,core_area_um2,4.3331e+06
+angara_dsk,die_area_um2,4.37281e+06
 angara_dsk,excepted_endpoints,512
 angara_dsk,exceptions,18
-angara_dsk,hold_slack_ns,0.076691
+angara_dsk,hold_slack_ns,0.124321
 angara_dsk,max_delays_ns,47.52
 angara_dsk,period_ns,7.52
-angara_dsk,power_mw,119.141
-angara_dsk,setup_slack_ns,0.79111
+angara_dsk,power_mw,118.795
+angara_dsk,setup_slack_ns,0.584286
 angara_dsk,synth_cells,4939
 angara_dsk,timed_endpoints,11750
-angara_dsk,wire_length_um,1.16729e+06
+angara_dsk,wire_length_um,925876
 dsk_adc,bench_partition_samples_per_cycle,2
 dsk_adc,bench_samples_per_cycle,8
 dsk_adc,cell_area_um2,311297
