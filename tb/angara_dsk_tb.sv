@@ -64,6 +64,13 @@ module angara_dsk_tb;
   localparam int ARM_GUESS    = 2;
   localparam int LATE_MARGIN  = 2;
 
+  // THRESH writes against a crossing, in test mode. Every crossing is placed
+  // late in the window so that a write frame can start after the firing.
+  localparam int THRESH_ADC      = 2;
+  localparam int THRESH_SKEW     = 30 * 64;
+  localparam int THRESH_LEAD_MIN = 10;
+  localparam int THRESH_LEAD_MAX = 50;
+
   // The FIFO crossing (link pin to FIFO read register) must fall in this range
   localparam int FIFO_MIN     = 6;
   localparam int FIFO_MAX     = 13;
@@ -583,6 +590,7 @@ module angara_dsk_tb;
   int  fire_width  = 0;
   bit  fire_last   = 1'b0;
   int  first_fire_crossing [CHANNELS];
+  int  last_crossing       [CHANNELS];
 
   // Registers as the bench has written them
   int  reg_ref       = 0;
@@ -680,6 +688,7 @@ module angara_dsk_tb;
         end
         if (injection == 0)
           first_fire_crossing[2*adc+ch] = crossing;
+        last_crossing[2*adc+ch] = crossing;
       end
 
       // Stay quiet to the ramp, or past the window when the step is to be lost
@@ -1962,6 +1971,89 @@ module angara_dsk_tb;
     end
   endtask
 
+  // Threshold writes against a crossing, in test mode
+
+  function automatic cal_plan_t thresh_plan();
+    cal_plan_t p;
+    p = default_plan();
+    p.skew   = '{THRESH_SKEW, THRESH_SKEW, THRESH_SKEW, THRESH_SKEW};
+    p.offset = '{21, 40};
+    return p;
+  endfunction
+
+  // A calibration whose last firing carries a write of -2048 to THRESH0 + ch
+  // of ADC THRESH_ADC. The frame starts lead cycles before the cycle in which
+  // that channel compares its crossing pair. No sample is below -2048, so the
+  // crossing is found only if the write lands after the compare.
+  task automatic calibrate_thresh_write(int ch, int lead, string what, output bit found);
+    int channel;
+    int compare;
+    int start;
+    int status;
+    int echo;
+    channel = 2 * THRESH_ADC + ch;
+    start_calibration(thresh_plan());
+    wait (cal_fired == INJECTIONS);
+
+    compare = last_crossing[channel] + fifo_offset[THRESH_ADC] - EAST_LATENCY;
+    start   = compare - lead;
+    if (start <= core_count)
+      fail($sformatf("bench: %s starts at cycle %0d, the firing was seen at %0d", what, start, core_count));
+    do
+      @(negedge ring_clk);
+    while (core_count < start);
+    ring_access(1'b1, THRESH_ADC + 1, PART_THRESH0 + ch, 'h800, status, echo);
+    if (status != RING_DONE)
+      fail($sformatf("%s: answered with status %0d", what, status));
+    reg_write(THRESH_ADC + 1, PART_THRESH0 + ch, threshold[channel] & 'hFFF);
+
+    // Either outcome is checked in full: all stamps, or one missing in this ADC
+    wait_calibration(100);
+    reg_read(TOP_HOP, REG_STATUS, status);
+    found = !status[2];
+    if (!found) begin
+      cal_found[THRESH_ADC]--;
+      cal_expected = solve_delays(cal_sum, cal_found, plan.ref_adc, plan.base_delay, active_delay);
+    end
+    check_calibration(what);
+    wait_commit(what);
+  endtask
+
+  // The ring latency to a partition register is not specified, so it is
+  // measured on THRESH1 and then held against THRESH0 of the same partition
+  task automatic test_thresh_write();
+    int low;
+    int high;
+    int lead;
+    bit found;
+    program_thresholds(100, 20);
+    calibrate(thresh_plan(), "test mode calibration");
+
+    low  = THRESH_LEAD_MIN - 1;
+    high = THRESH_LEAD_MAX + 1;
+    while (high - low > 1) begin
+      lead = (low + high) / 2;
+      calibrate_thresh_write(1, lead, $sformatf("THRESH1 write %0d cycles ahead", lead), found);
+      if (found)
+        low = lead;
+      else
+        high = lead;
+    end
+    if (low < THRESH_LEAD_MIN || high > THRESH_LEAD_MAX) begin
+      fail($sformatf("test mode: no THRESH1 write from %0d to %0d cycles ahead of the compare lands in it",
+                     THRESH_LEAD_MIN, THRESH_LEAD_MAX));
+      return;
+    end
+    $display("test mode: a THRESH write lands in the compare cycle when its frame starts %0d cycles ahead", low);
+
+    calibrate_thresh_write(0, low, "THRESH0 write in the compare cycle", found);
+    if (!found)
+      fail("test mode: THRESH0 written in the cycle of the compare already acts in that compare");
+    calibrate_thresh_write(0, low + 1, "THRESH0 write one cycle ahead of the compare", found);
+    if (found)
+      fail("test mode: THRESH0 written in the cycle before the compare does not act in the compare");
+  endtask
+
   // Test mode with scan_en low: every domain on core_clk and the reset
   // synchronizers bypassed, so core_rst_n acts directly everywhere
   task automatic test_testmode();
@@ -2006,6 +2098,8 @@ module angara_dsk_tb;
     end
     tap_instruction(IR_IDCODE);
     check_idcode();
+
+    test_thresh_write();
   endtask
 
   // Core reset of one cycle at each core cycle of a COEF_DATA write in flight
@@ -2079,7 +2173,7 @@ module angara_dsk_tb;
       "latency":    return 450.0;
       "resets":     return 80.0;
       "mbist":      return 300.0;
-      "testmode":   return 25.0;
+      "testmode":   return 300.0;
       "shortreset": return 600.0;
       default:      return 10.0;
     endcase
