@@ -160,5 +160,10 @@ handled) and was extended. It lists the capture macro's own ``VSS!`` pin
 next to the south taps at 3.37 mA, 1.7 times the 35% share of its width;
 macro pins are the kit's and are not judged.
 
+The kit's antenna deck, made stricter as the sign-off notes for IHP
+describe (a diode counts only where it joins the net itself, not through a
+higher metal), found nothing on the resized top's GDS (0 items, about 7
+minutes in KLayout). It is run by hand and is not part of ``make signoff``.
+
 The partition did not change. Its sign-off with the new limits passed with
 ``die_area_um2`` 773,930.
