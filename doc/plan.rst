@@ -399,7 +399,13 @@ its middle (floorplan check on the layout of commit eadec2d). Local wiring of th
 about as much again, so we want about 600 vertical tracks at global route.
 Metal2 and Metal4 (vertical, 0.48 um pitch) give 2 / 0.48 = 4.2 tracks per
 um, and the global route keeps 60% of Metal2 and 85% of Metal4, which is
-(0.60 + 0.85) / 0.48 = 3.0 tracks per um. Metal3 and Metal5 run east-west.
+(0.60 + 0.85) / 0.48 = 3.0 tracks per um. Metal3 and Metal5 (horizontal,
+0.42 um pitch) carry the east-west traffic and give 2.4 tracks per um of
+height each. In a partition's 220 um lane band that is 523 tracks of Metal5
+across the macro column for its 24 lanes, and at global route (half of
+Metal3, 85% of Metal5) the two give about 700 for the nets that leave the
+partition's east pins, 136 of them between 200 and 520 um from its south
+edge.
 600 tracks then need 200 um between the keep-outs, and with the two 10 um
 keep-outs and the rail stacks under the corridor's straps we take 230 um.
 The first full pass routed a corridor of about 100 um between keep-outs
