@@ -285,8 +285,10 @@ rows, the clock tree and routing of commit c30e659.
 The partition came out within 3% of its planned instance count at
 placement with FIR_TAPS at 6, so the parameter stays there. The clock tree, hold buffers and
 the antenna diodes at the top add about 7% after placement. The top holds
-fewer cells than planned, because its strip is sized by the coefficient
-macro's width and the corridor, not by its logic.
+fewer cells than planned. Its strip was first sized by the coefficient
+macro's width, and after the first full pass by its cells, its macros and
+the corridor (section Die outline), where the resized top routes 8,582
+cells of its own (commit eadec2d).
 
 Cell area is estimated from the IHP cell LEF. A scan flop
 (``sg13g2_sdfrbpq_1``) is 63.5 um2, and we take 9.0 um2 for an average
