@@ -3,9 +3,11 @@
 
 import argparse
 import csv
+import hashlib
 import math
 import re
 import sys
+import textwrap
 from collections import defaultdict
 from pathlib import Path
 
@@ -187,6 +189,7 @@ class Def:
         self.enclosures = {}
         self.patches = []
         self.pins = []
+        self.terminals = defaultdict(set)
         self._read()
 
     def _sections(self):
@@ -344,7 +347,8 @@ class Def:
                     last = points[-1] if points else (None, None, None)
                     x = last[0] if values[0] == "*" else self.um(values[0])
                     y = last[1] if values[1] == "*" else self.um(values[1])
-                    extension = self.um(values[2]) if len(values) > 2 else width / 2
+                    # Special wiring ends flush with its points unless an extension is given
+                    extension = self.um(values[2]) if len(values) > 2 else 0.0
                     if x is None or y is None:
                         raise CannotRun(f"{self.path}: net {net} starts a path with '*'")
                     points.append((x, y, extension))
@@ -410,7 +414,7 @@ class Def:
             for layer, *values in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (\S+) (\S+) \) \( (\S+) (\S+) \)", port):
                 x1, y1, x2, y2 = map(self.um, values)
                 box = placed_box(place.group(3), (x1, y1, x2, y2), (0.0, 0.0), origin)
-                self.pins.append((net.group(1), layer, box, min(box[2] - box[0], box[3] - box[1]), "block pin"))
+                self.pins.append((net.group(1), layer, box, min(box[2] - box[0], box[3] - box[1]), "block pin", ""))
 
     def _cell_pins(self):
         for net, pairs in self.connections.items():
@@ -423,10 +427,12 @@ class Def:
                     macro = self.lef.macros.get(master)
                     if macro is None:
                         raise CannotRun(f"no LEF for {master}, placed as {name}")
+                    if macro["pins"].get(pin):
+                        self.terminals[net].add((name, pin))
                     for layer, *box in macro["pins"].get(pin, []):
                         placed = placed_box(orient, box, macro["size"], origin)
                         self.pins.append((net, layer, placed, min(placed[2] - placed[0], placed[3] - placed[1]),
-                                          "cell pin" if macro["class"] == "CORE" else "macro pin"))
+                                          "cell pin" if macro["class"] == "CORE" else "macro pin", master))
 
 
 # Spatial lookup
@@ -480,6 +486,7 @@ def main():
     parser.add_argument("--drop-limit", type=float, required=True, help="static drop limit at the scaled power (%% of supply)")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
     parser.add_argument("--report", required=True, help="file for every shape and via")
+    parser.add_argument("--handoff", help="summary report for integration (reStructuredText)")
     parser.add_argument("--level", default="", help="name in the summary lines")
     options = parser.parse_args()
     label = f"ir_em {options.level}".strip()
@@ -517,13 +524,17 @@ def check(options):
               "current_ma", "limit_ma", "ratio", "worst_x_um", "worst_y_um"]]
     share = LIFETIME_DERATE * EM_SHARE
 
+    # Supply shapes, tagged with where they come from
     shapes = Bins()
     grid = []
     for net, layer, box, width, kind in layout.wires:
-        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "current": None})
+        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "source": "segment",
+                     "master": "", "current": None, "rows": 0, "touched": False})
         shapes.add((net, layer), box, grid[-1])
-    for net, layer, box, width, kind in layout.pins:
-        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "current": None})
+    for net, layer, box, width, kind, master in layout.pins:
+        grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind,
+                     "source": "own pin" if kind == "block pin" else kind, "master": master,
+                     "current": None, "rows": 0, "touched": False})
         shapes.add((net, layer), box, grid[-1])
     # The solver splits a wide via stack into nodes along its cut rows, and
     # the metal between two nodes of one layer is the vias' own enclosure.
@@ -531,15 +542,27 @@ def check(options):
     patches = Bins()
     for net, layer, box, width in layout.patches:
         grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": "via enclosure",
-                     "current": None})
+                     "source": "enclosure", "master": "", "current": None, "rows": 0, "touched": False})
         patches.add((net, layer), box, grid[-1])
+    own_pins = [item for item in grid if item["source"] == "own pin"]
+    for item in grid:
+        item["under pin"] = item["source"] == "segment" and any(
+            pin["net"] == item["net"] and pin["layer"] == item["layer"] and holds(pin["box"], item["box"])
+            for pin in own_pins)
+
     vias = Bins()
     placed_vias = []
     for net, name, x, y, bottom, cut, top, count, box in layout.via_shapes:
         placed_vias.append({"net": net, "name": name, "x": x, "y": y, "layer": cut, "box": box,
-                            "cuts": count, "current": None})
+                            "cuts": count, "current": None, "total": 0.0, "rows": 0})
         vias.add((net, cut), box, placed_vias[-1], VIA_REACH_UM)
 
+    rails = []
+    records = []
+    coverage = []
+    placement = []
+    terminals = []
+    files = []
     for net, use in sorted(layout.supplies.items()):
         stem = re.sub(r"[^\w.!-]", "_", net)
         current_file = ir_folder / f"{stem}.current.csv"
@@ -547,6 +570,7 @@ def check(options):
         for path in (current_file, voltage_file):
             if not path.is_file():
                 raise CannotRun(f"no {path} for supply net {net}")
+        files += [voltage_file, current_file]
 
         # Static drop
         nominal = options.supply if use == "POWER" else 0.0
@@ -558,19 +582,45 @@ def check(options):
                 except (KeyError, TypeError, ValueError):
                     failures.append(f"{voltage_file}:{line} cannot be read")
                     continue
-                drops.append((abs(volts - nominal), row.get("Instance", "?"), volts))
+                drops.append((abs(volts - nominal), row.get("Instance", "?"), volts, line, row))
         if not drops:
             raise CannotRun(f"{voltage_file} has no voltages")
-        highest = max(volts for _, _, volts in drops)
+        highest = max(volts for _, _, volts, _, _ in drops)
         if use == "POWER" and not (options.supply * 0.9 <= highest <= options.supply + 1e-6):
             raise CannotRun(f"{voltage_file} reaches {highest:.4f} V, which does not fit a supply of {options.supply:g} V")
-        worst, instance, _ = max(drops)
+        worst, instance, _, _, worst_row = max(drops, key=lambda item: item[:3])
         scaled = worst * options.scale
         percent = 100 * scaled / options.supply
         summary.append(f"{net:6} drop {worst * 1e3:7.3f} mV, {scaled * 1e3:7.3f} mV at {options.scale:g} times "
                        f"= {percent:.3f}% of {options.supply:g} V (limit {options.drop_limit:g}%) at {instance}")
         if percent > options.drop_limit:
             failures.append(f"{net} drops {percent:.3f}% at {options.scale:g} times peak power, over {options.drop_limit:g}%")
+        rails.append({"net": net, "drop": worst, "scaled": scaled, "percent": percent,
+                      "instance": instance, "terminal": worst_row.get("Terminal", "?"),
+                      "layer": worst_row.get("Layer", "?"), "x": worst_row.get("X location", "?"),
+                      "y": worst_row.get("Y location", "?")})
+
+        # Every voltage names an instance terminal that the DEF ties to the rail
+        expected = layout.terminals.get(net, set())
+        named = set()
+        strangers = []
+        for _, instance, _, line, row in drops:
+            terminal = (instance, row.get("Terminal", "?"))
+            named.add(terminal)
+            if terminal not in expected:
+                strangers.append(f"{voltage_file}:{line} names {instance} {terminal[1]}, which the DEF does not "
+                                 f"place on {net}")
+        silent = sorted(expected - named)
+        failures.extend(strangers[:5])
+        if len(strangers) > 5:
+            failures.append(f"{len(strangers) - 5} more rows of {voltage_file} name no {net} terminal of the DEF")
+        for instance, terminal in silent[:5]:
+            failures.append(f"{net} terminal {terminal} of {instance} has no voltage in {voltage_file}, "
+                            f"so it is not covered by the analysis")
+        if len(silent) > 5:
+            failures.append(f"{len(silent) - 5} more {net} terminals of the DEF have no voltage in {voltage_file}")
+        terminals.append({"net": net, "in_def": len(expected), "rows": len(drops), "placed": len(drops) - len(strangers),
+                          "strangers": len(strangers), "silent": len(silent)})
 
         # Current on every shape and via
         rows, unread = read_rows(current_file)
@@ -580,11 +630,17 @@ def check(options):
         if not rows:
             raise CannotRun(f"{current_file} has no rows")
         unplaced = []
+        placed_on = defaultdict(int)
         for row in rows:
             layer_a, xa, ya, layer_b, xb, yb, amps = row
             for layer in (layer_a, layer_b):
                 if layer not in lef.kind:
                     raise CannotRun(f"{current_file}: layer {layer} is not in the technology LEF")
+            for layer, x, y in ((layer_a, xa, ya), (layer_b, xb, yb)):
+                for bins in (shapes, patches):
+                    for item in bins.at((net, layer), x, y):
+                        if inside(item["box"], x, y):
+                            item["touched"] = True
             milliamps = abs(amps) * 1e3 * options.scale
             if layer_a == layer_b:
                 target = wire_under(shapes, net, layer_a, xa, ya, xb, yb)
@@ -593,36 +649,47 @@ def check(options):
                 if target is None:
                     unplaced.append(row)
                     continue
+                target["rows"] += 1
+                placed_on[row_place(target)] += 1
+                if target["current"] is None or milliamps > target["current"]:
+                    target["current"] = milliamps
+                    target["at"] = ((xa + xb) / 2, (ya + yb) / 2)
             else:
                 cut = lef.cut_between(layer_a, layer_b)
                 target = via_under(vias, net, cut, (xa, ya), (xb, yb)) if cut else None
                 if target is None:
                     unplaced.append(row)
                     continue
-                milliamps /= target["cuts"]
-            if target["current"] is None or milliamps > target["current"]:
-                target["current"] = milliamps
-                target["at"] = ((xa + xb) / 2, (ya + yb) / 2)
+                target["rows"] += 1
+                target["total"] += milliamps
+                placed_on["via"] += 1
+        if unplaced:
+            placed_on["nothing"] = len(unplaced)
         for row in unplaced[:5]:
             failures.append(f"{current_file}: no {net} shape or via under {row[0]} ({row[1]:g}, {row[2]:g}) "
                             f"to {row[3]} ({row[4]:g}, {row[5]:g})")
         if len(unplaced) > 5:
             failures.append(f"{len(unplaced) - 5} more rows of {current_file} lie on no {net} shape or via")
+        placement.append({"net": net, "rows": len(rows), "on": dict(placed_on)})
+
+        # A via's rows are groups of its cuts, so their sum is the via's
+        # current, taken as shared evenly over all of its cuts.
+        for via in placed_vias:
+            if via["net"] == net and via["rows"]:
+                via["current"] = via["total"] / via["cuts"]
+                via["at"] = (via["x"], via["y"])
 
         # Limits, layer by layer
         # Cell, macro and block pins are listed with their figures but not
-        # judged, since they are not part of our grid. Fill patches inside via
-        # stacks carry current only through their vias.
+        # judged, since they are not part of our grid.
         worst_by_layer = {}
-        uncovered = defaultdict(int)
         for item in [shape for shape in grid if shape["net"] == net] + [via for via in placed_vias if via["net"] == net]:
+            if item["current"] is None:
+                continue
             layer = item["layer"]
             is_via = "cuts" in item
             kind = "via" if is_via else item["kind"]
             judged = kind not in PIN_KINDS
-            if item["current"] is None:
-                uncovered[(kind, layer)] += 1
-                continue
             if layer not in lef.limit:
                 raise CannotRun(f"layer {layer} has no DCCURRENTDENSITY AVERAGE in the technology LEF"
                                 + (f" ({lef.unparsed_limit[layer]})" if layer in lef.unparsed_limit else ""))
@@ -638,6 +705,11 @@ def check(options):
                           *(f"{value:.3f}" for value in box), width, cuts,
                           f"{item['current']:.6g}", f"{limit:.6g}", f"{ratio:.4g}",
                           *(f"{value:.3f}" for value in item["at"])])
+            records.append({"net": net, "kind": kind, "layer": layer, "judged": judged,
+                            "name": item["name"] if is_via else item["master"],
+                            "current": item["current"], "limit": limit, "ratio": ratio, "at": item["at"],
+                            "width": None if is_via else item["width"], "cuts": item["cuts"] if is_via else None,
+                            "under pin": not is_via and item["under pin"]})
             key = (kind, layer)
             count = worst_by_layer.get(key, (0, None, 0, 0))[3] + 1
             if key not in worst_by_layer or ratio > worst_by_layer[key][0]:
@@ -652,17 +724,237 @@ def check(options):
             note = ", not judged" if kind in PIN_KINDS else ""
             summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} covered, worst {item['current']:.4g} of {limit:.4g} mA"
                            f"{' a cut' if kind == 'via' else ''} ({ratio:.3f}) at ({item['at'][0]:.2f}, {item['at'][1]:.2f}){note}")
-        for (kind, layer), count in sorted(uncovered.items()):
-            if kind in PIN_KINDS or kind in ("drcfill", "via enclosure"):
-                summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} without a current of their own")
+
+        # Coverage of the DEF's own supply wiring, vias and pins
+        tally = {}
+        for item in grid:
+            if item["net"] != net or item["source"] not in ("segment", "own pin"):
+                continue
+            what = "supply pin" if item["source"] == "own pin" else f"{item['kind']} segment"
+            entry = tally.setdefault((lef.order.index(item["layer"]), item["layer"], what), [0, 0, 0, []])
+            entry[0] += 1
+            if item["rows"]:
+                entry[1] += 1
+            elif item["touched"]:
+                entry[2] += 1
             else:
-                failures.append(f"{count} {net} {kind} shapes on {layer} carry no current in the solver's network, so they are not covered")
+                entry[3].append(item)
+        for via in placed_vias:
+            if via["net"] != net:
+                continue
+            entry = tally.setdefault((lef.order.index(via["layer"]), via["layer"], via["name"]), [0, 0, 0, []])
+            entry[0] += 1
+            if via["rows"]:
+                entry[1] += 1
+            else:
+                entry[3].append(via)
+        for (_, layer, what), (count, with_rows, nodes_only, missing) in sorted(tally.items()):
+            coverage.append({"net": net, "layer": layer, "what": what, "in_def": count, "rows": with_rows,
+                             "nodes": nodes_only, "missing": len(missing)})
+            summary.append(f"{net:4} coverage   {layer:10} {what}: {count} in the DEF, {with_rows} with current rows, "
+                           f"{nodes_only} with nodes only, {len(missing)} not covered")
+            for item in missing[:5]:
+                if "cuts" in item:
+                    failures.append(f"{net} via {what} at ({item['x']:.3f}, {item['y']:.3f}) is not covered by the "
+                                    f"analysis: no row of {current_file} runs through it")
+                else:
+                    box = item["box"]
+                    failures.append(f"{net} {what} on {layer} ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) "
+                                    f"is not covered by the analysis: no node of {current_file} lies on it")
+            if len(missing) > 5:
+                failures.append(f"{len(missing) - 5} more {net} {what} on {layer} are not covered by the analysis")
+        kit_pins = sum(1 for item in grid if item["net"] == net and item["source"] in PIN_KINDS)
+        summary.append(f"{net:4} coverage   {kit_pins} pin shapes of cells, macros and partitions not counted")
 
     report = Path(options.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join("\t".join(row) for row in table) + "\n")
     summary.append(f"{len(table) - 1} shapes and vias in {report}")
+    if options.handoff:
+        handoff = Path(options.handoff)
+        handoff.parent.mkdir(parents=True, exist_ok=True)
+        handoff.write_text(handoff_text(options, lef, files, rails, records, coverage, placement, terminals,
+                                        failures))
+        summary.append(f"hand-off report in {handoff}")
     return failures, summary
+
+
+def holds(outer, box):
+    return (outer[0] - TOLERANCE_UM <= box[0] and outer[1] - TOLERANCE_UM <= box[1]
+            and box[2] <= outer[2] + TOLERANCE_UM and box[3] <= outer[3] + TOLERANCE_UM)
+
+
+def row_place(target):
+    if target["source"] == "macro pin":
+        return f"pins of {target['master']}"
+    return {"segment": "special wiring", "own pin": "own supply pins", "enclosure": "via enclosures",
+            "cell pin": "cell pins"}[target["source"]]
+
+
+# Hand-off report
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def rst_table(header, rows):
+    if not rows:
+        return "None.\n"
+    cells = [[str(value) for value in row] for row in [header] + rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(value.ljust(width) for value, width in zip(cells[0], widths)).rstrip(), rule]
+    lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in cells[1:]]
+    return "\n".join(lines + [rule, ""])
+
+
+def heading(text, mark):
+    return f"{text}\n{mark * len(text)}\n"
+
+
+def paragraph(text):
+    return textwrap.fill(text, width=78) + "\n"
+
+
+def coordinate(text):
+    try:
+        return f"{float(text):.2f}"
+    except ValueError:
+        return text
+
+
+def worst_records(records, key):
+    worst = {}
+    counts = defaultdict(int)
+    for record in records:
+        group = key(record)
+        counts[group] += 1
+        if group not in worst or record["ratio"] > worst[group]["ratio"]:
+            worst[group] = record
+    return worst, counts
+
+
+def handoff_text(options, lef, files, rails, records, coverage, placement, terminals, failures):
+    share = LIFETIME_DERATE * EM_SHARE
+    level = options.level or Path(options.def_path).stem
+    order = lef.order.index
+    verdict = "FAIL" if failures else "PASS"
+    text = [heading(f"IR drop and electromigration of {level}", "="),
+            f":Verdict: {verdict}",
+            f":Layout: {options.def_path}",
+            f":Layout sha256: {sha256(options.def_path)}",
+            f":IR results: {options.ir}",
+            f":Power: {options.scale:g} times the workload's",
+            f":Supply: {options.supply:g} V",
+            f":Drop limit: {options.drop_limit:g}% of {options.supply:g} V",
+            f":EM limit: {100 * share:g}% of the DC current limit in the technology LEF", ""]
+    text += [rst_table(["input", "sha256"],
+                       [[f"``{path}``", sha256(path)] for path in files + [Path(path) for path in options.lef]])]
+    if failures:
+        text += [heading("Failures", "-")]
+        text += [f"- {failure}" for failure in failures] + [""]
+
+    text += [heading("Static drop", "-"),
+             paragraph("The worst drop of each rail over every instance terminal on it. The solver puts an "
+                       "instance terminal's node at the mean position of its pins and names the lowest routing "
+                       "layer for it, for macros and partitions too.")]
+    text += [rst_table(
+        ["rail", "drop (mV)", f"at {options.scale:g}x (mV)", f"% of {options.supply:g} V", "limit (%)",
+         "instance", "terminal", "x (um)", "y (um)", "layer"],
+        [[rail["net"], f"{rail['drop'] * 1e3:.3f}", f"{rail['scaled'] * 1e3:.3f}", f"{rail['percent']:.3f}",
+          f"{options.drop_limit:g}", f"``{rail['instance']}``", rail["terminal"], coordinate(rail["x"]),
+          coordinate(rail["y"]), rail["layer"]]
+         for rail in rails])]
+
+    own = [record for record in records if record["judged"] and record["kind"] != "via"]
+    worst, counts = worst_records(own, lambda record: (order(record["layer"]), record["layer"], record["kind"]))
+    text += [heading("Electromigration", "-"),
+             paragraph(f"Currents are at {options.scale:g} times the workload's power. A ratio of 1 is the "
+                       f"allowance, {100 * share:g}% of the LEF's DC limit, so the LEF limit itself is a ratio "
+                       f"of {1 / share:.3g}."),
+             heading("Supply wiring by routing layer", "~")]
+    text += [rst_table(
+        ["layer", "shape", "analysed", "worst (mA)", "width (um)", "mA/um", "allowed mA/um", "of allowance",
+         "of LEF", "x (um)", "y (um)", "net"],
+        [[record["layer"], record["kind"], counts[group], f"{record['current']:.4g}", f"{record['width']:.3f}",
+          f"{record['current'] / record['width']:.4g}", f"{record['limit'] / record['width']:.4g}",
+          f"{record['ratio']:.3f}", f"{record['ratio'] * share:.3f}", f"{record['at'][0]:.2f}",
+          f"{record['at'][1]:.2f}", record["net"]]
+         for group, record in sorted(worst.items())])]
+    for (_, layer, kind), record in sorted(worst.items()):
+        group = [other for other in own if other["layer"] == layer and other["kind"] == kind]
+        if record["ratio"] < 0.01 and all(other["under pin"] for other in group):
+            text += [paragraph(f"Every {kind} on {layer} lies under one of this level's own supply pins "
+                               f"and carries almost no current here, because the analysis feeds the rail at "
+                               f"those pins. The level above draws this level's current through them and "
+                               f"lists it against them.")]
+
+    cuts = [record for record in records if record["kind"] == "via"]
+    worst, counts = worst_records(cuts, lambda record: (order(record["layer"]), record["layer"], record["name"]))
+    text += [heading("Supply vias by cut layer and via", "~"),
+             paragraph("The solver splits a wide via array into groups of cuts, each with a row of its own. "
+                       "A via's current is the sum of its rows, shared evenly over all of its cuts.")]
+    text += [rst_table(
+        ["cut layer", "via", "analysed", "cuts", "worst mA a cut", "allowed mA a cut", "of allowance", "of LEF",
+         "x (um)", "y (um)", "net"],
+        [[record["layer"], record["name"], counts[group], record["cuts"], f"{record['current']:.4g}",
+          f"{record['limit']:.4g}", f"{record['ratio']:.3f}", f"{record['ratio'] * share:.3f}",
+          f"{record['at'][0]:.2f}", f"{record['at'][1]:.2f}", record["net"]]
+         for group, record in sorted(worst.items())])]
+
+    pins = [record for record in records if not record["judged"]]
+    worst, counts = worst_records(pins, lambda record: (order(record["layer"]), record["layer"], record["kind"],
+                                                         record["name"] if record["kind"] == "macro pin" else ""))
+    text += [heading("Pins of cells, macros and partitions", "~"),
+             paragraph("These shapes belong to the kit or to a partition. They are listed against the same "
+                       "allowance but not judged here, and a partition's own grid is judged in its own "
+                       "report. The solver draws an instance's current at a few nodes on its pin shapes, so "
+                       "the current along a macro pin is that of the model and not spread along the macro's "
+                       "own grid.")]
+    text += [rst_table(
+        ["layer", "pin of", "with current", "worst (mA)", "width (um)", "of allowance", "of LEF", "x (um)",
+         "y (um)", "net"],
+        [[record["layer"], record["name"] if record["kind"] == "macro pin" else record["kind"],
+          counts[group], f"{record['current']:.4g}", f"{record['width']:.3f}", f"{record['ratio']:.3f}",
+          f"{record['ratio'] * share:.3f}", f"{record['at'][0]:.2f}", f"{record['at'][1]:.2f}", record["net"]]
+         for group, record in sorted(worst.items())])]
+
+    text += [heading("Coverage", "-"),
+             paragraph("The current file holds one row for every resistor of the solver's network of a rail. "
+                       "A row within one layer is placed on a DEF shape of that net and layer that holds both "
+                       "of its nodes, our own and the widest where several do. The solver merges the shapes "
+                       "of a layer before it places nodes, so a row whose nodes lie in two shapes is placed on "
+                       "the narrower. A row between two layers is placed on the nearest via of the net on the "
+                       f"cut layer between them, within {VIA_REACH_UM:g} um."),
+             paragraph("A special-wiring segment or supply pin of the DEF is covered when a row is placed on "
+                       "it, or when the network has a node on it. The second case is a pad between the two "
+                       "vias of a stack, which carries its current up and down only, or a shape whose rows "
+                       "went to an overlapping one. A via is covered when at least one row is placed on it. "
+                       "Each segment, pin or via that is not covered, and each row that lies on nothing, "
+                       "fails the check.")]
+    text += [rst_table(
+        ["net", "layer", "object", "in the DEF", "with rows", "nodes only", "not covered"],
+        [[entry["net"], entry["layer"], entry["what"], entry["in_def"], entry["rows"], entry["nodes"],
+          entry["missing"]] for entry in coverage])]
+    text += [paragraph("Not counted as shapes of this level: the pin shapes of placed cells, macros and "
+                       "partitions, which are the kit's or the partition's, and the enclosure metal of each "
+                       "via, which is part of its via. Rows on them are placed all the same, as below.")]
+    places = sorted({place for entry in placement for place in entry["on"]})
+    text += [rst_table(["net", "current rows"] + places,
+                       [[entry["net"], entry["rows"]] + [entry["on"].get(place, 0) for place in places]
+                        for entry in placement])]
+    text += [paragraph("The voltage file holds one row for every instance terminal on a rail. Each row must "
+                       "name a placed instance and a pin that the DEF ties to that rail, and every such "
+                       "terminal with pin shapes must have a row.")]
+    text += [rst_table(
+        ["net", "terminals in the DEF", "voltage rows", "placed", "not in the DEF", "without a voltage"],
+        [[entry["net"], entry["in_def"], entry["rows"], entry["placed"], entry["strangers"], entry["silent"]]
+         for entry in terminals])]
+    return "\n".join(text)
 
 
 def wire_under(shapes, net, layer, xa, ya, xb, yb):
@@ -681,7 +973,8 @@ def wire_under(shapes, net, layer, xa, ya, xb, yb):
 
 # The solver puts a via's nodes at its cuts, and the node on the wider metal
 # can lie outside the via's own enclosure, so the nearest via of the right cut
-# layer within a short reach is taken.
+# layer within a short reach is taken. A via whose own box holds the row's
+# middle comes first, so that the rows of two abutting arrays stay apart.
 def via_under(vias, net, cut, point_a, point_b):
     middle = ((point_a[0] + point_b[0]) / 2, (point_a[1] + point_b[1]) / 2)
     found = []
@@ -693,7 +986,8 @@ def via_under(vias, net, cut, point_a, point_b):
                 found.append(via)
     if not found:
         return None
-    return min(found, key=lambda via: math.dist((via["x"], via["y"]), middle))
+    holding = [via for via in found if inside(via["box"], *middle)]
+    return min(holding or found, key=lambda via: math.dist((via["x"], via["y"]), middle))
 
 
 if __name__ == "__main__":
