@@ -1,8 +1,18 @@
 # Clock trunk width on a routed level
-# openroad -exit -no_init scripts/trunk_width.tcl, with LEVEL (dsk_adc or angara_dsk), DESIGN (routed DEF or odb) and CLOCK_PORTS set, and optionally REPORT (a file for the net list)
+# openroad -exit -no_init scripts/trunk_width.tcl, with LEVEL (dsk_adc or angara_dsk), DESIGN (routed DEF or odb) and CLOCK_PORTS set, and optionally REPORT (the hand-off report of every trunk net)
 
+# A run that stops early overwrites the report with its failure, so that no
+# older report is left behind looking current
 proc fail {message} {
   puts "FAIL trunk_width: $message"
+  if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
+    catch {
+      file mkdir [file dirname $::env(REPORT)]
+      set out [open $::env(REPORT) w]
+      puts $out "FAIL trunk_width: $message"
+      close $out
+    }
+  }
   exit 1
 }
 
@@ -131,6 +141,7 @@ while {[llength $queue]} {
       }
     }
   }
+  set net_roles($name) $roles
   if {"partition" in $roles || "pass" in $roles} {
     lappend trunks [list $net $port]
   } elseif {"sink" in $roles || "gate" in $roles} {
@@ -142,18 +153,35 @@ if {![llength $trunks]} {
   fail "no clock trunk net found from $::env(CLOCK_PORTS) ($leaf_count leaf nets)"
 }
 
-# Shapes of the terminals that a net connects
-proc terminal_boxes {net} {
-  set boxes {}
+# Terminals that a net connects, each with its name and shape
+proc terminals {net} {
+  set found {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend found [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend found [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  return $boxes
+  return $found
+}
+
+# Driver of a net, a cell pin or an input port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list [$bterm getName] port]
+    }
+  }
+  return [list - -]
 }
 
 # Routed wire of a net as boxes, each with its layer and drawn width
@@ -219,19 +247,29 @@ proc wire_segments {net} {
   return $found
 }
 
-# Is a segment, drawn at its width, inside a terminal grown by the allowance
-proc near_terminal {segment boxes} {
-  global allowance
+# Terminal nearest a segment drawn at its width, and how far the segment
+# reaches beyond that terminal's shape. Within the allowance this is the
+# pin-access test of the check.
+proc nearest_terminal {segment terminals} {
   lassign $segment layer_name width x0 y0 x1 y1
   set half [expr {$width / 2}]
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 - $half >= $bx0 - $allowance && $x1 + $half <= $bx1 + $allowance
-        && $y0 - $half >= $by0 - $allowance && $y1 + $half <= $by1 + $allowance} {
-      return 1
+  set nearest -
+  set nearest_reach Inf
+  foreach terminal $terminals {
+    lassign $terminal name bx0 by0 bx1 by1
+    set reach [expr {max(0, $bx0 - ($x0 - $half), $x1 + $half - $bx1,
+                         $by0 - ($y0 - $half), $y1 + $half - $by1)}]
+    if {$reach < $nearest_reach} {
+      set nearest $name
+      set nearest_reach $reach
     }
   }
-  return 0
+  return [list $nearest $nearest_reach]
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
 }
 
 set failures 0
@@ -239,37 +277,106 @@ set taper_total 0.0
 set taper_longest 0.0
 set lines {}
 lappend lines [format "%-40s %-10s %-24s %6s %9s %9s %s" net port layers tapers "total um" "longest" result]
+
+# Hand-off report tables
+set segment_count 0
+set worst_ratio Inf
+set worst_where -
+set taper_ratio Inf
+set longest_taper {0 - - 0}
+set net_rows [list [format "%-40s %-10s %-48s %-16s %5s %-30s %8s %10s %s" \
+  net port driver cell loads "load kinds" segments "length um" result]]
+set layer_rows [list [format "%-40s %-10s %8s %9s %9s %10s %9s %9s %10s" \
+  net layer segments "min um" "max um" "length um" "layer min" "twice" "taper um"]]
+set taper_rows [list [format "%-40s %-48s %-10s %8s %9s %11s %10s %s" \
+  net pin layer "width um" "length um" "beyond pin" "allowed" result]]
+set allowance_um [um $allowance]
+
 foreach entry $trunks {
   lassign $entry net port
+  set name [$net getName]
+  lassign [net_driver $net] driver cell
+  set kinds {}
+  foreach role [lsort -unique $net_roles($name)] {
+    lappend kinds "[llength [lsearch -all $net_roles($name) $role]] $role"
+  }
+  set loads [llength $net_roles($name)]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr loads
+      lappend kinds "1 port"
+    }
+  }
+  set kinds [join $kinds ", "]
   set segments [wire_segments $net]
   if {![llength $segments]} {
     incr failures
-    lappend lines [format "%-40s %-10s %-24s %6s %9s %9s %s" [$net getName] $port - - - - "FAIL no routing"]
+    lappend lines [format "%-40s %-10s %-24s %6s %9s %9s %s" $name $port - - - - "FAIL no routing"]
+    lappend net_rows [format "%-40s %-10s %-48s %-16s %5d %-30s %8d %10s %s" \
+      $name $port $driver $cell $loads $kinds 0 - "FAIL no routing"]
     continue
   }
-  set boxes [terminal_boxes $net]
+  set boxes [terminals $net]
   set layers {}
   set tapers 0
   set net_total 0.0
   set net_longest 0.0
+  set net_length 0.0
   set far {}
+  array unset by_layer
   foreach segment $segments {
     lassign $segment layer_name width x0 y0 x1 y1
     if {$layer_name ni $layers} {
       lappend layers $layer_name
-    }
-    set required [expr {2 * [[$tech findLayer $layer_name] getWidth]}]
-    if {$width >= $required} {
-      continue
+      set by_layer($layer_name) [list 0 $width $width 0.0 0.0]
     }
     set length [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    set net_length [expr {$net_length + $length}]
+    incr segment_count
+    lassign $by_layer($layer_name) count narrowest widest run narrow_run
+    incr count
+    set narrowest [expr {min($narrowest, $width)}]
+    set widest [expr {max($widest, $width)}]
+    set run [expr {$run + $length}]
+    set minimum [[$tech findLayer $layer_name] getWidth]
+    set ratio [expr {double($width) / $minimum}]
+    set required [expr {2 * $minimum}]
+    if {$width >= $required} {
+      set by_layer($layer_name) [list $count $narrowest $widest $run $narrow_run]
+      if {$ratio < $worst_ratio} {
+        set worst_ratio $ratio
+        set worst_where "$name $layer_name"
+      }
+      continue
+    }
+    set by_layer($layer_name) [list $count $narrowest $widest $run [expr {$narrow_run + $length}]]
     incr tapers
     set net_total [expr {$net_total + $length}]
     set net_longest [expr {max($net_longest, $length)}]
-    if {![near_terminal $segment $boxes]} {
+    lassign [nearest_terminal $segment $boxes] pin reach
+    if {$reach > $allowance} {
       lappend far [format "%s %.2f um at (%.2f %.2f)" $layer_name $length \
         [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+      set taper_result "FAIL beyond pin access"
+      if {$ratio < $worst_ratio} {
+        set worst_ratio $ratio
+        set worst_where "$name $layer_name"
+      }
+    } else {
+      set taper_result ok
+      set taper_ratio [expr {min($taper_ratio, $ratio)}]
     }
+    if {$length > [lindex $longest_taper 0]} {
+      set longest_taper [list $length $name $pin [um $reach]]
+    }
+    lappend taper_rows [format "%-40s %-48s %-10s %8.2f %9.2f %11.2f %10.2f %s" \
+      $name $pin $layer_name [um $width] $length [um $reach] $allowance_um $taper_result]
+  }
+  foreach layer_name $layers {
+    lassign $by_layer($layer_name) count narrowest widest run narrow_run
+    set minimum [[$tech findLayer $layer_name] getWidth]
+    lappend layer_rows [format "%-40s %-10s %8d %9.2f %9.2f %10.2f %9.2f %9.2f %10.2f" \
+      $name $layer_name $count [um $narrowest] [um $widest] $run [um $minimum] [um [expr {2 * $minimum}]] $narrow_run]
   }
   set taper_total [expr {$taper_total + $net_total}]
   set taper_longest [expr {max($taper_longest, $net_longest)}]
@@ -279,8 +386,10 @@ foreach entry $trunks {
   } else {
     set result ok
   }
-  lappend lines [format "%-40s %-10s %-24s %6d %9.2f %9.2f %s" [$net getName] $port [join $layers ,] \
+  lappend lines [format "%-40s %-10s %-24s %6d %9.2f %9.2f %s" $name $port [join $layers ,] \
     $tapers $net_total $net_longest $result]
+  lappend net_rows [format "%-40s %-10s %-48s %-16s %5d %-30s %8d %10.2f %s" \
+    $name $port $driver $cell $loads $kinds [llength $segments] $net_length $result]
 }
 
 set summary [format "%s: %d clock trunk nets, tapered wire %.2f um in all, longest %.2f um, allowed within %.2f um of a pin" \
@@ -291,10 +400,46 @@ if {$failures} {
   set verdict "PASS trunk_width: [llength $trunks] clock trunk nets at twice minimum width outside pin access ($leaf_count leaf nets not judged)"
 }
 lappend lines $summary $verdict
+
+# Hand-off report
 if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
+  if {[catch {exec sha256sum $design} digest]} {
+    fail "cannot hash $design: $digest"
+  }
+  set report {}
+  lappend report "Clock trunks of $level" ""
+  lappend report "design      $design"
+  lappend report "sha256      [lindex $digest 0]"
+  lappend report "clock ports $::env(CLOCK_PORTS)"
+  lappend report [format "rule        trunk wire at least twice the layer's minimum width; narrower wire (taper) only within %.2f um of the pin or port it enters" $allowance_um]
+  lappend report "beyond pin  how far a taper, drawn at its width, reaches past the shape of the pin or port it enters"
+  lappend report "" "Trunk nets" {*}$net_rows
+  lappend report "" "Wiring by layer" {*}$layer_rows
+  lappend report "" "Tapers, each at the nearest pin or port" {*}$taper_rows
+  lappend report ""
+  if {[lindex $longest_taper 1] eq "-"} {
+    set longest_text "no taper"
+  } else {
+    lassign $longest_taper length taper_net taper_pin taper_reach
+    set longest_text [format "longest taper %.2f um on %s at %s (%.2f um beyond the pin, %.2f um allowed)" \
+      $length $taper_net $taper_pin $taper_reach $allowance_um]
+  }
+  if {$worst_ratio == Inf} {
+    set worst_text "no wire outside pin access"
+  } else {
+    set worst_text [format "worst width ratio %.2f outside pin access (%s, 2.00 required)" $worst_ratio $worst_where]
+  }
+  if {$taper_ratio == Inf} {
+    set taper_text "no taper within pin access"
+  } else {
+    set taper_text [format "%.2f in tapers within pin access" $taper_ratio]
+  }
+  lappend report [format "summary: %d nets, %d segments, %s, %s, %.2f um tapered in all, %s" \
+    [llength $trunks] $segment_count $worst_text $taper_text $taper_total $longest_text]
+  lappend report $verdict
   file mkdir [file dirname $::env(REPORT)]
   set out [open $::env(REPORT) w]
-  puts $out [join $lines \n]
+  puts $out [join $report \n]
   close $out
 }
 foreach line $lines {
