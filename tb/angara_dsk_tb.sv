@@ -1914,7 +1914,20 @@ module angara_dsk_tb;
   task automatic test_mbist();
     logic [15:0] status;
     logic [31:0] unused;
+    logic [11:0] forced;
+    int          forced_macro;
     int          polls;
+
+    // A fault forced into the netlist from outside fails one more macro in
+    // every round, named by +mbist_fault_macro
+    forced = '0;
+    if ($value$plusargs("mbist_fault_macro=%d", forced_macro)) begin
+      if (forced_macro < 0 || forced_macro >= MACROS)
+        fail($sformatf("+mbist_fault_macro=%0d names no macro", forced_macro));
+      else
+        forced[forced_macro] = 1'b1;
+    end
+
     bring_up(1.0, 2.0, 3.0, 4.0);
     tap_reset();
     check_idcode();
@@ -1960,9 +1973,9 @@ module angara_dsk_tb;
       $display("mbist round %0d: status 0x%04h after %0d polls", round, status, polls);
       if (status[1:0] !== 2'b10)
         fail($sformatf("BIST round %0d did not finish: 0x%04h", round, status));
-      else if (fault < 0 && (status[2] !== 1'b1 || status[15:4] !== 12'h000))
+      else if (fault < 0 && (status[2] !== (forced == '0) || status[15:4] !== forced))
         fail($sformatf("clean BIST reports 0x%04h", status));
-      else if (fault >= 0 && (status[2] !== 1'b0 || status[15:4] !== 12'(1 << fault)))
+      else if (fault >= 0 && (status[2] !== 1'b0 || status[15:4] !== (12'(1 << fault) | forced)))
         fail($sformatf("BIST with a fault in macro %0d reports 0x%04h", fault, status));
 
       // The delay lines were overwritten, so the lanes are found again
