@@ -109,15 +109,20 @@ endef
 $(eval $(call level_rules,dsk_adc))
 $(eval $(call level_rules,angara_dsk))
 
-# Partition views for the top, one session a corner
-$(eval $(call stage_key,dsk_adc,abstract,build/dsk_adc/6_final.odb \
-  $(call sdc_files,dsk_adc) $(call flow_lib,dsk_adc) flow/scripts/abstract.tcl))
+# LEF and Liberty of a routed level, one session a corner. The partition's
+# serve the top, and the top's go into the hand-off.
+define view_rules
+$(call stage_key,$(1),abstract,build/$(1)/6_final.odb $(call sdc_files,$(1)) \
+  $(call flow_lib,$(1)) $(call abstract_views,$(1)) flow/scripts/abstract.tcl)
 
-build/dsk_adc/dsk_adc_%.lib: build/dsk_adc/abstract.key
-	@mkdir -p build/dsk_adc/abstract
-	FLOW_CORNER=$* $(call pnr_run,dsk_adc,flow/scripts/abstract.tcl,build/dsk_adc/abstract_$*.log)
+build/$(1)/$(1)_%.lib: build/$(1)/abstract.key
+	@mkdir -p build/$(1)/abstract
+	FLOW_CORNER=$$* $$(call pnr_run,$(1),flow/scripts/abstract.tcl,build/$(1)/abstract_$$*.log)
 
-build/dsk_adc/dsk_adc.lef: build/dsk_adc/dsk_adc_slow.lib
+build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
+endef
+$(eval $(call view_rules,dsk_adc))
+$(eval $(call view_rules,angara_dsk))
 
 # GDS of a routed level, with the cells', macros' and partitions' own layouts
 gds_lefs = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -217,9 +222,9 @@ dsk_adc: build/dsk_adc/final.gds build/dsk_adc/final.v build/dsk_adc/dsk_adc.lef
 angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
-# Sign-off of every level, then the project's own checks. Every step runs,
-# each leaves its exit status, and the target fails at the end if any of
-# them failed.
+# Sign-off of every level, then the project's own checks and the hand-off.
+# Every step runs, each leaves its exit status, and the target fails at the
+# end if any of them failed.
 signoff: angara_dsk
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
 	signoff run signoff/dsk_adc.toml --out build/signoff/dsk_adc; \
@@ -227,6 +232,7 @@ signoff: angara_dsk
 	signoff run signoff/angara_dsk.toml --out build/signoff/angara_dsk; \
 	  echo $$? > build/signoff/angara_dsk.status
 	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
+	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
 	@! grep -qvx 0 build/signoff/*.status
 
 clean:
@@ -234,3 +240,4 @@ clean:
 
 include checks.mk
 include ci.mk
+include handoff.mk

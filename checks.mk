@@ -49,6 +49,30 @@ reset-x-case: build/dsk_adc/synth.v
 	  && grep -q '^FAIL mbist_fail\[0\]: unknown' build/checks/reset_case.log \
 	  || { cat build/checks/reset_case.log; exit 1; }
 
+.PHONY: mbist-final mbist-final-case
+
+# Memory BIST through the TAP on the final netlists of both levels, clean and
+# with a read-data bit of one partition's macro held from outside the design
+mbist_env = $(call sim_env,angara_dsk_tb) MBIST_TOP_NETLIST=build/angara_dsk/final.v \
+  MBIST_PARTITION_NETLIST=build/dsk_adc/final.v
+
+mbist-final:
+	@mkdir -p build/checks/mbist_final build/handoff/reports
+	$(mbist_env) MBIST_WORK=build/checks/mbist_final MBIST_REPORT=build/handoff/reports/mbist_final.rpt \
+	  MBIST_FAULT=tests/cases/mbist_final/adc1_read_bit_stuck.fault tclsh scripts/mbist_final.tcl
+
+# The fault run must fail when the fault is left out, and when it lands in
+# another partition than the one expected
+mbist-final-case:
+	@mkdir -p build/checks/mbist_final
+	@$(call expect_fail,$(mbist_env) MBIST_WORK=build/checks/mbist_final/left_out \
+	  MBIST_FAULT=tests/cases/mbist_final/fault_left_out.fault tclsh scripts/mbist_final.tcl,\
+	  build/checks/mbist_final/case_left_out.log,FAIL fault run: round 0 flags no macro$(comma) expected macro 3)
+	@$(call expect_fail,$(mbist_env) MBIST_WORK=build/checks/mbist_final/other_partition \
+	  MBIST_FAULT=tests/cases/mbist_final/other_partition.fault tclsh scripts/mbist_final.tcl,\
+	  build/checks/mbist_final/case_other_partition.log,FAIL fault run: round 0 flags macro 1$(comma) expected macro 3)
+	@echo "both faulty fault runs failed as expected"
+
 # Checks on the routed levels, from the sign-off runs' netlists and parasitics
 SO_dsk_adc := build/signoff/dsk_adc
 SO_angara_dsk := build/signoff/angara_dsk
@@ -61,9 +85,10 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
   check-phys-cases
 
 own-checks: check-floorplan top-check scan-shift scan-shift-top reset-x reset-x-top check-flat \
-  check-insertion check-trunks check-ir-em check-link
+  check-insertion check-trunks check-ir-em check-link mbist-final
 
-own-check-cases: check-floorplan-case top-check-case scan-shift-case reset-x-case check-phys-cases
+own-check-cases: check-floorplan-case top-check-case scan-shift-case reset-x-case check-phys-cases \
+  mbist-final-case handoff-read-cases handoff-sdc-case
 
 # Flat timing of both levels in every mode, slow and fast
 check-flat:
@@ -89,23 +114,32 @@ check-insertion:
 
 # Clock trunks at twice the minimum width on the routed layouts
 check-trunks:
-	@mkdir -p build/checks
+	@mkdir -p build/handoff/reports
 	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
-	  REPORT=build/checks/trunk_dsk_adc.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
+	  REPORT=build/handoff/reports/clock_trunks_dsk_adc.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
 	LEVEL=angara_dsk DESIGN=build/angara_dsk/final.def CLOCK_PORTS="$(angara_dsk_CLOCKS)" \
-	  REPORT=build/checks/trunk_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
+	  REPORT=build/handoff/reports/clock_trunks_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
 
-# IR drop and electromigration at 1.25 times the workload's power
+# IR drop and electromigration at 1.25 times the workload's power, with the
+# hand-off reports. Another sign-off run is checked by setting its IR folder
+# and its layout in IR_<level> and IR_DEF_<level>.
+IR_dsk_adc = $(SO_dsk_adc)/ir
+IR_DEF_dsk_adc = $(SO_dsk_adc)/layout/final.def
+IR_angara_dsk = $(SO_angara_dsk)/ir
+IR_DEF_angara_dsk = $(SO_angara_dsk)/layout/final.def
+
 check-ir-em:
-	@mkdir -p build/checks
-	python3 scripts/ir_em.py --level dsk_adc --ir $(SO_dsk_adc)/ir --def $(SO_dsk_adc)/layout/final.def \
+	@mkdir -p build/checks build/handoff/reports
+	python3 scripts/ir_em.py --level dsk_adc --ir $(IR_dsk_adc) --def $(IR_DEF_dsk_adc) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(dsk_adc_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --supply 1.2 --drop-limit 0.6 --report build/checks/ir_em_dsk_adc.tsv
-	python3 scripts/ir_em.py --level angara_dsk --ir $(SO_angara_dsk)/ir --def $(SO_angara_dsk)/layout/final.def \
+	  --supply 1.2 --drop-limit 0.6 --report build/checks/ir_em_dsk_adc.tsv \
+	  --handoff build/handoff/reports/ir_em_dsk_adc.rpt
+	python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report build/checks/ir_em_angara_dsk.tsv
+	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report build/checks/ir_em_angara_dsk.tsv \
+	  --handoff build/handoff/reports/ir_em_angara_dsk.rpt
 
 # Link capture against the link clock's edge at the port, after the clock tree
 check-link:
@@ -131,6 +165,10 @@ check-phys-cases:
 	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/unknown_layer \
 	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
 	  --report build/checks/case_ir_layer.tsv,build/checks/case_ir_layer.log,is not in the technology LEF)
+	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/uncovered_strap \
+	  --def tests/cases/ir_em/uncovered_strap.def --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --supply 1.2 --drop-limit 0.6 --report build/checks/case_ir_cover.tsv \
+	  --handoff build/checks/case_ir_cover.rpt,build/checks/case_ir_cover.log,stripe segment on Metal5 .* is not covered by the analysis)
 	@$(call expect_fail,LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
 	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/case_insertion.rpt \
 	  CASE=tests/cases/insertion/late_core_clock.tcl $(STA_RUN) scripts/insertion.tcl,build/checks/case_insertion.log,FAIL dsk_adc core_clk)

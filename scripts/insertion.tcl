@@ -1,5 +1,5 @@
-# Clock insertion delay at the slow corner, from block and partition clock ports to every register and SRAM clock pin
-# sta -no_init -exit scripts/insertion.tcl, with LEVEL (dsk_adc or angara_dsk), CLOCK_PORTS, PARTITION_NETLIST, PARTITION_SPEF and REPORT (a file) set, at the top also TOP_NETLIST, TOP_SPEF and PARTITION_CLOCK_PORTS, and optionally CASE (a Tcl file read last)
+# Clock insertion delay, from block and partition clock ports to every register and SRAM clock pin
+# sta -no_init -exit scripts/insertion.tcl, with LEVEL (dsk_adc or angara_dsk), CLOCK_PORTS, PARTITION_NETLIST, PARTITION_SPEF and REPORT (a file) set, at the top also TOP_NETLIST, TOP_SPEF and PARTITION_CLOCK_PORTS, and optionally CORNER (slow unless set; the SPEFs must be that corner's) and CASE (a Tcl file read last)
 
 proc fail {message} {
   puts "FAIL insertion: $message"
@@ -26,8 +26,15 @@ set partition_limit 2.7
 set partitions {u_adc0 u_adc1 u_adc2 u_adc3}
 set shown 5
 
-# Views at the slow corner
+# Views at the corner, slow unless set
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner $::env(CORNER)
+}
 source flow/lib/kit.tcl
+if {![info exists kit(cells,$corner)]} {
+  fail "CORNER is $corner, not slow, typ or fast"
+}
 source flow/dsk_adc/setup.tcl
 set macros $block(macros)
 if {$level eq "angara_dsk"} {
@@ -50,9 +57,9 @@ foreach path [concat $netlists $spefs] {
   }
 }
 if {[catch {
-  read_liberty $kit(platform)/lib/$kit(cells,slow).lib
+  read_liberty $kit(platform)/lib/$kit(cells,$corner).lib
   foreach master $macros {
-    read_liberty [kit_macro_lib $master slow]
+    read_liberty [kit_macro_lib $master $corner]
   }
   foreach netlist $netlists {
     read_verilog $netlist
@@ -275,4 +282,4 @@ foreach line $lines {
 if {$failures} {
   fail "$failures clock ports or pins over their limit or without clock pins (see $::env(REPORT))"
 }
-puts "PASS insertion: every register and SRAM clock pin within its limit"
+puts "PASS insertion: every register and SRAM clock pin within its limit at the $corner corner"

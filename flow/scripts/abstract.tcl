@@ -1,4 +1,4 @@
-# Views of a hardened partition for the top: LEF and one Liberty a session
+# Views of a routed level: LEF and one Liberty a session
 # Each corner is written in a session that loads only that corner, because
 # with several loaded the fast view takes the slow corner's clock-to-output
 # and hides hold misses at the top.
@@ -12,7 +12,7 @@ source flow/$flow(block)/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # Constraints without driving cells
-# The views are read at the top with its own drivers. A driving cell here
+# The views are read a level up with its own drivers. A driving cell here
 # would count into every arc of the model.
 set sdc_dir $flow(build)/abstract/sdc_$corner
 file mkdir $sdc_dir
@@ -28,8 +28,14 @@ foreach path [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
   close $copy
 }
 
-# Routed partition with its extracted parasitics
-kit_read_views $block(macros) $corner
+# Routed level with its extracted parasitics
+if {![info exists block(partitions)]} {
+  set block(partitions) {}
+}
+if {![info exists block(abstract_stage)]} {
+  set block(abstract_stage) 6_final
+}
+kit_read_views $block(macros) $corner $block(partitions)
 read_db $flow(build)/$block(abstract_stage).odb
 read_spef $flow(build)/final_$corner.spef
 set ::clock_tree_built 1

@@ -1,0 +1,201 @@
+# Hand-off of angara_dsk to chip integration
+
+.PHONY: handoff handoff-files handoff-reports handoff-reads handoff-read-abstract handoff-read-arcs \
+  handoff-read-spef handoff-read-gds handoff-read-cases handoff-insertion handoff-sdc handoff-sdc-case
+
+HANDOFF := build/handoff
+HANDOFF_READS := $(HANDOFF)/reads
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift mbist
+HANDOFF_READ_CORNERS := slow fast
+
+# Views, exit reports and the integrator's reads, from the routed levels.
+# The second make starts once every level is built, so that its rules see
+# the finished layouts.
+handoff: angara_dsk
+	$(MAKE) handoff-files handoff-reports handoff-reads
+	$(MAKE) $(HANDOFF)/MANIFEST
+
+handoff-files: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(HANDOFF)/angara_dsk.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).lib \
+    $(HANDOFF)/angara_dsk_$(corner).spef $(HANDOFF)/dsk_adc_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/angara_dsk_$(mode).sdc)
+
+# EM and IR at 1.25 times peak power, trunk widths, BIST on the final
+# netlists, insertion at each corner and the instance counts
+handoff-reports: check-ir-em check-trunks mbist-final handoff-insertion $(HANDOFF)/reports/instances.rpt
+
+handoff-reads: handoff-read-abstract handoff-read-arcs handoff-read-spef handoff-read-gds handoff-sdc
+
+# Contents with their checksums and the commit they were built from
+$(HANDOFF)/MANIFEST: FORCE
+	@{ echo "# angara_dsk hand-off, built from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"; \
+	  cd $(HANDOFF) && { find . -maxdepth 1 -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' \
+	    -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' \); \
+	    find reports reads -type f -name '*.rpt' ! -name '*.annotation.rpt'; } | sort | xargs sha256sum; \
+	} > $@
+	@cat $@
+
+# IR results of each level's last sign-off run, or of a power and IR run
+# when the layout is newer. The top's power counts the partition's own run.
+$(SO_dsk_adc)/ir/VSS.voltage.csv: build/dsk_adc/final.def build/dsk_adc/final.gds
+	signoff run signoff/dsk_adc.toml --only power,ir --out $(SO_dsk_adc)
+
+$(SO_angara_dsk)/ir/VSS.voltage.csv: build/angara_dsk/final.def build/angara_dsk/final.gds \
+  $(SO_dsk_adc)/ir/VSS.voltage.csv
+	signoff run signoff/angara_dsk.toml --only power,ir --out $(SO_angara_dsk)
+
+check-ir-em: $(SO_dsk_adc)/ir/VSS.voltage.csv $(SO_angara_dsk)/ir/VSS.voltage.csv
+
+# Views
+$(HANDOFF)/angara_dsk.gds: build/angara_dsk/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/angara_dsk.lef: build/angara_dsk/angara_dsk.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/angara_dsk_%.lib: build/angara_dsk/angara_dsk_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The partition's module goes ahead of the top's, so the file reads in one pass
+$(HANDOFF)/angara_dsk.v: build/dsk_adc/final.v build/angara_dsk/final.v
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# The top's parasitics stop at the partitions' pins, and each partition
+# instance reads the partition's file under its own path
+$(HANDOFF)/angara_dsk_%.spef: build/angara_dsk/final.def
+	@mkdir -p $(@D)
+	cp build/angara_dsk/final_$*.spef $@
+
+$(HANDOFF)/dsk_adc_%.spef: build/dsk_adc/final.def
+	@mkdir -p $(@D)
+	cp build/dsk_adc/final_$*.spef $@
+
+# Each view read as the integrator reads it
+
+handoff-read-abstract: $(HANDOFF)/angara_dsk.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).lib)
+	@mkdir -p $(HANDOFF_READS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF=$(HANDOFF) BLOCK=angara_dsk CORNER=$$corner REPORT=$(HANDOFF_READS)/abstract_$$corner.rpt \
+	  $(OPENROAD_RUN) scripts/handoff_read_abstract.tcl > $(HANDOFF_READS)/abstract_$$corner.log 2>&1 \
+	  || { tail -20 $(HANDOFF_READS)/abstract_$$corner.log; exit 1; }; \
+	  grep '^PASS' $(HANDOFF_READS)/abstract_$$corner.log || exit 1; \
+	done
+
+# The model's port arcs against the full netlist at each corner
+handoff-read-arcs: handoff-read-abstract $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).spef)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF=$(HANDOFF) CORNER=$$corner DERATE=1 REPORT=$(HANDOFF_READS)/arcs_$$corner.rpt \
+	  ABSTRACT_REPORT=$(HANDOFF_READS)/abstract_$$corner.rpt \
+	  $(STA_RUN) scripts/handoff_read_arcs.tcl > $(HANDOFF_READS)/arcs_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF_READS)/arcs_$$corner.log || { tail -20 $(HANDOFF_READS)/arcs_$$corner.log; exit 1; }; \
+	  grep -q '^PASS' $(HANDOFF_READS)/arcs_$$corner.log || exit 1; \
+	done
+
+# The parasitics against the netlist, with no warning from the reader
+handoff-read-spef: $(HANDOFF)/angara_dsk.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).spef \
+  $(HANDOFF)/dsk_adc_$(corner).spef)
+	@mkdir -p $(HANDOFF_READS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF=$(HANDOFF) CORNER=$$corner REPORT=$(HANDOFF_READS)/spef_$$corner.rpt \
+	  $(STA_RUN) scripts/handoff_read_spef.tcl > $(HANDOFF_READS)/spef_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF_READS)/spef_$$corner.log || { tail -20 $(HANDOFF_READS)/spef_$$corner.log; exit 1; }; \
+	  grep -q '^PASS' $(HANDOFF_READS)/spef_$$corner.log || exit 1; \
+	  ! grep -i 'warning' $(HANDOFF_READS)/spef_$$corner.log || exit 1; \
+	done
+
+handoff-read-gds: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef build/dsk_adc/dsk_adc.lef
+	@mkdir -p $(HANDOFF_READS)
+	python3 scripts/handoff_read_gds.py --gds $(HANDOFF)/angara_dsk.gds --lef $(HANDOFF)/angara_dsk.lef \
+	  --partition-lef build/dsk_adc/dsk_adc.lef --report $(HANDOFF_READS)/gds.rpt
+
+# Each read must fail on a bad view with its own line
+HANDOFF_CASES := build/checks/handoff_cases
+
+handoff-read-cases: handoff-read-abstract
+	@mkdir -p $(HANDOFF_CASES)
+	@sed -f tests/cases/handoff/drop_pin.sed $(HANDOFF)/angara_dsk.lef > $(HANDOFF_CASES)/angara_dsk.lef
+	@cp $(HANDOFF)/angara_dsk_slow.lib $(HANDOFF_CASES)/
+	@! cmp -s $(HANDOFF)/angara_dsk.lef $(HANDOFF_CASES)/angara_dsk.lef
+	@$(call expect_fail,HANDOFF=$(HANDOFF_CASES) BLOCK=angara_dsk CORNER=slow REPORT=$(HANDOFF_CASES)/abstract.rpt \
+	  $(OPENROAD_RUN) scripts/handoff_read_abstract.tcl,$(HANDOFF_CASES)/abstract.log,FAIL handoff_read_abstract: pins differ)
+	@sed -f tests/cases/handoff/shift_arc.sed $(HANDOFF_READS)/abstract_slow.rpt > $(HANDOFF_CASES)/abstract_shifted.rpt
+	@$(call expect_fail,HANDOFF=$(HANDOFF) CORNER=slow DERATE=1 REPORT=$(HANDOFF_CASES)/arcs.rpt \
+	  ABSTRACT_REPORT=$(HANDOFF_CASES)/abstract_shifted.rpt $(STA_RUN) scripts/handoff_read_arcs.tcl,$(HANDOFF_CASES)/arcs.log,FAIL handoff_read_arcs: model and netlist differ)
+	@awk -f tests/cases/handoff/drop_net.awk $(HANDOFF)/dsk_adc_slow.spef > $(HANDOFF_CASES)/dsk_adc_slow.spef
+	@$(call expect_fail,HANDOFF=$(HANDOFF) CORNER=slow REPORT=$(HANDOFF_CASES)/spef.rpt \
+	  PARTITION_SPEF=$(HANDOFF_CASES)/dsk_adc_slow.spef $(STA_RUN) scripts/handoff_read_spef.tcl,$(HANDOFF_CASES)/spef.log,drivers lack parasitics)
+	@$(call expect_fail,python3 scripts/handoff_read_gds.py --gds build/dsk_adc/final.gds --lef $(HANDOFF)/angara_dsk.lef \
+	  --partition-lef build/dsk_adc/dsk_adc.lef --report $(HANDOFF_CASES)/gds.rpt,$(HANDOFF_CASES)/gds.log,top cells are)
+	@echo "every bad hand-off view failed its read"
+
+# Clock insertion at each corner, on the hand-off netlist and parasitics
+handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).spef $(HANDOFF)/dsk_adc_$(corner).spef)
+	@mkdir -p $(HANDOFF)/reports
+	@for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=angara_dsk CORNER=$$corner CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
+	  TOP_NETLIST=build/angara_dsk/final.v TOP_SPEF=$(HANDOFF)/angara_dsk_$$corner.spef \
+	  PARTITION_NETLIST=build/dsk_adc/final.v PARTITION_SPEF=$(HANDOFF)/dsk_adc_$$corner.spef \
+	  REPORT=$(HANDOFF)/reports/insertion_$$corner.rpt $(STA_RUN) scripts/insertion.tcl \
+	  > $(HANDOFF_READS)/insertion_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF_READS)/insertion_$$corner.log || { tail -20 $(HANDOFF_READS)/insertion_$$corner.log; exit 1; }; \
+	  grep -q '^PASS' $(HANDOFF_READS)/insertion_$$corner.log || exit 1; \
+	done
+
+# Placed instances of each level by kind, fillers apart
+$(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def build/angara_dsk/final.def
+	@mkdir -p $(@D)
+	@{ echo "# placed instances by level, from the final DEFs"; \
+	  for level in dsk_adc angara_dsk; do \
+	    awk -v level=$$level '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	      inside && /^ *- / { kind = "cells"; \
+	        if ($$3 ~ /^sg13g2_fill_/) kind = "fillers"; \
+	        else if ($$3 ~ /^sg13g2_antennanp/) kind = "antenna diodes"; \
+	        else if ($$3 ~ /^RM_IHPSG13_/) kind = "SRAM macros"; \
+	        else if ($$3 == "dsk_adc") kind = "partitions"; \
+	        count[kind]++ } \
+	      END { for (kind in count) printf "%s %s %d\n", level, kind, count[kind] }' build/$$level/final.def | sort; \
+	  done; } > $@
+	@cat $@
+
+# Constraints of each mode, resolved on the routed top so that they read
+# without the sign-off procs
+build/handoff/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) build/angara_dsk/final.v build/dsk_adc/dsk_adc.lef \
+  $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib) \
+  flow/scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/angara_dsk/setup.tcl
+	@mkdir -p $(@D)
+	LEVEL=angara_dsk MODE=$* CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
+	  $(OPENROAD_RUN) flow/scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
+	  || { grep '^FAIL' $(@:.sdc=.log) || tail -20 $(@:.sdc=.log); exit 1; }
+	@grep '^REFERENCE' $(@:.sdc=.log)
+
+# Read check of one mode at one corner: $(call handoff_read,MODE,CORNER,SDC,STEM)
+# The mode's own constraints are timed first, with the sign-off procs, and the
+# hand-off SDC is then read in a plain timer and compared with them.
+handoff_read = rm -f $(4).tsv $(4).rpt; \
+  LEVEL=angara_dsk MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
+  $(OPENROAD_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_original.out 2>&1 \
+  || { grep '^FAIL' $(4)_original.out || echo "FAIL handoff_sdc_read $(1) $(2): original session, see $(4)_original.out"; false; } \
+  && { LEVEL=angara_dsk MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
+  $(STA_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_handoff.out 2>&1; verdict=$$?; \
+  grep -E '^(PASS|FAIL)' $(4)_handoff.out || echo "FAIL handoff_sdc_read $(1) $(2): no verdict, see $(4)_handoff.out"; \
+  test $$verdict -eq 0 && grep -q '^PASS' $(4)_handoff.out; }
+
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),build/handoff/angara_dsk_$(mode).sdc)
+	@mkdir -p build/handoff/reads
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_READ_CORNERS); do \
+	  { $(call handoff_read,$$mode,$$corner,build/handoff/angara_dsk_$$mode.sdc,build/handoff/reads/$${mode}_$${corner}); } \
+	  || status=1; \
+	done; done; exit $$status
+
+# A reference pin that the netlist lacks must stop the read check
+handoff-sdc-case: build/handoff/angara_dsk_func.sdc
+	@mkdir -p build/handoff/case
+	@sed -f tests/cases/handoff_sdc/renamed_reference_pin.sed $< > build/handoff/case/angara_dsk_func.sdc
+	@! cmp -s $< build/handoff/case/angara_dsk_func.sdc || { echo "the case renamed no pin"; exit 1; }
+	@$(call expect_fail,{ $(call handoff_read,func,slow,build/handoff/case/angara_dsk_func.sdc,build/handoff/case/func_slow); },build/handoff/case/func_slow.out,FAIL handoff_sdc_read func slow: read_sdc .* warned: .*pin .renamed_.* not found)
+	@echo "the renamed reference pin failed as expected"

@@ -1,0 +1,73 @@
+# The same port arcs through the block's full netlist and parasitics, as sign-off times it
+# sta -no_init -exit scripts/handoff_read_arcs.tcl, with HANDOFF, CORNER, DERATE (0 or 1), REPORT and
+# ABSTRACT_REPORT (the abstract read's report at that corner) set
+
+proc fail {message} {
+  puts "FAIL handoff_read_arcs: $message"
+  exit 1
+}
+
+foreach name {HANDOFF CORNER DERATE REPORT ABSTRACT_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set handoff $::env(HANDOFF)
+set corner $::env(CORNER)
+set tolerance 0.010
+source flow/lib/kit.tcl
+source flow/angara_dsk/setup.tcl
+
+# Arcs of the timing model
+set model [dict create]
+set stream [open $::env(ABSTRACT_REPORT)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^ARC (\S+) (max|min) (\S+)$} $line -> pin delay slack]} {
+    dict set model "$pin $delay" $slack
+  }
+}
+close $stream
+if {[dict size $model] == 0} {
+  fail "no arcs in $::env(ABSTRACT_REPORT)"
+}
+
+# Full netlist of the top, its partitions by their timing views
+if {[catch {
+  foreach lib [kit_corner_libs $block(macros) $corner] {
+    read_liberty $lib
+  }
+  read_liberty build/dsk_adc/dsk_adc_$corner.lib
+  read_verilog build/angara_dsk/final.v
+  link_design angara_dsk
+  read_spef $handoff/angara_dsk_$corner.spef
+} message]} {
+  fail "cannot read the netlist: $message"
+}
+read_sdc scripts/handoff_arcs.sdc
+set_propagated_clock [all_clocks]
+if {$::env(DERATE)} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+set report [open $::env(REPORT) w]
+puts $report "# port arcs at $corner, model against the full netlist (derate $::env(DERATE)), slack in ns"
+puts $report [format "%-18s %-4s %9s %9s %8s" port check model netlist diff]
+set worst 0.0
+dict for {key model_slack} $model {
+  lassign $key pin delay
+  set ends [find_timing_paths -through [get_ports $pin] -path_delay $delay]
+  if {[llength $ends] == 0} {
+    fail "no $delay path through $pin"
+  }
+  set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+  set diff [expr {$model_slack - $slack}]
+  set worst [expr {max($worst, abs($diff))}]
+  puts $report [format "%-18s %-4s %9.4f %9.4f %8.4f" $pin $delay $model_slack $slack $diff]
+}
+puts $report [format "largest difference %.4f ns, tolerance %.3f ns" $worst $tolerance]
+close $report
+if {$worst > $tolerance} {
+  fail [format "model and netlist differ by %.4f ns at %s, see %s" $worst $corner $::env(REPORT)]
+}
+puts [format "PASS handoff_read_arcs: %s, largest difference %.4f ns" $corner $worst]
