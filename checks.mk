@@ -128,7 +128,7 @@ IR_DEF_dsk_adc = $(SO_dsk_adc)/layout/final.def
 IR_angara_dsk = $(SO_angara_dsk)/ir
 IR_DEF_angara_dsk = $(SO_angara_dsk)/layout/final.def
 
-check-ir-em:
+check-ir-em: build/angara_dsk/supply_taps.txt
 	@mkdir -p build/checks build/handoff/reports
 	python3 scripts/ir_em.py --level dsk_adc --ir $(IR_dsk_adc) --def $(IR_DEF_dsk_adc) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -139,7 +139,7 @@ check-ir-em:
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
 	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report build/checks/ir_em_angara_dsk.tsv \
-	  --handoff build/handoff/reports/ir_em_angara_dsk.rpt
+	  --taps build/angara_dsk/supply_taps.txt --handoff build/handoff/reports/ir_em_angara_dsk.rpt
 
 # Link capture against the link clock's edge at the port, after the clock tree
 check-link:
@@ -169,6 +169,11 @@ check-phys-cases:
 	  --def tests/cases/ir_em/uncovered_strap.def --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  --supply 1.2 --drop-limit 0.6 --report build/checks/case_ir_cover.tsv \
 	  --handoff build/checks/case_ir_cover.rpt,build/checks/case_ir_cover.log,stripe segment on Metal5 .* is not covered by the analysis)
+	@$(call expect_fail,python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
+	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) --lef build/dsk_adc/dsk_adc.lef \
+	  --supply 1.2 --drop-limit 1.4 --report build/checks/case_ir_tap.tsv --taps tests/cases/ir_em/tap_on_ground_strap.txt,\
+	  build/checks/case_ir_tap.log,VDD tap at (700.00$(comma) 1523.78) on TopMetal2 feeds no current)
 	@$(call expect_fail,LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
 	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/case_insertion.rpt \
 	  CASE=tests/cases/insertion/late_core_clock.tcl $(STA_RUN) scripts/insertion.tcl,build/checks/case_insertion.log,FAIL dsk_adc core_clk)

@@ -488,6 +488,8 @@ def main():
     parser.add_argument("--report", required=True, help="file for every shape and via")
     parser.add_argument("--handoff", help="summary report for integration (reStructuredText)")
     parser.add_argument("--level", default="", help="name in the summary lines")
+    parser.add_argument("--taps", help="supply taps, one 'net layer x y edge' line each, for their currents")
+    parser.add_argument("--tap-size", type=float, default=10.0, help="side of the square feed at a tap (um)")
     options = parser.parse_args()
     label = f"ir_em {options.level}".strip()
     try:
@@ -766,6 +768,8 @@ def check(options):
         kit_pins = sum(1 for item in grid if item["net"] == net and item["source"] in PIN_KINDS)
         summary.append(f"{net:4} coverage   {kit_pins} pin shapes of cells, macros and partitions not counted")
 
+    taps = tap_currents(options, ir_folder, failures, summary) if options.taps else []
+
     report = Path(options.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join("\t".join(row) for row in table) + "\n")
@@ -774,9 +778,51 @@ def check(options):
         handoff = Path(options.handoff)
         handoff.parent.mkdir(parents=True, exist_ok=True)
         handoff.write_text(handoff_text(options, lef, files, rails, records, coverage, placement, terminals,
-                                        failures))
+                                        failures, taps))
         summary.append(f"hand-off report in {handoff}")
     return failures, summary
+
+
+def tap_currents(options, ir_folder, failures, summary):
+    taps = []
+    try:
+        lines = Path(options.taps).read_text().splitlines()
+    except OSError as error:
+        raise CannotRun(f"cannot read {options.taps}: {error}")
+    for index, line in enumerate(lines, start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5:
+            raise CannotRun(f"{options.taps}:{index}: not 'net layer x y edge': {line}")
+        taps.append({"net": words[0], "layer": words[1], "x": number(words[2], options.taps),
+                     "y": number(words[3], options.taps), "edge": words[4], "current": 0.0})
+    if not taps:
+        raise CannotRun(f"{options.taps} lists no tap")
+    half = options.tap_size / 2
+    for net in sorted({tap["net"] for tap in taps}):
+        stem = re.sub(r"[^\w.!-]", "_", net)
+        path = ir_folder / f"{stem}.current.csv"
+        rows, unread = read_rows(path)
+        if unread:
+            raise CannotRun(f"{unread[0]} cannot be read")
+        mine = [tap for tap in taps if tap["net"] == net]
+        for tap in mine:
+            def feeds(layer, x, y):
+                return layer == tap["layer"] and abs(x - tap["x"]) <= half and abs(y - tap["y"]) <= half
+            for layer_a, xa, ya, layer_b, xb, yb, current in rows:
+                if feeds(layer_a, xa, ya) != feeds(layer_b, xb, yb):
+                    tap["current"] += abs(current)
+        total = sum(tap["current"] for tap in mine)
+        for tap in mine:
+            tap["total"] = total
+            summary.append(f"{net:6} tap {tap['edge']:5} ({tap['x']:.2f}, {tap['y']:.2f}) feeds "
+                           f"{tap['current'] * 1e3:.2f} mA, {tap['current'] * options.scale * 1e3:.2f} mA at "
+                           f"{options.scale:g} times")
+            if tap["current"] <= 0.0:
+                failures.append(f"{net} tap at ({tap['x']:.2f}, {tap['y']:.2f}) on {tap['layer']} feeds no current: "
+                                f"no row of {path} leaves it")
+    return taps
 
 
 def holds(outer, box):
@@ -838,7 +884,7 @@ def worst_records(records, key):
     return worst, counts
 
 
-def handoff_text(options, lef, files, rails, records, coverage, placement, terminals, failures):
+def handoff_text(options, lef, files, rails, records, coverage, placement, terminals, failures, taps):
     share = LIFETIME_DERATE * EM_SHARE
     level = options.level or Path(options.def_path).stem
     order = lef.order.index
@@ -869,6 +915,18 @@ def handoff_text(options, lef, files, rails, records, coverage, placement, termi
           f"{options.drop_limit:g}", f"``{rail['instance']}``", rail["terminal"], coordinate(rail["x"]),
           coordinate(rail["y"]), rail["layer"]]
          for rail in rails])]
+
+    if taps:
+        text += [heading("Supply taps", "-"),
+                 paragraph(f"The current that each tap feeds into the block, counted over the rows that "
+                           f"leave a {options.tap_size:g} um square on its layer around the tap. The "
+                           f"analysis feeds each rail at these taps alone.")]
+        text += [rst_table(
+            ["rail", "edge", "layer", "x (um)", "y (um)", "workload (mA)", f"at {options.scale:g}x (mA)",
+             "share of the rail"],
+            [[tap["net"], tap["edge"], tap["layer"], f"{tap['x']:.2f}", f"{tap['y']:.2f}",
+              f"{tap['current'] * 1e3:.2f}", f"{tap['current'] * options.scale * 1e3:.2f}",
+              f"{100 * tap['current'] / tap['total']:.1f}%"] for tap in taps])]
 
     own = [record for record in records if record["judged"] and record["kind"] != "via"]
     worst, counts = worst_records(own, lambda record: (order(record["layer"]), record["layer"], record["kind"]))
