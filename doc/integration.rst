@@ -10,76 +10,123 @@ north and south edges. The ports and registers are specified in Angara-DSK
 interface, and the sizes and budgets behind the numbers below are derived in
 Angara-DSK specification.
 
-Views
------
+The figures below come from the hand-off of release 1.0, which ``make
+signoff`` built from a clean checkout of the tagged commit. runs/release.rst
+records that run, and each figure names the report it is taken from.
 
-``make`` builds every view from a clean checkout.
+Hand-off
+--------
+
+``make handoff`` builds every file below from the routed levels, and
+``make signoff`` runs it after the sign-off runs. The files land in
+``build/handoff``, with a ``MANIFEST`` that gives each file's sha256 and the
+commit it was built from. Each one can also be made alone by its path.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
      - corners or modes
-   * - GDS
-     - the block with its macros and partitions merged
+   * - ``angara_dsk.gds``
+     - the block with its partitions, SRAMs and cells merged
      - one
-   * - LEF abstract
-     - outline, pins, routing obstructions, supply taps
+   * - ``angara_dsk.lef``
+     - outline, pins with their layers, VDD and VSS on the TopMetal2 straps,
+       routing obstructions on Metal1 to TopMetal2
      - one
-   * - Liberty
+   * - ``angara_dsk_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the ports, with the block's clock insertion
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
-   * - Verilog netlist
-     - the routed netlist, scan included
+   * - ``angara_dsk.v``
+     - the routed netlist of both levels, scan included, ``dsk_adc`` first
      - one
-   * - SPEF
-     - parasitics of the routed block
-     - per corner
-   * - SDC
-     - the block's constraints
+   * - ``angara_dsk_<corner>.spef``, ``dsk_adc_<corner>.spef``
+     - parasitics of the top, and of the partition for each of its four
+       instances (``read_spef -path u_adcN``)
+     - slow, typical, fast
+   * - ``angara_dsk_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - the block's constraints, resolved so that they read without the
+       project's scripts, every exception with its reason
      - ``func``, ``shift``, ``mbist``
-   * - EM and IR reports
-     - every supply shape and via at 1.25 times peak power
+   * - ``reports/ir_em_angara_dsk.rpt``, ``reports/ir_em_dsk_adc.rpt``
+     - static drop and EM at 1.25 times peak power, with a count of the
+       supply shapes and vias covered
      - peak workload
+   * - ``reports/clock_trunks_*.rpt``, ``reports/mbist_final.rpt``,
+       ``reports/insertion_<corner>.rpt``
+     - trunk widths of both levels, memory BIST on the final netlists,
+       clock insertion at each corner
+     -
+
+runs/handoff.rst records how each file was read as it is read here, and
+what differed.
+
+The timing model carries the block's insertion as clock tree path arcs, so
+it must be timed with propagated clocks. It must also be timed with the
+chip's OCV, because it folds the derate into its setup and hold arcs but
+not into its clock-to-output arcs. So read, its port arcs agree with the
+full netlist within 10 ps at every corner.
+
+Each port budget in the SDC counts from a reference register
+(``-reference_pin``), which stands for the mean arrival of the port's clock
+at the block's registers. The register was chosen on the routed block as
+the one nearest that mean at all three corners, within 5.5 ps.
 
 The block uses every metal up to TopMetal2, so the chip should route
 nothing over it. Signals inside use Metal1 to Metal5 and the supply grid
 uses Metal5 to TopMetal2.
 
-Pins
-----
+Outline and pins
+----------------
+
+The block is 1,460.64 by 2,993.76 um. Pins are 0.4 um deep at the edge,
+and their places below are the pin centres in the hand-off LEF, in um from
+the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - pins
-     - edge and layer
-     - place (um from the die's lower left corner)
-   * - ``linkN_clk``, ``linkN_data``, ``linkN_valid``
-     - west, Metal3
-     - opposite partition N's own link pins
-   * - ``out_data[24N+23:24N]``
-     - east, Metal5
-     - y 2,572 to 2,790 (N = 0), 1,816 to 2,034 (1), 1,060 to 1,278 (2),
-       304 to 522 (3)
-   * - ``core_clk``, ``core_rst_n``, ``out_valid``
-     - east, Metal3
+   * - edge
+     - pins
+     - layer
+     - place
+   * - west
+     - ``linkN_clk``, ``linkN_data[23:0]``, ``linkN_valid``
+     - Metal3
+     - y 2,541.0 to 2,704.8 (N = 0), 1,785.0 to 1,948.8 (1), 1,029.0 to
+       1,192.8 (2), 273.0 to 436.8 (3), opposite each partition's own pins
+   * - east
+     - ``out_data[24N+23:24N]``
+     - Metal5
+     - y 2,572.1 to 2,789.6 (N = 0), 1,816.1 to 2,033.6 (1), 1,060.1 to
+       1,277.6 (2), 304.1 to 521.6 (3)
+   * - east
+     - ``core_clk``, ``core_rst_n``, ``out_valid``
+     - Metal3
      - y 1,316.7, 1,320.9 and 1,325.1, in the gap between the macros
-   * - ``step_fire`` and the ring group
-     - north, Metal2 and Metal4
-     - x 1,106.8 to 1,316.8
-   * - TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south, Metal2 and Metal4
-     - x 1,106.8 to 1,316.8
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_data[7:0]``, ``step_fire``
+     - Metal2 and Metal4
+     - x 1,107.8 to 1,168.3, ``step_fire`` at 1,237.4
+   * - south
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - Metal2 and Metal4
+     - x 1,107.8 to 1,310.9
 
 Port timing
 -----------
 
-Every budget below counts from the mean arrival of the port's clock at the
-block's registers, not from the clock port. The Liberty model adds the
-block's insertion delay for each corner, so chip timing done with the model
-is correct as it stands.
+The budgets below are those of the SDCs. In ``func`` and ``mbist`` an
+output budget counts from the reference register of its clock (the mean
+arrival of that clock at the block's registers), so the block's insertion
+does not enter it. The link inputs count from the edge of ``linkN_clk`` at
+the block pin, because at the top the link clocks reach only the
+partitions, whose models carry that insertion themselves. The Liberty model
+adds the block's insertion at each corner, so chip timing done with the
+model is correct as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -87,42 +134,68 @@ is correct as it stands.
    * - ports
      - edge
      - clock
-     - budget
+     - ``func`` and ``mbist``
+     - ``shift``
    * - ``linkN_data[23:0]``, ``linkN_valid``
      - west
      - ``linkN_clk``, rising
-     - input, may change 0 to 3.4 ns after the edge
+     - input, changes 0 to 3.4 ns after the edge at the pin
+     - input, 0 to 16 ns on ``core_clk``
    * - ``out_data[95:0]``, ``out_valid``
      - east
      - ``core_clk``, rising
      - output, 3.0 ns left to the receiving register
+     - output, 16 ns on ``core_clk``
    * - ``step_fire``
      - north
      - ``core_clk``, rising
      - output, 4.1 ns left to the receiving register
-   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - output, 16 ns on ``core_clk``
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_rst_n``
      - north
      - ``ring_clk``, rising
-     - input, 18 ns
+     - input, 0 to 18 ns
+     - input, 0 to 16 ns on ``core_clk``
    * - ``ring_out_valid``, ``ring_out_data[7:0]``
      - north
      - ``ring_clk``, rising
      - output, 18 ns left to the receiving register
-   * - TAP, ``test_mode``, ``scan_en``, scan chains
+     - output, 16 ns on ``core_clk``
+   * - ``tms``, ``tdi``
      - south
-     - ``tck`` or ``core_clk``
-     - as in the ``shift`` and ``func`` SDCs
+     - ``tck``, rising
+     - input, 0 to 16 ns
+     - input, 0 to 16 ns on ``core_clk``
+   * - ``tdo``
+     - south
+     - ``tck``, falling
+     - output, 16 ns left to the receiving register
+     - output, 16 ns on ``core_clk``
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - south
+     - ``core_clk``, rising
+     - 3.0 ns each way, held by ``scan_en`` at 0
+     - 16 ns each way
+   * - ``core_rst_n``, ``trst_n``
+     - east, south
+     - none
+     - asynchronous, at most one core or ``tck`` period to the synchronizer
+     - 0 to 16 ns on ``core_clk``
+
+In ``shift`` the link and ring clocks are held low, ``test_mode`` is 1 and
+``scan_en`` is free, so the one analysis times both shift and capture at
+25 MHz.
 
 Each input is timed with an ``sg13g2_buf_4`` driving it (``sg13g2_buf_8`` on
 clock inputs) and each output with 20 fF of load. A heavier load needs a
 buffer next to the pin on the chip side.
 
-The planned insertion of ``core_clk`` inside the block is 4.7 ns, and the
-limit is 5.1 ns. The east outputs and ``step_fire`` leave about that long
-after the edge at the ``core_clk`` pin, so the acquisition memory writer and
-the pulser should see the edge at the same time as the block's registers.
-The chip's tree can do this by feeding the block's ``core_clk`` pin earlier
-by the insertion that the Liberty model gives.
+The east outputs and ``step_fire`` leave the block about one insertion delay
+after the edge at its ``core_clk`` pin (1.90 ns at the slow corner, see
+Clocks). The acquisition memory writer and the pulser should see the edge at
+the same time as the block's registers, which the chip's tree can do by
+feeding the block's ``core_clk`` pin earlier by the insertion that the
+Liberty model gives.
 
 Each link is a source-synchronous interface. Route ``linkN_clk`` with its
 own data and valid bits, so that at the block pins the data changes no
@@ -153,6 +226,41 @@ Clocks
    * - ``tck``
      - up to 25 MHz
      - asynchronous, ``tdo`` changes on the falling edge
+
+Insertion from each clock port to the registers and SRAM clock pins that
+it reaches, the latest and the earliest, as the hand-off's
+``reports/insertion_<corner>.rpt`` give it on the hand-off netlist and
+parasitics (limit 5.1 ns). A link clock runs straight to its partition's
+pin, so its insertion is the partition's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock port
+     - sinks
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``
+     - 9,543
+     - 1.903 to 1.610
+     - 1.188 to 0.986
+     - 0.775 to 0.638
+   * - ``link0_clk`` to ``link3_clk``
+     - 450 each
+     - 1.036 to 0.966
+     - 0.645 to 0.595
+     - 0.415 to 0.381
+   * - ``ring_clk``
+     - 450
+     - 1.541 to 1.421
+     - 0.929 to 0.862
+     - 0.574 to 0.547
+   * - ``tck``
+     - 80
+     - 0.974 to 0.904
+     - 0.599 to 0.548
+     - 0.383 to 0.347
 
 The link clocks must come from the same reference as ``core_clk``. A link
 that runs even slightly slower or faster than the core will drain or fill
@@ -195,32 +303,78 @@ There is one supply (VDD, 1.2 V) and one ground (VSS). Each rail has six
 taps on TopMetal2, three on the north edge and three on the south edge,
 where the outermost TopMetal2 strap of the rail crosses its three TopMetal1
 trunks over the macro column. The chip's core ring must connect to all
-twelve taps.
+twelve taps, each over a 10 by 10 um square of its strap. The LEF gives
+every TopMetal2 strap of a rail as its supply pin, but the IR and EM
+figures below hold only for a feed at these taps.
+
+The currents are those of the peak workload (118.8 mW, 99 mA a rail) and
+at 1.25 times that, from the hand-off's ``reports/ir_em_angara_dsk.rpt``.
+The taps nearest the middle of the die feed the most, so a core ring sized
+for an even share of 16.5 mA a tap would be short at the inner ones.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - taps (x in um)
-     - strap centre (y in um)
-     - current a tap at 1.25 times peak power
+     - x (um)
+     - y (um)
+     - peak (mA)
+     - 1.25 times (mA)
    * - VDD
-     - 1,351.1, 1,393.1 and 1,435.1
-     - 53.78 (south) and 2,933.78 (north)
-     - about 21 mA
+     - 1,351.1
+     - 2,933.78 (north), 53.78 (south)
+     - 25.64, 25.46
+     - 32.05, 31.82
+   * - VDD
+     - 1,393.1
+     - 2,933.78, 53.78
+     - 15.22, 14.39
+     - 19.02, 17.98
+   * - VDD
+     - 1,435.1
+     - 2,933.78, 53.78
+     - 6.77, 11.53
+     - 8.46, 14.42
    * - VSS
-     - 1,330.1, 1,372.1 and 1,414.1
-     - 23.78 (south) and 2,963.78 (north)
-     - about 21 mA
+     - 1,330.1
+     - 2,963.78 (north), 23.78 (south)
+     - 22.54, 20.90
+     - 28.17, 26.13
+   * - VSS
+     - 1,372.1
+     - 2,963.78, 23.78
+     - 18.69, 13.87
+     - 23.37, 17.34
+   * - VSS
+     - 1,414.1
+     - 2,963.78, 23.78
+     - 9.78, 13.21
+     - 12.22, 16.52
 
-The currents share the 124 mA a rail of 1.25 times the measured 118.8 mW
-peak evenly. The block holds its static drop to 0.55% (VDD) and 0.66%
-(VSS) of 1.2 V at 1.25 times peak power in the top and under 0.1% in each
-partition (commit eadec2d).
+Power, IR drop and electromigration
+-----------------------------------
 
-The block holds its static drop under 2% at 1.25 times peak power,
-counted from the taps. Any drop in the core ring up to the taps belongs to
-the chip's budget.
+Power at the peak workload (a calibration while all eight channels stream
+full-scale noise through the filters and the capture buffer writes) is
+118.8 mW for the block, from the sign-off runs' power check on the final
+netlists with their parasitics at the typical corner. Each partition draws
+26.4 mW (registers 14.0, clock tree 4.7, its two SRAMs 5.1, other logic 2.5),
+and the top's own logic and four SRAMs the remaining 13.4 mW.
+
+The block holds its static drop at 1.25 times peak power, counted from the
+taps, to 0.547% (VDD) and 0.658% (VSS) of 1.2 V in the top and 0.067% and
+0.085% in each partition, against 1.4% and 0.6% of the 2% limit. Any drop in
+the core ring up to the taps belongs to the chip's budget.
+
+Every supply shape and via at both levels stays within 35% of its DC limit
+in the technology LEF at 1.25 times peak power. The worst are the Metal1
+rails (0.475 of that allowance at the top, 0.391 in a partition), then the
+TopMetal2 straps at the south VDD taps (0.326) and the rail via stacks
+(0.223). The reports count every special-wiring segment and via of VDD and
+VSS in the final DEFs and show that each one is covered by the analysis.
+The SRAMs' own VSS! pins near the south taps carry up to 1.7 times that
+allowance (0.60 of the LEF limit) where the solver feeds them at a few
+nodes. They are the kit's shapes and are listed in the report, not judged.
 
 Driving the register ring
 -------------------------
@@ -286,6 +440,12 @@ IEEE 1149.1.
 To check the BIST itself, start a run with data ``(N << 4) | 0x03``, which
 injects a fault into macro N. That macro must then fail.
 
+On the final netlists of both levels this sequence passes all 12 macros
+(status 0x0006), a run with a fault injected into macro 5 and then macro 10
+reports only that macro (0x0202, 0x4002), and a read-data bit of macro 3
+held at 0 from outside the design makes macro 3 fail in every run and no
+other (the hand-off's ``reports/mbist_final.rpt``).
+
 BIST overwrites every macro. Reload the coefficient table and run a
 calibration afterwards.
 
@@ -296,6 +456,8 @@ Scan runs with ``test_mode`` high, which puts every flop on ``core_clk``
 and bypasses the reset synchronizers. The other clock inputs are not used
 in test mode. Shift runs at up to 25 MHz with ``scan_en`` high through the
 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4N to 4N + 3
-run through partition ``u_adcN`` and chains 16 and 17 through the top. No
-chain holds more than 1,000 flops, and the netlist handed off gives their
-exact lengths.
+run through partition ``u_adcN`` and hold 671 flops each, and chains 16 and
+17 run through the top and hold 539 and 538. A bit shifted in appears at
+``scan_out`` after that many shift cycles on the final netlists
+(``make scan-shift scan-shift-top``). Where a chain passes from one clock
+tree to another, a lockup latch holds the bit for half a cycle.

@@ -174,3 +174,14 @@ wires.
      - 14,914 synthesized, 17,679 routed
      - 311,297 cells, die 773,930
      - `top resize <top_resize.rst>`_
+   * - handoff
+     - angara_dsk
+     - GDS, sign-off (PASS at both levels) and hand-off, layouts unchanged
+     - +0.584
+     - 0.00
+     - +0.124
+     - 0
+     - 0
+     - 4,939 synthesized, 8,582 routed
+     - 137,020 cells, die 4,372,800
+     - `hand-off views <handoff.rst>`_
