@@ -604,6 +604,13 @@ if the six taps share it evenly. Each tap then needs at least
 29 / 5.6 = 5.2 um of TopMetal2 and 9 TopVia2 cuts. These figures are
 estimates until the power analysis of the routed design.
 
+The routed block draws 118.8 mW at the workload, 99 mA a rail, and the
+taps do not share it evenly: those nearest the middle of the die feed the
+most, 25.6 mA at the workload and 32 mA at 1.25 times (Angara-DSK
+integration notes, section Supply taps). The 10 um TopMetal2 strap at the
+busiest VDD tap runs at 0.33 of its allowance, and the busiest TopVia2
+array (45 cuts, at a VSS tap) at 0.16.
+
 Test
 ----
 
@@ -629,8 +636,12 @@ Checks
 ``signoff`` runs each level. The project's scripts cover the scan shift through
 every chain, the four-state reset simulation, flat timing across the
 hierarchy, the link input check, insertion delay, trunk width, utilization
-and floorplan rules, latency, and IR drop and electromigration at 1.25
-times peak power. The testbench's sustained workload run reports the
+and floorplan rules, latency, IR drop and electromigration at 1.25 times
+peak power with a count of the supply shapes and vias covered, and memory
+BIST on the final netlists of both levels. The sign-off run simulates the
+top with the partitions as RTL, so the last check is the only one in which
+BIST runs through the partition's final netlist. The hand-off is read back
+as an integrator would read it (runs/handoff.rst). The testbench's sustained workload run reports the
 samples leaving the east port per core cycle (8 expected) and those of the
 slowest partition (2 expected).
 
