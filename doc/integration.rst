@@ -20,7 +20,8 @@ Hand-off
 ``make handoff`` builds every file below from the routed levels, and
 ``make signoff`` runs it after the sign-off runs. The files land in
 ``build/handoff``, with a ``MANIFEST`` that gives each file's sha256 and the
-commit it was built from. Each one can also be made alone by its path.
+commit it was built from. Each one can also be made alone, as the last
+column gives it.
 
 .. list-table::
    :header-rows: 1
@@ -28,36 +29,55 @@ commit it was built from. Each one can also be made alone by its path.
    * - file
      - content
      - corners or modes
+     - made by ``make``
    * - ``angara_dsk.gds``
      - the block with its partitions, SRAMs and cells merged
      - one
+     - ``build/handoff/angara_dsk.gds``
    * - ``angara_dsk.lef``
      - outline, pins with their layers, VDD and VSS on the TopMetal2 straps,
        routing obstructions on Metal1 to TopMetal2
      - one
+     - ``build/handoff/angara_dsk.lef``
    * - ``angara_dsk_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the ports, with the block's clock insertion
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
+     - ``build/handoff/angara_dsk_<corner>.lib``
    * - ``angara_dsk.v``
      - the routed netlist of both levels, scan included, ``dsk_adc`` first
      - one
+     - ``build/handoff/angara_dsk.v``
    * - ``angara_dsk_<corner>.spef``, ``dsk_adc_<corner>.spef``
      - parasitics of the top, and of the partition for each of its four
        instances (``read_spef -path u_adcN``)
      - slow, typical, fast
+     - ``build/handoff/angara_dsk_<corner>.spef`` and
+       ``build/handoff/dsk_adc_<corner>.spef``
    * - ``angara_dsk_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
      - the block's constraints, resolved so that they read without the
        project's scripts, every exception with its reason
      - ``func``, ``shift``, ``mbist``
+     - ``build/handoff/angara_dsk_<mode>.sdc``
    * - ``reports/ir_em_angara_dsk.rpt``, ``reports/ir_em_dsk_adc.rpt``
-     - static drop and EM at 1.25 times peak power, with a count of the
-       supply shapes and vias covered
+     - static drop and EM at 1.25 times peak power, with the current of each
+       tap and a count of the supply shapes and vias covered
      - peak workload
-   * - ``reports/clock_trunks_*.rpt``, ``reports/mbist_final.rpt``,
-       ``reports/insertion_<corner>.rpt``
-     - trunk widths of both levels, memory BIST on the final netlists,
-       clock insertion at each corner
-     -
+     - ``check-ir-em``
+   * - ``reports/clock_trunks_angara_dsk.rpt``,
+       ``reports/clock_trunks_dsk_adc.rpt``
+     - every clock trunk net of both levels, its width on each layer and each
+       taper at a pin
+     - one
+     - ``check-trunks``
+   * - ``reports/mbist_final.rpt``
+     - memory BIST on the final netlists, clean and with a fault held from
+       outside
+     - functional
+     - ``mbist-final``
+   * - ``reports/insertion_<corner>.rpt``, ``reports/instances.rpt``
+     - clock insertion from each clock port, placed instances by kind
+     - slow, typical, fast
+     - ``handoff-insertion``, ``build/handoff/reports/instances.rpt``
 
 runs/handoff.rst records how each file was read as it is read here, and
 what differed.
