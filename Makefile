@@ -214,12 +214,14 @@ build/%/final.png: build/%/final.def flow/scripts/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
 	  > build/$*/picture.log 2>&1 || { tail -20 build/$*/picture.log; exit 1; }
 
-# Each level to its routed GDS, netlist and pictures, the partition with its
-# views for the top
+# Each level to its routed GDS, netlist, views and pictures. Naming the views
+# here also keeps make from deleting them as intermediate files of the
+# hand-off's copies.
 dsk_adc: build/dsk_adc/final.gds build/dsk_adc/final.v build/dsk_adc/dsk_adc.lef \
   $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib) build/dsk_adc/final.png
 
-angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v \
+angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/angara_dsk/angara_dsk.lef \
+  $(foreach corner,$(CORNERS),build/angara_dsk/angara_dsk_$(corner).lib) \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
 # Sign-off of every level, then the project's own checks and the hand-off.

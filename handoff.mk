@@ -135,7 +135,7 @@ handoff-read-cases: handoff-read-abstract
 
 # Clock insertion at each corner, on the hand-off netlist and parasitics
 handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).spef $(HANDOFF)/dsk_adc_$(corner).spef)
-	@mkdir -p $(HANDOFF)/reports
+	@mkdir -p $(HANDOFF)/reports $(HANDOFF_READS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  LEVEL=angara_dsk CORNER=$$corner CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
 	  TOP_NETLIST=build/angara_dsk/final.v TOP_SPEF=$(HANDOFF)/angara_dsk_$$corner.spef \
