@@ -185,3 +185,14 @@ wires.
      - 4,939 synthesized, 8,582 routed
      - 137,020 cells, die 4,372,800
      - `hand-off views <handoff.rst>`_
+   * - release-1.0
+     - both
+     - clean rebuild, sign-off (PASS at both levels), own checks and hand-off
+     - +0.827 / +0.584
+     - 0.00
+     - +0.058 / +0.124
+     - 0
+     - 0
+     - 14,914 and 4,939 synthesized, 79,302 placed
+     - die 773,932 and 4,372,806
+     - `release 1.0 <release.rst>`_
