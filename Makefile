@@ -243,3 +243,4 @@ clean:
 include checks.mk
 include ci.mk
 include handoff.mk
+include eco.mk

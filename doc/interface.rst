@@ -6,7 +6,10 @@ delivers the eight channels, aligned in time, as one 96-bit word per core
 cycle on the east edge. This document gives what is seen at the ports and in
 the registers, for the top (``angara_dsk``) and for the hardened partition
 (``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south). The
-numbers that the testbench needs are stated here once.
+numbers that the testbench needs are stated here once. Everything below is
+release 1.0. Release 1.1 adds a calibration abort at the top and changes
+nothing else at the ports; its registers are given next to 1.0's in the last
+section.
 
 Conventions
 -----------
@@ -711,3 +714,154 @@ Where requests meet
      - the write lands once or not at all
    * - core reset while a ring write is in flight
      - answered with status 2; the write landed once or not at all
+
+Release 1.1: calibration abort
+------------------------------
+
+Release 1.1 lets firmware stop a calibration without a core reset, which
+would also clear the loaded delays and restart every FIFO. Only the top
+changes. The partition, the ports, the pins and every other register behave
+as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0
+     - 1.1
+   * - ID (0x00)
+     - 0xD5C0
+     - 0xD5C1 (the TAP's IDCODE is unchanged)
+   * - CAL_CTRL bit 0 (W)
+     - writing 1 starts a calibration; ignored while one runs
+     - unchanged
+   * - CAL_CTRL bit 1 (W)
+     - none
+     - writing 1 aborts a running calibration; ignored while none runs and
+       once the solver has reached its commit
+   * - CAL_CTRL with bits 0 and 1 both 1
+     - a start
+     - an abort only: a running calibration is aborted and none is started,
+       and while idle nothing happens
+   * - STATUS bit 6 (R)
+     - reads 0
+     - calibration aborted: set when the abort's drain ends, cleared when a
+       calibration starts and by a core reset
+   * - DELAY0 to DELAY3, STATUS [11:8] (clamp bits)
+     - written for each ADC as its delay is computed, ahead of its load
+     - written for all four ADCs in the cycle that ``load_commit`` is high,
+       so they always give the delays that the partitions use
+   * - end of a calibration
+     - done or failed
+     - done, failed or aborted
+
+Every CAL_CTRL write is answered done. A write of 0, or of bit 1 alone while
+idle, changes nothing.
+
+Solver timing
+~~~~~~~~~~~~~
+
+The abort can meet the solver in any state, so its timing is given here. Let
+cycle ``r`` be the cycle in which the last of the 128 reports is on the
+partition pins (``stamp_valid`` high); the solver takes a report in the cycle
+it is on the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - cycles
+   * - collect
+     - from the start to ``r + 1``
+   * - check (missing stamps)
+     - ``r + 2``
+   * - compute ADC ``N``
+     - ``r + 3 + 22N``
+   * - fetch of ADC ``N``'s row (three cycles)
+     - ``r + 4 + 22N`` to ``r + 6 + 22N``
+   * - load of ADC ``N`` (18 words)
+     - ``r + 7 + 22N`` to ``r + 24 + 22N``; word ``k`` is on the load
+       interface (``load_valid`` high) in cycle ``r + 8 + 22N + k``
+   * - commit
+     - ``r + 91``; ``load_commit`` is high in ``r + 92``
+
+Abort
+~~~~~
+
+Let cycle ``A`` be the cycle after the CAL_CTRL write reaches the top's
+register block; this is the cycle in which an abort takes effect. An abort
+counts when the solver is in collect, check, compute, fetch or load in cycle
+``A``. In the commit cycle (``r + 91``, in which the last word, ADC 3
+address 17, is on the load interface) it is ignored and the calibration ends
+as usual. One cycle earlier it counts, and that last word is never issued.
+
+From cycle ``A``:
+
+* The sequencer starts no further firing. The last rising edge of
+  ``step_fire`` is at most in cycle ``A + 1``. A ``step_fire`` pulse that has
+  risen runs to its full STEP_WIDTH, exactly as without the abort.
+* ``step_arm`` at the partition pins is low from cycle ``A + 2``, which closes
+  every open search window. Each timestamper sends its one report for that
+  window as usual: a stamp after its divider, or not found.
+* The solver takes no report from cycle ``A`` on. No load word is issued
+  from cycle ``A + 1`` on, and no ``load_commit`` follows, so the partitions
+  keep their active D and taps. Words already written into the partitions'
+  shadow registers by the cut load are never committed, and the next
+  calibration that passes writes all 18 words of every partition again
+  before its commit.
+* DELAY0 to DELAY3 keep the committed delays, and the clamp, stamp-missing,
+  done and failed bits read 0 (they were cleared at the start).
+* The coefficient table goes back to the ring once no row read of the solver
+  is in flight: from cycle ``A + 2``, or ``A + 4``, ``A + 3`` and ``A + 2``
+  when the abort takes effect in the first, second and third fetch cycle. A
+  COEF_DATA access whose frame starts after the answer to the aborting write
+  has left ``ring_out`` is always served.
+
+The solver then drains. The last report of a cut window can reach it in
+cycle ``A + 9`` (a crossing in the last cycle that the partition's arm
+register is high, then the six-step divider and the report register). The
+drain lasts at least 16 cycles and ends in cycle ``E``, the first cycle at or
+after ``A + 16`` in which the sequencer is idle and ``step_fire`` is low. With
+STEP_WIDTH 255 and an abort in the first cycle of a firing, ``E`` is the
+cycle in which ``step_fire`` first reads low again. During the drain
+STATUS reads busy, every report is ignored, and a start is ignored as any
+start while busy. From cycle ``E + 1``, busy reads 0 and aborted reads 1, in
+the same STATUS read. A start then behaves as in 1.0, and its first
+``step_fire`` rises at least three cycles after the last one fell.
+
+The capture buffer is not told of the abort. An armed buffer treats the cut
+window like any other: if the reference lane's crossing was found before the
+cut, its marker word reaches the east port at most 272 cycles later and the
+buffer freezes CAP_POST words after it; otherwise it freezes with the
+no-marker flag 272 cycles after the window closed.
+
+Where an abort meets other requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - abort while idle, or in the drain of an earlier abort
+     - ignored; the aborted bit keeps its value
+   * - abort and start in one write
+     - abort only (see the table above)
+   * - start during the drain
+     - ignored, answered done
+   * - abort in the commit cycle
+     - ignored; ``load_commit`` follows and the calibration ends done
+   * - abort in the cycle of a report
+     - the report is taken; every later one is ignored
+   * - abort in a firing's first cycle
+     - the firing runs its full width; no other firing follows
+   * - COEF_DATA access in the cycles around the abort
+     - answered busy while the table is still owned (see above), served after
+   * - core reset during the drain
+     - as any core reset: busy, aborted and the drain are cleared, the
+       delays return to D = 0
+   * - ring reset during the aborting CAL_CTRL write
+     - the write lands once or not at all, so the calibration is either
+       aborted or runs on to its end
+   * - MBIST start during the drain
+     - BIST runs as in 1.0

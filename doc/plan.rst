@@ -694,3 +694,110 @@ failing test, and is recorded with it.
      - Testbench run ``shortreset`` failed: a one-cycle core reset during a
        COEF_DATA write let the write run a second time (Angara-DSK design
        review, row S4a).
+
+Release 1.1: calibration abort
+------------------------------
+
+Release 1.1 adds the calibration abort of the interface document (section
+Release 1.1: calibration abort) to the top. The 1.0 RTL, bench and scripts
+stay frozen, so ``make`` still rebuilds and signs off 1.0. The change is two
+patches in ``eco/``, which ``make`` applies to copies under ``build/eco1``,
+and a scripted ECO stage on the routed 1.0 top. The partition and its views
+serve both releases unchanged.
+
+RTL change
+~~~~~~~~~~
+
+Four top files change: the register block (abort bit, STATUS bit 6, ID
+0xD5C1, and an abort in the same write as a start wins), the sequencer
+(stops firing, lets a pulse finish, reports that it is running), the solver
+(a drain state, delays and clamp bits committed with ``load_commit``, the
+table given back once no row read is in flight) and the top's wiring. The
+patched RTL synthesizes with the 1.0 script to 5,206 cells and 1,145
+registers, 68 more than 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - new registers
+     - bits
+   * - committed DELAY0 to DELAY3
+     - 56
+   * - clamp bits of the run, until commit
+     - 4
+   * - drain count
+     - 4
+   * - abort pulse, aborted flag, row read in flight, sequencer stopping
+     - 4
+
+The new registers use plain enables rather than new clock gates, so that
+each hangs on an existing core_clk leaf and the ECO builds no clock tree.
+
+Cone count and ECO goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched netlist is first given the 1.0 scan structure (the same scan
+flop types, scan sources, lockup latches and scan outputs, traced through
+the tree's buffers on the routed top), and then matched to the routed
+database by register, block and port name. The matching proves which nets
+still carry the same signal and counts what changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count of the patched netlist's cones
+     - figure
+   * - inputs of registers, blocks and output ports that get another signal
+     - 354 of 7,249 (340 on the new registers, 14 on 1.0 registers)
+   * - cells that come: registers, and gates of their cones
+     - 349 (68 and 281)
+   * - gates of 1.0 that no longer drive anything
+     - 64
+   * - nets with other pins (existing nets that lose their wires, and new nets)
+     - 644 (371 and 273)
+
+The goals in ``signoff/angara_dsk_eco1.toml`` follow from these counts:
+
+* cells moved: 0, since every 1.0 cell is locked.
+* cells removed: at most 64, the swept gates.
+* cells added: at most 525, the 349 cells of the cones and up to half as many
+  again for the fanout, slew and hold repair of the new nets. The 1.0 top
+  placed 0.74 repair, tree and antenna cells for each synthesized cell, and
+  the new nets need no tree.
+* nets rerouted: at most 1,500. The cones touch 644 nets, scan stitching
+  another 68 (one scan input of a 1.0 register for each new register), the
+  new registers' clock connections at most 68 leaves, and each repair cell
+  one net (at most 176). The router must also move the signal nets whose
+  Metal1 or Metal2 wire crosses a new cell, since these shut in its pins;
+  the new cells sit in former fill space beside their cones, where 535 such
+  nets were counted before routing. Clock nets are held, leaves that shut in
+  a pin aside.
+
+The figures that the stage reached are in runs/eco1.rst.
+
+ECO stage
+~~~~~~~~~
+
+The stage (``flow/scripts/eco_functional.tcl``) starts from
+``build/angara_dsk/6_final.odb`` and its extracted parasitics:
+
+#. Remove the fill cells and remember them, then take in the patched netlist
+   with its scan structure. New gates get the prefix ``eco1_``, because the
+   two netlists number their gates alike.
+#. Lock every 1.0 cell and legalize the new ones into the free rows.
+#. Join each new register's clock to the nearest leaf of the ungated
+   core_clk tree that still drives fewer than 8 pins (review row E7).
+#. Put each new register into the scan chain in front of its nearest 1.0
+   register on a core_clk leaf. Chains 16 and 17 grow from 539 and 538 to
+   at most 607 and 606 flops.
+#. Mark every 1.0 cell and every net that keeps its wires dont_touch, and
+   repair design rules, setup and hold on the rest.
+#. Repair antennas on the new global routes, put back the 1.0 fill cells
+   that no new cell covers under their own names, and fill the rest.
+#. Route in detail with every 1.0 clock net held as a special net (review
+   row E4), repair antennas again until none is left, extract and write the
+   final database, DEF, netlist and parasitics.
+
+The ECO's own sign-off configuration holds the outline, ports, pins, pin
+order, placement and clock tree to the 1.0 top, with the swept gates and
+the new clock sinks excepted (review row E3).
