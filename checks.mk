@@ -14,9 +14,9 @@ scan-shift: build/dsk_adc/final.v
 	  SCAN_NETLIST=build/dsk_adc/final.v SCAN_REPORT=build/dsk_adc/place.log \
 	  tclsh scripts/scan_shift.tcl
 
-scan-shift-top: build/angara_dsk/final.v build/dsk_adc/final.v
-	$(call sim_env,scan_shift_tb) SCAN_BLOCK=angara_dsk SCAN_WORK=build/checks/scan_angara_dsk \
-	  SCAN_NETLIST=build/angara_dsk/final.v SCAN_REPORT=build/angara_dsk/place.log \
+scan-shift-top: $(TOP_BUILD)/final.v build/dsk_adc/final.v
+	$(call sim_env,scan_shift_tb) SCAN_BLOCK=angara_dsk SCAN_WORK=$(CHECKS)/scan_angara_dsk \
+	  SCAN_NETLIST=$(TOP_BUILD)/final.v SCAN_REPORT=$(TOP_SCAN_REPORT) \
 	  SCAN_PARTITION_NETLIST=build/dsk_adc/final.v SCAN_PARTITION_REPORT=build/dsk_adc/place.log \
 	  tclsh scripts/scan_shift.tcl
 
@@ -35,9 +35,9 @@ reset-x: build/dsk_adc/synth.v
 	$(call sim_env,reset_x_tb) RESET_BLOCK=dsk_adc RESET_WORK=build/checks/reset_dsk_adc \
 	  RESET_NETLIST=build/dsk_adc/synth.v tclsh scripts/reset_x.tcl
 
-reset-x-top: build/angara_dsk/synth.v build/dsk_adc/synth.v
-	$(call sim_env,reset_x_tb) RESET_BLOCK=angara_dsk RESET_WORK=build/checks/reset_angara_dsk \
-	  RESET_NETLIST=build/angara_dsk/synth.v RESET_PARTITION_NETLIST=build/dsk_adc/synth.v \
+reset-x-top: $(TOP_BUILD)/synth.v build/dsk_adc/synth.v
+	$(call sim_env,reset_x_tb) RESET_BLOCK=angara_dsk RESET_WORK=$(CHECKS)/reset_angara_dsk \
+	  RESET_NETLIST=$(TOP_BUILD)/synth.v RESET_PARTITION_NETLIST=build/dsk_adc/synth.v \
 	  tclsh scripts/reset_x.tcl
 
 # A fail flag without its reset must be reported, and nothing else
@@ -53,12 +53,12 @@ reset-x-case: build/dsk_adc/synth.v
 
 # Memory BIST through the TAP on the final netlists of both levels, clean and
 # with a read-data bit of one partition's macro held from outside the design
-mbist_env = $(call sim_env,angara_dsk_tb) MBIST_TOP_NETLIST=build/angara_dsk/final.v \
+mbist_env = $(call sim_env,angara_dsk_tb) MBIST_TOP_NETLIST=$(TOP_BUILD)/final.v \
   MBIST_PARTITION_NETLIST=build/dsk_adc/final.v
 
 mbist-final:
-	@mkdir -p build/checks/mbist_final build/handoff/reports
-	$(mbist_env) MBIST_WORK=build/checks/mbist_final MBIST_REPORT=build/handoff/reports/mbist_final.rpt \
+	@mkdir -p $(CHECKS)/mbist_final $(HANDOFF)/reports
+	$(mbist_env) MBIST_WORK=$(CHECKS)/mbist_final MBIST_REPORT=$(HANDOFF)/reports/mbist_final.rpt \
 	  MBIST_FAULT=tests/cases/mbist_final/adc1_read_bit_stuck.fault tclsh scripts/mbist_final.tcl
 
 # The fault run must fail when the fault is left out, and when it lands in
@@ -75,7 +75,7 @@ mbist-final-case:
 
 # Checks on the routed levels, from the sign-off runs' netlists and parasitics
 SO_dsk_adc := build/signoff/dsk_adc
-SO_angara_dsk := build/signoff/angara_dsk
+SO_angara_dsk := build/signoff/$(TOP_SIGNOFF)
 rc_slow := slow_1p08V_125C
 rc_fast := fast_1p32V_m40C
 STA_RUN := sta -no_init -exit -threads 4
@@ -84,41 +84,45 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
 .PHONY: own-checks own-check-cases check-flat check-insertion check-trunks check-ir-em check-link \
   check-phys-cases
 
-own-checks: check-floorplan top-check scan-shift scan-shift-top reset-x reset-x-top check-flat \
-  check-insertion check-trunks check-ir-em check-link mbist-final
+own-checks: check-floorplan scan-shift reset-x own-checks-top
+
+# The top's checks, on the layout of the release in RELEASE
+own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion check-trunks \
+  check-ir-em check-link mbist-final
 
 own-check-cases: check-floorplan-case top-check-case scan-shift-case reset-x-case check-phys-cases \
   mbist-final-case handoff-read-cases handoff-sdc-case
 
 # Flat timing of both levels in every mode, slow and fast
 check-flat:
+	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift mbist; do for corner in slow fast; do \
 	  rc=$$( [ $$corner = slow ] && echo $(rc_slow) || echo $(rc_fast) ); \
 	  TOP_NETLIST=$(SO_angara_dsk)/layout/final.v PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
 	  TOP_SPEF=$(SO_angara_dsk)/parasitics/$$rc.spef PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$$rc.spef \
-	  MODE=$$mode CORNER=$$corner REPORT=build/checks/flat \
-	  $(STA_RUN) scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' build/checks/flat_$${mode}_$$corner.log || { echo "FAIL flat_timing $$mode $$corner: no verdict"; status=1; }; \
+	  MODE=$$mode CORNER=$$corner REPORT=$(CHECKS)/flat \
+	  $(STA_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/flat_$${mode}_$$corner.log || { echo "FAIL flat_timing $$mode $$corner: no verdict"; status=1; }; \
 	done; done; exit $$status
 
 # Insertion delay from block and partition clock ports
 check-insertion:
-	@mkdir -p build/checks
+	@mkdir -p build/checks $(CHECKS)
 	LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
 	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/insertion_dsk_adc.rpt \
 	  $(STA_RUN) scripts/insertion.tcl
 	LEVEL=angara_dsk CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
 	  TOP_NETLIST=$(SO_angara_dsk)/layout/final.v TOP_SPEF=$(SO_angara_dsk)/parasitics/$(rc_slow).spef \
 	  PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef \
-	  REPORT=build/checks/insertion_angara_dsk.rpt $(STA_RUN) scripts/insertion.tcl
+	  REPORT=$(CHECKS)/insertion_angara_dsk.rpt $(STA_RUN) scripts/insertion.tcl
 
 # Clock trunks at twice the minimum width on the routed layouts
 check-trunks:
-	@mkdir -p build/handoff/reports
+	@mkdir -p $(HANDOFF)/reports
 	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
-	  REPORT=build/handoff/reports/clock_trunks_dsk_adc.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
-	LEVEL=angara_dsk DESIGN=build/angara_dsk/final.def CLOCK_PORTS="$(angara_dsk_CLOCKS)" \
-	  REPORT=build/handoff/reports/clock_trunks_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
+	  REPORT=$(HANDOFF)/reports/clock_trunks_dsk_adc.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
+	LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def CLOCK_PORTS="$(angara_dsk_CLOCKS)" \
+	  REPORT=$(HANDOFF)/reports/clock_trunks_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
 
 # IR drop and electromigration at 1.25 times the workload's power, with the
 # hand-off reports. Another sign-off run is checked by setting its IR folder
@@ -129,24 +133,24 @@ IR_angara_dsk = $(SO_angara_dsk)/ir
 IR_DEF_angara_dsk = $(SO_angara_dsk)/layout/final.def
 
 check-ir-em: build/angara_dsk/supply_taps.txt
-	@mkdir -p build/checks build/handoff/reports
+	@mkdir -p build/checks $(CHECKS) $(HANDOFF)/reports
 	python3 scripts/ir_em.py --level dsk_adc --ir $(IR_dsk_adc) --def $(IR_DEF_dsk_adc) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(dsk_adc_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
 	  --supply 1.2 --drop-limit 0.6 --report build/checks/ir_em_dsk_adc.tsv \
-	  --handoff build/handoff/reports/ir_em_dsk_adc.rpt
+	  --handoff $(HANDOFF)/reports/ir_em_dsk_adc.rpt
 	python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report build/checks/ir_em_angara_dsk.tsv \
-	  --taps build/angara_dsk/supply_taps.txt --handoff build/handoff/reports/ir_em_angara_dsk.rpt
+	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk.tsv \
+	  --taps build/angara_dsk/supply_taps.txt --handoff $(HANDOFF)/reports/ir_em_angara_dsk.rpt
 
 # Link capture against the link clock's edge at the port, after the clock tree
 check-link:
 	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def \
 	  SPEF_SLOW=$(SO_dsk_adc)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
-	LEVEL=angara_dsk DESIGN=build/angara_dsk/final.def \
+	LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def \
 	  SPEF_SLOW=$(SO_angara_dsk)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_angara_dsk)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
 

@@ -80,4 +80,15 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/scripts/picture.tcl
 	  > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
 
 .PHONY: $(ECO)
-$(ECO): angara_dsk $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.png
+$(ECO): angara_dsk $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.png \
+  $(ECO_BUILD)/angara_dsk.lef $(foreach corner,$(CORNERS),$(ECO_BUILD)/angara_dsk_$(corner).lib)
+
+# LEF and Liberty of the ECO top, one session a corner
+$(eval $(call stage_key,$(ECO),abstract,$(ECO_BUILD)/6_final.odb $(call sdc_files,angara_dsk) \
+  $(call flow_lib,angara_dsk) $(call abstract_views,angara_dsk) flow/scripts/abstract.tcl))
+
+$(ECO_BUILD)/angara_dsk_%.lib: $(ECO_BUILD)/abstract.key
+	@mkdir -p $(ECO_BUILD)/abstract
+	FLOW_CORNER=$* $(call pnr_run_in,angara_dsk,$(ECO_BUILD),flow/scripts/abstract.tcl,$(ECO_BUILD)/abstract_$*.log)
+
+$(ECO_BUILD)/angara_dsk.lef: $(ECO_BUILD)/angara_dsk_slow.lib

@@ -3,7 +3,6 @@
 .PHONY: handoff handoff-files handoff-reports handoff-reads handoff-read-abstract handoff-read-arcs \
   handoff-read-spef handoff-read-gds handoff-read-cases handoff-insertion handoff-sdc handoff-sdc-case
 
-HANDOFF := build/handoff
 HANDOFF_READS := $(HANDOFF)/reads
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
@@ -12,7 +11,7 @@ HANDOFF_READ_CORNERS := slow fast
 # Views, exit reports and the integrator's reads, from the routed levels.
 # The second make starts once every level is built, so that its rules see
 # the finished layouts.
-handoff: angara_dsk
+handoff: $(TOP_TARGET)
 	$(MAKE) handoff-files handoff-reports handoff-reads
 	$(MAKE) $(HANDOFF)/MANIFEST
 
@@ -29,7 +28,7 @@ handoff-reads: handoff-read-abstract handoff-read-arcs handoff-read-spef handoff
 
 # Contents with their checksums and the commit they were built from
 $(HANDOFF)/MANIFEST: FORCE
-	@{ echo "# angara_dsk hand-off, built from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"; \
+	@{ echo "# angara_dsk release $(RELEASE) hand-off, built from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"; \
 	  cd $(HANDOFF) && { find . -maxdepth 1 -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' \
 	    -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' \); \
 	    find reports reads -type f -name '*.rpt' ! -name '*.annotation.rpt'; } | sort | xargs sha256sum; \
@@ -41,35 +40,35 @@ $(HANDOFF)/MANIFEST: FORCE
 $(SO_dsk_adc)/ir/VSS.voltage.csv: build/dsk_adc/final.def build/dsk_adc/final.gds
 	signoff run signoff/dsk_adc.toml --only power,ir --out $(SO_dsk_adc)
 
-$(SO_angara_dsk)/ir/VSS.voltage.csv: build/angara_dsk/final.def build/angara_dsk/final.gds \
+$(SO_angara_dsk)/ir/VSS.voltage.csv: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
   $(SO_dsk_adc)/ir/VSS.voltage.csv
-	signoff run signoff/angara_dsk.toml --only power,ir --out $(SO_angara_dsk)
+	signoff run signoff/$(TOP_SIGNOFF).toml --only power,ir --out $(SO_angara_dsk)
 
 check-ir-em: $(SO_dsk_adc)/ir/VSS.voltage.csv $(SO_angara_dsk)/ir/VSS.voltage.csv
 
 # Views
-$(HANDOFF)/angara_dsk.gds: build/angara_dsk/final.gds
+$(HANDOFF)/angara_dsk.gds: $(TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/angara_dsk.lef: build/angara_dsk/angara_dsk.lef
+$(HANDOFF)/angara_dsk.lef: $(TOP_BUILD)/angara_dsk.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/angara_dsk_%.lib: build/angara_dsk/angara_dsk_%.lib
+$(HANDOFF)/angara_dsk_%.lib: $(TOP_BUILD)/angara_dsk_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The partition's module goes ahead of the top's, so the file reads in one pass
-$(HANDOFF)/angara_dsk.v: build/dsk_adc/final.v build/angara_dsk/final.v
+$(HANDOFF)/angara_dsk.v: build/dsk_adc/final.v $(TOP_BUILD)/final.v
 	@mkdir -p $(@D)
 	cat $^ > $@
 
 # The top's parasitics stop at the partitions' pins, and each partition
 # instance reads the partition's file under its own path
-$(HANDOFF)/angara_dsk_%.spef: build/angara_dsk/final.def
+$(HANDOFF)/angara_dsk_%.spef: $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
-	cp build/angara_dsk/final_$*.spef $@
+	cp $(TOP_BUILD)/final_$*.spef $@
 
 $(HANDOFF)/dsk_adc_%.spef: build/dsk_adc/final.def
 	@mkdir -p $(@D)
@@ -89,7 +88,7 @@ handoff-read-abstract: $(HANDOFF)/angara_dsk.lef $(foreach corner,$(HANDOFF_CORN
 # The model's port arcs against the full netlist at each corner
 handoff-read-arcs: handoff-read-abstract $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).spef)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF=$(HANDOFF) CORNER=$$corner DERATE=1 REPORT=$(HANDOFF_READS)/arcs_$$corner.rpt \
+	  HANDOFF=$(HANDOFF) TOP_BUILD=$(TOP_BUILD) CORNER=$$corner DERATE=1 REPORT=$(HANDOFF_READS)/arcs_$$corner.rpt \
 	  ABSTRACT_REPORT=$(HANDOFF_READS)/abstract_$$corner.rpt \
 	  $(STA_RUN) scripts/handoff_read_arcs.tcl > $(HANDOFF_READS)/arcs_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(HANDOFF_READS)/arcs_$$corner.log || { tail -20 $(HANDOFF_READS)/arcs_$$corner.log; exit 1; }; \
@@ -124,7 +123,7 @@ handoff-read-cases: handoff-read-abstract
 	@$(call expect_fail,HANDOFF=$(HANDOFF_CASES) BLOCK=angara_dsk CORNER=slow REPORT=$(HANDOFF_CASES)/abstract.rpt \
 	  $(OPENROAD_RUN) scripts/handoff_read_abstract.tcl,$(HANDOFF_CASES)/abstract.log,FAIL handoff_read_abstract: pins differ)
 	@sed -f tests/cases/handoff/shift_arc.sed $(HANDOFF_READS)/abstract_slow.rpt > $(HANDOFF_CASES)/abstract_shifted.rpt
-	@$(call expect_fail,HANDOFF=$(HANDOFF) CORNER=slow DERATE=1 REPORT=$(HANDOFF_CASES)/arcs.rpt \
+	@$(call expect_fail,HANDOFF=$(HANDOFF) TOP_BUILD=$(TOP_BUILD) CORNER=slow DERATE=1 REPORT=$(HANDOFF_CASES)/arcs.rpt \
 	  ABSTRACT_REPORT=$(HANDOFF_CASES)/abstract_shifted.rpt $(STA_RUN) scripts/handoff_read_arcs.tcl,$(HANDOFF_CASES)/arcs.log,FAIL handoff_read_arcs: model and netlist differ)
 	@awk -f tests/cases/handoff/drop_net.awk $(HANDOFF)/dsk_adc_slow.spef > $(HANDOFF_CASES)/dsk_adc_slow.spef
 	@$(call expect_fail,HANDOFF=$(HANDOFF) CORNER=slow REPORT=$(HANDOFF_CASES)/spef.rpt \
@@ -138,7 +137,7 @@ handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(c
 	@mkdir -p $(HANDOFF)/reports $(HANDOFF_READS)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  LEVEL=angara_dsk CORNER=$$corner CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
-	  TOP_NETLIST=build/angara_dsk/final.v TOP_SPEF=$(HANDOFF)/angara_dsk_$$corner.spef \
+	  TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(HANDOFF)/angara_dsk_$$corner.spef \
 	  PARTITION_NETLIST=build/dsk_adc/final.v PARTITION_SPEF=$(HANDOFF)/dsk_adc_$$corner.spef \
 	  REPORT=$(HANDOFF)/reports/insertion_$$corner.rpt $(STA_RUN) scripts/insertion.tcl \
 	  > $(HANDOFF_READS)/insertion_$$corner.log 2>&1; \
@@ -147,10 +146,11 @@ handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(c
 	done
 
 # Placed instances of each level by kind, fillers apart
-$(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def build/angara_dsk/final.def
+$(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	@{ echo "# placed instances by level, from the final DEFs"; \
-	  for level in dsk_adc angara_dsk; do \
+	  for pair in dsk_adc:build/dsk_adc/final.def angara_dsk:$(TOP_BUILD)/final.def; do \
+	    level=$${pair%%:*}; def=$${pair#*:}; \
 	    awk -v level=$$level '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
 	      inside && /^ *- / { kind = "cells"; \
 	        if ($$3 ~ /^sg13g2_fill_/) kind = "fillers"; \
@@ -158,17 +158,17 @@ $(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def build/angara_dsk/final
 	        else if ($$3 ~ /^RM_IHPSG13_/) kind = "SRAM macros"; \
 	        else if ($$3 == "dsk_adc") kind = "partitions"; \
 	        count[kind]++ } \
-	      END { for (kind in count) printf "%s %s %d\n", level, kind, count[kind] }' build/$$level/final.def | sort; \
+	      END { for (kind in count) printf "%s %s %d\n", level, kind, count[kind] }' $$def | sort; \
 	  done; } > $@
 	@cat $@
 
 # Constraints of each mode, resolved on the routed top so that they read
 # without the sign-off procs
-build/handoff/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) build/angara_dsk/final.v build/dsk_adc/dsk_adc.lef \
+$(HANDOFF)/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) $(TOP_BUILD)/final.v build/dsk_adc/dsk_adc.lef \
   $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib) \
   flow/scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/angara_dsk/setup.tcl
 	@mkdir -p $(@D)
-	LEVEL=angara_dsk MODE=$* CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
+	LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$* CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
 	  $(OPENROAD_RUN) flow/scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
 	  || { grep '^FAIL' $(@:.sdc=.log) || tail -20 $(@:.sdc=.log); exit 1; }
 	@grep '^REFERENCE' $(@:.sdc=.log)
@@ -177,25 +177,25 @@ build/handoff/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) build/angara_dsk/fi
 # The mode's own constraints are timed first, with the sign-off procs, and the
 # hand-off SDC is then read in a plain timer and compared with them.
 handoff_read = rm -f $(4).tsv $(4).rpt; \
-  LEVEL=angara_dsk MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
+  LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
   $(OPENROAD_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_original.out 2>&1 \
   || { grep '^FAIL' $(4)_original.out || echo "FAIL handoff_sdc_read $(1) $(2): original session, see $(4)_original.out"; false; } \
-  && { LEVEL=angara_dsk MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
+  && { LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
   $(STA_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_handoff.out 2>&1; verdict=$$?; \
   grep -E '^(PASS|FAIL)' $(4)_handoff.out || echo "FAIL handoff_sdc_read $(1) $(2): no verdict, see $(4)_handoff.out"; \
   test $$verdict -eq 0 && grep -q '^PASS' $(4)_handoff.out; }
 
-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),build/handoff/angara_dsk_$(mode).sdc)
-	@mkdir -p build/handoff/reads
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/angara_dsk_$(mode).sdc)
+	@mkdir -p $(HANDOFF)/reads
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_READ_CORNERS); do \
-	  { $(call handoff_read,$$mode,$$corner,build/handoff/angara_dsk_$$mode.sdc,build/handoff/reads/$${mode}_$${corner}); } \
+	  { $(call handoff_read,$$mode,$$corner,$(HANDOFF)/angara_dsk_$$mode.sdc,$(HANDOFF)/reads/$${mode}_$${corner}); } \
 	  || status=1; \
 	done; done; exit $$status
 
 # A reference pin that the netlist lacks must stop the read check
-handoff-sdc-case: build/handoff/angara_dsk_func.sdc
-	@mkdir -p build/handoff/case
-	@sed -f tests/cases/handoff_sdc/renamed_reference_pin.sed $< > build/handoff/case/angara_dsk_func.sdc
-	@! cmp -s $< build/handoff/case/angara_dsk_func.sdc || { echo "the case renamed no pin"; exit 1; }
-	@$(call expect_fail,{ $(call handoff_read,func,slow,build/handoff/case/angara_dsk_func.sdc,build/handoff/case/func_slow); },build/handoff/case/func_slow.out,FAIL handoff_sdc_read func slow: read_sdc .* warned: .*pin .renamed_.* not found)
+handoff-sdc-case: $(HANDOFF)/angara_dsk_func.sdc
+	@mkdir -p $(HANDOFF)/case
+	@sed -f tests/cases/handoff_sdc/renamed_reference_pin.sed $< > $(HANDOFF)/case/angara_dsk_func.sdc
+	@! cmp -s $< $(HANDOFF)/case/angara_dsk_func.sdc || { echo "the case renamed no pin"; exit 1; }
+	@$(call expect_fail,{ $(call handoff_read,func,slow,$(HANDOFF)/case/angara_dsk_func.sdc,$(HANDOFF)/case/func_slow); },$(HANDOFF)/case/func_slow.out,FAIL handoff_sdc_read func slow: read_sdc .* warned: .*pin .renamed_.* not found)
 	@echo "the renamed reference pin failed as expected"

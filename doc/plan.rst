@@ -764,14 +764,15 @@ The goals in ``signoff/angara_dsk_eco1.toml`` follow from these counts:
   again for the fanout, slew and hold repair of the new nets. The 1.0 top
   placed 0.74 repair, tree and antenna cells for each synthesized cell, and
   the new nets need no tree.
-* nets rerouted: at most 1,500. The cones touch 644 nets, scan stitching
+* nets rerouted: at most 1,750. The cones touch 644 nets, scan stitching
   another 68 (one scan input of a 1.0 register for each new register), the
   new registers' clock connections at most 68 leaves, and each repair cell
-  one net (at most 176). The router must also move the signal nets whose
-  Metal1 or Metal2 wire crosses a new cell, since these shut in its pins;
-  the new cells sit in former fill space beside their cones, where 535 such
-  nets were counted before routing. Clock nets are held, leaves that shut in
-  a pin aside.
+  one net (at most 176), which is 956. The router must also be free to move
+  the signal nets whose Metal1 or Metal2 wire crosses a new cell, since
+  these shut in its pins. The new cells sit in former fill space under the
+  corridor's routing, and the stage counts these nets before it routes (755
+  in the recorded run). Clock nets are held, leaves that shut in a pin
+  aside.
 
 The figures that the stage reached are in runs/eco1.rst.
 
@@ -786,10 +787,17 @@ The stage (``flow/scripts/eco_functional.tcl``) starts from
    two netlists number their gates alike.
 #. Lock every 1.0 cell and legalize the new ones into the free rows.
 #. Join each new register's clock to the nearest leaf of the ungated
-   core_clk tree that still drives fewer than 8 pins (review row E7).
+   core_clk tree that still drives fewer than 8 pins (review row E7) and
+   has taken fewer than two new registers. Each added sink slows its leaf
+   and every 1.0 register on it, and the solver's leaves launch its longest
+   paths: with no share limit, four or five new registers on the leaves of
+   the solver's state and ADC registers cost those paths about 0.15 ns. A
+   register whose leaf lies more than 40 um away moves beside the leaf's
+   buffer, since its data path has slack to spare and a long leaf wire
+   would delay the whole leaf.
 #. Put each new register into the scan chain in front of its nearest 1.0
-   register on a core_clk leaf. Chains 16 and 17 grow from 539 and 538 to
-   at most 607 and 606 flops.
+   register on a core_clk leaf. No chain can pass 1,000 flops (chains 16
+   and 17 hold 539 and 538).
 #. Mark every 1.0 cell and every net that keeps its wires dont_touch, and
    repair design rules, setup and hold on the rest.
 #. Repair antennas on the new global routes, put back the 1.0 fill cells

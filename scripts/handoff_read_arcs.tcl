@@ -37,7 +37,7 @@ if {[catch {
     read_liberty $lib
   }
   read_liberty build/dsk_adc/dsk_adc_$corner.lib
-  read_verilog build/angara_dsk/final.v
+  read_verilog [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/angara_dsk"}]/final.v
   link_design angara_dsk
   read_spef $handoff/angara_dsk_$corner.spef
 } message]} {

@@ -45,7 +45,7 @@ max = 64
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1750
 
 [[mode]]
 name = "func"

@@ -41,7 +41,7 @@ read_spef $flow(build)/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $::env(FLOW_SDC)]
 
-write_timing_model -library_name $block(name)_$corner [kit_partition_lib $block(name) $corner]
+write_timing_model -library_name $block(name)_$corner $flow(build)/$block(name)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [kit_partition_lef $block(name)]
+  write_abstract_lef -bloat_occupied_layers $flow(build)/$block(name).lef
 }

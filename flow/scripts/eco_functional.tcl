@@ -78,6 +78,26 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Buffers and inverters between a leaf's driver and the clock port
+proc eco_depth {inst} {
+  set depth 0
+  while {[regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]} {
+    incr depth
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      break
+    }
+    set inst $driver
+  }
+  return $depth
+}
+
 set leaves {}
 foreach net [$db_block getNets] {
   if {![string match clknet_leaf_*_core_clk [$net getName]]} {
@@ -92,11 +112,25 @@ foreach net [$db_block getNets] {
       incr sinks
     }
   }
-  dict set leaves [$net getName] [list $net [eco_center $driver] $sinks]
+  dict set leaves [$net getName] [list $net [eco_center $driver] $sinks [eco_depth $driver]]
 }
+
+# Only leaves within a level of the tree's usual depth take new registers. A
+# few leaves hang near the root for the registers beside the clock port, and
+# a register there arrives over a nanosecond before the rest, which breaks
+# the skew limit of the scan ports in shift mode.
+set depths {}
+dict for {leaf data} $leaves {
+  dict incr depths [lindex $data 3]
+}
+set leaf_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+puts "eco: core_clk leaves by depth [lsort -stride 2 -integer $depths], new registers within a level of $leaf_depth"
 
 set new_flops [split [string trim [read [open $::env(ECO_NEW_FLOPS)]]] \n]
 set clock_moves {}
+set leaf_share 2
+set leaf_reach [expr {40 * $dbu}]
+set leaf_new {}
 foreach name $new_flops {
   set flop [$db_block findInst $name]
   if {$flop == "NULL"} {
@@ -106,8 +140,11 @@ foreach name $new_flops {
   set best ""
   set best_distance 0
   dict for {leaf data} $leaves {
-    lassign $data net center sinks
-    if {$sinks >= $block(clock_fanout)} {
+    lassign $data net center sinks depth
+    if {$sinks >= $block(clock_fanout) || abs($depth - $leaf_depth) > 1} {
+      continue
+    }
+    if {[dict exists $leaf_new $leaf] && [dict get $leaf_new $leaf] >= $leaf_share} {
       continue
     }
     set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
@@ -131,9 +168,21 @@ foreach name $new_flops {
   }
   set leaf_net [lindex [dict get $leaves $best] 0]
   $clock_pin connect $leaf_net
+
+  # A register whose leaf is far moves beside the leaf's buffer, since its
+  # data path has slack to spare and a long leaf wire would delay every
+  # register on that leaf
+  if {$best_distance > $leaf_reach} {
+    lassign [lindex [dict get $leaves $best] 1] leaf_x leaf_y
+    $flop setLocation $leaf_x $leaf_y
+  }
   dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr {[lindex [dict get $leaves $best] 2] + 1}]]
+  dict incr leaf_new $best
   lappend clock_moves [list $name $best [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
+check_placement -verbose
+
 set report [open [stage_report eco_clock.txt] w]
 foreach move $clock_moves {
   puts $report [join $move \t]
@@ -179,6 +228,55 @@ foreach link $stitch {
   puts $report [join $link \t]
 }
 close $report
+
+# Chain lengths, walked back from each scan output through buffers, in the
+# form that the scan shift check reads
+proc eco_driver {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      error "eco: scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list inst $inst]
+  }
+}
+
+for {set chain 0} {$chain < $block(scan_chains)} {incr chain} {
+  set port [expr {$block(scan_first_port) + $chain}]
+  set node [eco_driver [[$db_block findBTerm "$block(scan_out)\[$port\]"] getNet]]
+  set flops 0
+  while {[lindex $node 0] == "inst"} {
+    set inst [lindex $node 1]
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      incr flops
+      set node [eco_driver [[$inst findITerm SCD] getNet]]
+    } else {
+      set node [eco_driver [[$inst findITerm D] getNet]]
+    }
+  }
+  if {[lindex $node 1] != "$block(scan_in)\[$port\]"} {
+    error "eco: chain $chain starts at [lindex $node 1], not at $block(scan_in)\[$port\]"
+  }
+  if {$flops > $block(scan_max_length)} {
+    error "eco: chain $chain has $flops flops"
+  }
+  puts "scan: chain $chain of $flops flops"
+}
 
 # Repair of new cells and nets only
 set held_nets 0
@@ -302,9 +400,15 @@ proc eco_shuts_in {net} {
 
 set held {}
 set freed {}
+set crossing 0
 foreach net [$db_block getNets] {
-  if {[$net getSigType] != "CLOCK" || ![dict exists $old_nets [$net getName]] \
-    || [$net getWire] == "NULL" || [$net isSpecial]} {
+  if {![dict exists $old_nets [$net getName]] || [$net getWire] == "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getSigType] == "SIGNAL" && [eco_shuts_in $net]} {
+    incr crossing
+  }
+  if {[$net getSigType] != "CLOCK"} {
     continue
   }
   if {[string match clknet_leaf_* [$net getName]] && [eco_shuts_in $net]} {
@@ -315,6 +419,7 @@ foreach net [$db_block getNets] {
   lappend held $net
 }
 puts "eco: [llength $held] clock nets held, [llength $freed] leaf nets freed beside new cells"
+puts "eco: $crossing signal nets cross a new cell on Metal1 or Metal2 and may move"
 set report [open [stage_report eco_freed_nets.txt] w]
 puts $report [join $freed \n]
 close $report

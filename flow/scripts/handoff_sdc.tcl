@@ -17,8 +17,9 @@ set corners $::env(CORNERS)
 set procs [file normalize $::env(SDC_PROCS)]
 set out $::env(OUT)
 set sdc constraints/$level/$mode.sdc
-set netlist build/$level/final.v
-foreach path [concat $sdc $netlist $procs [lmap corner $corners { string cat build/$level/final_$corner.spef }]] {
+set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/$level"}]
+set netlist $top_build/final.v
+foreach path [concat $sdc $netlist $procs [lmap corner $corners { string cat $top_build/final_$corner.spef }]] {
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -47,7 +48,7 @@ if {[catch {
   read_verilog $netlist
   link_design $level
   foreach corner $corners {
-    read_spef -corner $corner build/$level/final_$corner.spef
+    read_spef -corner $corner $top_build/final_$corner.spef
   }
 } message]} {
   fail "cannot load the routed $level: $message"

@@ -39,8 +39,9 @@ namespace eval check {
   variable figures $::env(FIGURES)
   variable original constraints/$level/$mode.sdc
   variable sdc $original
-  variable netlist build/$level/final.v
-  variable spef build/$level/final_$corner.spef
+  variable top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/$level"}]
+  variable netlist $top_build/final.v
+  variable spef $top_build/final_$corner.spef
 }
 if {$check::side eq "handoff"} {
   foreach name {SDC LOG} {
