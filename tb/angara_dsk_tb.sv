@@ -85,6 +85,7 @@ module angara_dsk_tb;
   logic        core_clk   = 1'b0;
   logic        core_rst_n = 1'b1;
   logic        ring_clk   = 1'b0;
+  logic        ring_clk_pin;
   logic        ring_rst_n = 1'b1;
   logic        tck        = 1'b0;
   logic        trst_n     = 1'b1;
@@ -127,7 +128,7 @@ module angara_dsk_tb;
     .out_data       (out_data),
     .out_valid      (out_valid),
     .step_fire      (step_fire),
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clk_pin),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -209,6 +210,10 @@ module angara_dsk_tb;
       tck      = core_clk;
     end
   end
+
+  // The ring_clk pin is held low in test mode, as during scan shift, so the
+  // ring works only if the design takes its clock from core_clk
+  assign ring_clk_pin = test_mode ? 1'b0 : ring_clk;
 
   always @(posedge core_clk) begin
     core_count++;
@@ -356,6 +361,17 @@ module angara_dsk_tb;
   int          measure_valid  = 0;
   int          measure_lane   [ADCS];
 
+  // Over-range flags at the partition pins. The top leaves out_overrange
+  // open, so the bench reads each partition's own port, which leads the east
+  // word of the same samples by the top's port register.
+  logic [1:0] part_overrange [ADCS];
+  logic [1:0] overrange_seen [ADCS][HISTORY];
+
+  assign part_overrange[0] = dut.u_adc0.out_overrange;
+  assign part_overrange[1] = dut.u_adc1.out_overrange;
+  assign part_overrange[2] = dut.u_adc2.out_overrange;
+  assign part_overrange[3] = dut.u_adc3.out_overrange;
+
   function automatic int east_sample(logic [95:0] word, int channel);
     return to_signed12(word[12*channel +: 12]);
   endfunction
@@ -404,6 +420,50 @@ module angara_dsk_tb;
         && sample0 == east_sample(east_data[cycle & (HISTORY-1)], 2*adc)
         && sample1 == east_sample(east_data[cycle & (HISTORY-1)], 2*adc+1);
   endfunction
+
+  // Expected over-range flags of one ADC's lane pair at an east cycle; returns
+  // 0 unless both words are known and valid
+  function automatic bit lane_overrange(int adc, int cycle, int offset, coef_row_t coef, int first_cycle,
+                                        output bit [1:0] flags);
+    fir_history_t history;
+    lane_word_t   result;
+    flags = '0;
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int k = 0; k < FIR_TAPS; k++) begin
+        if (cycle - k < first_cycle)
+          history[k] = line_word(1'b0, 1'b0, 0);
+        else if (!history_word(adc, ch, cycle - offset - k, history[k]) && (k == 0 || cycle - offset - k >= 0))
+          return 1'b0;
+      end
+      result = fir_output(coef, history);
+      if (!result.valid)
+        return 1'b0;
+      flags[ch] = result.overrange;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every valid east word that matches the model must also carry the model's
+  // over-range flags on its partition's out_overrange port
+  task automatic check_overrange(int cycle);
+    bit [1:0]   expected;
+    logic [1:0] seen;
+    if (out_valid !== 1'b1)
+      return;
+    for (int adc = 0; adc < ADCS; adc++) begin
+      if (lane_state[adc] != LANE_TRACK)
+        continue;
+      if (!lane_matches(adc, cycle, lane_offset[adc], lane_coef[adc], lane_first[adc]))
+        continue;
+      if (!lane_overrange(adc, cycle, lane_offset[adc], lane_coef[adc], lane_first[adc], expected))
+        continue;
+      seen = overrange_seen[adc][(cycle - 1) & (HISTORY-1)];
+      if (seen !== expected)
+        fail($sformatf("east cycle %0d lanes %0d,%0d hold %0d,%0d: u_adc%0d out_overrange %b, the model gives %b",
+                       cycle, 2*adc, 2*adc+1, east_sample(east_data[cycle & (HISTORY-1)], 2*adc),
+                       east_sample(east_data[cycle & (HISTORY-1)], 2*adc+1), adc, seen, expected));
+    end
+  endtask
 
   task automatic acquire_word(int adc, int cycle);
     int hits;
@@ -738,6 +798,8 @@ module angara_dsk_tb;
 
   always @(negedge core_clk) begin
     east_data[core_count & (HISTORY-1)] = out_data;
+    for (int adc = 0; adc < ADCS; adc++)
+      overrange_seen[adc][core_count & (HISTORY-1)] = part_overrange[adc];
 
     if (reset_cycles >= 4) begin
       if (out_valid !== 1'b0)
@@ -748,6 +810,7 @@ module angara_dsk_tb;
 
     if (monitor_on && core_rst_n) begin
       check_east(core_count);
+      check_overrange(core_count);
       check_fire(core_count);
       check_capture(core_count);
     end
@@ -1164,6 +1227,9 @@ module angara_dsk_tb;
   // ---------------------------------------------------------------------------
   // Calibration
 
+  // STEP_WINDOW of the next calibrations
+  int step_window = WINDOW;
+
   function automatic cal_plan_t default_plan();
     cal_plan_t p;
     p.ref_adc          = 0;
@@ -1180,9 +1246,9 @@ module angara_dsk_tb;
   endfunction
 
   task automatic program_steps();
-    if (reg_window != WINDOW) begin
-      reg_write(TOP_HOP, REG_STEP_WINDOW, WINDOW);
-      reg_window = WINDOW;
+    if (reg_window != step_window) begin
+      reg_write(TOP_HOP, REG_STEP_WINDOW, step_window);
+      reg_window = step_window;
     end
     if (reg_interval != INTERVAL) begin
       reg_write(TOP_HOP, REG_STEP_INTERVAL, INTERVAL);
@@ -1430,6 +1496,19 @@ module angara_dsk_tb;
       fail("the east port missed a cycle under the peak workload");
   endtask
 
+  // A 256-cycle window with crossings on both sides of its 128th cycle, where
+  // the timestamper's count carries into bit 7
+  task automatic calibrate_long_window();
+    cal_plan_t p;
+    step_window  = 256;
+    p            = default_plan();
+    p.ref_adc    = 0;
+    p.base_delay = 200;
+    p.skew       = '{0, 140 * 64 + 11, 100 * 64 - 7, 60 * 64 + 30};
+    calibrate(p, "long window");
+    step_window  = WINDOW;
+  endtask
+
   // Known skews of both signs, whole and fractional; capture with its marker;
   // the coefficient table is busy to the ring while the solver owns it
   task automatic test_skews();
@@ -1476,6 +1555,8 @@ module angara_dsk_tb;
       reg_expect(adc + 1, PART_ID, 'hFFFF, PART_ID_VALUE, "partition ID");
     access_status(1'b0, TOP_HOP, 'h3F, 0, RING_NO_REG, "unmapped top address");
     access_status(1'b0, 5, REG_ID, 0, RING_NO_NODE, "hop with no node");
+
+    calibrate_long_window();
   endtask
 
   // Delay clamped at both ends; a capture that keeps no word after the marker
@@ -2067,6 +2148,53 @@ module angara_dsk_tb;
       fail("test mode: THRESH0 written in the cycle before the compare does not act in the compare");
   endtask
 
+  // Core resets shorter than a core cycle under a read of THRESH0 in u_adc0.
+  // No clock edge falls inside them, so the node's ring side never sees the
+  // reset, and the answer must still be status 2 or THRESH0 as it was before
+  // or after the reset. The access before each read is an ID read, whose data
+  // must not come back as the answer.
+  task automatic test_reset_under_read();
+    int status;
+    int data;
+    int value;
+    int outcomes [3];
+    outcomes = '{0, 0, 0};
+    for (int delay = 0; delay < 40; delay++) begin
+      value = 'h100 + delay;
+      reg_write(1, PART_THRESH0, value);
+      reg_expect(1, PART_ID, 'hFFFF, PART_ID_VALUE, "test mode: partition ID before the read");
+      @(negedge ring_clk);
+      fork
+        begin
+          ring_access(1'b0, 1, PART_THRESH0, 0, status, data);
+        end
+        begin
+          repeat (delay) @(posedge core_clk);
+          #(core_period * 0.6);
+          core_rst_n = 1'b0;
+          for (int adc = 0; adc < ADCS; adc++)
+            lane_state[adc] = LANE_OFF;
+          forget_core_registers();
+          #(core_period * 0.3);
+          core_rst_n = 1'b1;
+          lanes_restart(1'b1);
+        end
+      join
+      if (status == RING_RESET)
+        outcomes[0]++;
+      else if (status == RING_DONE && data == value)
+        outcomes[1]++;
+      else if (status == RING_DONE && data == 0)
+        outcomes[2]++;
+      else
+        fail($sformatf("test mode: reset %0d cycles into a THRESH0 read, answered status %0d with 0x%04h (0x%03h before the reset, 0 after)",
+                       delay, status, data, value));
+      wait_lanes(300, "test mode: after a reset under a read");
+    end
+    $display("test mode: resets under a THRESH0 read answered %0d with status 2, %0d with the old value, %0d with the reset value",
+             outcomes[0], outcomes[1], outcomes[2]);
+  endtask
+
   // Test mode with scan_en low: every domain on core_clk and the reset
   // synchronizers bypassed, so core_rst_n acts directly everywhere
   task automatic test_testmode();
@@ -2113,6 +2241,7 @@ module angara_dsk_tb;
     check_idcode();
 
     test_thresh_write();
+    test_reset_under_read();
   endtask
 
   // Core reset of one cycle at each core cycle of a COEF_DATA write in flight
@@ -2177,7 +2306,7 @@ module angara_dsk_tb;
   function automatic real watchdog_us(string name);
     case (name)
       "workload":   return 250.0;
-      "skews":      return 450.0;
+      "skews":      return 650.0;
       "clamp":      return 270.0;
       "phase":      return 100.0;
       "linkstop":   return 370.0;
@@ -2186,7 +2315,7 @@ module angara_dsk_tb;
       "latency":    return 450.0;
       "resets":     return 80.0;
       "mbist":      return 300.0;
-      "testmode":   return 300.0;
+      "testmode":   return 400.0;
       "shortreset": return 600.0;
       default:      return 10.0;
     endcase
