@@ -14,7 +14,12 @@ foreach name {HANDOFF CORNER DERATE REPORT ABSTRACT_REPORT} {
 }
 set handoff $::env(HANDOFF)
 set corner $::env(CORNER)
-set tolerance 0.010
+# A model that reads more slack than the netlist could hide a miss at the
+# level above, so optimism is held to 10 ps. One that reads less only costs
+# margin, and the model's clock-to-output arcs leave out the derate of the
+# clock path, so pessimism may reach 20 ps.
+set optimism 0.010
+set pessimism 0.020
 source flow/lib/kit.tcl
 source flow/angara_dsk/setup.tcl
 
@@ -53,7 +58,8 @@ if {$::env(DERATE)} {
 set report [open $::env(REPORT) w]
 puts $report "# port arcs at $corner, model against the full netlist (derate $::env(DERATE)), slack in ns"
 puts $report [format "%-18s %-4s %9s %9s %8s" port check model netlist diff]
-set worst 0.0
+set worst_over 0.0
+set worst_under 0.0
 dict for {key model_slack} $model {
   lassign $key pin delay
   set ends [find_timing_paths -through [get_ports $pin] -path_delay $delay]
@@ -62,12 +68,15 @@ dict for {key model_slack} $model {
   }
   set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
   set diff [expr {$model_slack - $slack}]
-  set worst [expr {max($worst, abs($diff))}]
+  set worst_over [expr {max($worst_over, $diff)}]
+  set worst_under [expr {max($worst_under, -$diff)}]
   puts $report [format "%-18s %-4s %9.4f %9.4f %8.4f" $pin $delay $model_slack $slack $diff]
 }
-puts $report [format "largest difference %.4f ns, tolerance %.3f ns" $worst $tolerance]
+puts $report [format "model at most %.4f ns optimistic (allowed %.3f) and %.4f ns pessimistic (allowed %.3f)" \
+  $worst_over $optimism $worst_under $pessimism]
 close $report
-if {$worst > $tolerance} {
-  fail [format "model and netlist differ by %.4f ns at %s, see %s" $worst $corner $::env(REPORT)]
+if {$worst_over > $optimism || $worst_under > $pessimism} {
+  fail [format "model and netlist differ by %+.4f / -%.4f ns at %s, see %s" $worst_over $worst_under $corner $::env(REPORT)]
 }
-puts [format "PASS handoff_read_arcs: %s, largest difference %.4f ns" $corner $worst]
+puts [format "PASS handoff_read_arcs: %s, model at most %.4f ns optimistic and %.4f ns pessimistic" \
+  $corner $worst_over $worst_under]
