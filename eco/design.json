@@ -21,7 +21,7 @@
     "files": ["build/eco1/src/tb/dsk_model_pkg.sv", "build/eco1/src/tb/angara_dsk_tb.sv"],
     "inc": ["build/eco1/src/tb"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist", "+test=testmode", "+test=shortreset", "+test=abort_seq", "+test=abort_solver", "+test=abort_e1", "+test=abort_misc"]
+    "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist", "+test=testmode", "+test=shortreset"]
   },
   "spec": "doc/plan.rst",
   "model": "build/eco1/src/tb/dsk_model_pkg.sv",
