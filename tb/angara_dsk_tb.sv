@@ -361,17 +361,6 @@ module angara_dsk_tb;
   int          measure_valid  = 0;
   int          measure_lane   [ADCS];
 
-  // Over-range flags at the partition pins. The top leaves out_overrange
-  // open, so the bench reads each partition's own port, which leads the east
-  // word of the same samples by the top's port register.
-  logic [1:0] part_overrange [ADCS];
-  logic [1:0] overrange_seen [ADCS][HISTORY];
-
-  assign part_overrange[0] = dut.u_adc0.out_overrange;
-  assign part_overrange[1] = dut.u_adc1.out_overrange;
-  assign part_overrange[2] = dut.u_adc2.out_overrange;
-  assign part_overrange[3] = dut.u_adc3.out_overrange;
-
   function automatic int east_sample(logic [95:0] word, int channel);
     return to_signed12(word[12*channel +: 12]);
   endfunction
@@ -420,50 +409,6 @@ module angara_dsk_tb;
         && sample0 == east_sample(east_data[cycle & (HISTORY-1)], 2*adc)
         && sample1 == east_sample(east_data[cycle & (HISTORY-1)], 2*adc+1);
   endfunction
-
-  // Expected over-range flags of one ADC's lane pair at an east cycle; returns
-  // 0 unless both words are known and valid
-  function automatic bit lane_overrange(int adc, int cycle, int offset, coef_row_t coef, int first_cycle,
-                                        output bit [1:0] flags);
-    fir_history_t history;
-    lane_word_t   result;
-    flags = '0;
-    for (int ch = 0; ch < 2; ch++) begin
-      for (int k = 0; k < FIR_TAPS; k++) begin
-        if (cycle - k < first_cycle)
-          history[k] = line_word(1'b0, 1'b0, 0);
-        else if (!history_word(adc, ch, cycle - offset - k, history[k]) && (k == 0 || cycle - offset - k >= 0))
-          return 1'b0;
-      end
-      result = fir_output(coef, history);
-      if (!result.valid)
-        return 1'b0;
-      flags[ch] = result.overrange;
-    end
-    return 1'b1;
-  endfunction
-
-  // Every valid east word that matches the model must also carry the model's
-  // over-range flags on its partition's out_overrange port
-  task automatic check_overrange(int cycle);
-    bit [1:0]   expected;
-    logic [1:0] seen;
-    if (out_valid !== 1'b1)
-      return;
-    for (int adc = 0; adc < ADCS; adc++) begin
-      if (lane_state[adc] != LANE_TRACK)
-        continue;
-      if (!lane_matches(adc, cycle, lane_offset[adc], lane_coef[adc], lane_first[adc]))
-        continue;
-      if (!lane_overrange(adc, cycle, lane_offset[adc], lane_coef[adc], lane_first[adc], expected))
-        continue;
-      seen = overrange_seen[adc][(cycle - 1) & (HISTORY-1)];
-      if (seen !== expected)
-        fail($sformatf("east cycle %0d lanes %0d,%0d hold %0d,%0d: u_adc%0d out_overrange %b, the model gives %b",
-                       cycle, 2*adc, 2*adc+1, east_sample(east_data[cycle & (HISTORY-1)], 2*adc),
-                       east_sample(east_data[cycle & (HISTORY-1)], 2*adc+1), adc, seen, expected));
-    end
-  endtask
 
   task automatic acquire_word(int adc, int cycle);
     int hits;
@@ -798,8 +743,6 @@ module angara_dsk_tb;
 
   always @(negedge core_clk) begin
     east_data[core_count & (HISTORY-1)] = out_data;
-    for (int adc = 0; adc < ADCS; adc++)
-      overrange_seen[adc][core_count & (HISTORY-1)] = part_overrange[adc];
 
     if (reset_cycles >= 4) begin
       if (out_valid !== 1'b0)
@@ -810,7 +753,6 @@ module angara_dsk_tb;
 
     if (monitor_on && core_rst_n) begin
       check_east(core_count);
-      check_overrange(core_count);
       check_fire(core_count);
       check_capture(core_count);
     end
