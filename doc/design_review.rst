@@ -254,6 +254,87 @@ Revised top outline
      - Insertion script (1.92 ns at the top against 5.1 ns) and the
        sign-off clock checks on the resized top.
 
+Release 1.1: calibration abort as an ECO
+-----------------------------------------
+
+The release 1.1 section of the specification and of the interface document
+was reviewed in the same way, with aborts worked through every phase of the
+sequencer and every state of the solver. The 1.1 bench is the 1.0 bench with
+eco/tb.patch applied, whose cases eco/README.rst lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - STEP_WIDTH 255 and an abort in the first cycle of a firing: the pulse
+       runs 254 more cycles while the report drain takes about 10, so a new
+       start about 160 cycles later restarts the sequencer with ``step_fire``
+       still high, and the pulser sees one pulse of about 415 cycles and no
+       rising edge for the new run's first firing.
+     - high
+     - The drain ends only once the sequencer is idle with ``step_fire`` low
+       and at least 16 cycles have passed; a start in the drain is ignored.
+     - 1.1 bench, ``testmode``: STEP_WIDTH 255, abort in a firing's first
+       cycle, starts in the drain and in ``E`` ignored, a start in ``E + 1``
+       rises three cycles after the fall, every pulse 255 cycles, DELAYn, D
+       and taps exact.
+   * - E2
+     - Abort in the fetch of ADC 1: DELAY0 and DELAY1 already hold the delays
+       written at compute, while nothing commits and the partitions keep the
+       old D; clamp bits set at compute stay set.
+     - medium
+     - DELAY0 to DELAY3 and the clamp bits are written only with
+       ``load_commit``.
+     - 1.1 bench, ``testmode``: aborts in compute, fetch and the first and
+       last load cycle of each ADC with settings that clamp, checking DELAYn,
+       the clamp bits and the east port; a later calibration commits exactly.
+   * - E3
+     - The new ID replaces the read multiplexer's cone, so the swept gates
+       count as removed start cells and ``frozen`` fails with only the clock
+       connections excepted.
+     - high
+     - The removed cells stand under ``except`` with their reason.
+     - ECO sign-off ``frozen`` passes; its 64 excepted cells are the stage's
+       removed-cell list (runs/eco1.rst).
+   * - E4
+     - The router moves untouched nets and clock trunks, and antenna repair
+       reroutes long nets, so ``nets_rerouted`` passes a goal taken from the
+       cone count and a rerouted trunk can narrow.
+     - medium
+     - Every clock net is held as a special net while the changed nets
+       route, leaves that cross a new cell aside; the goal counts antenna
+       reroutes and the signal nets that must move for pin access.
+     - ECO sign-off goals (nets rerouted within 1,750); ``make check-trunks``
+       on the ECO database, all 141 trunk nets. Signal nets beside new cells
+       still move (runs/eco1.rst).
+   * - E5
+     - The configuration name ``angara_dsk_eco1`` has no locked limits file.
+     - not a fault
+     - None needed: it includes the locked ``angara_dsk.limits.toml``.
+     - ECO sign-off ``lock``.
+   * - E6
+     - A crossing found before the abort still sends its marker word to the
+       east port, so the capture buffer freezes on it, not with the
+       no-marker flag.
+     - low
+     - The interface document states both outcomes.
+     - 1.1 bench, ``testmode``: capture armed across an abort after the
+       reference crossing freezes on the marker; the write-latency search
+       freezes with the no-marker flag.
+   * - E7
+     - 55 of the 181 ``core_clk`` leaf nets of the 1.0 top already drive 8
+       pins, the kit's fanout limit.
+     - low
+     - A new register joins the nearest leaf with fewer than 8 pins (and at
+       most two new registers, within a level of the tree's usual depth).
+     - ECO sign-off ``electrical`` (fanout) and ``clocks``.
+
 The review also checked the following and found them sound:
 
 * the D = 0 bypass, and that D = 1 to 255 never read the address being

@@ -10,15 +10,65 @@ north and south edges. The ports and registers are specified in Angara-DSK
 interface, and the sizes and budgets behind the numbers below are derived in
 Angara-DSK specification.
 
-The figures below come from the hand-off of release 1.0, which ``make
-signoff`` built from a clean checkout of the tagged commit. runs/release.rst
-records that run, and each figure names the report it is taken from.
+Two releases exist. Release 1.1 adds a calibration abort to the top's
+registers (Angara-DSK interface, section Release 1.1: calibration abort) as
+an ECO on the routed 1.0 top, and is the one handed off. Its pins, outline,
+supply taps and partitions are those of 1.0, so a chip floorplan made for
+1.0 takes 1.1 unchanged. The figures below come from the hand-off of
+release 1.0 unless they say 1.1. runs/release.rst records both releases'
+clean runs, and each figure names the report it is taken from.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout
+     - hand-off
+   * - 1.1 (handed off)
+     - ``build/angara_dsk_eco1``: the 1.0 top with the ECO of
+       runs/eco1.rst
+     - ``make handoff`` (``RELEASE=1.1`` is the default), into
+       ``build/handoff``
+   * - 1.0
+     - ``build/angara_dsk``, rebuilt by ``make`` from the frozen RTL
+     - ``make handoff RELEASE=1.0``, into ``build/handoff-1.0``
+
+What 1.1 changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - pins, outline, LEF, supply taps
+     - none
+   * - registers
+     - CAL_CTRL bit 1 aborts a calibration, STATUS bit 6 reads aborted, ID
+       reads 0xD5C1, and DELAY0 to DELAY3 and the clamp bits change only when
+       a calibration commits
+   * - timing model
+     - rebuilt; port arcs within a few picoseconds of 1.0's, since no port
+       path changed
+   * - netlist, parasitics, GDS
+     - 499 cells added and 64 removed in the corridor beside the solver, no
+       1.0 cell moved, scan chains 16 and 17 longer (570 and 575 flops)
+   * - SDC
+     - the same constraints; the reference registers are chosen again on the
+       1.1 top
+   * - firmware
+     - an abort returns the block to idle with the delays in use kept;
+       STATUS reads busy until the drain ends (at least 16 cycles, and until
+       a ``step_fire`` pulse in progress has ended)
 
 Hand-off
 --------
 
-``make handoff`` builds every file below from the routed levels, and
-``make signoff`` runs it after the sign-off runs. The files land in
+``make handoff`` builds every file below from the routed levels of the
+release in ``RELEASE``, and ``make signoff`` runs it for 1.1 after the
+sign-off runs. The files land in
 ``build/handoff``, with a ``MANIFEST`` that gives each file's sha256 and the
 commit it was built from. Each one can also be made alone, as the last
 column gives it.
@@ -85,8 +135,10 @@ what differed.
 The timing model carries the block's insertion as clock tree path arcs, so
 it must be timed with propagated clocks. It must also be timed with the
 chip's OCV, because it folds the derate into its setup and hold arcs but
-not into its clock-to-output arcs. So read, its port arcs agree with the
-full netlist within 10 ps at every corner.
+not into its clock-to-output arcs. So read, its port arcs are never more
+than 10 ps more optimistic than the full netlist at any corner, and at most
+20 ps more pessimistic (10.1 ps on ``ring_out_data`` at the slow corner of
+1.1).
 
 Each port budget in the SDC counts from a reference register
 (``-reference_pin``), which stands for the mean arrival of the port's clock

@@ -770,7 +770,7 @@ The goals in ``signoff/angara_dsk_eco1.toml`` follow from these counts:
   one net (at most 176), which is 956. The router must also be free to move
   the signal nets whose Metal1 or Metal2 wire crosses a new cell, since
   these shut in its pins. The new cells sit in former fill space under the
-  corridor's routing, and the stage counts these nets before it routes (755
+  corridor's routing, and the stage counts these nets before it routes (708
   in the recorded run). Clock nets are held, leaves that shut in a pin
   aside.
 
@@ -787,8 +787,11 @@ The stage (``flow/scripts/eco_functional.tcl``) starts from
    two netlists number their gates alike.
 #. Lock every 1.0 cell and legalize the new ones into the free rows.
 #. Join each new register's clock to the nearest leaf of the ungated
-   core_clk tree that still drives fewer than 8 pins (review row E7) and
-   has taken fewer than two new registers. Each added sink slows its leaf
+   core_clk tree that still drives fewer than 8 pins (review row E7), has
+   taken fewer than two new registers and lies within a level of the
+   tree's usual depth (the few shallow leaves beside the clock port arrive
+   over a nanosecond early, past the skew limit of the scan ports in shift
+   mode). Each added sink slows its leaf
    and every 1.0 register on it, and the solver's leaves launch its longest
    paths: with no share limit, four or five new registers on the leaves of
    the solver's state and ADC registers cost those paths about 0.15 ns. A
