@@ -7,6 +7,31 @@
 
 include tools/tools.mk
 
+# Release that the top's own checks and the hand-off take: 1.1 is the ECO
+# layout, 1.0 the frozen top (make handoff RELEASE=1.0)
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+TOP_BUILD := build/angara_dsk
+TOP_SIGNOFF := angara_dsk
+TOP_SCAN_REPORT := build/angara_dsk/place.log
+TOP_CHECK_DEF := build/angara_dsk/3_place.def
+TOP_CHECK_MADE := build/angara_dsk/3_place.odb
+TOP_TARGET := angara_dsk
+HANDOFF := build/handoff-1.0
+CHECKS := build/checks
+else ifeq ($(RELEASE),1.1)
+TOP_BUILD := build/angara_dsk_eco1
+TOP_SIGNOFF := angara_dsk_eco1
+TOP_SCAN_REPORT := build/angara_dsk_eco1/eco.log
+TOP_CHECK_DEF := build/angara_dsk_eco1/final.def
+TOP_CHECK_MADE := build/angara_dsk_eco1/final.def
+TOP_TARGET := angara_dsk_eco1
+HANDOFF := build/handoff
+CHECKS := build/checks/eco1
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -100,9 +125,10 @@ $(call stage_key,$(1),eco,build/$(1)/5_route.odb $(call sdc_files,$(1)) $(call f
   $(call abstract_views,$(1)) flow/$(1)/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
   flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl flow/scripts/trunk_tapers.tcl)
 
-# The ECO stage writes the final DEF and netlist beside its database, so the
-# three are one grouped target and whatever reads them is remade with them.
-build/$(1)/6_final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/eco.key
+# The ECO stage writes the final DEF, netlist and parasitics beside its
+# database, so they are one grouped target and whatever reads them is remade with them.
+build/$(1)/6_final.odb build/$(1)/final.def build/$(1)/final.v \
+  $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef) &: build/$(1)/eco.key
 	$$(call pnr_run,$(1),flow/scripts/eco.tcl,build/$(1)/eco.log)
 endef
 
@@ -184,7 +210,7 @@ picture: build/dsk_adc/3_place.odb
 # Top through placement, on the routed partition's views
 top-place: build/angara_dsk/3_place.odb
 
-top-check: $(TOP_CHECK_DEF)
+top-check: $(TOP_CHECK_MADE)
 	FLOW_BLOCK=angara_dsk CHECK_SETTINGS=flow/angara_dsk/setup.tcl \
 	  CHECK_PLACED=$(TOP_CHECK_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -243,29 +269,6 @@ signoff: angara_dsk angara_dsk_eco1
 
 clean:
 	rm -rf build/dsk_adc build/angara_dsk build/angara_dsk_eco1 build/eco1
-
-# Release that the top's own checks and the hand-off take: 1.1 is the ECO
-# layout, 1.0 the frozen top (make handoff RELEASE=1.0)
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-TOP_BUILD := build/angara_dsk
-TOP_SIGNOFF := angara_dsk
-TOP_SCAN_REPORT := build/angara_dsk/place.log
-TOP_CHECK_DEF := build/angara_dsk/3_place.def
-TOP_TARGET := angara_dsk
-HANDOFF := build/handoff-1.0
-CHECKS := build/checks
-else ifeq ($(RELEASE),1.1)
-TOP_BUILD := build/angara_dsk_eco1
-TOP_SIGNOFF := angara_dsk_eco1
-TOP_SCAN_REPORT := build/angara_dsk_eco1/eco.log
-TOP_CHECK_DEF := build/angara_dsk_eco1/final.def
-TOP_TARGET := angara_dsk_eco1
-HANDOFF := build/handoff
-CHECKS := build/checks/eco1
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
 
 include checks.mk
 include ci.mk

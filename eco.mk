@@ -62,7 +62,8 @@ $(eval $(call stage_key,$(ECO),eco,$(ECO_BUILD)/synth_scan.v $(ECO_BUILD)/new_fl
   $(call sdc_files,angara_dsk) $(call flow_lib,angara_dsk) $(call abstract_views,angara_dsk) \
   flow/scripts/eco_functional.tcl $(ECO_HOOKS) flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl))
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/eco.key
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v \
+  $(foreach corner,$(CORNERS),$(ECO_BUILD)/final_$(corner).spef) &: $(ECO_BUILD)/eco.key
 	ECO_HOOKS=$(ECO_HOOKS) ECO_SCAN_NETLIST=$(ECO_BUILD)/synth_scan.v ECO_NEW_FLOPS=$(ECO_BUILD)/new_flops.txt \
 	  $(call pnr_run_in,angara_dsk,$(ECO_BUILD),flow/scripts/eco_functional.tcl,$(ECO_BUILD)/eco.log)
 
