@@ -81,7 +81,7 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/scripts/picture.tcl
 	  > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
 
 .PHONY: $(ECO)
-$(ECO): angara_dsk $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.png \
+$(ECO): angara_dsk $(ECO_SRC)/tb.done $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.png \
   $(ECO_BUILD)/angara_dsk.lef $(foreach corner,$(CORNERS),$(ECO_BUILD)/angara_dsk_$(corner).lib)
 
 # LEF and Liberty of the ECO top, one session a corner
