@@ -82,6 +82,7 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/scripts/picture.tcl
 
 .PHONY: $(ECO)
 $(ECO): angara_dsk $(ECO_SRC)/tb.done $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.png \
+  $(ECO_BUILD)/eco_cells.png \
   $(ECO_BUILD)/angara_dsk.lef $(foreach corner,$(CORNERS),$(ECO_BUILD)/angara_dsk_$(corner).lib)
 
 # LEF and Liberty of the ECO top, one session a corner
@@ -93,3 +94,10 @@ $(ECO_BUILD)/angara_dsk_%.lib: $(ECO_BUILD)/abstract.key
 	FLOW_CORNER=$* $(call pnr_run_in,angara_dsk,$(ECO_BUILD),flow/scripts/abstract.tcl,$(ECO_BUILD)/abstract_$*.log)
 
 $(ECO_BUILD)/angara_dsk.lef: $(ECO_BUILD)/angara_dsk_slow.lib
+
+# The new cells among the 1.0 cells, in the corridor beside the solver
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/final.def flow/scripts/picture_cells.tcl
+	FLOW_BLOCK=angara_dsk PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CELLS=$(ECO_BUILD)/reports/eco_cells.txt \
+	  PICTURE_AREA="1090 1650 1340 1990" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/scripts/picture_cells.tcl \
+	  > $(ECO_BUILD)/picture_cells.log 2>&1 || { tail -20 $(ECO_BUILD)/picture_cells.log; exit 1; }
