@@ -14,6 +14,21 @@ angara_dsk,setup_slack_ns,0.584286
 angara_dsk,synth_cells,4939
 angara_dsk,timed_endpoints,11750
 angara_dsk,wire_length_um,925876
+angara_dsk_eco1,bench_partition_samples_per_cycle,2
+angara_dsk_eco1,bench_samples_per_cycle,8
+angara_dsk_eco1,cell_area_um2,144479
+angara_dsk_eco1,core_area_um2,4.3331e+06
+angara_dsk_eco1,die_area_um2,4.37281e+06
+angara_dsk_eco1,excepted_endpoints,512
+angara_dsk_eco1,exceptions,18
+angara_dsk_eco1,hold_slack_ns,0.122899
+angara_dsk_eco1,max_delays_ns,47.52
+angara_dsk_eco1,period_ns,7.52
+angara_dsk_eco1,power_mw,119.26
+angara_dsk_eco1,setup_slack_ns,0.405906
+angara_dsk_eco1,synth_cells,5198
+angara_dsk_eco1,timed_endpoints,12430
+angara_dsk_eco1,wire_length_um,1.01281e+06
 dsk_adc,bench_partition_samples_per_cycle,2
 dsk_adc,bench_samples_per_cycle,8
 dsk_adc,cell_area_um2,311297
