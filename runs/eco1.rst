@@ -45,7 +45,21 @@ the matching of the patched netlist to the database. The stage reached:
 
 Scan chains 16 and 17 hold 570 and 575 flops (539 and 538 in 1.0). Every
 1.0 clock net but 15 leaves was held while the changed nets routed; the
-trunk check passes on all 141 trunk nets.
+trunk check passes on all 141 trunk nets. The router found no DRC violation
+and no antenna violation was left. The new cells (green below) sit in the
+corridor beside the solver, and the registers that moved to their clock
+leaves further north and south.
+
+.. image:: angara_dsk_eco1_cells.png
+   :alt: corridor beside the solver with the ECO's new cells highlighted
+   :width: 300
+
+Power at the peak workload rose from 118.80 to 119.26 mW. Static drop at
+1.25 times peak power is 0.557% (VDD) and 0.660% (VSS) against 0.547% and
+0.658% in 1.0, and the worst EM use stays on a Metal1 rail (0.476 of the
+allowance, 0.475 in 1.0). Flat timing across both levels gives +0.41 ns
+setup and +0.10 ns hold. Insertion from the block's ``core_clk`` port rose
+from 1.917 to 1.955 ns at the slow corner.
 
 Timing before and after
 -----------------------

@@ -196,3 +196,26 @@ wires.
      - 14,914 and 4,939 synthesized, 79,302 placed
      - die 773,932 and 4,372,806
      - `release 1.0 <release.rst>`_
+   * - eco1
+     - angara_dsk_eco1
+     - ECO on the routed 1.0 top, sign-off (PASS)
+     - +0.406
+     - 0.00
+     - +0.123
+     - 0
+     - 0
+     - 5,198 synthesized, 9,017 routed (499 added, 64 removed, 0 moved)
+     - die 4,372,806
+     - `release 1.1 ECO <eco1.rst>`_
+   * - release-1.1
+     - all three
+     - clean rebuild of 1.0, ECO, sign-off (PASS at all three), own checks
+       on both tops and the 1.1 hand-off
+     - +0.827 / +0.584 / +0.406
+     - 0.00
+     - +0.058 / +0.124 / +0.123
+     - 0
+     - 0
+     - 14,914, 4,939 and 5,198 synthesized
+     - die 773,932 and 4,372,806
+     - `releases <release.rst>`_

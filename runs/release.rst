@@ -1,7 +1,121 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit e860fe6, tagged ``v1.0``. We cloned it into a fresh
+Release 1.1
+-----------
+
+Release 1.1 is commit 58f25fb183bcba140e06eb8933a27422c60edd3c. We cloned it into a fresh folder with an empty
+build folder and ran ``make signoff`` with 8 threads. It rebuilt both levels
+of 1.0 from the frozen RTL to GDS, applied the two patches of ``eco/``,
+synthesized the patched RTL, ran the ECO stage on the routed 1.0 top, ran
+the sign-off command on ``dsk_adc``, ``angara_dsk`` and
+``angara_dsk_eco1``, ran the project's own checks on the 1.0 top
+(``RELEASE=1.0``) and on the 1.1 top, and built and read the 1.1 hand-off.
+It passed in 38 minutes 32 seconds, every step with exit status 0. Later
+commits change only documents and records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/dsk_adc.toml``
+     - ``SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults``
+   * - ``signoff run signoff/angara_dsk.toml``
+     - ``SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen,
+       rebuilt, faults``
+   * - ``signoff run signoff/angara_dsk_eco1.toml``
+     - ``SIGNOFF PASS angara_dsk_eco1: 32 passed; not applicable: rebuilt,
+       faults``
+   * - ``make own-checks RELEASE=1.0``
+     - pass, as in the 1.0 run below
+   * - ``make own-checks-top RELEASE=1.1``
+     - pass: floorplan check, scan shift through all 18 chains, four-state
+       reset, flat timing in every mode at slow and fast, insertion, trunk
+       width, IR and EM, the link check, memory BIST on the final netlists
+   * - ``make handoff RELEASE=1.1``
+     - pass: every view built and read, ``MANIFEST`` written from the
+       release commit
+
+From the log::
+
+    figures: ... synth_cells=5198 die_area_um2=4.3728e+06 ... power_mw=119.26 period_ns=7.52
+             setup_slack_ns=0.40591 hold_slack_ns=0.1229 ...
+    pass frozen: ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+    pass goals: cells_moved 0 (at most 0), cells_added 499 (at most 525),
+                cells_removed 64 (at most 64), nets_rerouted 1251 (at most 1750)
+    pass mutants: all 28 of 30 caught, control 18 of 20
+    pass coverage: lines 99.084 %, branches 94.977 %
+    SIGNOFF PASS angara_dsk_eco1: 32 passed; not applicable: rebuilt, faults
+    PASS trunk_width: 141 clock trunk nets at twice minimum width outside pin access
+    PASS ir_em angara_dsk: drop and current within limits at 1.25 times peak power
+    # angara_dsk release 1.1 hand-off, built from commit 58f25fb
+
+Figures of the 1.1 top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup WNS, slow corner, every mode
+     - +0.584 ns (flat +0.584 ns)
+     - +0.406 ns (flat +0.41 ns)
+   * - hold WNS, fast corner, every mode
+     - +0.124 ns (flat +0.101 ns)
+     - +0.123 ns (flat +0.10 ns)
+   * - top cells, synthesized and placed
+     - 4,939 and 8,582
+     - 5,198 and 9,017
+   * - power at the peak workload
+     - 118.80 mW
+     - 119.26 mW
+   * - static drop at 1.25 times peak power
+     - 0.547% VDD, 0.658% VSS
+     - 0.557% VDD, 0.660% VSS
+   * - worst EM at 1.25 times peak power, of 35% of the LEF limit
+     - 0.475 (Metal1 rail)
+     - 0.476 (Metal1 rail)
+   * - clock insertion, slow corner
+     - 1.917 ns
+     - 1.955 ns
+   * - top scan chains
+     - 539 and 538 flops
+     - 570 and 575 flops
+   * - mutants caught, all and in control logic
+     - 93.3%, 90%
+     - 93.3%, 90% (no survivor in the new logic)
+   * - ECO: cells moved, added, removed; nets rerouted
+     -
+     - 0, 499, 64; 1,251
+
+The partition and the 1.0 top signed off with the figures of the 1.0 run
+below, and the ECO's figures equal those of the sign-off run in the
+project's checkout that runs/signoff.csv records.
+
+A first 1.1 run failed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first clean run, of commit 2e7bb02, passed ``dsk_adc`` and
+``angara_dsk`` and failed ``angara_dsk_eco1`` in every item that runs the
+bench::
+
+    FAIL  design       8 of 10 items passed, 1 s
+            fail files: 1 named files do not exist: build/eco1/src/tb/dsk_model_pkg.sv
+
+No target of ``make signoff`` applied the bench patch, which the checkout
+had applied by hand. The ECO target now does (a1c4fcf). The record item also
+failed, because runs/signoff.csv had no ``angara_dsk_eco1`` rows until a
+whole ECO sign-off run in the project's checkout recorded them (58f25fb). A clean CI run of d735f6f
+found that the top's floorplan check in CI read an unbuilt placement, since
+its prerequisite named a variable set further down the Makefile.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e860fe6dfeb3f8e03faba0912cb3060a87bfea8b. We cloned it into a fresh
 folder with an empty build folder and ran ``make signoff`` with 8 threads.
 It rebuilt both levels from the RTL to GDS, ran the sign-off command on
 each, ran the project's own checks and built and read the hand-off. It
@@ -41,7 +155,7 @@ From the log::
     mbist final: PASS
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +203,8 @@ records, apart from the simulators' run times. Every hand-off file but the
 GDS and the BIST report is identical byte for byte. The GDS carries the
 time it was written, and the BIST report the simulation's run time.
 
-A first release run failed
---------------------------
+A first 1.0 run failed
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first clean run, of commit 45542d2, passed both sign-off runs and every
 own check and then failed in the hand-off::
@@ -107,7 +221,7 @@ the folder and names the top's views in the ``angara_dsk`` target, and the
 second run above passed.
 
 Not run
--------
+~~~~~~~
 
 The lock comparison ran against the locked limits beside the checkout, as
 in the project's own folder. The stricter antenna deck was not run again,
