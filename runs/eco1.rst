@@ -98,6 +98,13 @@ leaves. Each added sink slows the leaf and every register on it.
 What failed on the way
 ----------------------
 
+The stage was developed in runs of about 10 seconds each on the checkout's
+build. The goals in the configuration were written from the matching's
+count, after the first of those runs. The rerouted-net goal was first 1,500,
+with 535 signal nets counted across the new cells of the first placement,
+and was derived again (1,750, with 708) once the leaf rule below moved the
+registers that sit far from their leaves.
+
 #. The first complete stage let the router move any net. It moved 266 nets
    whose pins had not changed, among them ``clknet_10_3__f_core_clk``, a
    core_clk trunk above the leaves, and left three antenna violations. The
