@@ -91,6 +91,10 @@ Figures of the 1.1 top:
      -
      - 0, 499, 64; 1,251
 
+In the same clone, ``make handoff RELEASE=1.0`` then built and read the 1.0
+hand-off into ``build/handoff-1.0`` from the rebuilt 1.0 top, with every read
+passing (model arcs within 6.9 ps of optimism and 9.9 ps of pessimism).
+
 The partition and the 1.0 top signed off with the figures of the 1.0 run
 below, and the ECO's figures equal those of the sign-off run in the
 project's checkout that runs/signoff.csv records.
