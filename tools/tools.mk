@@ -27,16 +27,6 @@ pnr_run = FLOW_BLOCK=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) \
   ! grep -E '$(PNR_SDC_FAULTS)' $(3) \
   || { echo "constraints: lines that match nothing in $(3)"; exit 1; }
 
-# Layout session with its own build folder: $(call pnr_run_in,BLOCK,BUILD,SCRIPT,LOG)
-pnr_run_in = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_SDC=$($(1)_SDC) \
-  FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit $(3) > $(4) 2>&1 \
-  || { tail -30 $(4); exit 1; }; \
-  ! grep -E '$(PNR_SDC_FAULTS)' $(4) \
-  || { echo "constraints: lines that match nothing in $(4)"; exit 1; }
-
-# The layout tool's own ECO command, which the ECO stage sources
-ECO_HOOKS := tools/eco_hooks.tcl
-
 # Equivalence of the placed netlist with the RTL: $(call equiv_run,BLOCK)
 # The checker refuses paths through a symbolic link, so it runs in the real
 # folder behind build/, with its inputs one folder below.
