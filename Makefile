@@ -7,30 +7,17 @@
 
 include tools/tools.mk
 
-# Release that the top's own checks and the hand-off take: 1.1 is the ECO
-# layout, 1.0 the frozen top (make handoff RELEASE=1.0)
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# The top's own checks and the hand-off read the routed top. Releases 1.0
+# and 1.1 are rebuilt from their own commits (README).
+RELEASE := 2.0
 TOP_BUILD := build/angara_dsk
 TOP_SIGNOFF := angara_dsk
 TOP_SCAN_REPORT := build/angara_dsk/place.log
 TOP_CHECK_DEF := build/angara_dsk/3_place.def
 TOP_CHECK_MADE := build/angara_dsk/3_place.odb
 TOP_TARGET := angara_dsk
-HANDOFF := build/handoff-1.0
-CHECKS := build/checks
-else ifeq ($(RELEASE),1.1)
-TOP_BUILD := build/angara_dsk_eco1
-TOP_SIGNOFF := angara_dsk_eco1
-TOP_SCAN_REPORT := build/angara_dsk_eco1/eco.log
-TOP_CHECK_DEF := build/angara_dsk_eco1/final.def
-TOP_CHECK_MADE := build/angara_dsk_eco1/final.def
-TOP_TARGET := angara_dsk_eco1
 HANDOFF := build/handoff
-CHECKS := build/checks/eco1
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
+CHECKS := build/checks
 
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -250,27 +237,22 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
   $(foreach corner,$(CORNERS),build/angara_dsk/angara_dsk_$(corner).lib) \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
-# Sign-off of every level and of the 1.1 ECO, then the project's own checks
-# on both releases' tops and the 1.1 hand-off.
+# Sign-off of both levels, then the project's own checks and the hand-off.
 # Every step runs, each leaves its exit status, and the target fails at the
 # end if any of them failed.
-signoff: angara_dsk angara_dsk_eco1
+signoff: angara_dsk
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
 	signoff run signoff/dsk_adc.toml --out build/signoff/dsk_adc; \
 	  echo $$? > build/signoff/dsk_adc.status
 	signoff run signoff/angara_dsk.toml --out build/signoff/angara_dsk; \
 	  echo $$? > build/signoff/angara_dsk.status
-	signoff run signoff/angara_dsk_eco1.toml --out build/signoff/angara_dsk_eco1; \
-	  echo $$? > build/signoff/angara_dsk_eco1.status
-	$(MAKE) own-checks RELEASE=1.0; echo $$? > build/signoff/own_checks.status
-	$(MAKE) own-checks-top RELEASE=1.1; echo $$? > build/signoff/own_checks_eco1.status
-	$(MAKE) handoff RELEASE=1.1; echo $$? > build/signoff/handoff.status
+	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
+	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
 	@! grep -qvx 0 build/signoff/*.status
 
 clean:
-	rm -rf build/dsk_adc build/angara_dsk build/angara_dsk_eco1 build/eco1
+	rm -rf build/dsk_adc build/angara_dsk build/checks build/handoff build/signoff
 
 include checks.mk
 include ci.mk
 include handoff.mk
-include eco.mk

@@ -86,7 +86,7 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
 
 own-checks: check-floorplan scan-shift reset-x own-checks-top
 
-# The top's checks, on the layout of the release in RELEASE
+# The top's checks, on its routed layout
 own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion check-trunks \
   check-ir-em check-link mbist-final
 

@@ -4,22 +4,17 @@
 
 ci: ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case
 
-# CI takes the top only through placement, so its floorplan check reads the
-# 1.0 placement
-ci-top-check:
-	$(MAKE) top-check RELEASE=1.0
+# CI takes the top only through placement
+ci-top-check: top-check
 
 # The partition is tested where it stands, so its bench is the top's
 ci-bench:
 	signoff run signoff/angara_dsk.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
-	$(MAKE) eco1-src
-	signoff run signoff/angara_dsk_eco1.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_eco1_bench
 
 # The top's early run times the partition through its views, so the
 # partition is taken to its routed views first
-ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v build/angara_dsk_eco1/synth.v \
+ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v \
   build/dsk_adc/dsk_adc.lef $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib)
 	signoff run signoff/dsk_adc.toml --early build/dsk_adc/3_place.def --out build/ci/dsk_adc_early
 	signoff run signoff/angara_dsk.toml --early build/angara_dsk/synth.v --out build/ci/angara_dsk_early
-	signoff run signoff/angara_dsk_eco1.toml --early build/angara_dsk_eco1/synth.v --out build/ci/angara_dsk_eco1_early
