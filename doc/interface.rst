@@ -6,10 +6,9 @@ delivers the eight channels, aligned in time, as one 96-bit word per core
 cycle on the east edge. This document gives what is seen at the ports and in
 the registers, for the top (``angara_dsk``) and for the hardened partition
 (``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south). The
-numbers that the testbench needs are stated here once. Everything below is
-release 1.0. Release 1.1 adds a calibration abort at the top and changes
-nothing else at the ports; its registers are given next to 1.0's in the last
-section.
+numbers that the testbench needs are stated here once. The document
+describes release 2.0, and the section Releases lists what differs in 1.0 and
+1.1.
 
 Conventions
 -----------
@@ -430,21 +429,24 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
    * - 0x00
      - ID
      - R
-     - 0xD5C0
-     - block identity
+     - 0xD5C2
+     - block identity, [15:4] fixed, [3:0] from revision cells
    * - 0x01
      - CAL_CTRL
      - W
      - 0
-     - writing 1 to bit 0 starts a calibration (ignored while one runs)
+     - writing 1 to bit 0 starts a calibration (ignored while one runs);
+       writing 1 to bit 1 aborts a running calibration (ignored while none
+       runs and once the solver has reached its commit); a write with both
+       bits 1 is an abort only
    * - 0x02
      - STATUS
      - R
      - 0
      - [0] calibration busy, [1] calibration done, [2] calibration failed,
        [3] capture armed, [4] capture frozen, [5] capture froze without a
-       marker, [11:8] delay clamped for ADC 3..0, [15:12] stamp missing for
-       ADC 3..0
+       marker, [6] calibration aborted, [11:8] delay clamped for ADC 3..0,
+       [15:12] stamp missing for ADC 3..0
    * - 0x03
      - REF_ADC
      - RW
@@ -511,7 +513,13 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
      - DELAY0 to DELAY3
      - R
      - 0
-     - [13:0] delay loaded for ADC N, in 1/64 samples
+     - [13:0] delay loaded for ADC N, in 1/64 samples, written at the
+       commit
+
+ID[3:0] are set by revision cells, tie cells whose value can be changed by a
+metal-only revision, and read 2 in this release. The top holds a second set
+of revision cells at the TAP for the version field of its IDCODE. The two
+sets always carry the same value, so ID[3:0] equals IDCODE[31:28].
 
 Partition registers (hop N + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +536,8 @@ Partition registers (hop N + 1)
      - ID
      - R
      - 0xD5A0
-     - partition identity
+     - partition identity, [15:4] fixed, [3:0] from the partition's revision
+       cells
    * - 0x01
      - STATUS
      - R, W1C
@@ -550,14 +559,70 @@ Partition registers (hop N + 1)
      - 0
      - [7:0] active D of channel 0, [15:8] of channel 1
 
+Releases
+--------
+
+Release 2.0 has the ports, pins and register map of 1.1, and the two differ
+only in the top's ID and the TAP's IDCODE. Release 1.0 is commit
+e860fe6 and release 1.1 is commit 58f25fb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0
+     - 1.1
+     - 2.0
+   * - top ID (0x00)
+     - 0xD5C0
+     - 0xD5C1
+     - 0xD5C2, [3:0] from revision cells
+   * - TAP IDCODE
+     - 0x0D5C0A01
+     - 0x0D5C0A01
+     - 0x2D5C0A01, [31:28] from revision cells
+   * - partition ID (0x00)
+     - 0xD5A0
+     - 0xD5A0
+     - 0xD5A0, [3:0] from revision cells
+   * - CAL_CTRL bit 1
+     - none
+     - abort
+     - abort
+   * - CAL_CTRL with bits 0 and 1 both 1
+     - a start
+     - an abort only
+     - an abort only
+   * - STATUS bit 6
+     - reads 0
+     - calibration aborted
+     - calibration aborted
+   * - DELAY0 to DELAY3, STATUS [11:8]
+     - written for each ADC as its delay is computed, ahead of its load
+     - written for all four ADCs in the cycle that ``load_commit`` is high
+     - as in 1.1
+   * - end of a calibration
+     - done or failed
+     - done, failed or aborted
+     - done, failed or aborted
+
+Nothing differs at the pins or ports in the three releases. Release 1.1 was
+made as an ECO on the routed 1.0 top and changed only the top, so its
+partition is that of 1.0.
+
 Calibration
 -----------
 
-Writing CAL_CTRL starts a calibration. The sequencer fires 16 times. Each
-firing raises ``step_fire`` for STEP_WIDTH cycles and ``step_arm`` for
-STEP_WINDOW cycles, both starting in the same cycle, to all four partitions
-through the same number of registers. Firings start STEP_INTERVAL cycles
-apart.
+Writing 1 to CAL_CTRL bit 0 starts a calibration, and writing 1 to bit 1
+aborts it (see Calibration abort below). Every CAL_CTRL write is answered
+done. A write of 0, or of bit 1 alone while idle, changes nothing. A
+calibration that starts clears the done, failed, aborted, clamp and
+stamp-missing bits of STATUS.
+
+The sequencer fires 16 times. Each firing raises ``step_fire`` for STEP_WIDTH
+cycles and ``step_arm`` for STEP_WINDOW cycles, both starting in the same
+cycle, to all four partitions through the same number of registers. Firings
+start STEP_INTERVAL cycles apart.
 
 The solver waits for all 16 reports of each of the eight channels. It adds
 the found stamps of both channels of each ADC (23-bit sums). If an ADC has
@@ -567,12 +632,42 @@ stamp-missing bit are set, and the delays stay as they were. Otherwise, with
 
     ``delay(N) = 64 * BASE_DELAY + m(REF_ADC) - m(N)``
 
-clamped to 0..16383 with the ADC's clamp bit set when it clamps. Then
+clamped to 0..16383, and the ADC's clamp bit is set when it clamps. Then
 ``D = delay >> 6`` and the phase row ``p = delay & 63``. For each ADC the
 solver reads row ``p`` of the coefficient table, writes taps 0 to 7 and D of
 both channels over the load interface, and after the last ADC pulses
-``load_commit`` to all four partitions in one cycle. STATUS bit 1 is then
-set.
+``load_commit`` to all four partitions in one cycle. DELAY0 to DELAY3 and the
+clamp bits (STATUS [11:8]) are written for all four ADCs in the cycle that
+``load_commit`` is high, so DELAY0 to DELAY3 always give the delays that the
+partitions use. STATUS bit 1 is then set. A calibration thus ends done
+(bit 1), failed (bit 2) or, after an abort, aborted (bit 6).
+
+Solver timing
+~~~~~~~~~~~~~
+
+The solver keeps a fixed schedule, which the abort below refers to. Let
+cycle ``r`` be the cycle in which the last of the 128 reports is on the
+partition pins (``stamp_valid`` high); the solver takes a report in the cycle
+it is on the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - cycles
+   * - collect
+     - from the start to ``r + 1``
+   * - check (missing stamps)
+     - ``r + 2``
+   * - compute ADC ``N``
+     - ``r + 3 + 22N``
+   * - fetch of ADC ``N``'s row (three cycles)
+     - ``r + 4 + 22N`` to ``r + 6 + 22N``
+   * - load of ADC ``N`` (18 words)
+     - ``r + 7 + 22N`` to ``r + 24 + 22N``; word ``k`` is on the load
+       interface (``load_valid`` high) in cycle ``r + 8 + 22N + k``
+   * - commit
+     - ``r + 91``; ``load_commit`` is high in ``r + 92``
 
 The coefficient table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -582,9 +677,65 @@ first 64x64 macro, taps 4 to 7 in the second, tap ``k`` in bits
 [12(k mod 4)+11 : 12(k mod 4)]. The table is written and read over the ring
 through COEF_ADDR and COEF_DATA. The solver has the table to itself from the
 cycle a calibration starts until the taps of the last row it read have been
-loaded into the partitions. A COEF_DATA access in that time is answered busy
-and changes nothing. The table has no reset; its
-content after power-up is unknown.
+loaded into the partitions, or after an abort until no row read of the
+solver is in flight (see Calibration abort). A COEF_DATA access in that time
+is answered busy and changes nothing. The table has no reset; its content
+after power-up is unknown.
+
+Calibration abort
+~~~~~~~~~~~~~~~~~
+
+An abort lets firmware stop a calibration without a core reset, which would
+also clear the loaded delays and restart every FIFO. Let cycle ``A`` be the
+cycle after the CAL_CTRL write reaches the top's register block; this is the
+cycle in which an abort takes effect. An abort counts when the solver is in
+collect, check, compute, fetch or load in cycle ``A``. In the commit cycle
+(``r + 91``, in which the last word, ADC 3 address 17, is on the load
+interface) it is ignored and the calibration ends as usual. One cycle earlier
+it counts, and that last word is never issued. A write with bits 0 and 1
+both 1 is an abort only: a running calibration is aborted and none is
+started, and while idle nothing happens.
+
+From cycle ``A``:
+
+* The sequencer starts no further firing. The last rising edge of
+  ``step_fire`` is at most in cycle ``A + 1``. A ``step_fire`` pulse that has
+  risen runs to its full STEP_WIDTH, exactly as without the abort.
+* ``step_arm`` at the partition pins is low from cycle ``A + 2``, which closes
+  every open search window. Each timestamper sends its one report for that
+  window as usual: a stamp after its divider, or not found.
+* The solver takes no report from cycle ``A`` on. No load word is issued
+  from cycle ``A + 1`` on, and no ``load_commit`` follows, so the partitions
+  keep their active D and taps. Words already written into the partitions'
+  shadow registers by the cut load are never committed, and the next
+  calibration that passes writes all 18 words of every partition again
+  before its commit.
+* DELAY0 to DELAY3 keep the committed delays, and the clamp, stamp-missing,
+  done and failed bits read 0 (they were cleared at the start).
+* The coefficient table goes back to the ring once no row read of the solver
+  is in flight: from cycle ``A + 2``, or ``A + 4``, ``A + 3`` and ``A + 2``
+  when the abort takes effect in the first, second and third fetch cycle. A
+  COEF_DATA access whose frame starts after the answer to the aborting write
+  has left ``ring_out`` is always served.
+
+The solver then drains. The last report of a cut window can reach it in
+cycle ``A + 9`` (a crossing in the last cycle that the partition's arm
+register is high, then the six-step divider and the report register). The
+drain lasts at least 16 cycles and ends in cycle ``E``, the first cycle at or
+after ``A + 16`` in which the sequencer is idle and ``step_fire`` is low. With
+STEP_WIDTH 255 and an abort in the first cycle of a firing, ``E`` is the
+cycle in which ``step_fire`` first reads low again. During the drain
+STATUS reads busy, every report is ignored, and a start is ignored as any
+start while busy. From cycle ``E + 1``, busy reads 0 and aborted reads 1, in
+the same STATUS read, and aborted stays 1 until the next calibration starts
+or a core reset. A start after the drain behaves as any other, and its first
+``step_fire`` rises at least three cycles after the last one fell.
+
+The capture buffer is not told of the abort. An armed buffer treats the cut
+window like any other: if the reference lane's crossing was found before the
+cut, its marker word reaches the east port at most 272 cycles later and the
+buffer freezes CAP_POST words after it; otherwise it freezes with the
+no-marker flag 272 cycles after the window closed.
 
 Capture buffer
 --------------
@@ -640,7 +791,9 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
      - data register
    * - IDCODE (after reset)
      - 0001
-     - 32 bits, 0x0D5C0A01 (version 0, part 0xD5C0, manufacturer 0x500)
+     - 32 bits, 0x2D5C0A01: version 2 in [31:28] from the TAP's revision
+       cells, part 0xD5C0 in [27:12], manufacturer 0x500 in [11:1], and 1 in
+       bit 0
    * - MBIST_CTRL
      - 1000
      - 8 bits; on Update-DR with bit 0 set the BIST starts; bit 1 asks for a
@@ -704,7 +857,7 @@ Where requests meet
      - answered busy, nothing changed
    * - ring read of CAP_DATA while the capture is armed
      - answered busy at once
-   * - CAL_CTRL written while a calibration runs
+   * - start written to CAL_CTRL while a calibration runs
      - ignored, answered done
    * - ``load_commit`` while samples stream
      - takes effect between two samples, as described under the load interface
@@ -715,128 +868,7 @@ Where requests meet
    * - core reset while a ring write is in flight
      - answered with status 2; the write landed once or not at all
 
-Release 1.1: calibration abort
-------------------------------
-
-Release 1.1 lets firmware stop a calibration without a core reset, which
-would also clear the loaded delays and restart every FIFO. Only the top
-changes. The partition, the ports, the pins and every other register behave
-as in 1.0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - 1.0
-     - 1.1
-   * - ID (0x00)
-     - 0xD5C0
-     - 0xD5C1 (the TAP's IDCODE is unchanged)
-   * - CAL_CTRL bit 0 (W)
-     - writing 1 starts a calibration; ignored while one runs
-     - unchanged
-   * - CAL_CTRL bit 1 (W)
-     - none
-     - writing 1 aborts a running calibration; ignored while none runs and
-       once the solver has reached its commit
-   * - CAL_CTRL with bits 0 and 1 both 1
-     - a start
-     - an abort only: a running calibration is aborted and none is started,
-       and while idle nothing happens
-   * - STATUS bit 6 (R)
-     - reads 0
-     - calibration aborted: set when the abort's drain ends, cleared when a
-       calibration starts and by a core reset
-   * - DELAY0 to DELAY3, STATUS [11:8] (clamp bits)
-     - written for each ADC as its delay is computed, ahead of its load
-     - written for all four ADCs in the cycle that ``load_commit`` is high,
-       so they always give the delays that the partitions use
-   * - end of a calibration
-     - done or failed
-     - done, failed or aborted
-
-Every CAL_CTRL write is answered done. A write of 0, or of bit 1 alone while
-idle, changes nothing.
-
-Solver timing
-~~~~~~~~~~~~~
-
-The abort can meet the solver in any state, so its timing is given here. Let
-cycle ``r`` be the cycle in which the last of the 128 reports is on the
-partition pins (``stamp_valid`` high); the solver takes a report in the cycle
-it is on the pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - state
-     - cycles
-   * - collect
-     - from the start to ``r + 1``
-   * - check (missing stamps)
-     - ``r + 2``
-   * - compute ADC ``N``
-     - ``r + 3 + 22N``
-   * - fetch of ADC ``N``'s row (three cycles)
-     - ``r + 4 + 22N`` to ``r + 6 + 22N``
-   * - load of ADC ``N`` (18 words)
-     - ``r + 7 + 22N`` to ``r + 24 + 22N``; word ``k`` is on the load
-       interface (``load_valid`` high) in cycle ``r + 8 + 22N + k``
-   * - commit
-     - ``r + 91``; ``load_commit`` is high in ``r + 92``
-
-Abort
-~~~~~
-
-Let cycle ``A`` be the cycle after the CAL_CTRL write reaches the top's
-register block; this is the cycle in which an abort takes effect. An abort
-counts when the solver is in collect, check, compute, fetch or load in cycle
-``A``. In the commit cycle (``r + 91``, in which the last word, ADC 3
-address 17, is on the load interface) it is ignored and the calibration ends
-as usual. One cycle earlier it counts, and that last word is never issued.
-
-From cycle ``A``:
-
-* The sequencer starts no further firing. The last rising edge of
-  ``step_fire`` is at most in cycle ``A + 1``. A ``step_fire`` pulse that has
-  risen runs to its full STEP_WIDTH, exactly as without the abort.
-* ``step_arm`` at the partition pins is low from cycle ``A + 2``, which closes
-  every open search window. Each timestamper sends its one report for that
-  window as usual: a stamp after its divider, or not found.
-* The solver takes no report from cycle ``A`` on. No load word is issued
-  from cycle ``A + 1`` on, and no ``load_commit`` follows, so the partitions
-  keep their active D and taps. Words already written into the partitions'
-  shadow registers by the cut load are never committed, and the next
-  calibration that passes writes all 18 words of every partition again
-  before its commit.
-* DELAY0 to DELAY3 keep the committed delays, and the clamp, stamp-missing,
-  done and failed bits read 0 (they were cleared at the start).
-* The coefficient table goes back to the ring once no row read of the solver
-  is in flight: from cycle ``A + 2``, or ``A + 4``, ``A + 3`` and ``A + 2``
-  when the abort takes effect in the first, second and third fetch cycle. A
-  COEF_DATA access whose frame starts after the answer to the aborting write
-  has left ``ring_out`` is always served.
-
-The solver then drains. The last report of a cut window can reach it in
-cycle ``A + 9`` (a crossing in the last cycle that the partition's arm
-register is high, then the six-step divider and the report register). The
-drain lasts at least 16 cycles and ends in cycle ``E``, the first cycle at or
-after ``A + 16`` in which the sequencer is idle and ``step_fire`` is low. With
-STEP_WIDTH 255 and an abort in the first cycle of a firing, ``E`` is the
-cycle in which ``step_fire`` first reads low again. During the drain
-STATUS reads busy, every report is ignored, and a start is ignored as any
-start while busy. From cycle ``E + 1``, busy reads 0 and aborted reads 1, in
-the same STATUS read. A start then behaves as in 1.0, and its first
-``step_fire`` rises at least three cycles after the last one fell.
-
-The capture buffer is not told of the abort. An armed buffer treats the cut
-window like any other: if the reference lane's crossing was found before the
-cut, its marker word reaches the east port at most 272 cycles later and the
-buffer freezes CAP_POST words after it; otherwise it freezes with the
-no-marker flag 272 cycles after the window closed.
-
-Where an abort meets other requests
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+An abort meets the other requests as follows.
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +878,7 @@ Where an abort meets other requests
    * - abort while idle, or in the drain of an earlier abort
      - ignored; the aborted bit keeps its value
    * - abort and start in one write
-     - abort only (see the table above)
+     - abort only (see Calibration abort)
    * - start during the drain
      - ignored, answered done
    * - abort in the commit cycle
@@ -856,7 +888,8 @@ Where an abort meets other requests
    * - abort in a firing's first cycle
      - the firing runs its full width; no other firing follows
    * - COEF_DATA access in the cycles around the abort
-     - answered busy while the table is still owned (see above), served after
+     - answered busy while the table is still owned (see Calibration abort),
+       served after
    * - core reset during the drain
      - as any core reset: busy, aborted and the drain are cleared, the
        delays return to D = 0
@@ -864,4 +897,4 @@ Where an abort meets other requests
      - the write lands once or not at all, so the calibration is either
        aborted or runs on to its end
    * - MBIST start during the drain
-     - BIST runs as in 1.0
+     - BIST runs as at any other time
