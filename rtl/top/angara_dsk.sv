@@ -115,8 +115,11 @@ module angara_dsk (
   logic [11:0] load_data;
   logic        load_commit;
   logic        seq_start;
+  logic        seq_abort;
   logic        seq_fire;
   logic        seq_arm;
+  logic        seq_running;
+  logic        sequencer_idle;
 
   // BIST commands
   logic       bist_en;
@@ -316,6 +319,9 @@ module angara_dsk (
     end
   end
 
+  // Sequencer stopped and its last firing over
+  assign sequencer_idle = !seq_running && !step_fire;
+
   // Register ring: top node, partitions, exit
   logic        node_reg_valid;
   logic        node_reg_write;
@@ -377,6 +383,8 @@ module angara_dsk (
   logic        cal_busy;
   logic        cal_done;
   logic        cal_failed;
+  logic        cal_aborted;
+  logic        cal_abort;
   logic [3:0]  clamped;
   logic [3:0]  missing;
   logic        cap_armed;
@@ -408,6 +416,7 @@ module angara_dsk (
     .coef_rdata    (coef_rdata),
     .coef_status   (coef_status),
     .cal_start     (cal_start),
+    .cal_abort     (cal_abort),
     .cap_arm       (cap_arm),
     .cap_freeze    (cap_freeze),
     .ref_adc       (ref_adc),
@@ -419,6 +428,7 @@ module angara_dsk (
     .cal_busy      (cal_busy),
     .cal_done      (cal_done),
     .cal_failed    (cal_failed),
+    .cal_aborted   (cal_aborted),
     .clamped       (clamped),
     .missing       (missing),
     .cap_armed     (cap_armed),
@@ -439,39 +449,45 @@ module angara_dsk (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .start         (seq_start),
+    .abort         (seq_abort),
     .step_interval (step_interval),
     .step_width    (step_width),
     .step_window   (step_window),
     .fire          (seq_fire),
-    .arm           (seq_arm)
+    .arm           (seq_arm),
+    .running       (seq_running)
   );
 
   dsk_solver u_solver (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .test_enable (scan_en),
-    .cal_start   (cal_start),
-    .ref_adc     (ref_adc),
-    .base_delay  (base_delay),
-    .seq_start   (seq_start),
-    .stamp_valid (stamp_valid),
-    .stamp_found (stamp_found),
-    .stamp_time  (stamp_time),
-    .table_owned (table_owned),
-    .coef_read   (coef_read),
-    .coef_row    (coef_row),
-    .row_ready   (row_ready),
-    .row_taps    (row_taps),
-    .load_valid  (load_valid),
-    .load_addr   (load_addr),
-    .load_data   (load_data),
-    .load_commit (load_commit),
-    .busy        (cal_busy),
-    .done        (cal_done),
-    .failed      (cal_failed),
-    .clamped     (clamped),
-    .missing     (missing),
-    .delays      (delays)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .test_enable    (scan_en),
+    .cal_start      (cal_start),
+    .cal_abort      (cal_abort),
+    .sequencer_idle (sequencer_idle),
+    .ref_adc        (ref_adc),
+    .base_delay     (base_delay),
+    .seq_start      (seq_start),
+    .seq_abort      (seq_abort),
+    .stamp_valid    (stamp_valid),
+    .stamp_found    (stamp_found),
+    .stamp_time     (stamp_time),
+    .table_owned    (table_owned),
+    .coef_read      (coef_read),
+    .coef_row       (coef_row),
+    .row_ready      (row_ready),
+    .row_taps       (row_taps),
+    .load_valid     (load_valid),
+    .load_addr      (load_addr),
+    .load_data      (load_data),
+    .load_commit    (load_commit),
+    .busy           (cal_busy),
+    .done           (cal_done),
+    .failed         (cal_failed),
+    .aborted        (cal_aborted),
+    .clamped        (clamped),
+    .missing        (missing),
+    .delays         (delays)
   );
 
   // BIST commands for the top's own macros

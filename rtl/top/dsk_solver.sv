@@ -4,16 +4,20 @@
 // channel has reported, an ADC with fewer than 32 found stamps fails the run.
 // Otherwise each ADC gets 64 * BASE + m(ref) - m(N), clamped to 14 bits, and
 // we read its coefficient row and load taps and D into its partition before
-// one load_commit to all four.
+// one load_commit to all four. An abort stops the sequencer, drops the run
+// and drains the reports still on their way before busy clears.
 module dsk_solver (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
 
   input  logic         cal_start,
+  input  logic         cal_abort,
+  input  logic         sequencer_idle,
   input  logic [1:0]   ref_adc,
   input  logic [7:0]   base_delay,
   output logic         seq_start,
+  output logic         seq_abort,
 
   input  logic [7:0]   stamp_valid,
   input  logic [7:0]   stamp_found,
@@ -33,6 +37,7 @@ module dsk_solver (
   output logic         busy,
   output logic         done,
   output logic         failed,
+  output logic         aborted,
   output logic [3:0]   clamped,
   output logic [3:0]   missing,
   output logic [55:0]  delays
@@ -45,15 +50,22 @@ module dsk_solver (
     COMPUTE,
     FETCH,
     LOAD,
-    COMMIT
+    COMMIT,
+    DRAIN
   } solver_state_t;
 
   solver_state_t state;
 
   logic start_accept;
+  logic abort_accept;
 
   assign start_accept = cal_start && !busy;
   assign seq_start    = start_accept;
+
+  // An abort in COMMIT is ignored like one while idle, because the
+  // load_commit goes out in the next cycle whatever we do.
+  assign abort_accept = cal_abort && busy && (state != COMMIT) && (state != DRAIN);
+  assign seq_abort    = abort_accept;
 
   // Report counters, one per channel
   logic [4:0] report_count [8];
@@ -131,12 +143,14 @@ module dsk_solver (
     end
   end
 
-  // Loaded delays, read back as DELAY0 to DELAY3
+  // Delays of the run, and the committed ones read back as DELAY0 to DELAY3
   logic [13:0] delay_q [4];
 
   for (genvar n = 0; n < 4; n++) begin : g_delay
     logic        delay_clk;
+    logic        commit_clk;
     logic [13:0] delay;
+    logic [13:0] committed;
 
     clock_gate u_delay_gate (
       .clk         (clk),
@@ -153,8 +167,23 @@ module dsk_solver (
       end
     end
 
+    clock_gate u_commit_gate (
+      .clk         (clk),
+      .enable      (state == COMMIT),
+      .test_enable (test_enable),
+      .gated_clk   (commit_clk)
+    );
+
+    always_ff @(posedge commit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        committed <= 14'd0;
+      end else begin
+        committed <= delay;
+      end
+    end
+
     assign delay_q[n]            = delay;
-    assign delays[14*n+13 -: 14] = delay;
+    assign delays[14*n+13 -: 14] = committed;
   end
 
   // Load words, taps of both channels then D
@@ -174,6 +203,27 @@ module dsk_solver (
     end
   end
 
+  // The last report of a cut window can reach us 9 cycles after the abort
+  // (sequencer, step_arm register, the partition's arm register, the last
+  // crossing and its six-step divider), so the drain counts 16 cycles
+  // before busy clears.
+  localparam logic [3:0] DRAIN_LAST = 4'd15;
+
+  logic [3:0] drain_count;
+  logic [3:0] clamp_next;
+  logic       row_pending;
+
+  // Row read in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_pending <= 1'b0;
+    end else if (coef_read) begin
+      row_pending <= 1'b1;
+    end else if (row_ready) begin
+      row_pending <= 1'b0;
+    end
+  end
+
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +233,10 @@ module dsk_solver (
       busy        <= 1'b0;
       done        <= 1'b0;
       failed      <= 1'b0;
+      aborted     <= 1'b0;
       clamped     <= 4'd0;
+      clamp_next  <= 4'd0;
+      drain_count <= 4'd0;
       missing     <= 4'd0;
       table_owned <= 1'b0;
       coef_read   <= 1'b0;
@@ -195,82 +248,104 @@ module dsk_solver (
       load_valid  <= 4'd0;
       load_commit <= 1'b0;
 
-      case (state)
-        IDLE: begin
-          if (start_accept) begin
-            state       <= COLLECT;
-            busy        <= 1'b1;
-            done        <= 1'b0;
-            failed      <= 1'b0;
-            clamped     <= 4'd0;
-            missing     <= 4'd0;
-            table_owned <= 1'b1;
+      if (abort_accept) begin
+        state       <= DRAIN;
+        drain_count <= 4'd0;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (start_accept) begin
+              state       <= COLLECT;
+              busy        <= 1'b1;
+              done        <= 1'b0;
+              failed      <= 1'b0;
+              aborted     <= 1'b0;
+              clamped     <= 4'd0;
+              missing     <= 4'd0;
+              table_owned <= 1'b1;
+            end
           end
-        end
 
-        COLLECT: begin
-          if (&channel_complete) begin
-            state <= CHECK;
+          COLLECT: begin
+            if (&channel_complete) begin
+              state <= CHECK;
+            end
           end
-        end
 
-        CHECK: begin
-          adc <= 2'd0;
-          for (int n = 0; n < 4; n++) begin
-            missing[n] <= !found_count[n][5];
-          end
-          if (!(found_count[0][5] && found_count[1][5] && found_count[2][5] && found_count[3][5])) begin
-            state       <= IDLE;
-            busy        <= 1'b0;
-            failed      <= 1'b1;
-            table_owned <= 1'b0;
-          end else begin
-            state <= COMPUTE;
-          end
-        end
-
-        COMPUTE: begin
-          clamped[adc] <= new_clamp;
-          coef_read    <= 1'b1;
-          coef_row     <= new_delay[5:0];
-          load_index   <= 5'd0;
-          state        <= FETCH;
-        end
-
-        FETCH: begin
-          if (row_ready) begin
-            state <= LOAD;
-          end
-        end
-
-        LOAD: begin
-          load_valid[adc] <= 1'b1;
-          load_index      <= load_index + 5'd1;
-          // The table is free once the last row's taps have been taken
-          if (adc == 2'd3 && load_index == 5'd15) begin
-            table_owned <= 1'b0;
-          end
-          if (load_index == 5'd17) begin
-            adc <= adc + 2'd1;
-            if (adc == 2'd3) begin
-              state <= COMMIT;
+          CHECK: begin
+            adc <= 2'd0;
+            for (int n = 0; n < 4; n++) begin
+              missing[n] <= !found_count[n][5];
+            end
+            if (!(found_count[0][5] && found_count[1][5] && found_count[2][5] && found_count[3][5])) begin
+              state       <= IDLE;
+              busy        <= 1'b0;
+              failed      <= 1'b1;
+              table_owned <= 1'b0;
             end else begin
               state <= COMPUTE;
             end
           end
-        end
 
-        COMMIT: begin
-          load_commit <= 1'b1;
-          busy        <= 1'b0;
-          done        <= 1'b1;
-          state       <= IDLE;
-        end
+          COMPUTE: begin
+            clamp_next[adc] <= new_clamp;
+            coef_read       <= 1'b1;
+            coef_row        <= new_delay[5:0];
+            load_index      <= 5'd0;
+            state           <= FETCH;
+          end
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+          FETCH: begin
+            if (row_ready) begin
+              state <= LOAD;
+            end
+          end
+
+          LOAD: begin
+            load_valid[adc] <= 1'b1;
+            load_index      <= load_index + 5'd1;
+            // The table is free once the last row's taps have been taken
+            if (adc == 2'd3 && load_index == 5'd15) begin
+              table_owned <= 1'b0;
+            end
+            if (load_index == 5'd17) begin
+              adc <= adc + 2'd1;
+              if (adc == 2'd3) begin
+                state <= COMMIT;
+              end else begin
+                state <= COMPUTE;
+              end
+            end
+          end
+
+          COMMIT: begin
+            load_commit <= 1'b1;
+            busy        <= 1'b0;
+            done        <= 1'b1;
+            clamped     <= clamp_next;
+            state       <= IDLE;
+          end
+
+          // Reports are ignored here. The table goes back to the ring once no
+          // row read is in flight.
+          DRAIN: begin
+            if (!row_pending) begin
+              table_owned <= 1'b0;
+            end
+            if (drain_count != DRAIN_LAST) begin
+              drain_count <= drain_count + 4'd1;
+            end else if (sequencer_idle) begin
+              state   <= IDLE;
+              busy    <= 1'b0;
+              aborted <= 1'b1;
+            end
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
     end
   end
 

@@ -25,6 +25,7 @@ module dsk_top_regs (
   input  logic [2:0]  coef_status,
 
   output logic        cal_start,
+  output logic        cal_abort,
   output logic        cap_arm,
   output logic        cap_freeze,
   output logic [1:0]  ref_adc,
@@ -37,6 +38,7 @@ module dsk_top_regs (
   input  logic        cal_busy,
   input  logic        cal_done,
   input  logic        cal_failed,
+  input  logic        cal_aborted,
   input  logic [3:0]  clamped,
   input  logic [3:0]  missing,
   input  logic        cap_armed,
@@ -102,11 +104,14 @@ module dsk_top_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cal_start  <= 1'b0;
+      cal_abort  <= 1'b0;
       cap_arm    <= 1'b0;
       cap_freeze <= 1'b0;
       ref_adc    <= 2'd0;
     end else begin
-      cal_start  <= config_write && (access_addr == ADDR_CAL_CTRL) && write_data[0];
+      // Abort wins over start when one write sets both bits
+      cal_start  <= config_write && (access_addr == ADDR_CAL_CTRL) && write_data[0] && !write_data[1];
+      cal_abort  <= config_write && (access_addr == ADDR_CAL_CTRL) && write_data[1];
       cap_arm    <= config_write && (access_addr == ADDR_CAP_CTRL) && write_data[0];
       cap_freeze <= config_write && (access_addr == ADDR_CAP_CTRL) && write_data[1];
       if (config_write && (access_addr == ADDR_REF_ADC)) begin
@@ -206,9 +211,9 @@ module dsk_top_regs (
   always_comb begin
     local_status = STATUS_DONE;
     case (access_addr)
-      ADDR_ID:            local_rdata = 16'hD5C0;
+      ADDR_ID:            local_rdata = 16'hD5C1;
       ADDR_CAL_CTRL:      local_rdata = 16'd0;
-      ADDR_STATUS:        local_rdata = {missing, clamped, 2'd0, cap_no_marker, cap_frozen, cap_armed, cal_failed, cal_done, cal_busy};
+      ADDR_STATUS:        local_rdata = {missing, clamped, 1'b0, cal_aborted, cap_no_marker, cap_frozen, cap_armed, cal_failed, cal_done, cal_busy};
       ADDR_REF_ADC:       local_rdata = {14'd0, ref_adc};
       ADDR_BASE_DELAY:    local_rdata = {8'd0, base_delay};
       ADDR_STEP_INTERVAL: local_rdata = step_interval;
