@@ -26,7 +26,7 @@ module dsk_adc_regs (
   localparam logic [7:0] ADDR_THRESH1 = 8'h03;
   localparam logic [7:0] ADDR_DELAY   = 8'h04;
 
-  localparam logic [15:0] PARTITION_ID = 16'hD5A0;
+  localparam logic [11:0] PARTITION_ID = 12'hD5A;
 
   localparam logic [2:0] STATUS_DONE        = 3'd0;
   localparam logic [2:0] STATUS_NO_REGISTER = 3'd3;
@@ -34,6 +34,15 @@ module dsk_adc_regs (
   logic register_write;
 
   assign register_write = reg_valid && reg_write;
+
+  // Low four bits of the ID
+  logic [3:0] revision;
+
+  revision_cells #(
+    .VALUE (4'h0)
+  ) u_revision (
+    .value (revision)
+  );
 
   // Thresholds
   logic threshold0_clk;
@@ -89,7 +98,7 @@ module dsk_adc_regs (
     reg_rdata  = 16'h0000;
     reg_status = STATUS_DONE;
     case (reg_addr)
-      ADDR_ID:      reg_rdata = PARTITION_ID;
+      ADDR_ID:      reg_rdata = {PARTITION_ID, revision};
       ADDR_STATUS:  reg_rdata = {14'd0, fifo_running, fifo_error_flag};
       ADDR_THRESH0: reg_rdata = {4'd0, threshold0};
       ADDR_THRESH1: reg_rdata = {4'd0, threshold1};

@@ -38,6 +38,9 @@ module angara_dsk (
   output logic [17:0] scan_out
 );
 
+  // Revision of the ID register and the TAP's IDCODE, which always match
+  localparam logic [3:0] REVISION = 4'h2;
+
   // Clocks seen by the top's own logic
   logic ring_clock;
   logic tap_clock;
@@ -393,7 +396,9 @@ module angara_dsk (
   logic [7:0]  cap_mark;
   logic [55:0] delays;
 
-  dsk_top_regs u_regs (
+  dsk_top_regs #(
+    .REVISION (REVISION)
+  ) u_regs (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .test_enable   (scan_en),
@@ -596,7 +601,9 @@ module angara_dsk (
     .fail          (bist_fail)
   );
 
-  dsk_tap u_tap (
+  dsk_tap #(
+    .REVISION (REVISION)
+  ) u_tap (
     .tck          (tap_clock),
     .trst_n       (trst_n),
     .tms          (tms),

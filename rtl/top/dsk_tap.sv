@@ -1,5 +1,7 @@
 // IEEE 1149.1 test access port for the memory BIST, without boundary scan
-module dsk_tap (
+module dsk_tap #(
+  parameter logic [3:0] REVISION = 4'h0
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -38,7 +40,17 @@ module dsk_tap (
   localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
-  localparam logic [31:0] IDCODE = 32'h0D5C0A01;
+  // IDCODE below its version field
+  localparam logic [27:0] IDCODE_PART = 28'hD5C0A01;
+
+  // IDCODE version
+  logic [3:0] revision;
+
+  revision_cells #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
 
   // State machine
   tap_state_t state;
@@ -120,7 +132,7 @@ module dsk_tap (
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE:       dr <= IDCODE;
+        IR_IDCODE:       dr <= {revision, IDCODE_PART};
         IR_MBIST_STATUS: dr <= {16'd0, seen_fail, 1'b0, seen_done && (seen_fail == 12'd0), seen_done, seen_busy};
         default:         dr <= 32'd0;
       endcase

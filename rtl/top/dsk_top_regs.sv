@@ -1,5 +1,7 @@
 // Top registers behind the hop-0 ring node
-module dsk_top_regs (
+module dsk_top_regs #(
+  parameter logic [3:0] REVISION = 4'h0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -201,6 +203,15 @@ module dsk_top_regs (
     end
   end
 
+  // Low four bits of the ID
+  logic [3:0] revision;
+
+  revision_cells #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
+
   // Reads and answers of the registers held here
   logic        local_access;
   logic [15:0] local_rdata;
@@ -211,7 +222,7 @@ module dsk_top_regs (
   always_comb begin
     local_status = STATUS_DONE;
     case (access_addr)
-      ADDR_ID:            local_rdata = 16'hD5C1;
+      ADDR_ID:            local_rdata = {12'hD5C, revision};
       ADDR_CAL_CTRL:      local_rdata = 16'd0;
       ADDR_STATUS:        local_rdata = {missing, clamped, 1'b0, cal_aborted, cap_no_marker, cap_frozen, cap_armed, cal_failed, cal_done, cal_busy};
       ADDR_REF_ADC:       local_rdata = {14'd0, ref_adc};
