@@ -96,6 +96,7 @@ set kit(capacitance_scale,typ) 1.0
 set kit(cell_gds) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set kit(layer_tech) $kit(platform)/sg13g2.lyt
 set kit(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kit(decap_cells) {sg13g2_decap_8 sg13g2_decap_4}
 set kit(antenna_cell) sg13g2_antennanp
 set kit(clock_buffer) sg13g2_buf_8
 

@@ -1,4 +1,4 @@
-# Routing stage: global route, antenna repair, fill, detailed route
+# Routing stage: global route, antenna repair, decaps, detailed route, fill
 
 source flow/lib/stage.tcl
 stage_open_modes 4_cts {estimate_parasitics -placement}
@@ -30,15 +30,30 @@ repair_antennas $kit(antenna_cell) -ratio_margin $block(antenna_margin)
 detailed_placement
 check_placement -verbose
 
-# Fill before detailed routing, plain fill only, because decap cells break
-# the kit's rule M1.b
-filler_placement $kit(fill_cells)
+# Decaps in the free sites
+# They go in ahead of the router, which must keep its wires clear of their
+# Metal1 (rule M1.b). filler_placement stops at a gap that its masters cannot
+# fill exactly, so the one-site fill closes each gap and comes out again at
+# once. Those sites take plain fill after routing.
+set narrow_fill [lindex $kit(fill_cells) end]
+filler_placement -prefix DECAP_ [concat $kit(decap_cells) $narrow_fill]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $narrow_fill && [string match DECAP_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_connect
+check_placement -verbose
+decap_report route
 
 # Detailed route
 detailed_route -output_drc [stage_report route_drc.rpt] -verbose 1
 set antennas [check_antennas -report_file [stage_report antenna.rpt]]
 puts "route: $antennas antenna violations"
+
+# Plain fill in the sites that are left
+filler_placement $kit(fill_cells)
+global_connect
 
 stage_save 5_route
 stage_write_spef 5_route
