@@ -93,6 +93,37 @@ set block(scan_out) scan_out
 set block(sync_first_stage) [list {*.meta} {*.meta$*} {*.meta\[*\]*} {*.meta\\\[*\\\]*}]
 set block(lockup_latch) sg13g2_dllrq_1
 
+# Spare cells
+# Two columns in the corridor, a quarter of its width in from each side,
+# clusters at most 90 um apart and alternating between the columns, so each
+# column holds one every 180 um. One cluster stands in the input strip at each
+# partition's height, one at the mouth of each channel between partitions for
+# the cells that the placer puts there, and one in the gap between the macro
+# pairs for the port buffers at the east edge, 180 um beyond the corridor's
+# east column.
+set block(spare_regions) {corridor channels strip gap}
+set block(spare_grid) {90 300 0.25}
+set block(spare_shift) 40.0
+set block(spare_cluster_width) 24.0
+set block(spare_cells) {
+  inv sg13g2_inv_2 2
+  nand2 sg13g2_nand2_2 2
+  nor2 sg13g2_nor2_2 2
+  and2 sg13g2_and2_2 1
+  or2 sg13g2_or2_2 1
+  xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_2 1
+  a21oi sg13g2_a21oi_2 1
+  o21ai sg13g2_o21ai_1 1
+  buf sg13g2_buf_4 1
+  flop sg13g2_sdfrbp_2 1
+}
+set block(spare_ties) {tie sg13g2_tielo 4}
+set block(spare_tie_fanout) 8
+set block(spare_flop) sg13g2_sdfrbp_2
+set block(spare_clock) core_clk
+set block(spare_clock_pin) CLK
+
 # Clock tree
 # The partitions' clock pins are sinks with the latency that their views give,
 # so the top's own registers are balanced to the partitions' registers.

@@ -51,6 +51,34 @@ set block(scan_out) scan_out
 set block(sync_first_stage) [list {*.meta} {*.meta$*} {*.meta\[*\]*} {*.meta\\\[*\\\]*}]
 set block(lockup_latch) sg13g2_dllrq_1
 
+# Spare cells
+# A staggered grid over the core, rows at most 150 um apart and clusters at
+# most 300 um apart in a row, alternate rows offset by half, gives every cell
+# a cluster within 150 um. Grid points under the delay-line macros or their
+# keep-outs find no free place within the shift and are left out.
+set block(spare_regions) {core}
+set block(spare_grid) {150 300 0}
+set block(spare_shift) 40.0
+set block(spare_cluster_width) 24.0
+set block(spare_cells) {
+  inv sg13g2_inv_2 2
+  nand2 sg13g2_nand2_2 2
+  nor2 sg13g2_nor2_2 2
+  and2 sg13g2_and2_2 1
+  or2 sg13g2_or2_2 1
+  xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_2 1
+  a21oi sg13g2_a21oi_2 1
+  o21ai sg13g2_o21ai_1 1
+  buf sg13g2_buf_4 1
+  flop sg13g2_sdfrbp_2 1
+}
+set block(spare_ties) {tie sg13g2_tielo 4}
+set block(spare_tie_fanout) 8
+set block(spare_flop) sg13g2_sdfrbp_2
+set block(spare_clock) core_clk
+set block(spare_clock_pin) CLK
+
 # Abstract for the top
 # The top works from the routed partition and its extracted parasitics.
 set block(abstract_stage) 6_final

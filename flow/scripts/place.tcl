@@ -1,4 +1,4 @@
-# Placement stage: global placement, scan stitching, repair, legalization
+# Placement stage: global placement, scan stitching, spare cells, repair, legalization
 
 source flow/lib/stage.tcl
 stage_open 2_pdn
@@ -11,6 +11,7 @@ if {[info exists block(branch_buffer)]} {
 global_placement -timing_driven -density $block(density)
 
 source flow/scripts/scan_stitch.tcl
+source flow/scripts/spare_cells.tcl
 global_connect
 
 # Repair and legalization
