@@ -17,6 +17,23 @@ set target(channel) 40.0
 set target(corridor) 190.0
 set target(strip) 370.0
 
+# Spare cells
+# A cluster in the input strip lacks the two cells wider than the strip's
+# nine-site rows.
+set target(spare_reach) 150.0
+set target(spare_clusters,dsk_adc) 23
+set target(spare_clusters,angara_dsk) 43
+set target(spare_content) {
+  sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_and2_2 1 sg13g2_or2_2 1
+  sg13g2_xor2_1 1 sg13g2_mux2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1
+  sg13g2_sdfrbp_2 1 sg13g2_tielo 4
+}
+set target(spare_strip_leaves_out) {sg13g2_mux2_2 sg13g2_sdfrbp_2}
+set target(spare_flop) sg13g2_sdfrbp_2
+set target(spare_tie) sg13g2_tielo
+set target(spare_tie_fanout) 8
+set target(spare_clock) core_clk
+
 set misses {}
 proc miss {text} {
   global misses
@@ -662,7 +679,7 @@ if {$chains != $block(scan_chains)} {
 set flops 0
 set outside 0
 foreach inst $cells {
-  if {[scan_is_flop [[$inst getMaster] getName]]} {
+  if {[scan_is_flop [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![dict exists $in_chain [$inst getName]]} {
       incr outside
@@ -683,6 +700,291 @@ foreach inst $cells {
 if {$plain} {
   miss "$plain flops without scan"
 }
+
+# Spare clusters
+# Spares are named spare_<cluster>_<function>_<index>. The cluster's outline
+# is the box around its cells, and reach is measured from each logic cell's
+# centre to the nearest outline.
+set spare_clusters [dict create]
+set spare_misnamed 0
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_(c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster function]} {
+    incr spare_misnamed
+    puts "  spare $name is not named spare_<cluster>_<function>_<index>"
+    continue
+  }
+  dict lappend spare_clusters $cluster $inst
+}
+if {$spare_misnamed} {
+  miss "$spare_misnamed spare cells misnamed"
+}
+set spare_count [dict size $spare_clusters]
+set level_name [$block_db getName]
+if {![info exists target(spare_clusters,$level_name)]} {
+  miss "no spare cluster target for $level_name"
+} elseif {$spare_count != $target(spare_clusters,$level_name)} {
+  miss "$spare_count spare clusters, expected $target(spare_clusters,$level_name)"
+} else {
+  pass "$spare_count spare clusters"
+}
+
+proc cluster_box {insts} {
+  set box [[lindex $insts 0] getBBox]
+  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lassign $outline x0 y0 x1 y1
+    set outline [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  return $outline
+}
+
+# Content, placement status and the strip
+# At the top a cluster west of the partition column stands in the input
+# strip, and the strip holds one beside each partition.
+set strip_east [expr {$is_top ? [[[lindex $parts 0 1] getBBox] xMin] : [$core xMin]}]
+set outlines {}
+set wrong_content 0
+set loose 0
+set strip_clusters {}
+set spare_area 0.0
+set spare_cells 0
+foreach cluster [lsort [dict keys $spare_clusters]] {
+  set insts [dict get $spare_clusters $cluster]
+  set outline [cluster_box $insts]
+  lappend outlines $outline
+  set expected [dict create {*}$target(spare_content)]
+  if {[lindex $outline 2] <= $strip_east} {
+    lappend strip_clusters [list $cluster $outline]
+    foreach master $target(spare_strip_leaves_out) {
+      dict unset expected $master
+    }
+  }
+  set found [dict create]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    dict incr found [$master getName]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr spare_cells
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      incr loose
+      if {$loose <= 5} {
+        puts "  spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+    }
+  }
+  set differences {}
+  foreach master [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+    set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$want != $have} {
+      lappend differences "$have $master for $want"
+    }
+  }
+  if {[llength $differences]} {
+    incr wrong_content
+    puts "  spare cluster $cluster holds [join $differences {, }]"
+  }
+}
+if {$wrong_content} {
+  miss "$wrong_content spare clusters with the wrong content"
+} elseif {$spare_count} {
+  pass "every spare cluster holds its cells, [llength $strip_clusters] in the input strip without\
+    [join $target(spare_strip_leaves_out) { and }]"
+}
+if {$loose} {
+  miss "$loose spare cells not fixed"
+} elseif {$spare_count} {
+  pass "every spare cell fixed"
+}
+note [format "%d spare cells, %.0f um2 in %d clusters" $spare_cells $spare_area $spare_count]
+if {$is_top} {
+  foreach entry $parts {
+    lassign $entry part_name part_inst
+    set part_box [$part_inst getBBox]
+    set beside 0
+    foreach strip $strip_clusters {
+      lassign [lindex $strip 1] x0 y0 x1 y1
+      if {$y0 >= [$part_box yMin] && $y1 <= [$part_box yMax]} {
+        incr beside
+      }
+    }
+    if {$beside != 1} {
+      miss "$beside spare clusters in the input strip beside $part_name, expected 1"
+    }
+  }
+}
+
+# Reach from every logic cell, fill, decap and diodes apart
+set logic_area 0.0
+set worst -1
+set worst_cell ""
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach outline $outlines {
+    lassign $outline x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq ""} {
+    break
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [format "%s at %.2f %.2f um" [$inst getName] [um $x] [um $y]]
+  }
+}
+if {$logic_area > 0} {
+  note [format "spare cells take %.2f%% of the %.0f um2 of logic cells" \
+    [expr {100 * $spare_area / $logic_area}] $logic_area]
+}
+if {![llength $outlines]} {
+  miss "no spare clusters, so no cell has one within $target(spare_reach) um"
+} elseif {[um $worst] > $target(spare_reach)} {
+  miss [format "largest distance to a spare cluster %.2f um, limit %.0f, from %s" \
+    [um $worst] $target(spare_reach) $worst_cell]
+} else {
+  pass [format "largest distance to a spare cluster %.2f um, from %s" [um $worst] $worst_cell]
+}
+
+# Spare connections
+# Every input of a spare is tied low by a tie cell of its own cluster, no
+# tie drives more than the fanout limit, outputs stay open and the flop is in
+# no chain. Its clock pin is on the ungated core clock: the port's net, or at
+# a routed level a net reached from it through buffers and inverters only.
+set clock_nets [dict create]
+set clock_port [$block_db findBTerm $target(spare_clock)]
+if {$clock_port ne "NULL" && [$clock_port getNet] ne "NULL"} {
+  set front [list [$clock_port getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[[$iterm getMTerm] getName] ne "A"
+          || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+        continue
+      }
+      foreach out [$cell getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend front [$out getNet]
+        }
+      }
+    }
+  }
+}
+set untied 0
+set overloaded 0
+set driving 0
+set chained 0
+set off_clock 0
+set spare_flops 0
+foreach cluster [lsort [dict keys $spare_clusters]] {
+  foreach inst [dict get $spare_clusters $cluster] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $target(spare_flop)} {
+      incr spare_flops
+      if {[dict exists $in_chain $name]} {
+        incr chained
+        puts "  spare flop $name is in a scan chain"
+      }
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL" || ![dict exists $clock_nets [$clock getName]]} {
+        incr off_clock
+        puts "  spare flop $name is clocked by [expr {$clock eq "NULL" ? "nothing" : [$clock getName]}]"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$master eq $target(spare_flop) && $pin eq "CLK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} {
+          continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$master eq $target(spare_tie)} {
+          if {$loads > $target(spare_tie_fanout)} {
+            incr overloaded
+            puts "  spare tie $name drives $loads pins"
+          }
+        } elseif {$loads > 0} {
+          incr driving
+          puts "  spare $name/$pin drives [$net getName]"
+        }
+        continue
+      }
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {[$other isOutputSignal] && [[$driver getMaster] getName] eq $target(spare_tie)
+              && [string match "spare_${cluster}_*" [$driver getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        incr untied
+        if {$untied <= 5} {
+          puts "  spare $name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie of $cluster"
+        }
+      }
+    }
+  }
+}
+if {$untied} {
+  miss "$untied spare inputs not tied low in their cluster"
+} elseif {$spare_count} {
+  pass "every spare input tied low in its cluster"
+}
+if {$overloaded} {
+  miss "$overloaded spare ties above $target(spare_tie_fanout) loads"
+} elseif {$spare_count} {
+  pass "no spare tie above $target(spare_tie_fanout) loads"
+}
+if {$driving} {
+  miss "$driving spare outputs drive a net"
+} elseif {$spare_count} {
+  pass "spare outputs open"
+}
+if {$chained} {
+  miss "$chained spare flops in a scan chain"
+} elseif {$spare_flops} {
+  pass "$spare_flops spare flops in no scan chain, data and scan inputs low"
+}
+if {$off_clock} {
+  miss "$off_clock spare flops off the $target(spare_clock) tree"
+} elseif {$spare_flops} {
+  pass "$spare_flops spare flops on $target(spare_clock), [dict size $clock_nets] nets of its ungated tree"
+}
+note "dont_touch is not held in a DEF, so the spare report checks it on the final database"
 
 if {[llength $misses]} {
   puts "floorplan check: [llength $misses] misses"
