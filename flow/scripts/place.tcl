@@ -1,4 +1,4 @@
-# Placement stage: global placement, scan stitching, spare cells, repair, legalization
+# Placement stage: global placement, scan stitching, spare and revision cells, repair, legalization
 
 source flow/lib/stage.tcl
 stage_open 2_pdn
@@ -12,6 +12,7 @@ global_placement -timing_driven -density $block(density)
 
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/spare_cells.tcl
+source flow/scripts/revision_place.tcl
 global_connect
 
 # Repair and legalization
