@@ -34,6 +34,13 @@ set target(spare_tie) sg13g2_tielo
 set target(spare_tie_fanout) 8
 set target(spare_clock) core_clk
 
+# Revision cells: sets of four tie pairs, one set in a partition and two at
+# the top (the ID register and the TAP's IDCODE)
+set target(revision_sets,dsk_adc) 1
+set target(revision_sets,angara_dsk) 2
+set target(revision_bits) 4
+set target(revision_distance) 10.0
+
 set misses {}
 proc miss {text} {
   global misses
@@ -985,6 +992,132 @@ if {$off_clock} {
   pass "$spare_flops spare flops on $target(spare_clock), [dict size $clock_nets] nets of its ungated tree"
 }
 note "dont_touch is not held in a DEF, so the spare report checks it on the final database"
+
+# Revision pairs
+# The tie-high and tie-low cells of a bit abut in one row, fixed, and the
+# pair stands within the stated distance of the first register that the
+# driving cell's net reaches through combinational cells.
+proc first_register {net} {
+  set front [list $net]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] in {Q Q_N}} {
+          return $inst
+        }
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend front [$out getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set pairs [dict create]
+set sets [dict create]
+foreach inst $cells {
+  if {[regexp {^((.*u_revision)\..*)\.u_tie(hi|lo)$} [$inst getName] -> bit set kind]
+      && [[$inst getMaster] getName] eq "sg13g2_tie$kind"} {
+    dict lappend pairs $bit $inst
+    dict set sets $set [expr {[dict exists $sets $set] ? [dict get $sets $set] + 1 : 1}]
+  }
+}
+set set_count [dict size $sets]
+if {![info exists target(revision_sets,$level_name)]} {
+  miss "no revision target for $level_name"
+} elseif {$set_count != $target(revision_sets,$level_name)} {
+  miss "$set_count sets of revision cells, expected $target(revision_sets,$level_name)"
+} else {
+  pass "$set_count sets of revision cells: [join [lsort [dict keys $sets]] {, }]"
+}
+dict for {set count} $sets {
+  if {$count != 2 * $target(revision_bits)} {
+    miss "$set holds $count revision cells, expected [expr {2 * $target(revision_bits)}]"
+  }
+}
+set apart 0
+set far 0
+set revision_worst 0
+foreach bit [lsort -dictionary [dict keys $pairs]] {
+  set pair [dict get $pairs $bit]
+  if {[llength $pair] != 2} {
+    incr apart
+    puts "  revision bit $bit has [llength $pair] tie cells"
+    continue
+  }
+  lassign $pair first second
+  set box1 [$first getBBox]
+  set box2 [$second getBBox]
+  if {[$box1 yMin] != [$box2 yMin] || [$first getOrient] ne [$second getOrient]
+      || ([$box1 xMax] != [$box2 xMin] && [$box2 xMax] != [$box1 xMin])} {
+    incr apart
+    puts [format "  revision bit %s: %s at %.2f %.2f and %s at %.2f %.2f um do not abut in one row" $bit \
+      [[$first getMaster] getName] [um [$box1 xMin]] [um [$box1 yMin]] \
+      [[$second getMaster] getName] [um [$box2 xMin]] [um [$box2 yMin]]]
+  }
+  foreach inst $pair {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      incr apart
+      puts "  revision cell [$inst getName] is not fixed"
+    }
+  }
+  set drivers {}
+  foreach inst $pair {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend drivers $net
+      }
+    }
+  }
+  if {[llength $drivers] != 1} {
+    incr far
+    puts "  revision bit $bit has [llength $drivers] driving cells, expected 1"
+    continue
+  }
+  set register [first_register [lindex $drivers 0]]
+  if {$register eq ""} {
+    incr far
+    puts "  revision bit $bit reaches no register"
+    continue
+  }
+  set x0 [expr {min([$box1 xMin], [$box2 xMin])}]
+  set x1 [expr {max([$box1 xMax], [$box2 xMax])}]
+  set y0 [expr {min([$box1 yMin], [$box2 yMin])}]
+  set y1 [expr {max([$box1 yMax], [$box2 yMax])}]
+  set rbox [$register getBBox]
+  set distance [um [expr {max([$rbox xMin] - $x1, 0, $x0 - [$rbox xMax]) + max([$rbox yMin] - $y1, 0, $y0 - [$rbox yMax])}]]
+  set revision_worst [expr {max($revision_worst, $distance)}]
+  if {$distance > $target(revision_distance)} {
+    incr far
+    puts [format "  revision bit %s is %.2f um from its register %s" $bit $distance [$register getName]]
+  }
+}
+if {$apart} {
+  miss "$apart revision faults in pairs that must abut in one row, fixed"
+} elseif {[dict size $pairs]} {
+  pass "[dict size $pairs] revision pairs abut in one row, fixed"
+}
+if {$far} {
+  miss "$far revision bits not within $target(revision_distance) um of their first register"
+} elseif {[dict size $pairs]} {
+  pass [format "every revision pair within %.2f um of its first register, limit %.0f" $revision_worst \
+    $target(revision_distance)]
+}
 
 if {[llength $misses]} {
   puts "floorplan check: [llength $misses] misses"
