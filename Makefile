@@ -176,8 +176,24 @@ check-floorplan: build/dsk_adc/3_place.odb
 	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The floorplan check must reject a south macro that faces away from the core
-check-floorplan-case:
+# Floorplan check of a placed level with each case file of a folder applied
+# in turn: $(call floorplan_cases,LEVEL,FOLDER,INPUTS). Each case must fail
+# the check with every line that its "# expect:" comments give.
+floorplan_cases = mkdir -p build/checks/floorplan_cases && for case in $(2)/*.tcl; do \
+  log=build/checks/floorplan_cases/$(1)_$$(basename $$case .tcl).log; \
+  FLOW_BLOCK=$(1) CHECK_SETTINGS=flow/$(1)/setup.tcl $(3) CHECK_CASE=$$case \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+  test $$? -eq 1 || { cat $$log; echo "case $$case did not fail the check"; exit 1; }; \
+  sed -n 's/^. expect: //p' $$case | while read -r line; do \
+    grep -qF "$$line" $$log || { echo "case $$case: no line '$$line' in $$log"; exit 1; }; \
+  done || exit 1; \
+  echo "$$case failed as expected"; \
+done
+
+# The floorplan check must reject a south macro that faces away from the
+# core, and fail every spare and revision rule on the placed partition with
+# one thing broken
+check-floorplan-case: build/dsk_adc/3_place.odb
 	@mkdir -p build/dsk_adc
 	FLOW_BLOCK=dsk_adc CHECK_SETTINGS=flow/dsk_adc/setup.tcl \
 	  CHECK_FLOORPLAN=tests/cases/floorplan_south_macro_r0.def \
@@ -186,11 +202,14 @@ check-floorplan-case:
 	  > build/dsk_adc/check_case.log 2>&1; \
 	  test $$? -eq 1 && grep -q "MISS south macro line_south in R0" build/dsk_adc/check_case.log \
 	  || { cat build/dsk_adc/check_case.log; exit 1; }
+	@$(call floorplan_cases,dsk_adc,tests/cases/floorplan_spare,\
+	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def)
 
 # The floorplan check must reject a top macro whose pins face east, away from
-# the corridor. The check reads the partition's LEF, so the partition views
+# the corridor, a missing strip cluster and a missing revision set on the
+# placed top. The check reads the partition's LEF, so the partition views
 # must have been built.
-top-check-case:
+top-check-case: build/angara_dsk/3_place.odb
 	@mkdir -p build/checks
 	FLOW_BLOCK=angara_dsk CHECK_SETTINGS=flow/angara_dsk/setup.tcl \
 	  CHECK_PLACED=tests/cases/floorplan_top_macro_east.def \
@@ -198,6 +217,7 @@ top-check-case:
 	  > build/checks/floorplan_top_case.log 2>&1; \
 	  test $$? -eq 1 && grep -qF 'MISS macro u_coef_table.g_macro\[1\].u_sram.u_macro signal pins face east' \
 	  build/checks/floorplan_top_case.log || { cat build/checks/floorplan_top_case.log; exit 1; }
+	@$(call floorplan_cases,angara_dsk,tests/cases/floorplan_spare_top,CHECK_PLACED=build/angara_dsk/3_place.def)
 
 # Placed partition netlist against the RTL
 equiv: build/dsk_adc/3_place.odb

@@ -3,7 +3,8 @@
 #
 # Run in OpenROAD with CHECK_SETTINGS (the level's setup.tcl) and CHECK_PLACED
 # (DEF after placement) set, and for a partition CHECK_FLOORPLAN (DEF after
-# the floorplan) too.
+# the floorplan) too. CHECK_CASE names a Tcl file that breaks the placed
+# design for a bad-input case.
 
 set target(utilization) 0.53
 set target(utilization_tolerance) 0.01
@@ -138,6 +139,15 @@ if {[catch {read_def $::env(CHECK_PLACED)} message]} {
   exit 1
 }
 set block_db [ord::get_db_block]
+
+# A bad-input case edits the placed design here
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  if {[catch {source $::env(CHECK_CASE)} message]} {
+    puts "MISS case $::env(CHECK_CASE) does not apply: $message"
+    exit 1
+  }
+  note "case $::env(CHECK_CASE) applied"
+}
 set die [$block_db getDieArea]
 set core [$block_db getCoreArea]
 set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -989,7 +999,7 @@ if {$chained} {
 if {$off_clock} {
   miss "$off_clock spare flops off the $target(spare_clock) tree"
 } elseif {$spare_flops} {
-  pass "$spare_flops spare flops on $target(spare_clock), [dict size $clock_nets] nets of its ungated tree"
+  pass "$spare_flops spare flops on the ungated $target(spare_clock) tree, [dict size $clock_nets] nets from its port"
 }
 note "dont_touch is not held in a DEF, so the spare report checks it on the final database"
 
@@ -1108,7 +1118,7 @@ foreach bit [lsort -dictionary [dict keys $pairs]] {
   }
 }
 if {$apart} {
-  miss "$apart revision faults in pairs that must abut in one row, fixed"
+  miss "$apart revision pair faults, cells apart, in two rows or not fixed"
 } elseif {[dict size $pairs]} {
   pass "[dict size $pairs] revision pairs abut in one row, fixed"
 }
