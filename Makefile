@@ -2,7 +2,7 @@
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case picture \
+.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case spare-report-case picture \
   top-place top-check top-check-case top-picture dsk_adc angara_dsk signoff clean
 
 include tools/tools.mk
@@ -218,6 +218,15 @@ top-check-case: build/angara_dsk/3_place.odb
 	  test $$? -eq 1 && grep -qF 'MISS macro u_coef_table.g_macro\[1\].u_sram.u_macro signal pins face east' \
 	  build/checks/floorplan_top_case.log || { cat build/checks/floorplan_top_case.log; exit 1; }
 	@$(call floorplan_cases,angara_dsk,tests/cases/floorplan_spare_top,CHECK_PLACED=build/angara_dsk/3_place.def)
+
+# The spare report must fail on a final database where a spare gate and a
+# revision cell have lost dont_touch and a spare flop has gained it
+spare-report-case: build/dsk_adc/6_final.odb
+	@mkdir -p build/checks
+	@$(call expect_fail,SPARE_REPORT=build/checks/spare_report_case.rpt SPARE_CASE=tests/cases/spare_report/dont_touch_cleared.tcl \
+	  FLOW_BLOCK=dsk_adc FLOW_BUILD=build/dsk_adc FLOW_SDC=$(dsk_adc_SDC) FLOW_THREADS=$(THREADS) \
+	  $(PNR_TOOL) -exit scripts/spare_report.tcl,build/checks/spare_report_case.log,FAIL spare_report: 3 faults)
+	@echo "the spare report failed as expected"
 
 # Placed partition netlist against the RTL
 equiv: build/dsk_adc/3_place.odb

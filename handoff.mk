@@ -22,7 +22,8 @@ handoff-files: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(HANDOFF)/an
 
 # EM and IR at 1.25 times peak power, trunk widths, BIST on the final
 # netlists, insertion at each corner and the instance counts
-handoff-reports: check-ir-em check-trunks mbist-final handoff-insertion $(HANDOFF)/reports/instances.rpt
+handoff-reports: check-ir-em check-trunks mbist-final handoff-insertion $(HANDOFF)/reports/instances.rpt \
+  $(HANDOFF)/reports/spares_dsk_adc.rpt $(HANDOFF)/reports/spares_angara_dsk.rpt
 
 handoff-reads: handoff-read-abstract handoff-read-arcs handoff-read-spef handoff-read-gds handoff-sdc
 
@@ -161,6 +162,13 @@ $(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
 	      END { for (kind in count) printf "%s %s %d\n", level, kind, count[kind] }' $$def | sort; \
 	  done; } > $@
 	@cat $@
+
+# Spare and revision cells of each level, from its final database
+$(HANDOFF)/reports/spares_dsk_adc.rpt: build/dsk_adc/6_final.odb scripts/spare_report.tcl
+	SPARE_REPORT=$@ $(call pnr_run_in,dsk_adc,build/dsk_adc,scripts/spare_report.tcl,build/dsk_adc/spare_report.log)
+
+$(HANDOFF)/reports/spares_angara_dsk.rpt: $(TOP_BUILD)/6_final.odb scripts/spare_report.tcl
+	SPARE_REPORT=$@ $(call pnr_run_in,angara_dsk,$(TOP_BUILD),scripts/spare_report.tcl,$(TOP_BUILD)/spare_report.log)
 
 # Constraints of each mode, resolved on the routed top so that they read
 # without the sign-off procs
