@@ -999,7 +999,9 @@ if {$chained} {
 if {$off_clock} {
   miss "$off_clock spare flops off the $target(spare_clock) tree"
 } elseif {$spare_flops} {
-  pass "$spare_flops spare flops on the ungated $target(spare_clock) tree, [dict size $clock_nets] nets from its port"
+  set tree_nets [dict size $clock_nets]
+  pass "$spare_flops spare flops on the ungated $target(spare_clock) tree, $tree_nets\
+    [expr {$tree_nets == 1 ? "net" : "nets"}] from its port"
 }
 note "dont_touch is not held in a DEF, so the spare report checks it on the final database"
 

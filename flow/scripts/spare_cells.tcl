@@ -391,35 +391,13 @@ foreach anchor $anchors {
   }
 }
 
-# Figures and reach
-# Reach is measured from each logic cell's centre to the nearest edge of a
-# cluster, as the floorplan check does.
+# Figures
 set logic_area 0.0
-set worst 0
-set worst_cell ""
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set logic_area [expr {$logic_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach site $taken {
-    lassign $site x0 y0 x1 y1
-    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  if {$nearest ne "" && $nearest > $worst} {
-    set worst $nearest
-    set worst_cell [$inst getName]
+  if {![$master isBlock] && ![string match spare_* [$inst getName]]} {
+    set logic_area [expr {$logic_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
   }
 }
 puts [format "spare: %d clusters, %d cells, %.0f um2, %.2f%% of the %.0f um2 of other cells" \
   $clusters $spare_cells $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area]
-puts [format "spare: largest distance from a cell to its nearest cluster %.1f um, at %s" \
-  [spare_um $worst] $worst_cell]
