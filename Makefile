@@ -2,7 +2,7 @@
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case picture \
+.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case spare-report-case picture \
   top-place top-check top-check-case top-picture dsk_adc angara_dsk signoff clean
 
 include tools/tools.mk
@@ -75,7 +75,7 @@ $(call stage_key,$(1),floorplan,build/$(1)/synth.v $(call sdc_files,$(1)) \
 $(call stage_key,$(1),pdn,build/$(1)/1_floorplan.odb $(call flow_lib,$(1)) flow/scripts/pdn.tcl)
 $(call stage_key,$(1),place,build/$(1)/2_pdn.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macro_branches.tcl \
-  flow/scripts/checks.tcl)
+  flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/checks.tcl)
 
 build/$(1)/synth.v: build/$(1)/synth.key
 	$$(call synth_run,$(1),$($(1)_SDC),$$@,$(call libs_slow,$(1)),$($(1)_RTL))
@@ -163,8 +163,24 @@ check-floorplan: build/dsk_adc/3_place.odb
 	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The floorplan check must reject a south macro that faces away from the core
-check-floorplan-case:
+# Floorplan check of a placed level with each case file of a folder applied
+# in turn: $(call floorplan_cases,LEVEL,FOLDER,INPUTS). Each case must fail
+# the check with every line that its "# expect:" comments give.
+floorplan_cases = mkdir -p build/checks/floorplan_cases && for case in $(2)/*.tcl; do \
+  log=build/checks/floorplan_cases/$(1)_$$(basename $$case .tcl).log; \
+  FLOW_BLOCK=$(1) CHECK_SETTINGS=flow/$(1)/setup.tcl $(3) CHECK_CASE=$$case \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+  test $$? -eq 1 || { cat $$log; echo "case $$case did not fail the check"; exit 1; }; \
+  sed -n 's/^. expect: //p' $$case | while read -r line; do \
+    grep -qF "$$line" $$log || { echo "case $$case: no line '$$line' in $$log"; exit 1; }; \
+  done || exit 1; \
+  echo "$$case failed as expected"; \
+done
+
+# The floorplan check must reject a south macro that faces away from the
+# core, and fail every spare and revision rule on the placed partition with
+# one thing broken
+check-floorplan-case: build/dsk_adc/3_place.odb
 	@mkdir -p build/dsk_adc
 	FLOW_BLOCK=dsk_adc CHECK_SETTINGS=flow/dsk_adc/setup.tcl \
 	  CHECK_FLOORPLAN=tests/cases/floorplan_south_macro_r0.def \
@@ -173,11 +189,14 @@ check-floorplan-case:
 	  > build/dsk_adc/check_case.log 2>&1; \
 	  test $$? -eq 1 && grep -q "MISS south macro line_south in R0" build/dsk_adc/check_case.log \
 	  || { cat build/dsk_adc/check_case.log; exit 1; }
+	@$(call floorplan_cases,dsk_adc,tests/cases/floorplan_spare,\
+	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def)
 
 # The floorplan check must reject a top macro whose pins face east, away from
-# the corridor. The check reads the partition's LEF, so the partition views
+# the corridor, a missing strip cluster and a missing revision set on the
+# placed top. The check reads the partition's LEF, so the partition views
 # must have been built.
-top-check-case:
+top-check-case: build/angara_dsk/3_place.odb
 	@mkdir -p build/checks
 	FLOW_BLOCK=angara_dsk CHECK_SETTINGS=flow/angara_dsk/setup.tcl \
 	  CHECK_PLACED=tests/cases/floorplan_top_macro_east.def \
@@ -185,6 +204,16 @@ top-check-case:
 	  > build/checks/floorplan_top_case.log 2>&1; \
 	  test $$? -eq 1 && grep -qF 'MISS macro u_coef_table.g_macro\[1\].u_sram.u_macro signal pins face east' \
 	  build/checks/floorplan_top_case.log || { cat build/checks/floorplan_top_case.log; exit 1; }
+	@$(call floorplan_cases,angara_dsk,tests/cases/floorplan_spare_top,CHECK_PLACED=build/angara_dsk/3_place.def)
+
+# The spare report must fail on a final database where a spare gate and a
+# revision cell have lost dont_touch and a spare flop has gained it
+spare-report-case: build/dsk_adc/6_final.odb
+	@mkdir -p build/checks
+	@$(call expect_fail,SPARE_REPORT=build/checks/spare_report_case.rpt SPARE_CASE=tests/cases/spare_report/dont_touch_cleared.tcl \
+	  FLOW_BLOCK=dsk_adc FLOW_BUILD=build/dsk_adc FLOW_SDC=$(dsk_adc_SDC) FLOW_THREADS=$(THREADS) \
+	  $(PNR_TOOL) -exit scripts/spare_report.tcl,build/checks/spare_report_case.log,FAIL spare_report: 3 faults)
+	@echo "the spare report failed as expected"
 
 # Placed partition netlist against the RTL
 equiv: build/dsk_adc/3_place.odb
