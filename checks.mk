@@ -90,7 +90,7 @@ own-checks: check-floorplan scan-shift reset-x own-checks-top
 own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion check-trunks \
   check-ir-em check-link mbist-final
 
-own-check-cases: check-floorplan-case top-check-case scan-shift-case reset-x-case check-phys-cases \
+own-check-cases: check-floorplan-case top-check-case spare-report-case scan-shift-case reset-x-case check-phys-cases \
   mbist-final-case handoff-read-cases handoff-sdc-case
 
 # Flat timing of both levels in every mode, slow and fast
