@@ -28,9 +28,10 @@ module angara_dsk_tb;
   localparam int PART_THRESH0      = 'h02;
   localparam int PART_DELAY        = 'h04;
 
-  localparam int TOP_ID_VALUE  = 'hD5C0;
+  // Identity, release 2.0
+  localparam int TOP_ID_VALUE  = 'hD5C2;
   localparam int PART_ID_VALUE = 'hD5A0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0D5C0A01;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2D5C0A01;
 
   // Ring status codes
   localparam int RING_DONE     = 0;
@@ -2255,9 +2256,9 @@ module angara_dsk_tb;
       "missed":     return 350.0;
       "ringreset":  return 600.0;
       "latency":    return 450.0;
-      "resets":     return 80.0;
+      "resets":     return 1200.0;
       "mbist":      return 300.0;
-      "testmode":   return 400.0;
+      "testmode":   return 1700.0;
       "shortreset": return 600.0;
       default:      return 10.0;
     endcase
@@ -2312,14 +2313,16 @@ module angara_dsk_tb;
       "missed":     test_missed();
       "ringreset":  test_ringreset();
       "latency":    test_latency();
-      "resets":     test_resets();
+      "resets":     begin test_resets(); start_abort_run(2); end
       "mbist":      test_mbist();
-      "testmode":   test_testmode();
+      "testmode":   begin test_testmode(); start_abort_run(1); end
       "shortreset": test_shortreset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
     finish_bench();
   end
+
+`include "abort_tests.svh"
 
 endmodule

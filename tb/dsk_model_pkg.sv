@@ -198,4 +198,51 @@ package dsk_model_pkg;
     return CAPTURE_WORDS - 1 - post_words;
   endfunction
 
+  // Solver timing and the calibration abort, in cycles from r, the cycle in
+  // which the last of the 128 reports is on the partition pins
+  localparam int SOLVER_COMPUTE  = 3;
+  localparam int SOLVER_ADC_SPAN = 22;
+  localparam int SOLVER_LOAD     = 7;
+  localparam int LOAD_WORDS      = 18;
+  localparam int SOLVER_COMMIT   = 92;
+  localparam int DRAIN_MIN       = 16;
+  localparam int ABORT_FIRE_LAST = 1;
+
+  // Cycle in which load_commit is high
+  function automatic int commit_cycle(int last_report);
+    return last_report + SOLVER_COMMIT;
+  endfunction
+
+  // An abort in the commit cycle or later is ignored
+  function automatic bit abort_counts(int last_report, int abort_cycle);
+    return abort_cycle < commit_cycle(last_report) - 1;
+  endfunction
+
+  // Last cycle of the drain; the pulse that rose last runs to its full width
+  function automatic int drain_end(int abort_cycle, int last_rise, int width);
+    int fire_low;
+    fire_low = last_rise + width;
+    return (fire_low > abort_cycle + DRAIN_MIN) ? fire_low : abort_cycle + DRAIN_MIN;
+  endfunction
+
+  // Solver state in a cycle, for messages
+  function automatic string solver_state(int last_report, int cycle);
+    int step;
+    int adc;
+    step = cycle - last_report;
+    if (step <= 1)
+      return "collect";
+    if (step == 2)
+      return "check";
+    if (step >= SOLVER_COMMIT - 1)
+      return (step == SOLVER_COMMIT - 1) ? "commit" : "after commit";
+    adc  = (step - SOLVER_COMPUTE) / SOLVER_ADC_SPAN;
+    step = (step - SOLVER_COMPUTE) % SOLVER_ADC_SPAN;
+    if (step == 0)
+      return $sformatf("compute ADC %0d", adc);
+    if (step <= 3)
+      return $sformatf("fetch ADC %0d cycle %0d", adc, step);
+    return $sformatf("load ADC %0d cycle %0d", adc, step - 4);
+  endfunction
+
 endpackage
