@@ -14,7 +14,7 @@
   "bench": {
     "top": "angara_dsk_tb",
     "files": ["rtl/top/*.sv", "tb/dsk_model_pkg.sv", "tb/angara_dsk_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "timescale": "1ns/1ps",
     "instance": "dut.u_adc0",
     "plusargs": ["+test=workload", "+test=skews", "+test=clamp", "+test=phase", "+test=linkstop", "+test=missed", "+test=ringreset", "+test=latency", "+test=resets", "+test=mbist", "+test=testmode", "+test=shortreset"]
