@@ -626,6 +626,8 @@
       finish_abort(what, target);
       if (ledger_fires != firing + 1 && !(extra && ledger_fires == firing + 2))
         fail($sformatf("%s: %0d firings", what, ledger_fires));
+      if (extra)
+        $display("%s, one cycle before a rise: %0d firings", what, ledger_fires);
     end
   endtask
 

@@ -2138,6 +2138,101 @@ module angara_dsk_tb;
              outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
+  // Core resets shorter than a core cycle under a COEF_DATA write of the
+  // top. The table keeps its words over a core reset and COEF_ADDR returns
+  // to 0, so each point shows where the write went: into word 0 after the
+  // reset (answered done, COEF_ADDR then 1), nowhere (status 2), or into its
+  // own word before the reset. A later reset can only find the write
+  // further on, so the three outcomes must come in that order over the
+  // points, and a write that reaches the core before the reset must never
+  // run again into word 0 after it.
+  task automatic test_reset_under_write();
+    typedef enum int {WRITE_AFTER, WRITE_LOST, WRITE_LANDED} write_fate_e;
+    int          address;
+    int          value;
+    int          old_value;
+    int          status;
+    int          echo;
+    int          next_address;
+    int          word0;
+    int          word;
+    int          outcomes [3];
+    write_fate_e fate;
+    write_fate_e furthest;
+    address   = (5 << 3) + 6;
+    outcomes  = '{0, 0, 0};
+    furthest  = WRITE_AFTER;
+    reg_write(TOP_HOP, REG_COEF_ADDR, 0);
+    reg_write(TOP_HOP, REG_COEF_DATA, 'h0A5);
+    reg_write(TOP_HOP, REG_COEF_ADDR, address);
+    reg_write(TOP_HOP, REG_COEF_DATA, 'h0C3);
+    old_value = 'h0C3;
+    for (int delay = 0; delay < 40; delay++) begin
+      value = 'h600 + delay;
+      reg_write(TOP_HOP, REG_COEF_ADDR, address);
+      @(negedge ring_clk);
+      fork
+        begin
+          ring_access(1'b1, TOP_HOP, REG_COEF_DATA, value, status, echo);
+        end
+        begin
+          repeat (delay) @(posedge core_clk);
+          #(core_period * 0.6);
+          core_rst_n = 1'b0;
+          for (int adc = 0; adc < ADCS; adc++)
+            lane_state[adc] = LANE_OFF;
+          forget_core_registers();
+          #(core_period * 0.3);
+          core_rst_n = 1'b1;
+          lanes_restart(1'b1);
+        end
+      join
+      reg_read(TOP_HOP, REG_COEF_ADDR, next_address);
+      reg_write(TOP_HOP, REG_COEF_ADDR, 0);
+      reg_read(TOP_HOP, REG_COEF_DATA, word0);
+      reg_write(TOP_HOP, REG_COEF_ADDR, address);
+      reg_read(TOP_HOP, REG_COEF_DATA, word);
+      next_address &= 'h01FF;
+      word0 &= 'hFFF;
+      word  &= 'hFFF;
+
+      if (status == RING_DONE && next_address == 1 && word0 == value && word == old_value) begin
+        fate = WRITE_AFTER;
+      end else if (status == RING_RESET && next_address == 0 && word0 == 'h0A5 && word == old_value) begin
+        fate = WRITE_LOST;
+      end else if ((status == RING_DONE || status == RING_RESET) && next_address == 0 && word0 == 'h0A5 &&
+                   word == value) begin
+        fate = WRITE_LANDED;
+      end else begin
+        fail($sformatf("test mode: reset %0d cycles into a COEF_DATA write, status %0d, COEF_ADDR %0d, word 0 0x%03h, word %0d 0x%03h (written 0x%03h, before 0x%03h)",
+                       delay, status, next_address, word0, address, word, value, old_value));
+        fate = furthest;
+      end
+      if (fate < furthest)
+        fail($sformatf("test mode: reset %0d cycles into a COEF_DATA write leaves it %s, an earlier reset already %s",
+                       delay, fate.name(), furthest.name()));
+      else
+        furthest = fate;
+      outcomes[fate]++;
+      if (word == value)
+        old_value = value;
+
+      if (word0 != 'h0A5) begin
+        reg_write(TOP_HOP, REG_COEF_ADDR, 0);
+        reg_write(TOP_HOP, REG_COEF_DATA, 'h0A5);
+      end
+      wait_lanes(300, "test mode: after a reset under a write");
+    end
+    $display("test mode: resets under a COEF_DATA write: %0d ran after the reset, %0d were lost, %0d landed before it",
+             outcomes[WRITE_AFTER], outcomes[WRITE_LOST], outcomes[WRITE_LANDED]);
+    if (outcomes[WRITE_AFTER] == 0 || outcomes[WRITE_LANDED] == 0)
+      fail("bench: the resets under a COEF_DATA write never both preceded and followed its landing");
+
+    // Both rows now differ from the bench's copy
+    table_known[0]            = 1'b0;
+    table_known[address >> 3] = 1'b0;
+  endtask
+
   // Test mode with scan_en low: every domain on core_clk and the reset
   // synchronizers bypassed, so core_rst_n acts directly everywhere
   task automatic test_testmode();
@@ -2185,6 +2280,7 @@ module angara_dsk_tb;
 
     test_thresh_write();
     test_reset_under_read();
+    test_reset_under_write();
   endtask
 
   // Core reset of one cycle at each core cycle of a COEF_DATA write in flight
