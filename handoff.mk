@@ -146,7 +146,7 @@ handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(c
 	  grep -q '^PASS' $(HANDOFF_READS)/insertion_$$corner.log || exit 1; \
 	done
 
-# Placed instances of each level by kind, fillers apart
+# Placed instances of each level by kind, fillers, decaps and spares apart
 $(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	@{ echo "# placed instances by level, from the final DEFs"; \
@@ -155,6 +155,8 @@ $(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
 	    awk -v level=$$level '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
 	      inside && /^ *- / { kind = "cells"; \
 	        if ($$3 ~ /^sg13g2_fill_/) kind = "fillers"; \
+	        else if ($$3 ~ /^sg13g2_decap_/) kind = "decaps"; \
+	        else if ($$2 ~ /^spare_/) kind = "spare cells"; \
 	        else if ($$3 ~ /^sg13g2_antennanp/) kind = "antenna diodes"; \
 	        else if ($$3 ~ /^RM_IHPSG13_/) kind = "SRAM macros"; \
 	        else if ($$3 == "dsk_adc") kind = "partitions"; \
@@ -165,10 +167,10 @@ $(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
 
 # Spare and revision cells of each level, from its final database
 $(HANDOFF)/reports/spares_dsk_adc.rpt: build/dsk_adc/6_final.odb scripts/spare_report.tcl
-	SPARE_REPORT=$@ $(call pnr_run_in,dsk_adc,build/dsk_adc,scripts/spare_report.tcl,build/dsk_adc/spare_report.log)
+	SPARE_REPORT=$@ $(call pnr_run,dsk_adc,scripts/spare_report.tcl,build/dsk_adc/spare_report.log)
 
 $(HANDOFF)/reports/spares_angara_dsk.rpt: $(TOP_BUILD)/6_final.odb scripts/spare_report.tcl
-	SPARE_REPORT=$@ $(call pnr_run_in,angara_dsk,$(TOP_BUILD),scripts/spare_report.tcl,$(TOP_BUILD)/spare_report.log)
+	SPARE_REPORT=$@ $(call pnr_run,angara_dsk,scripts/spare_report.tcl,$(TOP_BUILD)/spare_report.log)
 
 # Constraints of each mode, resolved on the routed top so that they read
 # without the sign-off procs

@@ -259,8 +259,9 @@ Release 1.1: calibration abort as an ECO
 
 The release 1.1 section of the specification and of the interface document
 was reviewed in the same way, with aborts worked through every phase of the
-sequencer and every state of the solver. The 1.1 bench is the 1.0 bench with
-eco/tb.patch applied, whose cases eco/README.rst lists.
+sequencer and every state of the solver. The 1.1 bench was the 1.0 bench
+with a patch (commit 58f25fb), and its cases now stand in the bench itself
+(tb/abort_tests.svh).
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +336,77 @@ eco/tb.patch applied, whose cases eco/README.rst lists.
        most two new registers, within a level of the tree's usual depth).
      - ECO sign-off ``electrical`` (fanout) and ``clocks``.
 
+Release 2.0: a base for metal-only changes
+------------------------------------------
+
+The release 2.0 section of the specification (spare cells, revision cells,
+decap and the macro supply) was reviewed against the requirements, the
+sign-off command's notes and the kit's cell LEF and Liberty, with the spares
+and revision cells worked through ordinary operation and a later metal-only
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - ``sg13g2_decap_4`` has Metal1 from its rails to mid-height, where
+       plain fill has rails only. Placed with the fill after routing, decaps
+       land within 0.18 um of the router's pin-access patches and jogs, or on
+       them: Metal1 spacing errors and supply shorts, which IHP's deck does
+       not waive.
+     - high
+     - Decaps fill the free sites after the last repair that moves or adds
+       cells and before detailed routing; plain fill goes in after routing,
+       and an ECO round refills with plain fill only.
+     - Sign-off ``routing`` and ``drc`` on both 2.0 layouts; decap counts in
+       runs/release20.rst.
+   * - N2
+     - On a square grid of pitch p a cell in the middle of a square is p from
+       each cluster, so a 150 um grid gives 150 um, not 100 um; the input
+       strip, over 1 mm from the corridor, had no cluster.
+     - medium
+     - Reach stated as 150 um and measured as the largest distance from any
+       logic cell to its nearest cluster; a staggered grid, two corridor
+       columns at about 180 um, one cluster in the input strip at each
+       partition's height.
+     - Floorplan check at both levels (largest distance, cluster count and
+       content), with bad inputs that remove a cluster.
+   * - N3
+     - A top revision bit feeds the ID read path (north) and the TAP's
+       IDCODE (south), about 2 mm apart in the plan; one pair cannot sit next
+       to both.
+     - medium
+     - Two sets of four pairs at the top, one at each register, always set
+       alike.
+     - Bench reads of ID 0xD5C2, IDCODE 0x2D5C0A01 and partition ID 0xD5A0;
+       floorplan check of pair adjacency (a split pair and a removed set as
+       bad inputs); sign-off ``equiv`` and ``rtl`` on the final netlists.
+   * - N4
+     - Clock leaves are built to the fanout limit of 8, so a spare flop
+       joined to the nearest leaf in metal makes it 9 and fails
+       ``electrical``, and splicing the cluster's buffer under the leaf
+       delays its sinks by about 0.19 ns.
+     - medium
+     - Spare flops are sinks of the ungated ``core_clk`` tree from the start,
+       balanced with the others, held in reset with data and scan inputs
+       low.
+     - Sign-off ``clocks`` and ``electrical``; insertion and trunk checks;
+       floorplan check that every spare flop is on ``core_clk`` and in no
+       chain.
+   * - N5
+     - The kit has no ``xor2_2`` or ``o21ai_2``, and with the drive-1 cells
+       and four tie cells for the tied inputs a cluster is about 254 um2, not
+       230.
+     - low
+     - ``xor2_1`` and ``o21ai_1``; tie cells counted; shares restated.
+     - Cell counts by master in the hand-off's spare-cell report.
+
 The review also checked the following and found them sound:
 
 * the D = 0 bypass, and that D = 1 to 255 never read the address being
@@ -351,3 +423,8 @@ The review also checked the following and found them sound:
 * for the revised outline: its arithmetic, 99 east pins against 523 Metal5
   tracks in each lane band, the 3.0 ns output budget across the strip, a
   shorter clock trunk, and the TopMetal1 trunk arithmetic
+* for release 2.0: decap leakage and its exclusion from the size targets,
+  dont_touch on spare gates with the flop left free, tie fanout within 8, a
+  spare flop known after reset, a revision bit changed in Metal1, Metal2 and
+  Via1 alone, IDCODE bit 0 still 1, spares out of the 18 chains, static IR
+  unaffected, and 1.0 and 1.1 still building from their commits
