@@ -71,6 +71,9 @@ set block(supply_trunk_pairs) 3
 set block(supply_trunk_width) 18.6
 set block(supply_trunk_spacing) 2.4
 set block(supply_trunk_overhang) 6.0
+# Each macro supply pin joins a trunk through a stack two cuts wide, so the
+# column's current stays in the trunks instead of running along the pins
+set block(macro_via_columns) 2
 
 # Placement
 set block(density) 0.60

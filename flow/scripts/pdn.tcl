@@ -76,11 +76,19 @@ if {[info exists block(strip_strap_width)]} {
 # Upright macros get Metal5 straps across their Metal4 pins. Turned macros
 # have those pins lying east-west under the TopMetal1 trunks, which reach
 # them through via stacks, so Metal5 over them keeps only the stacks' pads.
+# The IR solver joins all shapes of a macro's supply pin at one node, so a
+# turned macro stands beside the trunks like a north-south bar. Through
+# stacks as wide as a trunk the column's current crossed the pins into that
+# bar and back out near the taps, so each stack is held to a few cut columns.
 foreach master $block(macros) {
   define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE \
     -grid_over_boundary
   if {[info exists block(macro_orientation)] && $block(macro_orientation) in {R90 R270}} {
-    add_pdn_connect -grid $master -layers {Metal4 TopMetal1}
+    set macro_vias {}
+    if {[info exists block(macro_via_columns)]} {
+      set macro_vias [list -max_columns $block(macro_via_columns)]
+    }
+    add_pdn_connect -grid $master -layers {Metal4 TopMetal1} {*}$macro_vias
   } else {
     add_pdn_stripe -grid $master -layer Metal5 -width $block(macro_strap_width) \
       -pitch $block(macro_strap_pitch) -offset $block(macro_strap_offset)
