@@ -173,6 +173,10 @@ check-phys-cases:
 	  --def tests/cases/ir_em/uncovered_strap.def --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  --supply 1.2 --drop-limit 0.6 --report build/checks/case_ir_cover.tsv \
 	  --handoff build/checks/case_ir_cover.rpt,build/checks/case_ir_cover.log,stripe segment on Metal5 .* is not covered by the analysis)
+	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/macro_pin_over_limit \
+	  --def tests/cases/ir_em/macro_pin.def --lef $(TECH_LEF) --lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+	  --supply 1.2 --drop-limit 0.6 --report build/checks/case_ir_macro.tsv,build/checks/case_ir_macro.log,\
+	  VDD pin VDD! of u_sram (RM_IHPSG13_2P_256x16_c2_bm_bist) on Metal4 at (18.36$(comma) 40.00) carries 3.75 mA)
 	@$(call expect_fail,python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) --lef build/dsk_adc/dsk_adc.lef \

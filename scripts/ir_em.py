@@ -20,6 +20,10 @@ TOLERANCE_UM = 0.002
 VIA_REACH_UM = 1.5
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PIN_KINDS = {"cell pin", "macro pin", "block pin"}
+# Cell pins and this level's own pins are left unjudged. Macro and partition
+# supply pins are judged like our straps, because the solver can send the
+# grid's current along them.
+UNJUDGED = {"cell pin", "block pin"}
 
 
 class CannotRun(Exception):
@@ -414,7 +418,8 @@ class Def:
             for layer, *values in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (\S+) (\S+) \) \( (\S+) (\S+) \)", port):
                 x1, y1, x2, y2 = map(self.um, values)
                 box = placed_box(place.group(3), (x1, y1, x2, y2), (0.0, 0.0), origin)
-                self.pins.append((net.group(1), layer, box, min(box[2] - box[0], box[3] - box[1]), "block pin", ""))
+                self.pins.append((net.group(1), layer, box, min(box[2] - box[0], box[3] - box[1]), "block pin",
+                                  "", "", words[1]))
 
     def _cell_pins(self):
         for net, pairs in self.connections.items():
@@ -432,7 +437,8 @@ class Def:
                     for layer, *box in macro["pins"].get(pin, []):
                         placed = placed_box(orient, box, macro["size"], origin)
                         self.pins.append((net, layer, placed, min(placed[2] - placed[0], placed[3] - placed[1]),
-                                          "cell pin" if macro["class"] == "CORE" else "macro pin", master))
+                                          "cell pin" if macro["class"] == "CORE" else "macro pin", master,
+                                          name.replace("\\", ""), pin))
 
 
 # Spatial lookup
@@ -523,7 +529,7 @@ def check(options):
     failures = []
     summary = []
     table = [["net", "kind", "layer", "x1_um", "y1_um", "x2_um", "y2_um", "width_um", "cuts",
-              "current_ma", "limit_ma", "ratio", "worst_x_um", "worst_y_um"]]
+              "current_ma", "limit_ma", "ratio", "worst_x_um", "worst_y_um", "instance", "pin"]]
     share = LIFETIME_DERATE * EM_SHARE
 
     # Supply shapes, tagged with where they come from
@@ -533,10 +539,10 @@ def check(options):
         grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind, "source": "segment",
                      "master": "", "current": None, "rows": 0, "touched": False})
         shapes.add((net, layer), box, grid[-1])
-    for net, layer, box, width, kind, master in layout.pins:
+    for net, layer, box, width, kind, master, instance, pin in layout.pins:
         grid.append({"net": net, "layer": layer, "box": box, "width": width, "kind": kind,
                      "source": "own pin" if kind == "block pin" else kind, "master": master,
-                     "current": None, "rows": 0, "touched": False})
+                     "instance": instance, "pin": pin, "current": None, "rows": 0, "touched": False})
         shapes.add((net, layer), box, grid[-1])
     # The solver splits a wide via stack into nodes along its cut rows, and
     # the metal between two nodes of one layer is the vias' own enclosure.
@@ -682,8 +688,6 @@ def check(options):
                 via["at"] = (via["x"], via["y"])
 
         # Limits, layer by layer
-        # Cell, macro and block pins are listed with their figures but not
-        # judged, since they are not part of our grid.
         worst_by_layer = {}
         for item in [shape for shape in grid if shape["net"] == net] + [via for via in placed_vias if via["net"] == net]:
             if item["current"] is None:
@@ -691,7 +695,7 @@ def check(options):
             layer = item["layer"]
             is_via = "cuts" in item
             kind = "via" if is_via else item["kind"]
-            judged = kind not in PIN_KINDS
+            judged = kind not in UNJUDGED
             if layer not in lef.limit:
                 raise CannotRun(f"layer {layer} has no DCCURRENTDENSITY AVERAGE in the technology LEF"
                                 + (f" ({lef.unparsed_limit[layer]})" if layer in lef.unparsed_limit else ""))
@@ -706,7 +710,8 @@ def check(options):
             table.append([net, kind if judged else f"{kind} (not judged)", layer,
                           *(f"{value:.3f}" for value in box), width, cuts,
                           f"{item['current']:.6g}", f"{limit:.6g}", f"{ratio:.4g}",
-                          *(f"{value:.3f}" for value in item["at"])])
+                          *(f"{value:.3f}" for value in item["at"]),
+                          *(("", "") if is_via else (item.get("instance", ""), item.get("pin", "")))])
             records.append({"net": net, "kind": kind, "layer": layer, "judged": judged,
                             "name": item["name"] if is_via else item["master"],
                             "current": item["current"], "limit": limit, "ratio": ratio, "at": item["at"],
@@ -718,12 +723,16 @@ def check(options):
                 worst_by_layer[key] = (ratio, item, limit, count)
             else:
                 worst_by_layer[key] = (*worst_by_layer[key][:3], count)
-            if judged and ratio > 1:
+            if judged and ratio > 1 and kind == "macro pin":
+                failures.append(f"{net} pin {item['pin']} of {item['instance']} ({item['master']}) on {layer} at "
+                                f"({item['at'][0]:.2f}, {item['at'][1]:.2f}) carries {item['current']:.4g} mA, "
+                                f"over its {limit:.4g} mA")
+            elif judged and ratio > 1:
                 failures.append(f"{net} {kind} on {layer} at ({item['at'][0]:.2f}, {item['at'][1]:.2f}) carries "
                                 f"{item['current']:.4g} mA{' a cut' if is_via else ''}, over its {limit:.4g} mA")
         for (kind, layer), (ratio, item, limit, count) in sorted(worst_by_layer.items(),
                                                                   key=lambda entry: (lef.order.index(entry[0][1]), entry[0][0])):
-            note = ", not judged" if kind in PIN_KINDS else ""
+            note = ", not judged" if kind in UNJUDGED else ""
             summary.append(f"{net:4} {kind:10} {layer:10} {count:6d} covered, worst {item['current']:.4g} of {limit:.4g} mA"
                            f"{' a cut' if kind == 'via' else ''} ({ratio:.3f}) at ({item['at'][0]:.2f}, {item['at'][1]:.2f}){note}")
 
@@ -768,6 +777,7 @@ def check(options):
         kit_pins = sum(1 for item in grid if item["net"] == net and item["source"] in PIN_KINDS)
         summary.append(f"{net:4} coverage   {kit_pins} pin shapes of cells, macros and partitions not counted")
 
+    macro_pins = macro_pin_table(grid, lef, share, summary)
     taps = tap_currents(options, ir_folder, failures, summary) if options.taps else []
 
     report = Path(options.report)
@@ -778,9 +788,41 @@ def check(options):
         handoff = Path(options.handoff)
         handoff.parent.mkdir(parents=True, exist_ok=True)
         handoff.write_text(handoff_text(options, lef, files, rails, records, coverage, placement, terminals,
-                                        failures, taps))
+                                        failures, taps, macro_pins))
         summary.append(f"hand-off report in {handoff}")
     return failures, summary
+
+
+# Macro supply pins
+# One entry for each pin of each macro or partition on each layer, with its
+# busiest shape. Its shapes are judged one by one above.
+def macro_pin_table(grid, lef, share, summary):
+    entries = {}
+    for item in grid:
+        if item["source"] != "macro pin":
+            continue
+        key = (item["net"], item["instance"], item["pin"], item["layer"])
+        entry = entries.setdefault(key, {"net": item["net"], "instance": item["instance"], "pin": item["pin"],
+                                         "master": item["master"], "layer": item["layer"], "shapes": 0,
+                                         "with_current": 0, "worst": None})
+        entry["shapes"] += 1
+        if item["current"] is None:
+            continue
+        entry["with_current"] += 1
+        limit = lef.limit[item["layer"]] * item["width"] * share
+        ratio = item["current"] / limit
+        if entry["worst"] is None or ratio > entry["worst"]["ratio"]:
+            entry["worst"] = {"current": item["current"], "width": item["width"], "limit": limit, "ratio": ratio,
+                              "at": item["at"]}
+    table = sorted(entries.values(), key=lambda entry: (entry["net"], entry["instance"], entry["pin"],
+                                                        lef.order.index(entry["layer"])))
+    for entry in table:
+        worst = entry["worst"]
+        figures = (f"worst {worst['current']:.4g} of {worst['limit']:.4g} mA ({worst['ratio']:.3f}) at "
+                   f"({worst['at'][0]:.2f}, {worst['at'][1]:.2f})" if worst else "no current rows")
+        summary.append(f"{entry['net']:4} macro pin  {entry['instance']} {entry['pin']} {entry['layer']}: "
+                       f"{entry['with_current']} of {entry['shapes']} shapes with current, {figures}")
+    return table
 
 
 def tap_currents(options, ir_folder, failures, summary):
@@ -884,7 +926,7 @@ def worst_records(records, key):
     return worst, counts
 
 
-def handoff_text(options, lef, files, rails, records, coverage, placement, terminals, failures, taps):
+def handoff_text(options, lef, files, rails, records, coverage, placement, terminals, failures, taps, macro_pins):
     share = LIFETIME_DERATE * EM_SHARE
     level = options.level or Path(options.def_path).stem
     order = lef.order.index
@@ -928,7 +970,7 @@ def handoff_text(options, lef, files, rails, records, coverage, placement, termi
               f"{tap['current'] * 1e3:.2f}", f"{tap['current'] * options.scale * 1e3:.2f}",
               f"{100 * tap['current'] / tap['total']:.1f}%"] for tap in taps])]
 
-    own = [record for record in records if record["judged"] and record["kind"] != "via"]
+    own = [record for record in records if record["judged"] and record["kind"] not in ("via", "macro pin")]
     worst, counts = worst_records(own, lambda record: (order(record["layer"]), record["layer"], record["kind"]))
     text += [heading("Electromigration", "-"),
              paragraph(f"Currents are at {options.scale:g} times the workload's power. A ratio of 1 is the "
@@ -964,21 +1006,34 @@ def handoff_text(options, lef, files, rails, records, coverage, placement, termi
           f"{record['at'][0]:.2f}", f"{record['at'][1]:.2f}", record["net"]]
          for group, record in sorted(worst.items())])]
 
+    text += [heading("Supply pins of macros and partitions", "~"),
+             paragraph("Every supply pin of every macro and partition, judged shape by shape against the "
+                       "allowance of its layer and width like our own straps. Each row gives the pin's busiest "
+                       "shape. The solver joins all shapes of an instance's supply pin at one node of its own, "
+                       "so a pin that the grid joins at places of different voltage carries the grid's current "
+                       "along the instance, on top of the instance's own.")]
+    text += [rst_table(
+        ["net", "instance", "pin", "layer", "shapes", "with current", "worst (mA)", "width (um)",
+         "allowed (mA)", "of allowance", "of LEF", "x (um)", "y (um)"],
+        [[entry["net"], f"``{entry['instance']}``", entry["pin"], entry["layer"], entry["shapes"],
+          entry["with_current"]]
+         + ([f"{entry['worst']['current']:.4g}", f"{entry['worst']['width']:.3f}",
+             f"{entry['worst']['limit']:.4g}", f"{entry['worst']['ratio']:.3f}",
+             f"{entry['worst']['ratio'] * share:.3f}", f"{entry['worst']['at'][0]:.2f}",
+             f"{entry['worst']['at'][1]:.2f}"] if entry["worst"] else ["none"] + [""] * 6)
+         for entry in macro_pins])]
+
     pins = [record for record in records if not record["judged"]]
-    worst, counts = worst_records(pins, lambda record: (order(record["layer"]), record["layer"], record["kind"],
-                                                         record["name"] if record["kind"] == "macro pin" else ""))
-    text += [heading("Pins of cells, macros and partitions", "~"),
-             paragraph("These shapes belong to the kit or to a partition. They are listed against the same "
-                       "allowance but not judged here, and a partition's own grid is judged in its own "
-                       "report. The solver draws an instance's current at a few nodes on its pin shapes, so "
-                       "the current along a macro pin is that of the model and not spread along the macro's "
-                       "own grid.")]
+    worst, counts = worst_records(pins, lambda record: (order(record["layer"]), record["layer"], record["kind"]))
+    text += [heading("Pins of cells", "~"),
+             paragraph("Cell pins belong to the kit. They are listed against the same allowance but not "
+                       "judged here.")]
     text += [rst_table(
         ["layer", "pin of", "with current", "worst (mA)", "width (um)", "of allowance", "of LEF", "x (um)",
          "y (um)", "net"],
-        [[record["layer"], record["name"] if record["kind"] == "macro pin" else record["kind"],
-          counts[group], f"{record['current']:.4g}", f"{record['width']:.3f}", f"{record['ratio']:.3f}",
-          f"{record['ratio'] * share:.3f}", f"{record['at'][0]:.2f}", f"{record['at'][1]:.2f}", record["net"]]
+        [[record["layer"], record["kind"], counts[group], f"{record['current']:.4g}", f"{record['width']:.3f}",
+          f"{record['ratio']:.3f}", f"{record['ratio'] * share:.3f}", f"{record['at'][0]:.2f}",
+          f"{record['at'][1]:.2f}", record["net"]]
          for group, record in sorted(worst.items())])]
 
     text += [heading("Coverage", "-"),
