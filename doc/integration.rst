@@ -10,13 +10,15 @@ north and south edges. The ports and registers are specified in Angara-DSK
 interface, and the sizes and budgets behind the numbers below are derived in
 Angara-DSK specification.
 
-Two releases exist. Release 1.1 adds a calibration abort to the top's
-registers (Angara-DSK interface, section Release 1.1: calibration abort) as
-an ECO on the routed 1.0 top, and is the one handed off. Its pins, outline,
-supply taps and partitions are those of 1.0, so a chip floorplan made for
-1.0 takes 1.1 unchanged. The figures below come from the hand-off of
-release 1.0 unless they say 1.1. runs/release.rst records both releases'
-clean runs, and each figure names the report it is taken from.
+Three releases exist, and 2.0 is the one handed off. Release 1.1 added a
+calibration abort to the top's registers as an ECO on the routed 1.0 top.
+Release 2.0 is a new base (every mask) with 1.1's function built from the
+RTL, spare cells and decap at both levels, revision cells behind the ID
+registers, and the macros' supply joined so that the column's current no
+longer runs along their pins. Its pins, outline, supply taps, ports and
+clocks are those of 1.0 and 1.1, so a chip floorplan made for either takes
+2.0 unchanged. The figures below come from the clean run of release 2.0
+(runs/release.rst) unless they name another release.
 
 Releases
 --------
@@ -25,18 +27,20 @@ Releases
    :header-rows: 1
 
    * - release
-     - layout
-     - hand-off
-   * - 1.1 (handed off)
-     - ``build/angara_dsk_eco1``: the 1.0 top with the ECO of
-       runs/eco1.rst
-     - ``make handoff`` (``RELEASE=1.1`` is the default), into
-       ``build/handoff``
+     - commit
+     - how it is rebuilt
+   * - 2.0 (handed off)
+     - this tree (runs/release.rst names the commit)
+     - ``make signoff``, hand-off in ``build/handoff``
+   * - 1.1
+     - 58f25fb183bcba140e06eb8933a27422c60edd3c
+     - check out that commit, then ``make signoff`` (1.0 levels, the ECO,
+       its sign-off and the 1.1 hand-off)
    * - 1.0
-     - ``build/angara_dsk``, rebuilt by ``make`` from the frozen RTL
-     - ``make handoff RELEASE=1.0``, into ``build/handoff-1.0``
+     - e860fe6dfeb3f8e03faba0912cb3060a87bfea8b
+     - check out that commit, then ``make signoff``
 
-What 1.1 changes for the chip:
+What 2.0 changes for the chip:
 
 .. list-table::
    :header-rows: 1
@@ -46,29 +50,66 @@ What 1.1 changes for the chip:
    * - pins, outline, LEF, supply taps
      - none
    * - registers
-     - CAL_CTRL bit 1 aborts a calibration, STATUS bit 6 reads aborted, ID
-       reads 0xD5C1, and DELAY0 to DELAY3 and the clamp bits change only when
-       a calibration commits
-   * - timing model
-     - rebuilt; port arcs within a few picoseconds of 1.0's, since no port
-       path changed
+     - as 1.1 (CAL_CTRL bit 1 aborts, STATUS bit 6 reads aborted, DELAY0 to
+       DELAY3 and the clamp bits change only at commit), with ID 0xD5C2, TAP
+       IDCODE 0x2D5C0A01 and partition ID 0xD5A0 (Angara-DSK interface,
+       section Releases)
    * - netlist, parasitics, GDS
-     - 499 cells added and 64 removed in the corridor beside the solver, no
-       1.0 cell moved, scan chains 16 and 17 longer (570 and 575 flops)
-   * - SDC
-     - the same constraints; the reference registers are chosen again on the
-       1.1 top
+     - rebuilt from the RTL; spare clusters, revision cells and decaps in
+       both levels, fill only in the gaps that no decap fits
+   * - timing model and SDC
+     - rebuilt on the 2.0 top, the same constraints
+   * - power and supply
+     - the same workload power within a fraction of a milliwatt, a little
+       more leakage from spares and decaps, and a higher static drop inside
+       the block (still within its share, section Power, IR drop and
+       electromigration)
    * - firmware
-     - an abort returns the block to idle with the delays in use kept;
-       STATUS reads busy until the drain ends (at least 16 cycles, and until
-       a ``step_fire`` pulse in progress has ended)
+     - as 1.1; the revision in ID[3:0] and IDCODE[31:28] reads 2
+
+Spare cells and revision cells
+------------------------------
+
+Both levels hold clusters of spare cells, so that a logic fix after masks
+can be made in metal alone. The partition has 23 clusters on a staggered
+grid over its core, the top 43 (two columns in the corridor, one cluster
+beside each partition in the input strip, one at the mouth of each channel
+and one in the gap between the macro pairs). Every logic cell lies within
+150 um of a cluster. A cluster holds 2 ``inv_2``, 2 ``nand2_2``, 2
+``nor2_2`` and one each of ``and2_2``, ``or2_2``, ``xor2_1``, ``mux2_2``,
+``a21oi_2``, ``o21ai_1``, ``buf_4`` and ``sdfrbp_2``, with every input on
+one of its four ``tielo`` cells and every output open (the input strip's
+narrow rows leave out the mux and the flop). Each spare flop is held in
+reset and clocked by a leaf of the ungated ``core_clk`` tree. The hand-off
+reports ``reports/spares_dsk_adc.rpt`` and ``reports/spares_angara_dsk.rpt``
+list every cluster with each cell's name, master, place and the state of
+each pin.
+
+The revision bits sit in pairs of one ``tiehi`` and one ``tielo`` cell
+beside the register that reads them: four pairs in the partition (its
+ID[3:0]), four at the top's ID read register and four at the TAP's data
+register (IDCODE[31:28]). The same reports list them with the cell that
+drives each bit.
+
+A metal-only change is made on the routed databases of 2.0
+(``build/dsk_adc/6_final.odb``, ``build/angara_dsk/6_final.odb``) as an ECO
+stage: the spares or revision cells are rewired, the changed nets are
+routed with every other wire held, and plain fill stays where it is. It may
+edit Metal1 to Metal3 and Via1 and Via2, with decap Metal1 as a blockage
+(Angara-DSK specification, section Metal-only changes). It is signed off
+with its own configuration that includes the locked limits and a
+``[frozen]`` table whose start is the 2.0 database, keeping ``base_layers``
+(every cell, decap and fill cell in place with its master), ports, pins and
+outline, with ``layers`` set to the layers the change may use and the
+rewired spares under ``except``. A partition fix is made once in the
+partition's database; the top then takes the new partition views and GDS,
+and is checked as a level above a changed block.
 
 Hand-off
 --------
 
-``make handoff`` builds every file below from the routed levels of the
-release in ``RELEASE``, and ``make signoff`` runs it for 1.1 after the
-sign-off runs. The files land in
+``make handoff`` builds every file below from the routed levels, and
+``make signoff`` runs it after the sign-off runs. The files land in
 ``build/handoff``, with a ``MANIFEST`` that gives each file's sha256 and the
 commit it was built from. Each one can also be made alone, as the last
 column gives it.
@@ -124,6 +165,11 @@ column gives it.
        outside
      - functional
      - ``mbist-final``
+   * - ``reports/spares_angara_dsk.rpt``, ``reports/spares_dsk_adc.rpt``
+     - every spare cluster and cell (name, master, place, pins), and the
+       revision cells with the cell that drives each bit
+     - one
+     - ``build/handoff/reports/spares_<level>.rpt``
    * - ``reports/insertion_<corner>.rpt``, ``reports/instances.rpt``
      - clock insertion from each clock port, placed instances by kind
      - slow, typical, fast

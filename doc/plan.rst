@@ -694,121 +694,278 @@ failing test, and is recorded with it.
      - Testbench run ``shortreset`` failed: a one-cycle core reset during a
        COEF_DATA write let the write run a second time (Angara-DSK design
        review, row S4a).
+   * - The calibration abort: CAL_CTRL bit 1, STATUS bit 6, the solver's
+       drain, DELAYn and the clamp bits written at commit (``dsk_top_regs``,
+       ``dsk_step_seq``, ``dsk_solver``, ``angara_dsk``).
+     - Release 1.1 added the abort (Angara-DSK interface, section Calibration
+       abort) as an ECO. Release 2.0 builds it from the RTL, so that its
+       registers are placed, clocked and scanned like the rest.
+   * - Revision cells behind the top ID, the TAP's IDCODE version and the
+       partition ID (``revision_cells``, both levels); ID 0xD5C2, IDCODE
+       0x2D5C0A01.
+     - Release 2.0, so that the revision that firmware reads can change in
+       metal alone (Angara-DSK design review, row N3).
 
-Release 1.1: calibration abort
-------------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds the calibration abort of the interface document (section
-Release 1.1: calibration abort) to the top. The 1.0 RTL, bench and scripts
-stay frozen, so ``make`` still rebuilds and signs off 1.0. The change is two
-patches in ``eco/``, which ``make`` applies to copies under ``build/eco1``,
-and a scripted ECO stage on the routed 1.0 top. The partition and its views
-serve both releases unchanged.
+Release 1.1 (commit 58f25fb) added the calibration abort to the top as an
+ECO on the routed 1.0 top: the RTL and bench changes were patches, and a
+scripted stage matched the patched netlist to the database, placed the new
+cells in fill space and routed them with every other net held. runs/eco1.rst
+records that stage and its sign-off. The ECO cost 0.18 ns of setup, because
+its new registers loaded existing clock leaves, and the router moved 335
+signal nets beside the new cells. Release 2.0 builds the abort from
+``rtl/`` and leaves the ECO behind.
 
-RTL change
+Release 2.0: a base for metal-only changes
+------------------------------------------
+
+Releases 1.0 and 1.1 hold no spare cells and no decoupling capacitance, so
+any fix after masks needs a full mask set, and the revision that firmware
+reads is set in logic that only a new synthesis changes. Release 2.0 is a
+new base with the outline, pins, ports, clocks and limits of 1.1 and its
+function, built so that the next fix can be made in metal alone. Four
+things change in the layout: revision cells, spare cells, decap cells, and
+the way the macros' supply pins join the grid.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``revision_cells`` holds, for each of four bits, one ``sg13g2_tiehi`` and
+one ``sg13g2_tielo`` side by side, and takes the bit from one of them. The
+other output stays open. Both cells' outputs are Metal1 pins a few
+micrometres apart, so a revision moves one Metal1 or Metal2 wire and its
+Via1 from one cell to the other. Synthesis keeps both cells, and the
+placement stage marks them and their nets dont_touch, so that no repair step
+folds the constant into the read logic.
+
+Each pair is placed against the register that its bit reaches first, so
+that the changed wire stays short. The top has two sets, because the ID
+read path (the ring node's answer register, at the north end of the
+corridor) and the TAP's data register (at the south end) are about 800 um
+apart; a single set would either fail the adjacency rule for one of them or
+drive a long constant net through the corridor (Angara-DSK design review,
+row N3). Both sets always carry the same value, and a revision edits both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - set
+     - drives
+     - next to
+     - value in 2.0
+   * - ``dsk_adc``
+     - ``u_regs.u_revision``
+     - ID[3:0]
+     - the ring node's answer register, bits 0 to 3
+     - 0
+   * - ``angara_dsk``
+     - ``u_regs.u_revision``
+     - ID[3:0]
+     - the ring node's answer register, bits 0 to 3
+     - 2
+   * - ``angara_dsk``
+     - ``u_tap.u_revision``
+     - IDCODE[31:28]
+     - ``u_tap.dr[28]`` to ``dr[31]``
+     - 2
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix needs gates within a short wire of the logic it changes.
+We place clusters of spare cells so that every logic cell has a cluster
+within 150 um (Manhattan), which keeps the new wire of a typical fix below
+the length that the router gives an ordinary net across a partition. The
+floorplan check measures the reach as the largest distance from any logic
+cell's centre to the nearest cluster, not as a grid pitch.
+
+On a square grid of pitch p a cell in the middle of a square is p from
+each corner, so a plain 150 um grid gives 150 um only with clusters at
+every point. A staggered grid does it with half as many: rows 150 um apart,
+clusters 300 um apart in a row, and alternate rows offset by 150 um. The
+diamonds of radius 150 um around those points then tile the plane, and no
+point is further than 150 um from a cluster. The stage fits the pitches to
+the core (at most 150 and 300 um) so that the first and last rows lie on
+its edges, which the edges need since no row lies beyond them.
+
+In a partition that grid has 27 points over the 1,068 x 711 um core, of
+which 4 fall on the delay-line macros and their keep-outs and are left out,
+so 23 clusters. Cells beside the macros are still reached from the rows
+above and below them. At the top the logic lies in the corridor, which is
+about 230 um wide and 2,990 um tall, and in the input strip. The corridor
+gets two columns a quarter of its width in from each side, with clusters
+alternating between them at most 90 um apart, so each column holds one
+about every 180 um (35 clusters). The input strip gets one cluster beside
+the middle of each partition (4). The placer also puts a few cells at the
+mouths of the channels between partitions and the east-edge port buffers
+in the gap between the macro pairs, about 180 um from the corridor's east
+column, so each channel mouth (3) and the gap (1) get a cluster too, 43 in
+all.
+
+A cluster is packed into three rows, 24 um wide, and fixed before the
+legalizer runs, so the logic is placed around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a cluster
+     - count
+     - area (um2)
+   * - ``sg13g2_inv_2``
+     - 2
+     - 14.5
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - 43.6
+   * - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - 21.8
+   * - ``sg13g2_xor2_1``, ``sg13g2_a21oi_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 43.6
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 20.0
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.1
+   * - ``sg13g2_sdfrbp_2``
+     - 1
+     - 72.6
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.0
+   * - total
+     - 18
+     - 254.0
+
+The kit has no ``xor2_2`` or ``o21ai_2``, so those two are drive-1 cells
+(Angara-DSK design review, row N5). The 30 tied inputs share four tie
+cells at eight, eight, eight and six loads, within the fanout limit of 8.
+The input strip's rows are only 9 sites (4.32 um) wide, so its four
+clusters leave out the mux and the flop, which do not fit, and hold 16
+cells.
+
+Every input is tied low, so no spare switches and the spares add only
+leakage. The flop is held in reset (``RESET_B`` low) with ``D``, ``SCD``
+and ``SCE`` low, is in no scan chain, and its ``CLK`` is put on the
+ungated ``core_clk`` net before the clock tree is built, so the tree
+balances it with the other sinks. A metal-only change can't add a clock
+leaf, and most leaves already drive the kit's fanout limit of 8, so a
+spare flop that was left off the tree could not be clocked later (row N4).
+Outputs stay open. The spares are named ``spare_<cluster>_<function>``
+(``spare_c07_nand2_1``). Gates, ties and the tie nets are dont_touch; the
+flop is not, because the tree builder does not take a dont_touch sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - area (um2)
+     - share of the level's cell area
+   * - ``dsk_adc``
+     - 23
+     - 414
+     - 5,842
+     - about 1.9%
+   * - ``angara_dsk``
+     - 43
+     - 766
+     - 10,553
+     - about 7.8%
+
+A partition's spares serve all four instances alike, so a partition fix is
+made once in the partition's own database and the top takes the new
+partition views.
+
+Decoupling
 ~~~~~~~~~~
 
-Four top files change: the register block (abort bit, STATUS bit 6, ID
-0xD5C1, and an abort in the same write as a start wins), the sequencer
-(stops firing, lets a pulse finish, reports that it is running), the solver
-(a drain state, delays and clamp bits committed with ``load_commit``, the
-table given back once no row read is in flight) and the top's wiring. The
-patched RTL synthesizes with the 1.0 script to 5,206 cells and 1,145
-registers, 68 more than 1.0:
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` fill every free site after the
+last step that moves or adds cells (repair after global routing and antenna
+repair) and before detailed routing. Their Metal1 reaches from the rails to
+mid-height, where plain fill has rails only, so the router must see them:
+placed after routing they would land within the spacing rule of the
+router's pin-access patches and jogs (rule M1.b) or short to them (row N1).
+The gaps of one to three sites that no decap fits get plain fill after
+detailed routing.
 
-.. list-table::
-   :header-rows: 1
+The ECO round that closes the routed level adds hold buffers and resizes
+cells. It records every decap, takes decaps and fill out, repairs and
+legalizes, puts back each decap whose sites are still free exactly where it
+was, and drops the others. Plain fill then closes the gaps after the ECO's
+detailed route. A later functional change follows the same rule: it takes
+the space it needs from decaps and refills only with plain fill.
 
-   * - new registers
-     - bits
-   * - committed DELAY0 to DELAY3
-     - 56
-   * - clamp bits of the run, until commit
-     - 4
-   * - drain count
-     - 4
-   * - abort pulse, aborted flag, row read in flight, sequencer stopping
-     - 4
+Decaps are physical cells (LEF class CORE SPACER). They count among neither
+the logic cells nor the placed instances of the size targets, and leak
+about 0.2 nW each at the slow corner.
 
-The new registers use plain enables rather than new clock gates, so that
-each hangs on an existing core_clk leaf and the ECO builds no clock tree.
+Macro supply
+~~~~~~~~~~~~
 
-Cone count and ECO goals
-~~~~~~~~~~~~~~~~~~~~~~~~
+The IR solver joins every shape of a macro's supply pin at one node of its
+own, as the macro's internal grid does, so each turned macro stands beside
+the TopMetal1 trunks like a north-south bar of 600 to 780 um with almost no
+resistance. In 1.0 and 1.1 the trunks reached the macros' Metal4 pins
+through via stacks as wide as the trunks (6 x 39 Via4 and 2 x 21 TopVia1
+cuts at each crossing), so part of the column's current left the trunks
+through the pins at one end of a macro, ran along it and came back out
+through the pins near the taps. The south capture macro's ``VSS!`` pins
+then carried 33.7 mA in all against the macro's own 2.9 mA, and its busiest
+shape 1.7 times its share of the DC limit.
 
-The patched netlist is first given the 1.0 scan structure (the same scan
-flop types, scan sources, lockup latches and scan outputs, traced through
-the tree's buffers on the routed top), and then matched to the routed
-database by register, block and port name. The matching proves which nets
-still carry the same signal and counts what changes:
+In 2.0 each crossing of a turned macro's pin and a trunk joins through a
+stack two cuts wide (6 x 2 Via4 and 2 x 2 TopVia1). Every pin still joins
+every trunk that it crosses, but through enough resistance that little of
+the column's current takes the path through the macro. We chose the width
+from the solver's figures on the new grid with the partitions' and macros'
+power: four columns left the worst pin at its share, two columns put it at
+0.77 of it with the stacks' own vias at about 0.6, and one column loaded
+the vias harder and raised the drop further. The top's drop rises from
+0.55% and 0.66% to about 0.75% and 0.85% (limit 1.4%), because the macros
+no longer carry current that was never theirs. The stacks also leave more
+Metal5 free over the macro column for the lanes (4,500 um2 of pads instead
+of 45,000).
 
-.. list-table::
-   :header-rows: 1
+The partition's delay-line macros stand upright, and their Metal4 pins are
+crossed by Metal5 stripes every 12 um, fed from all 21 of the partition's
+TopMetal1 pins, so no column current runs along them and their busiest
+shapes stay below 3% of their share. The IR and EM check now judges every
+macro and partition supply pin like a strap and fails above 35% of the DC
+limit.
 
-   * - count of the patched netlist's cones
-     - figure
-   * - inputs of registers, blocks and output ports that get another signal
-     - 354 of 7,249 (340 on the new registers, 14 on 1.0 registers)
-   * - cells that come: registers, and gates of their cones
-     - 349 (68 and 281)
-   * - gates of 1.0 that no longer drive anything
-     - 64
-   * - nets with other pins (existing nets that lose their wires, and new nets)
-     - 644 (371 and 273)
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
-The goals in ``signoff/angara_dsk_eco1.toml`` follow from these counts:
+The next release is planned as a metal-only change of the routed 2.0
+databases. Every cell, decap and fill cell stays in place with the same
+master, and spare and revision cells are rewired. By default such a change
+edits Metal1, Via1, Metal2, Via2 and Metal3. Metal4 to TopMetal2 carry the
+grid, the macros' supply, the clock trunks and most of the long lanes, and
+are left as they are.
 
-* cells moved: 0, since every 1.0 cell is locked.
-* cells removed: at most 64, the swept gates.
-* cells added: at most 525, the 349 cells of the cones and up to half as many
-  again for the fanout, slew and hold repair of the new nets. The 1.0 top
-  placed 0.74 repair, tree and antenna cells for each synthesized cell, and
-  the new nets need no tree.
-* nets rerouted: at most 1,750. The cones touch 644 nets, scan stitching
-  another 68 (one scan input of a 1.0 register for each new register), the
-  new registers' clock connections at most 68 leaves, and each repair cell
-  one net (at most 176), which is 956. The router must also be free to move
-  the signal nets whose Metal1 or Metal2 wire crosses a new cell, since
-  these shut in its pins. The new cells sit in former fill space under the
-  corridor's routing, and the stage counts these nets before it routes (708
-  in the recorded run). Clock nets are held, leaves that shut in a pin
-  aside.
+Those three layers reach every spare pin. Each spare input and output is a
+Metal1 shape inside its cell, which the router reaches with Via1 from
+Metal2, as it already does for every tie connection of the spares. In the
+partition the tie nets are routed on Metal1 to Metal3 alone, and at the top
+all but 8 of their 4,754 wire segments are. A cluster is three rows of 24
+um, so no spare pin lies more than 12 um from the cluster's edge, and
+Metal2 (vertical) and Metal3 (horizontal) leave the cluster in both
+directions. Decap Metal1 counts as a blockage: a new wire crosses decap
+rows on Metal2 and Metal3 only, and lands on Metal1 only at pins. To change
+a tie-driven input the Metal1 or Metal2 wire from its tie is cut and the new
+net is brought in on Metal2 and Metal3. To reach the logic being changed,
+the new wire joins the existing net at one of its cells' pins or at a
+Metal2 or Metal3 segment of it.
 
-The figures that the stage reached are in runs/eco1.rst.
-
-ECO stage
-~~~~~~~~~
-
-The stage (``flow/scripts/eco_functional.tcl``) starts from
-``build/angara_dsk/6_final.odb`` and its extracted parasitics:
-
-#. Remove the fill cells and remember them, then take in the patched netlist
-   with its scan structure. New gates get the prefix ``eco1_``, because the
-   two netlists number their gates alike.
-#. Lock every 1.0 cell and legalize the new ones into the free rows.
-#. Join each new register's clock to the nearest leaf of the ungated
-   core_clk tree that still drives fewer than 8 pins (review row E7), has
-   taken fewer than two new registers and lies within a level of the
-   tree's usual depth (the few shallow leaves beside the clock port arrive
-   over a nanosecond early, past the skew limit of the scan ports in shift
-   mode). Each added sink slows its leaf
-   and every 1.0 register on it, and the solver's leaves launch its longest
-   paths: with no share limit, four or five new registers on the leaves of
-   the solver's state and ADC registers cost those paths about 0.15 ns. A
-   register whose leaf lies more than 40 um away moves beside the leaf's
-   buffer, since its data path has slack to spare and a long leaf wire
-   would delay the whole leaf.
-#. Put each new register into the scan chain in front of its nearest 1.0
-   register on a core_clk leaf. No chain can pass 1,000 flops (chains 16
-   and 17 hold 539 and 538).
-#. Mark every 1.0 cell and every net that keeps its wires dont_touch, and
-   repair design rules, setup and hold on the rest.
-#. Repair antennas on the new global routes, put back the 1.0 fill cells
-   that no new cell covers under their own names, and fill the rest.
-#. Route in detail with every 1.0 clock net held as a special net (review
-   row E4), repair antennas again until none is left, extract and write the
-   final database, DEF, netlist and parasitics.
-
-The ECO's own sign-off configuration holds the outline, ports, pins, pin
-order, placement and clock tree to the 1.0 top, with the swept gates and
-the new clock sinks excepted (review row E3).
+A fix is then made as an ECO on the routed database: connect the spares,
+remove the changed nets' wires, route them incrementally with the other
+wires held, and check that no cell, decap or fill cell moved and that only
+the allowed layers changed (the sign-off's frozen check, with
+``base_layers`` kept and ``layers`` set to the five above).
