@@ -1,6 +1,8 @@
 # Flat timing of angara_dsk with the four dsk_adc copies linked as netlists
 # sta -no_init -exit scripts/flat_timing.tcl, with TOP_NETLIST, PARTITION_NETLIST, TOP_SPEF, PARTITION_SPEF, MODE (func, shift or mbist), CORNER (slow or fast) and REPORT (a folder) set, and optionally CASE (a Tcl file read last)
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 proc fail {message} {
   puts "FAIL flat_timing: $message"
   exit 1
@@ -98,11 +100,15 @@ report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
 set stream [open $stem.annotation.rpt]
 set annotation [read $stream]
 close $stream
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set counts [unannotated_drivers $annotation]
+if {$counts eq ""} {
   lappend problems "cannot read the annotation report $stem.annotation.rpt"
-} elseif {$unannotated + $partial > $unannotated_limit} {
-  lappend problems "[expr {$unannotated + $partial}] drivers lack parasitics, more than $unannotated_limit"
+} else {
+  lassign $counts missing open
+  puts "flat_timing: $open open outputs without wires"
+  if {$missing > $unannotated_limit} {
+    lappend problems "$missing drivers lack parasitics, more than $unannotated_limit"
+  }
 }
 
 # Constraints of the mode, on the built tree

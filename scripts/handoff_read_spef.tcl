@@ -2,6 +2,8 @@
 # sta -no_init -exit scripts/handoff_read_spef.tcl, with HANDOFF, CORNER and REPORT set, and optionally
 # PARTITION_SPEF in place of the hand-off's own
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 proc fail {message} {
   puts "FAIL handoff_read_spef: $message"
   exit 1
@@ -63,18 +65,19 @@ report_parasitic_annotation -report_unannotated > [file rootname $::env(REPORT)]
 set stream [open [file rootname $::env(REPORT)].annotation]
 set annotation [read $stream]
 close $stream
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set counts [unannotated_drivers $annotation]
+if {$counts eq ""} {
   fail "cannot read the annotation report"
 }
+lassign $counts missing open
 
 set report [open $::env(REPORT) w]
 puts $report "# hand-off parasitics at $corner against [file tail $handoff/angara_dsk.v]"
 puts $report "top: [file tail $top_spef], partitions: [file tail $partition_spef] under $partitions"
 puts $report "instances [llength [get_cells -hierarchical *]], nets [llength [get_nets -hierarchical *]]"
-puts $report "unannotated drivers $unannotated, partially unannotated drivers $partial"
+puts $report "drivers without parasitics $missing, open outputs of spare and revision cells $open"
 close $report
-if {$unannotated + $partial > 0} {
-  fail "[expr {$unannotated + $partial}] drivers lack parasitics, see [file rootname $::env(REPORT)].annotation"
+if {$missing > 0} {
+  fail "$missing drivers lack parasitics, see [file rootname $::env(REPORT)].annotation"
 }
 puts "PASS handoff_read_spef: $corner, every driver annotated"

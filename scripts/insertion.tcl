@@ -1,6 +1,8 @@
 # Clock insertion delay, from block and partition clock ports to every register and SRAM clock pin
 # sta -no_init -exit scripts/insertion.tcl, with LEVEL (dsk_adc or angara_dsk), CLOCK_PORTS, PARTITION_NETLIST, PARTITION_SPEF and REPORT (a file) set, at the top also TOP_NETLIST, TOP_SPEF and PARTITION_CLOCK_PORTS, and optionally CORNER (slow unless set; the SPEFs must be that corner's) and CASE (a Tcl file read last)
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 proc fail {message} {
   puts "FAIL insertion: $message"
   exit 1
@@ -102,12 +104,13 @@ report_parasitic_annotation -report_unannotated > $annotation_file
 set stream [open $annotation_file]
 set annotation [read $stream]
 close $stream
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set counts [unannotated_drivers $annotation]
+if {$counts eq ""} {
   fail "cannot read the annotation report $annotation_file"
 }
-if {$unannotated + $partial > 10} {
-  fail "[expr {$unannotated + $partial}] drivers lack parasitics (see $annotation_file)"
+lassign $counts missing open
+if {$missing > 10} {
+  fail "$missing drivers lack parasitics (see $annotation_file)"
 }
 
 set ::clock_tree_built 1
