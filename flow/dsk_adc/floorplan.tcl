@@ -25,6 +25,14 @@ set sites [expr {int(round($core_area / ($rows * $kit(row_height)) / $kit(site_w
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %d rows x %d sites" \
   $cell_area $macro_area $rows $sites]
 
+# The outline is frozen, so a later netlist keeps the core that the
+# utilization gave at the freeze
+if {[info exists block(core_rows)]} {
+  puts [format "floorplan: outline frozen at %d rows x %d sites" $block(core_rows) $block(core_sites)]
+  set rows $block(core_rows)
+  set sites $block(core_sites)
+}
+
 initialize_floorplan -site $kit(site) -rows $rows -sites $sites -core_space $block(core_space)
 kit_make_tracks
 set_routing_layers -signal $block(signal_layers) -clock $block(signal_layers)

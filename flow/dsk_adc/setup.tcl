@@ -9,6 +9,10 @@ set block(delay_line) RM_IHPSG13_2P_256x16_c2_bm_bist
 set block(utilization) 0.53
 set block(aspect) 1.5
 set block(core_space) {3.78 3.78 4.80 4.80}
+# Core of the RTL freeze (1,068.00 x 710.64 um), so that the outline and pins
+# stay those of release 1.0 for every later release
+set block(core_rows) 188
+set block(core_sites) 2225
 set block(signal_layers) Metal2-Metal5
 set block(pin_layer) Metal3
 set block(west_pins) {link_*}
