@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 2.0 (candidate)
+-----------------------
+
+Commit abef04ee2fbd587255d6bea95f5bb1e795fe959c was cloned into a fresh
+folder with an empty build folder, and ``make signoff`` ran with 8 threads.
+It rebuilt both levels from ``rtl/`` to GDS, ran the sign-off command on
+both, the project's checks and the hand-off, and stopped with exit status 2
+after 35 minutes 8 seconds. It is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/dsk_adc.toml``
+     - ``SIGNOFF FAIL dsk_adc: 29 passed; failed: record``
+   * - ``signoff run signoff/angara_dsk.toml``
+     - ``SIGNOFF FAIL angara_dsk: 29 passed; failed: levels, record``
+   * - ``make own-checks``
+     - floorplan checks (spares and revision pairs), scan shift through all
+       18 chains, four-state reset, flat timing in every mode at slow and
+       fast, insertion, IR and EM with the macro pins judged: pass. Trunk
+       width: partition pass (150 nets), top fail (10 of 133)
+   * - ``make handoff``
+     - stopped at the trunk check; memory BIST on the final netlists passed
+
+From the log::
+
+    fail wire_length_um: 6.6813e+05, recorded as 6.5252e+05 (within 1.31e+04)
+    SIGNOFF FAIL dsk_adc (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    fail setup_slack_ns: 0.854, recorded as 0.54149 (within 0.15)
+    fail wire_length_um: 9.3733e+05, recorded as 9.5917e+05 (within 1.92e+04)
+    SIGNOFF FAIL angara_dsk (not signed off): 29 passed; failed: levels, record; not applicable: frozen, rebuilt, faults
+    FAIL trunk_width: 10 of 133 clock trunk nets narrower than twice minimum width beyond pin access, or unrouted
+
+The recorded figures came from the clean run of 20395ca, before the
+partition outline was frozen at the 1.0 core (that run built the partition
+one site wider, 1,078.08 um). runs/signoff.csv now holds the figures of the
+abef04e run. The 20395ca run had passed ``dsk_adc`` (30 checks) and every
+check of ``angara_dsk`` but ``record``, and its own checks failed on flat
+timing and insertion, which counted the open outputs of spare and revision
+cells as drivers without parasitics (fixed in 032de51), and on the hand-off
+model read (19.8 ps optimistic on ``ring_in_data`` hold at slow, against
+10 ps), which the abef04e run did not reach. runs/base20.rst has the
+figures.
+
 Release 1.1
 -----------
 
