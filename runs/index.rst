@@ -207,6 +207,28 @@ wires.
      - 5,198 synthesized, 9,017 routed (499 added, 64 removed, 0 moved)
      - die 4,372,806
      - `release 1.1 ECO <eco1.rst>`_
+   * - base20
+     - dsk_adc
+     - GDS and sign-off (record failed)
+     - +0.771
+     - 0.00
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 14,887 synthesized, 17,936 placed
+     - 316,722 cells, die 773,932
+     - `release 2.0 base <base20.rst>`_
+   * - base20
+     - angara_dsk
+     - GDS and sign-off (record, levels, trunk width failed)
+     - +0.854
+     - 0.00
+     - +0.128 (fast)
+     - 0
+     - 0
+     - 5,044 synthesized, 9,177 placed
+     - 150,070 cells, die 4,372,806
+     - `release 2.0 base <base20.rst>`_
    * - release-1.1
      - all three
      - clean rebuild of 1.0, ECO, sign-off (PASS at all three), own checks
