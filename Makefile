@@ -102,7 +102,7 @@ build/$(1)/4_cts.odb: build/$(1)/cts.key
 	$$(call pnr_run,$(1),flow/scripts/clock_repair.tcl,build/$(1)/cts.log)
 
 $(call stage_key,$(1),route,build/$(1)/4_cts.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
-  $(call abstract_views,$(1)) flow/scripts/route.tcl flow/scripts/partition_diodes.tcl \
+  $(call abstract_views,$(1)) flow/scripts/route.tcl flow/scripts/partition_diodes.tcl flow/scripts/clock_mux_selects.tcl \
   flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
 
 build/$(1)/5_route.odb: build/$(1)/route.key
@@ -110,13 +110,20 @@ build/$(1)/5_route.odb: build/$(1)/route.key
 
 $(call stage_key,$(1),eco,build/$(1)/5_route.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   $(call abstract_views,$(1)) flow/$(1)/eco.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
-  flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl flow/scripts/trunk_tapers.tcl)
+  flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
 
-# The ECO stage writes the final DEF, netlist and parasitics beside its
+build/$(1)/5_eco.odb: build/$(1)/eco.key
+	$$(call pnr_run,$(1),flow/scripts/eco.tcl,build/$(1)/eco.log)
+
+$(call stage_key,$(1),final,build/$(1)/5_eco.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  $(call abstract_views,$(1)) flow/scripts/final.tcl flow/scripts/trunk_tapers.tcl \
+  flow/scripts/timing_reports.tcl)
+
+# The final stage writes the final DEF, netlist and parasitics beside its
 # database, so they are one grouped target and whatever reads them is remade with them.
 build/$(1)/6_final.odb build/$(1)/final.def build/$(1)/final.v \
-  $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef) &: build/$(1)/eco.key
-	$$(call pnr_run,$(1),flow/scripts/eco.tcl,build/$(1)/eco.log)
+  $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef) &: build/$(1)/final.key
+	$$(call pnr_run,$(1),flow/scripts/final.tcl,build/$(1)/final.log)
 endef
 
 $(eval $(call level_rules,dsk_adc))

@@ -507,10 +507,17 @@ balance of the tree alone does not cover it.
 
 Each ``linkN_clk`` enters on the west edge at its partition's height and
 has a tree inside the partition, within the same 2.7 ns.
-``ring_clk`` enters on the north edge and ``tck`` on the south edge. In
+``ring_clk`` enters on the north edge and ``tck`` on the south edge. Their
+first cells, the ring tree's root and the TAP's test mux, stand 695 um and
+287 um from the pins, so each of the two ports, like ``core_clk``, drives
+one buffer against its pin and the chip sees that buffer's input alone. In
 ``test_mode`` a ``clock_mux`` puts each non-core domain on ``core_clk``, and
 those branches are balanced to the core tree within 300 ps so that the
-capture cycle between domains holds at the fast corner.
+capture cycle between domains holds at the fast corner. Each of the top's
+clock muxes gets its select from a buffer of its own beside it. The select
+is constant in every mode, but a timer that takes the largest slew of all
+arcs into a pin would otherwise hand the ring clock the 1.6 ns edge of the
+``test_mode`` fanout tree at the mux's output.
 
 Power grid
 ----------

@@ -136,9 +136,15 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 set block(clock_ports) {core_clk link0_clk link1_clk link2_clk link3_clk ring_clk tck}
 
-# The link ports end at partition pins beside them, and ring_clk and tck reach
-# their first cells within a row, so only core_clk gets a port buffer
-set block(clock_port_buffers) {core_clk}
+# The link ports end at partition pins beside them. The tree builder puts the
+# first cell of ring_clk (its root buffer) 695 um and of tck (the TAP's test
+# mux) 287 um from the port, so those ports drove a long wire themselves
+# (0.11 pF on ring_clk), whose delay a timing model that lumps the load at
+# the pin reads 6 ps short. Like core_clk, both get a buffer against the pin.
+set block(clock_port_buffers) {core_clk ring_clk tck}
+
+# The clock muxes' selects get a buffer each beside the mux
+set block(select_buffer) sg13g2_buf_2
 
 # Repair after the tree
 # Every switching port gets a buffer. The link input buffers land in the

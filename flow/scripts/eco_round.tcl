@@ -69,10 +69,9 @@ global_connect
 check_placement -verbose
 puts "eco: $kept decaps kept in place, $dropped dropped for new or changed cells"
 
-source flow/scripts/trunk_tapers.tcl
-
 global_route -end_incremental
 detailed_route -output_drc [stage_report eco_drc.rpt] -verbose 1
+
 filler_placement $kit(fill_cells)
 global_connect
 decap_report final

@@ -19,6 +19,9 @@ estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $block(setup_margin)
 repair_timing -hold -hold_margin $block(hold_margin)
+if {[info exists block(select_buffer)]} {
+  source flow/scripts/clock_mux_selects.tcl
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

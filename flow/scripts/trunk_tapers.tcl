@@ -1,9 +1,10 @@
 # Clock trunk tapers away from pins
 # The router drops a trunk's rule to the layer's own width where it cannot
 # keep the rule's spacing, and it may do so at a via in the middle of a run.
-# Such a net loses its wire here, so the incremental route that follows
-# draws it again at the rule's width. Tapers that stay within a row height
-# of a pin are pin access and are kept.
+# It has also given up the rule over a partition clock pin's whole gcell
+# (4.8 um past the pin). Such a net loses its wire here and is routed again
+# alone. Tapers that stay within a row height of a pin are pin access and are
+# kept.
 
 set taper_reach [expr {round($kit(row_height) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
@@ -67,14 +68,36 @@ proc has_loose_taper {net reach} {
   return 0
 }
 
-set rerouted {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
+# Trunk nets with a taper beyond pin access
+proc loose_taper_nets {reach} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {[has_loose_taper $net $reach]} {
+      lappend nets $net
+    }
   }
-  if {[has_loose_taper $net $taper_reach]} {
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted [$net getName]
-  }
+  return $nets
 }
-puts "trunk tapers: [llength $rerouted] nets routed again: $rerouted"
+
+# Routes those nets again, alone; returns their names
+proc reroute_loose_tapers {reach drc_report} {
+  set nets [loose_taper_nets $reach]
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+  }
+  puts "trunk tapers: [llength $names] nets routed again: $names"
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  return $names
+}
