@@ -14,8 +14,9 @@ proc unannotated_drivers {annotation} {
     if {$pin eq ""} {
       continue
     }
+    # A pin without a net gives the timer's null object, not an empty list
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+    if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
       incr open
     }
   }
