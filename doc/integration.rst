@@ -49,6 +49,11 @@ What 2.0 changes for the chip:
      - change
    * - pins, outline, LEF, supply taps
      - none
+   * - clock pin loads
+     - ``ring_clk`` and ``tck``, like ``core_clk``, now drive one buffer
+       beside the pin: 9.5 and 9.6 fF at the typical corner in the Liberty
+       model, where the 2.0 layout without those buffers loaded them with
+       102 and 34 fF of wire
    * - registers
      - as 1.1 (CAL_CTRL bit 1 aborts, STATUS bit 6 reads aborted, DELAY0 to
        DELAY3 and the clamp bits change only at commit), with ID 0xD5C2, TAP
@@ -360,25 +365,25 @@ pin, so its insertion is the partition's own.
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 9,543
-     - 1.903 to 1.610
-     - 1.188 to 0.986
-     - 0.775 to 0.638
+     - 9,742
+     - 1.896 to 1.715
+     - 1.153 to 1.062
+     - 0.742 to 0.684
    * - ``link0_clk`` to ``link3_clk``
      - 450 each
-     - 1.036 to 0.966
-     - 0.645 to 0.595
-     - 0.415 to 0.381
+     - 1.126 to 1.032
+     - 0.696 to 0.646
+     - 0.451 to 0.421
    * - ``ring_clk``
      - 450
-     - 1.541 to 1.421
-     - 0.929 to 0.862
-     - 0.574 to 0.547
+     - 1.625 to 1.536
+     - 0.993 to 0.943
+     - 0.639 to 0.602
    * - ``tck``
      - 80
-     - 0.974 to 0.904
-     - 0.599 to 0.548
-     - 0.383 to 0.347
+     - 1.041 to 0.983
+     - 0.646 to 0.601
+     - 0.418 to 0.384
 
 The link clocks must come from the same reference as ``core_clk``. A link
 that runs even slightly slower or faster than the core will drain or fill
@@ -425,7 +430,7 @@ twelve taps, each over a 10 by 10 um square of its strap. The LEF gives
 every TopMetal2 strap of a rail as its supply pin, but the IR and EM
 figures below hold only for a feed at these taps.
 
-The currents are those of the peak workload (118.8 mW, 99 mA a rail) and
+The currents are those of the peak workload (119.1 mW, 99 mA a rail) and
 at 1.25 times that, from the hand-off's ``reports/ir_em_angara_dsk.rpt``.
 The taps nearest the middle of the die feed the most, so a core ring sized
 for an even share of 16.5 mA a tap would be short at the inner ones.
@@ -441,58 +446,61 @@ for an even share of 16.5 mA a tap would be short at the inner ones.
    * - VDD
      - 1,351.1
      - 2,933.78 (north), 53.78 (south)
-     - 25.64, 25.46
-     - 32.05, 31.82
+     - 24.64, 24.08
+     - 30.80, 30.10
    * - VDD
      - 1,393.1
      - 2,933.78, 53.78
-     - 15.22, 14.39
-     - 19.02, 17.98
+     - 14.99, 14.01
+     - 18.74, 17.52
    * - VDD
      - 1,435.1
      - 2,933.78, 53.78
-     - 6.77, 11.53
-     - 8.46, 14.42
+     - 9.27, 12.25
+     - 11.59, 15.32
    * - VSS
      - 1,330.1
      - 2,963.78 (north), 23.78 (south)
-     - 22.54, 20.90
-     - 28.17, 26.13
+     - 25.60, 24.38
+     - 32.00, 30.47
    * - VSS
      - 1,372.1
      - 2,963.78, 23.78
-     - 18.69, 13.87
-     - 23.37, 17.34
+     - 13.59, 12.60
+     - 16.99, 15.75
    * - VSS
      - 1,414.1
      - 2,963.78, 23.78
-     - 9.78, 13.21
-     - 12.22, 16.52
+     - 10.20, 12.88
+     - 12.75, 16.10
 
 Power, IR drop and electromigration
 -----------------------------------
 
 Power at the peak workload (a calibration while all eight channels stream
 full-scale noise through the filters and the capture buffer writes) is
-118.8 mW for the block, from the sign-off runs' power check on the final
+119.1 mW for the block, from the sign-off runs' power check on the final
 netlists with their parasitics at the typical corner. Each partition draws
-26.4 mW (registers 14.0, clock tree 4.7, its two SRAMs 5.1, other logic 2.5),
-and the top's own logic and four SRAMs the remaining 13.4 mW.
+26.3 mW (registers 14.2, clock tree 4.4, its two SRAMs 5.1, other logic
+2.6), and the top's own logic and four SRAMs the remaining 13.9 mW.
 
 The block holds its static drop at 1.25 times peak power, counted from the
-taps, to 0.547% (VDD) and 0.658% (VSS) of 1.2 V in the top and 0.067% and
-0.085% in each partition, against 1.4% and 0.6% of the 2% limit. Any drop in
-the core ring up to the taps belongs to the chip's budget.
+taps, to 0.754% (VDD) and 0.852% (VSS) of 1.2 V in the top and 0.137% and
+0.120% in each partition, against 1.4% and 0.6% of the 2% limit. Any drop
+in the core ring up to the taps belongs to the chip's budget.
 
-Every supply shape and via at both levels stays within 35% of its DC limit
-in the technology LEF at 1.25 times peak power. The worst are the Metal1
-rails (0.475 of that allowance at the top, 0.391 in a partition), then the
-TopMetal2 straps at the south VDD taps (0.326) and the rail via stacks
-(0.223). The reports count every special-wiring segment and via of VDD and
-VSS in the final DEFs and show that each one is covered by the analysis.
-The SRAMs' own VSS! pins near the south taps carry up to 1.7 times that
-allowance (0.60 of the LEF limit) where the solver feeds them at a few
-nodes. They are the kit's shapes and are listed in the report, not judged.
+Every supply shape and via at both levels, and every supply pin of the
+macros and partitions, stays within 35% of its DC limit in the technology
+LEF at 1.25 times peak power. The worst are the south capture macro's own
+``VSS!`` pin (0.706 of that allowance), the Metal4 vias of the stacks at
+the north VSS taps (0.540), the Metal1 rails (0.519 at the top, 0.362 in a
+partition) and the TopMetal2 straps at the north VDD taps (0.343). The
+macros' pins join the TopMetal1 trunks through stacks two cut columns
+wide, so the column's current no longer runs along them (1.71 times the
+allowance in 1.1). The reports list every macro and partition supply pin
+with its current, and count every special-wiring segment and via of VDD
+and VSS in the final DEFs to show that each one is covered by the
+analysis.
 
 Driving the register ring
 -------------------------

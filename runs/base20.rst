@@ -5,7 +5,7 @@ Release 2.0 rebuilds both levels from ``rtl/`` with the abort of 1.1 in the
 RTL, revision cells behind the IDs, spare clusters and decaps at both
 levels, and the turned macros joined to the top's trunks through narrow
 via stacks. Every figure below comes from the clean ``make signoff`` of
-commit abef04e (runs/release.rst) unless a row names another run; the
+commit 0c02f02 (runs/release.rst) unless a row names another run; the
 1.1 figures are those of its own clean run.
 
 Spares and revision cells
@@ -25,14 +25,14 @@ Spares and revision cells
      - 414, 5,842 um2
      - 766, 10,553 um2
    * - share of the level's logic cell area
-     - 1.9%
-     - 7.8%
+     - 2.0%
+     - 8.1%
    * - largest distance from a logic cell to its nearest cluster
      - 126.6 um (limit 150)
      - 121.1 um (limit 150)
    * - revision pairs, farthest from its register
      - 4, 0.48 um
-     - 8 in two sets, 8.64 um (limit 10)
+     - 8 in two sets, 6.24 um (limit 10)
 
 The first top grid had only the corridor columns and the input strip. A
 flop that the placer put into a channel between two partitions was then
@@ -67,14 +67,14 @@ are still free.
      - ``dsk_adc``
      - ``angara_dsk``
    * - decaps at route (count)
-     - 24,335 (run of 20395ca)
-     - 43,878 (run of 20395ca)
+     - 24,334
+     - 43,896
    * - dropped by the ECO round for hold buffers and resized cells
-     - 49 (run of 20395ca)
-     - 280 (run of 20395ca)
+     - 42
+     - 129
    * - decaps in the final layout, area, share of the core
      - 24,292, 292,138 um2, 38.5%
-     - 43,772, 547,089 um2, 12.6%
+     - 43,767, 547,009 um2, 12.6%
    * - sign-off ``routing`` and ``drc``
      - 0 violations, 0 markers
      - 0 violations, 0 markers
@@ -105,13 +105,13 @@ share of the 35% allowance:
      - 2.0
    * - south capture macro (``u_capture.g_macro[1]``), ``VSS!``
      - 3.369 mA (1.713)
-     - 0.706
+     - 1.389 mA (0.706)
    * - south capture macro, ``VDD!`` and ``VDDARRAY!``
      - 0.796, 0.780
-     - 0.414, 0.355 (run of 20395ca)
+     - 0.412, 0.354
    * - north coefficient macro (``u_coef_table.g_macro[0]``), ``VSS!``
      - 3.076 mA (1.564)
-     - 0.461
+     - 0.907 mA (0.461)
    * - delay-line macros of a partition, worst
      - 0.026
      - 0.026
@@ -137,44 +137,80 @@ Against 1.1
      - 2.0
    * - partition setup, hold (sign-off, worst mode)
      - +0.827, +0.058 ns
-     - +0.754, +0.059 ns
+     - +0.771, +0.040 ns
    * - top setup, hold (sign-off, worst mode)
      - +0.406, +0.123 ns
-     - +0.854, +0.128 ns
+     - +0.856, +0.126 ns
    * - flat setup, hold
      - +0.41, +0.10 ns
      - every mode passes, at slow and fast
    * - power at the peak workload (partition, block)
      - 26.35, 119.26 mW
-     - 26.40, 119.12 mW
-   * - static IR drop at 1.25 times, top VDD / VSS
+     - 26.30, 119.14 mW
+   * - static IR drop at 1.25 times, top VDD / VSS (limit 1.4%)
      - 0.557%, 0.660%
-     - 0.68% at the workload (sign-off); 1.25 times check passes
-   * - static IR drop at 1.25 times, partition VDD / VSS
+     - 0.754%, 0.852% (sign-off at the workload: 0.68%)
+   * - static IR drop at 1.25 times, partition VDD / VSS (limit 0.6%)
      - 0.067%, 0.085%
-     - 0.11% at the workload (sign-off)
+     - 0.137%, 0.120% (sign-off at the workload: 0.11%)
    * - worst supply shape, worst via (share of the 35% allowance)
      - Metal1 rail 0.476, vias 0.23
-     - macro pin 0.706; straps and vias within share
+     - south capture macro's ``VSS!`` 0.706; Via4 at the north VSS taps
+       0.540; Metal1 rail 0.519; TopMetal2 0.343
    * - placed instances, partition and top's own (decaps and fill apart)
      - 17,677 and 9,017
-     - 17,938 and 9,177
+     - 17,936 and 9,205
    * - insertion, top ``core_clk`` (slow)
      - 1.955 ns
-     - 1.90 ns
+     - 1.896 ns
+   * - hand-off model against the netlist, worst port arc
+     - within 10 ps
+     - 6.4 ps optimistic (typical), 5.5 ps pessimistic (slow)
    * - top scan chains
      - 570 and 575
      - 573 and 572
 
 The abort's registers sit on their own gated bank and clock leaves, and the
-top's setup is 0.45 ns better than 1.1's.
+top's setup is 0.45 ns better than 1.1's. The static drop at 1.25 times
+rose at both levels against 1.1 and stays at 61% of its limit at the top
+(0.852% of 1.4%) and 23% in a partition (0.137% of 0.6%); where the rise
+comes from (the narrower macro stacks, the spare and decap rows, or the
+new layout) has not been analysed.
 
-The clean run's trunk-width check failed at the top: 10 of 133 trunk nets
-(the four link clocks and six leaf nets to the partitions' ``core_clk`` and
-``ring_clk`` pins) keep a Metal5 taper 4.32 um past pin access at the
-partition pins, against 3.78 um allowed. The run of 20395ca, whose
-partition was one site wider before the outline was frozen, passed all 160.
-The taper repair of the routed stage is the place to look; it is open.
+Trunk tapers and the ring clock
+-------------------------------
+
+The clean run of abef04e failed the top's trunk-width check: 10 of 133
+trunk nets (the four link clocks and six leaf nets into the partitions'
+``core_clk`` and ``ring_clk`` pins) had their rule given up over the whole
+gcell of the partition pin, a taper 4.32 um long ending 4.90 um past the
+pin, against 3.78 um of pin access. The router said so itself (50.4 um of
+wire of 12 nets that could not keep their rule away from pins). The ECO
+round's own reroute of those nets, inside its session, drew the same
+tapers. On that run's final database, the same ten nets routed alone in a
+new session kept the rule to 2.4 um past the pin (2.88 um tapers), with
+timing on or off and with their neighbours' wires removed or not. The
+flow now ends with a final stage that opens the ECO round's database in a
+session of its own and routes any such net again there (flow/scripts/final.tcl).
+
+The same run's hand-off model read 11.1 ps optimistic on the hold of
+``ring_in_data`` at slow (limit 10 ps; 19.8 ps on 20395ca). Timed with the
+two timers stage by stage, the path agreed everywhere but at the ring
+clock's test mux: its select, held constant, came from the fanout tree of
+``test_mode`` with a 1.63 ns edge, and the sign-off timer takes the largest
+slew of all arcs into a pin, so the ring clock left the mux with 0.107 ns
+instead of 0.080 ns and the next buffer read 14 ps slower than the layout
+tool and its model had it. With the select arc disabled in a trial, the
+netlist read -0.6404 ns against the model's -0.6364 ns. Two changes
+followed: each top clock mux takes its select from its own buffer beside
+it, and ``ring_clk`` and ``tck`` drive a buffer against their pins (their
+first cells stood 695 um and 287 um away, so the ports drove 102 fF and
+34 fF of wire, which the model lumps at the pin; the port buffers alone,
+tried first, took the clock port's share of the gap from 6.3 ps to 0.1 ps
+but raised the total to 18.8 ps, since the mux gap grew with the ring
+clock's insertion). The final layout routes with one net reported by the
+router instead of twelve, every trunk net passes (150 and 135), and the
+model reads within 6.4 ps of the netlist at every corner.
 
 What failed on the way
 ----------------------
@@ -190,6 +226,12 @@ What failed on the way
 * The hand-off's spare report first ran through a layout session with its
   own build folder, which the 1.1 cleanup had removed from the tool
   settings; it now runs in the usual session.
+* The clean run of e4ca89b passed every figure of the record, trunk width
+  and the model read, but failed the sign-off command's ``record`` item on
+  the pending rows that nothing failed under any more, and stopped in the
+  hand-off's parasitics read: an open spare or revision output gave the
+  timer's null net, and each of 2,013 lookups on it raised a warning, which
+  that read counts as a failure. Both were fixed in 0c02f02.
 
 Not checked
 -----------

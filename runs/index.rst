@@ -207,7 +207,7 @@ wires.
      - 5,198 synthesized, 9,017 routed (499 added, 64 removed, 0 moved)
      - die 4,372,806
      - `release 1.1 ECO <eco1.rst>`_
-   * - base20
+   * - base20 (abef04e)
      - dsk_adc
      - GDS and sign-off (record failed)
      - +0.771
@@ -218,7 +218,7 @@ wires.
      - 14,887 synthesized, 17,936 placed
      - 316,722 cells, die 773,932
      - `release 2.0 base <base20.rst>`_
-   * - base20
+   * - base20 (abef04e)
      - angara_dsk
      - GDS and sign-off (record, levels, trunk width failed)
      - +0.854
@@ -239,5 +239,29 @@ wires.
      - 0
      - 0
      - 14,914, 4,939 and 5,198 synthesized
+     - die 773,932 and 4,372,806
+     - `releases <release.rst>`_
+   * - release-2.0 (e4ca89b)
+     - both
+     - clean rebuild, sign-off (record failed on stale pending rows), own
+       checks pass, hand-off stopped in the parasitics read
+     - +0.771 / +0.856
+     - 0.00
+     - +0.040 / +0.126
+     - 0
+     - 0
+     - 17,936 and 9,205 placed
+     - die 773,932 and 4,372,806
+     - `release 2.0 base <base20.rst>`_
+   * - release-2.0 (0c02f02)
+     - both
+     - clean rebuild, sign-off (PASS at both levels), own checks, the 2.0
+       hand-off
+     - +0.771 / +0.856
+     - 0.00
+     - +0.040 / +0.126
+     - 0
+     - 0
+     - 14,887 and 5,044 synthesized, 17,936 and 9,205 placed
      - die 773,932 and 4,372,806
      - `releases <release.rst>`_

@@ -1,14 +1,82 @@
 Releases
 ========
 
-Release 2.0 (candidate)
------------------------
+Release 2.0
+-----------
 
-Commit abef04ee2fbd587255d6bea95f5bb1e795fe959c was cloned into a fresh
-folder with an empty build folder, and ``make signoff`` ran with 8 threads.
-It rebuilt both levels from ``rtl/`` to GDS, ran the sign-off command on
-both, the project's checks and the hand-off, and stopped with exit status 2
-after 35 minutes 8 seconds. It is not signed off.
+Release 2.0 is commit 0c02f02ea935e0d8e23f882b5cf6031460d43959. It was
+cloned into a fresh folder with an empty build folder, and ``make signoff``
+ran with 8 threads. It rebuilt both levels from ``rtl/`` to GDS, ran the
+sign-off command on both, the project's checks on both levels and the 2.0
+hand-off, and passed in 38 minutes 1 second, every step with exit status 0.
+Its sign-off figures are equal to the digit to those of the e4ca89b run
+below, whose layout it reproduced (the top's final DEF is identical).
+Later commits change only documents and records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/dsk_adc.toml``
+     - ``SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults``
+   * - ``signoff run signoff/angara_dsk.toml``
+     - ``SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen,
+       rebuilt, faults``
+   * - ``make own-checks``
+     - pass: floorplan checks with spares and revision pairs at both
+       levels, scan shift through all 18 chains, four-state reset, flat
+       timing in every mode at slow and fast, insertion, trunk width (150
+       and 135 nets), IR and EM with every macro and partition pin judged,
+       link check
+   * - ``make handoff``
+     - pass: memory BIST on the final netlists, spare reports of both
+       levels, model read against the netlist (within 6.4 ps), parasitics
+       read at three corners, GDS against LEF, the three SDCs read against
+       their modes; MANIFEST names 0c02f02
+
+From the log::
+
+    PASS  mutants      2 of 2 items passed, 499 s
+    PASS  drc          3 of 3 items passed, 510 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS trunk_width: 135 clock trunk nets at twice minimum width outside pin access (209 leaf nets not judged)
+    PASS handoff_read_arcs: slow, model at most 0.0052 ns optimistic and 0.0055 ns pessimistic
+    PASS handoff_read_spef: slow, every driver annotated
+
+Figures of the run (sign-off, worst mode and corner): partition setup
++0.771 ns, hold +0.040 ns, 26.30 mW; top setup +0.856 ns, hold +0.126 ns,
+119.14 mW; static drop in sign-off at the workload 0.68% (top) and 0.11%
+(partition). runs/base20.rst has the rest.
+
+Release 2.0 runs before it
+--------------------------
+
+Commit e4ca89b, cloned and run the same way (34 minutes 21 seconds, exit
+status 2): every figure matched runs/signoff.csv, but the sign-off
+command's ``record`` item failed at both levels on the rows of
+signoff/pending that nothing failed under any more (and ``levels`` at the
+top stayed open for the same reason)::
+
+    fail pending/*: nothing fails under the pending row dsk_adc:record: remove the row
+    SIGNOFF FAIL dsk_adc (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL angara_dsk (not signed off): 29 passed; failed: record; open: levels; not applicable: frozen, rebuilt, faults
+
+Every project check passed, trunk width included, and the model read
+passed, but the hand-off stopped in the parasitics read: its verdict was
+PASS, but it printed 2,013 warnings on the timer's null net of open spare
+and revision outputs, and the make rule counts any warning as a failure.
+Commit 0c02f02 fixed both.
+
+Commit abef04ee2fbd587255d6bea95f5bb1e795fe959c, cloned and run the same
+way, stopped with exit status 2 after 35 minutes 8 seconds.
+
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +118,8 @@ figures.
 Release 1.1
 -----------
 
-Release 1.1 is commit 58f25fb183bcba140e06eb8933a27422c60edd3c. We cloned it into a fresh folder with an empty
-build folder and ran ``make signoff`` with 8 threads. It rebuilt both levels
+Release 1.1 is commit 58f25fb183bcba140e06eb8933a27422c60edd3c. A fresh
+clone of it with an empty build folder ran ``make signoff`` with 8 threads. It rebuilt both levels
 of 1.0 from the frozen RTL to GDS, applied the two patches of ``eco/``,
 synthesized the patched RTL, ran the ECO stage on the routed 1.0 top, ran
 the sign-off command on ``dsk_adc``, ``angara_dsk`` and
@@ -165,8 +233,8 @@ its prerequisite named a variable set further down the Makefile.
 Release 1.0
 -----------
 
-Release 1.0 is commit e860fe6dfeb3f8e03faba0912cb3060a87bfea8b. We cloned it into a fresh
-folder with an empty build folder and ran ``make signoff`` with 8 threads.
+Release 1.0 is commit e860fe6dfeb3f8e03faba0912cb3060a87bfea8b. A fresh
+clone of it with an empty build folder ran ``make signoff`` with 8 threads.
 It rebuilt both levels from the RTL to GDS, ran the sign-off command on
 each, ran the project's own checks and built and read the hand-off. It
 passed in 27 minutes 18 seconds (123 minutes of processor time). Later
