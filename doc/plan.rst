@@ -874,17 +874,17 @@ flop is not, because the tree builder does not take a dont_touch sink.
      - clusters
      - spare cells
      - area (um2)
-     - share of the level's cell area
+     - share of the level's logic cell area
    * - ``dsk_adc``
      - 23
      - 414
      - 5,842
-     - about 1.9%
+     - about 2.0%
    * - ``angara_dsk``
      - 43
      - 766
      - 10,553
-     - about 7.8%
+     - about 8.1%
 
 A partition's spares serve all four instances alike, so a partition fix is
 made once in the partition's own database and the top takes the new
