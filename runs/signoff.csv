@@ -1,19 +1,19 @@
 name,figure,value
 angara_dsk,bench_partition_samples_per_cycle,2
 angara_dsk,bench_samples_per_cycle,8
-angara_dsk,cell_area_um2,150073
+angara_dsk,cell_area_um2,150289
 angara_dsk,core_area_um2,4.3331e+06
 angara_dsk,die_area_um2,4.37281e+06
 angara_dsk,excepted_endpoints,512
 angara_dsk,exceptions,18
-angara_dsk,hold_slack_ns,0.127758
+angara_dsk,hold_slack_ns,0.126106
 angara_dsk,max_delays_ns,47.52
 angara_dsk,period_ns,7.52
-angara_dsk,power_mw,119.123
-angara_dsk,setup_slack_ns,0.853999
+angara_dsk,power_mw,119.14
+angara_dsk,setup_slack_ns,0.856333
 angara_dsk,synth_cells,5044
 angara_dsk,timed_endpoints,12446
-angara_dsk,wire_length_um,937331
+angara_dsk,wire_length_um,937038
 angara_dsk_eco1,bench_partition_samples_per_cycle,2
 angara_dsk_eco1,bench_samples_per_cycle,8
 angara_dsk_eco1,cell_area_um2,144479
