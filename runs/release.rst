@@ -106,8 +106,10 @@ From the log::
 
 The recorded figures came from the clean run of 20395ca, before the
 partition outline was frozen at the 1.0 core (that run built the partition
-one site wider, 1,078.08 um). runs/signoff.csv now holds the figures of the
-abef04e run. The 20395ca run had passed ``dsk_adc`` (30 checks) and every
+one site wider, 1,078.08 um). runs/signoff.csv then took the figures of
+the abef04e run, against which the e4ca89b and 0c02f02 runs were judged;
+after the release run, ``signoff run --record`` on its build renewed the
+top's rows with the release figures (the partition's were equal). The 20395ca run had passed ``dsk_adc`` (30 checks) and every
 check of ``angara_dsk`` but ``record``, and its own checks failed on flat
 timing and insertion, which counted the open outputs of spare and revision
 cells as drivers without parasitics (fixed in 032de51), and on the hand-off
