@@ -7,8 +7,8 @@ cycle on the east edge. This document gives what is seen at the ports and in
 the registers, for the top (``angara_dsk``) and for the hardened partition
 (``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south). The
 numbers that the testbench needs are stated here once. The document
-describes release 2.0, and the section Releases lists what differs in 1.0 and
-1.1.
+describes release 2.1, and the section Releases lists what differs in 1.0,
+1.1 and 2.0.
 
 Conventions
 -----------
@@ -236,6 +236,13 @@ from an empty FIFO. A new calibration is needed after either error. With all lin
 frequency, at any phase, the flag never sets and no sample is lost or
 repeated.
 
+An overflow also sets ``FIFO_OVERFLOW`` in the same STATUS register, in the
+same cycle as ``FIFO_ERROR``, and an underflow does not. Firmware can then
+tell the two errors apart: an overflow points at a link clock faster than
+the core's, or at a link that wrote while the core side was stopped, and an
+underflow at a link that stalled or started late. The two flags and their
+clear are described under Partition registers.
+
 The FIFO read register is the partition's first core register. All latency
 figures count from it.
 
@@ -429,7 +436,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
    * - 0x00
      - ID
      - R
-     - 0xD5C2
+     - 0xD5C3
      - block identity, [15:4] fixed, [3:0] from revision cells
    * - 0x01
      - CAL_CTRL
@@ -535,14 +542,15 @@ Partition registers (hop N + 1)
    * - 0x00
      - ID
      - R
-     - 0xD5A0
+     - 0xD5A1
      - partition identity, [15:4] fixed, [3:0] from the partition's revision
        cells
    * - 0x01
      - STATUS
      - R, W1C
      - 0
-     - [0] FIFO_ERROR (write 1 to clear), [1] FIFO running (read only)
+     - [0] FIFO_ERROR (write 1 to clear), [1] FIFO running (read only),
+       [2] FIFO_OVERFLOW (read only, cleared with FIFO_ERROR)
    * - 0x02
      - THRESH0
      - RW
@@ -559,12 +567,56 @@ Partition registers (hop N + 1)
      - 0
      - [7:0] active D of channel 0, [15:8] of channel 1
 
+FIFO error flags
+~~~~~~~~~~~~~~~~
+
+STATUS holds two sticky flags of the link FIFO. ``FIFO_ERROR`` (bit 0) is
+set by an overflow or an underflow, and ``FIFO_OVERFLOW`` (bit 2) by an
+overflow only. Both are core-clock registers. The FIFO's core side registers
+its error in the cycle after it sees the overflow or underflow, and both
+flags read 1 from the cycle after that. An overflow therefore sets the two
+flags in the same cycle, and a read of STATUS sees both or neither. An
+overflow sets ``FIFO_OVERFLOW`` also when ``FIFO_ERROR`` is already set by an
+earlier underflow. ``FIFO_OVERFLOW`` never reads 1 while ``FIFO_ERROR``
+reads 0.
+
+A write to STATUS with bit 0 set clears both flags. They read 0 from the
+cycle after the core side performs the write. Bit 2 of the written data is
+ignored, so a write of bit 2 alone, or any write with bit 0 clear, changes
+neither flag. Bit 1 ignores writes. A new error that the core side registers
+in the same cycle as the clearing write wins over the clear for the flags it
+sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - in the cycle of the clearing write
+     - FIFO_ERROR after it
+     - FIFO_OVERFLOW after it
+   * - no new error
+     - 0
+     - 0
+   * - an overflow registered
+     - 1
+     - 1
+   * - an underflow registered
+     - 1
+     - 0
+
+A core reset (``core_rst_n``) clears both flags, and a ring reset
+(``ring_rst_n``) leaves both as they are. A ring read of STATUS that the core
+side performs in the first cycle after a core reset ends reads both flags 0,
+or is answered with status 2 as described under Register ring. After a ring
+reset alone, the first read reads the flags as they were before it.
+
 Releases
 --------
 
-Release 2.0 has the ports, pins and register map of 1.1, and the two differ
-only in the top's ID and the TAP's IDCODE. Release 1.0 is commit
-e860fe6 and release 1.1 is commit 58f25fb.
+Release 2.1 has the ports, pins and register map of 2.0 with one bit more,
+partition STATUS bit 2 (FIFO_OVERFLOW), and new revision values. Release 2.0
+has the ports, pins and register map of 1.1, and the two differ only in the
+top's ID and the TAP's IDCODE. Release 1.0 is commit e860fe6, release 1.1
+is commit 58f25fb and release 2.0 is commit 0c02f02.
 
 .. list-table::
    :header-rows: 1
@@ -573,42 +625,58 @@ e860fe6 and release 1.1 is commit 58f25fb.
      - 1.0
      - 1.1
      - 2.0
+     - 2.1
    * - top ID (0x00)
      - 0xD5C0
      - 0xD5C1
      - 0xD5C2, [3:0] from revision cells
+     - 0xD5C3, [3:0] from revision cells
    * - TAP IDCODE
      - 0x0D5C0A01
      - 0x0D5C0A01
      - 0x2D5C0A01, [31:28] from revision cells
+     - 0x3D5C0A01, [31:28] from revision cells
    * - partition ID (0x00)
      - 0xD5A0
      - 0xD5A0
      - 0xD5A0, [3:0] from revision cells
+     - 0xD5A1, [3:0] from revision cells
+   * - partition STATUS bit 2
+     - reads 0
+     - reads 0
+     - reads 0
+     - FIFO_OVERFLOW
    * - CAL_CTRL bit 1
      - none
+     - abort
      - abort
      - abort
    * - CAL_CTRL with bits 0 and 1 both 1
      - a start
      - an abort only
      - an abort only
+     - an abort only
    * - STATUS bit 6
      - reads 0
+     - calibration aborted
      - calibration aborted
      - calibration aborted
    * - DELAY0 to DELAY3, STATUS [11:8]
      - written for each ADC as its delay is computed, ahead of its load
      - written for all four ADCs in the cycle that ``load_commit`` is high
      - as in 1.1
+     - as in 1.1
    * - end of a calibration
      - done or failed
      - done, failed or aborted
      - done, failed or aborted
+     - done, failed or aborted
 
-Nothing differs at the pins or ports in the three releases. Release 1.1 was
+Nothing differs at the pins or ports in the four releases. Release 1.1 was
 made as an ECO on the routed 1.0 top and changed only the top, so its
-partition is that of 1.0.
+partition is that of 1.0. Release 2.1 is a change of Metal1 to Metal3 and
+Via1 and Via2 on the routed 2.0 databases of both levels, made with spare
+and revision cells, so every cell of 2.0 stays in place.
 
 Calibration
 -----------
@@ -791,7 +859,7 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
      - data register
    * - IDCODE (after reset)
      - 0001
-     - 32 bits, 0x2D5C0A01: version 2 in [31:28] from the TAP's revision
+     - 32 bits, 0x3D5C0A01: version 3 in [31:28] from the TAP's revision
        cells, part 0xD5C0 in [27:12], manufacturer 0x500 in [11:1], and 1 in
        bit 0
    * - MBIST_CTRL
@@ -867,6 +935,10 @@ Where requests meet
      - the write lands once or not at all
    * - core reset while a ring write is in flight
      - answered with status 2; the write landed once or not at all
+   * - overflow registered in the cycle of a STATUS write that clears bit 0
+     - FIFO_ERROR and FIFO_OVERFLOW stay set
+   * - underflow registered in the cycle of a STATUS write that clears bit 0
+     - FIFO_ERROR stays set, FIFO_OVERFLOW clears
 
 An abort meets the other requests as follows.
 
