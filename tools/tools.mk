@@ -27,34 +27,43 @@ pnr_run = FLOW_BLOCK=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) \
   ! grep -E '$(PNR_SDC_FAULTS)' $(3) \
   || { echo "constraints: lines that match nothing in $(3)"; exit 1; }
 
+# Layout stage in another build folder: $(call pnr_run_in,BLOCK,FOLDER,SCRIPT,LOG)
+pnr_run_in = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_SDC=$($(1)_SDC) \
+  FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit $(3) > $(4) 2>&1 \
+  || { tail -30 $(4); exit 1; }; \
+  ! grep -E '$(PNR_SDC_FAULTS)' $(4) \
+  || { echo "constraints: lines that match nothing in $(4)"; exit 1; }
+
 # Equivalence of the placed netlist with the RTL: $(call equiv_run,BLOCK)
+# or, for another netlist and RTL, $(call equiv_run,BLOCK,FOLDER,NETLIST,RTL)
 # The checker refuses paths through a symbolic link, so it runs in the real
 # folder behind build/, with its inputs one folder below.
-equiv_dir = $(realpath build)/$(1)/equiv
-equiv_run = rm -rf $(call equiv_dir,$(1)) && mkdir -p $(call equiv_dir,$(1))/in && \
-  $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(call libs_slow,$(1)),--lib $(lib)) \
-    --remove-port scan_out -o $(call equiv_dir,$(1))/in/ref.v \
-    --findings $(call equiv_dir,$(1))/findings.txt $($(1)_RTL) && \
-  cp build/$(1)/3_place_equiv.v $(call equiv_dir,$(1))/in/net.v && \
+equiv_folder = $(if $(2),$(2),build/$(1))
+equiv_dir = $(realpath build)/$(patsubst build/%,%,$(call equiv_folder,$(1),$(2)))/equiv
+equiv_run = rm -rf $(call equiv_dir,$(1),$(2)) && mkdir -p $(call equiv_dir,$(1),$(2))/in && \
+  $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(call libs_slow,$(1)),--lib $(abspath $(lib))) \
+    --remove-port scan_out -o $(call equiv_dir,$(1),$(2))/in/ref.v \
+    --findings $(call equiv_dir,$(1),$(2))/findings.txt $(if $(4),$(4),$($(1)_RTL)) && \
+  cp $(if $(3),$(3),build/$(1)/3_place_equiv.v) $(call equiv_dir,$(1),$(2))/in/net.v && \
   { echo "input_paths:"; \
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
     echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
     echo "verilog_design1_top: '$(1)'"; \
     echo "verilog_design2_top: '$(1)'"; \
-    echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call libs_slow,$(1)),'$(lib)'))]"; \
+    echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call libs_slow,$(1)),'$(abspath $(lib))'))]"; \
     echo "mode: replace"; \
     echo "golden_x: free"; \
     echo "coarse_cells: true"; \
     echo "clock: [$(subst $(space),$(comma) ,$($(1)_CLOCKS))]"; \
     echo "control_rule: off"; \
     echo "constants: {$(SCAN_ENABLE): 0}"; \
-    echo "hints: ['$(realpath build)/$(1)/synth_stages']"; \
+    echo "hints: ['$(realpath build)/$(patsubst build/%,%,$(call equiv_folder,$(1),$(2)))/synth_stages']"; \
     echo "budget_wall_s: $(EQUIV_BUDGET)"; \
     echo "threads: $(THREADS)"; \
     echo "report_json: 'report.json'"; \
-  } > $(call equiv_dir,$(1))/job.yaml && \
-  cd $(call equiv_dir,$(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
-  status=$$?; tail -5 $(call equiv_dir,$(1))/equiv.log; exit $$status
+  } > $(call equiv_dir,$(1),$(2))/job.yaml && \
+  cd $(call equiv_dir,$(1),$(2)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -5 $(call equiv_dir,$(1),$(2))/equiv.log; exit $$status
 
 comma := ,
 space := $(empty) $(empty)
