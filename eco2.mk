@@ -44,3 +44,76 @@ build/$(1)_eco2/synth.v: build/$(1)_eco2/synth.key
 endef
 $(eval $(call eco2_synth_rules,dsk_adc))
 $(eval $(call eco2_synth_rules,angara_dsk))
+
+# Layout change of one level: the routed 2.0 database and its parasitics are
+# the start, the edit comes first, equivalence runs on the edited netlist,
+# and only then are the new branches routed. PARTITION_VIEWS names the folder
+# of the partition views that the level reads.
+define eco2_layout_rules
+$(1)_ECO2 := build/$(1)_eco2
+
+$$($(1)_ECO2)/0_start.odb: build/$(1)/6_final.odb $(foreach corner,$(CORNERS),build/$(1)/final_$(corner).spef) $(ECO2_BASE_OK)
+	@mkdir -p $$($(1)_ECO2)/reports
+	cp build/$(1)/6_final.odb $$@
+	$(foreach corner,$(CORNERS),cp build/$(1)/final_$(corner).spef $$($(1)_ECO2)/0_start_$(corner).spef &&) true
+
+$(call stage_key,$(1)_eco2,edit,$$($(1)_ECO2)/0_start.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
+  $(2) flow/$(1)/eco2.tcl flow/scripts/metal_eco.tcl flow/scripts/eco2_edit.tcl flow/scripts/timing_reports.tcl)
+
+$$($(1)_ECO2)/1_edit.odb $$($(1)_ECO2)/1_edit.v $$($(1)_ECO2)/1_edit_equiv.v $$($(1)_ECO2)/1_edit_nets.tcl &: \
+  $$($(1)_ECO2)/edit.key
+	FLOW_PARTITION_BUILD=$(3) $$(call pnr_run_in,$(1),$$($(1)_ECO2),flow/scripts/eco2_edit.tcl,$$($(1)_ECO2)/edit.log)
+
+# Equivalence of the edited netlist with the patched RTL, before routing
+$$($(1)_ECO2)/equiv.ok: $$($(1)_ECO2)/1_edit_equiv.v $$($(1)_ECO2)/synth.v $($(1)_eco2_RTL)
+	$$(call equiv_run,$(1),$$($(1)_ECO2),$$($(1)_ECO2)/1_edit_equiv.v,$($(1)_eco2_RTL))
+	touch $$@
+
+$(call stage_key,$(1)_eco2,route,$$($(1)_ECO2)/1_edit.odb $$($(1)_ECO2)/1_edit_nets.tcl $$($(1)_ECO2)/equiv.ok \
+  $(call sdc_files,$(1)) $(call flow_lib,$(1)) $(2) flow/scripts/metal_eco.tcl flow/scripts/eco2_route.tcl \
+  flow/scripts/timing_reports.tcl)
+
+$$($(1)_ECO2)/6_final.odb $$($(1)_ECO2)/final.def $$($(1)_ECO2)/final.v \
+  $(foreach corner,$(CORNERS),$$($(1)_ECO2)/final_$(corner).spef) &: $$($(1)_ECO2)/route.key
+	FLOW_PARTITION_BUILD=$(3) $$(call pnr_run_in,$(1),$$($(1)_ECO2),flow/scripts/eco2_route.tcl,$$($(1)_ECO2)/route.log)
+
+# Views of the changed level, one session a corner
+$(call stage_key,$(1)_eco2,abstract,$$($(1)_ECO2)/6_final.odb $(call sdc_files,$(1)) \
+  $(call flow_lib,$(1)) $(2) flow/scripts/abstract.tcl)
+
+$$($(1)_ECO2)/$(1)_%.lib: $$($(1)_ECO2)/abstract.key
+	@mkdir -p $$($(1)_ECO2)/abstract
+	FLOW_CORNER=$$* FLOW_PARTITION_BUILD=$(3) $$(call pnr_run_in,$(1),$$($(1)_ECO2),flow/scripts/abstract.tcl,$$($(1)_ECO2)/abstract_$$*.log)
+
+$$($(1)_ECO2)/$(1).lef: $$($(1)_ECO2)/$(1)_slow.lib
+
+# GDS with the same cells, macros and partition layouts as 2.0 but the
+# partition of the change
+$$($(1)_ECO2)/final.gds: $$($(1)_ECO2)/final.def flow/scripts/gds.py $(4)
+	klayout -zz -rd def_file=$$($(1)_ECO2)/final.def -rd out_file=$$@ \
+	  -rd top=$(1) -rd tech=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(5)" -rd gds_files="$(4)" -r flow/scripts/gds.py \
+	  > $$($(1)_ECO2)/gds.log 2>&1 || { tail -20 $$($(1)_ECO2)/gds.log; exit 1; }
+endef
+
+ECO2_PART_VIEWS := build/dsk_adc_eco2/dsk_adc.lef \
+  $(foreach corner,$(CORNERS),build/dsk_adc_eco2/dsk_adc_$(corner).lib)
+ECO2_TOP_GDS_CELLS := $(CELL_GDS) $(foreach macro,$(angara_dsk_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) \
+  build/dsk_adc_eco2/final.gds
+ECO2_TOP_GDS_LEFS := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(angara_dsk_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef) build/dsk_adc_eco2/dsk_adc.lef
+
+$(eval $(call eco2_layout_rules,dsk_adc,,build/dsk_adc,$(call gds_cells,dsk_adc),$(call gds_lefs,dsk_adc)))
+$(eval $(call eco2_layout_rules,angara_dsk,$(ECO2_PART_VIEWS) build/eco2/abstract_equal.ok,build/dsk_adc_eco2,$(ECO2_TOP_GDS_CELLS),$(ECO2_TOP_GDS_LEFS)))
+
+# The partition's abstract after the change must equal 2.0's, since the top
+# keeps its wires to the partition pins
+build/eco2/abstract_equal.ok: build/dsk_adc/dsk_adc.lef build/dsk_adc_eco2/dsk_adc.lef
+	@mkdir -p $(@D)
+	diff -I '^#' build/dsk_adc/dsk_adc.lef build/dsk_adc_eco2/dsk_adc.lef
+	touch $@
+
+.PHONY: dsk_adc_eco2 angara_dsk_eco2
+dsk_adc_eco2: build/dsk_adc_eco2/final.gds build/dsk_adc_eco2/final.v $(ECO2_PART_VIEWS)
+angara_dsk_eco2: dsk_adc_eco2 build/angara_dsk_eco2/final.gds build/angara_dsk_eco2/final.v \
+  build/angara_dsk_eco2/angara_dsk.lef $(foreach corner,$(CORNERS),build/angara_dsk_eco2/angara_dsk_$(corner).lib)

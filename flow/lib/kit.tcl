@@ -59,13 +59,21 @@ proc kit_read_views {macros corner {partitions {}}} {
   }
 }
 
-# Partition views, as the partition's own flow writes them
+# Partition views, as the partition's own flow writes them, or from the
+# folder that FLOW_PARTITION_BUILD names
+proc kit_partition_dir {part} {
+  if {[info exists ::env(FLOW_PARTITION_BUILD)]} {
+    return $::env(FLOW_PARTITION_BUILD)
+  }
+  return build/$part
+}
+
 proc kit_partition_lef {part} {
-  return build/$part/$part.lef
+  return [kit_partition_dir $part]/$part.lef
 }
 
 proc kit_partition_lib {part corner} {
-  return build/$part/${part}_$corner.lib
+  return [kit_partition_dir $part]/${part}_$corner.lib
 }
 
 proc kit_corner_libs {macros corner {partitions {}}} {
