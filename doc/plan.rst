@@ -972,7 +972,191 @@ the new wire joins the existing net at one of its cells' pins or at a
 Metal2 or Metal3 segment of it.
 
 A fix is then made as an ECO on the routed database: connect the spares,
-remove the changed nets' wires, route them incrementally with the other
-wires held, and check that no cell, decap or fill cell moved and that only
-the allowed layers changed (the sign-off's frozen check, with
-``base_layers`` kept and ``layers`` set to the five above).
+cut only the wire that served the pins left, route the new branches with
+every other wire held, and check that no cell, decap or fill cell moved and
+that no mask from Via3 up changed (the sign-off's frozen check, with
+``base_layers`` kept and ``layers`` naming the layers whose wires, vias and
+fill stay unchanged: Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2). Release 2.1 is the first such change.
+
+Release 2.1: FIFO overflow flag as a metal-only change
+------------------------------------------------------
+
+Release 2.1 adds the partition's STATUS bit 2, FIFO_OVERFLOW, and new
+revision values (Angara-DSK interface, sections FIFO error flags and
+Releases). It is made on the routed 2.0 databases of both levels without
+adding, removing, moving or resizing a cell: spare and revision cells are
+rewired, and only Metal1, Via1, Metal2, Via2 and Metal3 change. The 2.0 RTL,
+scripts and databases stay as they are. eco/rtl.patch holds the RTL change
+and eco/tb.patch the testbench and model change, which ``make`` applies to
+copies under build/eco2/src. The patched RTL is synthesized with the 2.0
+settings only as the reference for equivalence; none of its cells go into
+the layout.
+
+Function in the layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the 2.0 RTL the FIFO's registered ``error`` is high in the cycle after
+an overflow or underflow is seen, and ``draining`` is high in the cycle
+after an overflow and low in the cycle after an underflow, since an
+underflow needs ``running`` and an overflow clears it. So ``error`` and
+``draining`` together mark an overflow in the cycle in which FIFO_ERROR
+takes its set. The flag is one register:
+
+``next = (error and draining) or (flag and not clear)``
+
+where ``clear`` is the write of 1 to STATUS bit 0. The 2.0 netlist already
+has ``not clear`` as the output of the NAND4 that feeds FIFO_ERROR's own
+next state (``_24264_``, net ``_12111_``), and the STATUS address decode
+as the NOR4 ``_12765_`` (net ``_00612_``). The read of bit 2 joins the
+other bit-2 terms of the ring node's answer register, which the read mux
+combines in the A21OI ``_12791_``: its input ``A2`` carries the inverted
+OR of the THRESH1 and DELAY terms, and takes instead that term AND NOT
+(STATUS selected AND flag).
+
+The cells come from the cluster nearest FIFO_ERROR's register
+(``u_regs.fifo_error_flag``), which the ECO script finds by query: cluster
+``c13``, about 120 um away, whose six cells below do all of it. The flop is
+a sink of the ungated ``core_clk`` tree since 2.0 (row N4), so its clock
+stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - master
+     - pins and nets after the change
+   * - ``spare_c13_and2_0``
+     - ``sg13g2_and2_2``
+     - A ``u_link_fifo.error``, B ``u_link_fifo.draining``, X
+       ``fifo_overflow_set``
+   * - ``spare_c13_or2_0``
+     - ``sg13g2_or2_2``
+     - A ``fifo_overflow_set``, B ``u_regs.fifo_overflow_flag``, X
+       ``fifo_overflow_hold``
+   * - ``spare_c13_mux2_0``
+     - ``sg13g2_mux2_2``
+     - A0 ``fifo_overflow_set``, A1 ``fifo_overflow_hold``, S ``_12111_``
+       (not clear), X ``fifo_overflow_next``
+   * - ``spare_c13_flop_0``
+     - ``sg13g2_sdfrbp_2``
+     - D ``fifo_overflow_next``, RESET_B ``net1591``, Q
+       ``u_regs.fifo_overflow_flag``; CLK on its 2.0 leaf, SCD and SCE
+       still tied low, Q_N open
+   * - ``spare_c13_inv_0``
+     - ``sg13g2_inv_2``
+     - A ``_00637_`` (the other bit-2 terms, inverted), Y
+       ``status_bit2_terms``
+   * - ``spare_c13_a21oi_0``
+     - ``sg13g2_a21oi_2``
+     - A1 ``_00612_`` (STATUS selected), A2 ``u_regs.fifo_overflow_flag``,
+       B1 ``status_bit2_terms``, Y ``status_bit2_terms_n``, which drives
+       ``_12791_`` pin A2 in place of ``_00637_``
+
+``net1591`` is the reset net of FIFO_ERROR's own register, so the flag
+leaves reset with it. It drove 7 pins and now drives 8, the fanout limit,
+and each other existing net that gains a load stays below it
+(``u_link_fifo.error`` 3, ``u_link_fifo.draining`` 5, ``_12111_`` 2,
+``_00612_`` 4). Had a driver been full, the load would have taken another
+net of the same buffer tree. Every input that the change uses is cut from
+its tie, and no used cell has an input left tied. The cuts take the branches
+of three tie nets: ``spare_c13_low_0`` (mux A0 and A1, flop D and RESET_B),
+``spare_c13_low_1`` (mux S, A21OI A1, A2 and B1) and ``spare_c13_low_3``
+(AND and OR inputs, inverter A).
+
+The revision moves bit 0 of each set from its tie-low cell to the tie-high
+cell beside it (row N3): the tie-high cell's output joins the bit's net and
+the tie-low cell's output is cut from it, so the net keeps its wire to the
+register and only its end at the tie pair changes. The partition's set
+becomes 1 (ID 0xD5A1) and both top sets 3 (ID 0xD5C3, IDCODE 0x3D5C0A01).
+The tie-high cell's former net is left with no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edited nets
+     - of which
+     - allowance for repairs
+     - ``nets_rerouted`` goal
+   * - ``dsk_adc``
+     - 17
+     - 6 new nets, 5 existing nets with a new load, ``_00637_`` with a
+       load moved, 3 tie nets, the revision bit's net and the tie-high
+       cell's former net
+     - 5: one spare ``buf_4`` on a long branch (2 nets) and one inverter
+       pair for hold (3 nets)
+     - 22
+   * - ``angara_dsk``
+     - 4
+     - the two revision bits' nets and the two tie-high cells' former nets
+     - none: the two branches are a few micrometres of tie wire
+     - 4
+
+The goals stand in signoff/dsk_adc_eco2.toml and signoff/angara_dsk_eco2.toml
+and were written before the change was first run. The change needed neither
+repair.
+
+Routing
+~~~~~~~
+
+Every net keeps its wire, edited nets included, because a long net such as
+the FIFO's ``error`` already runs on Metal4 and Metal5 across the partition,
+and its Via3 and above are masks that 2.1 reuses (row M1). The edit stage
+(flow/scripts/eco2_edit.tcl with each level's connection list in
+flow/<level>/eco2.tcl) makes the connections and removes only the wire
+elements that lead to no pin once a pin has left: the tie branches and the
+read-path segment of ``_00637_``. For a revision bit, which gains a new
+driver beside the old one, it removes only what stands on the tie-low
+cell's pin. It stops if an element to be removed lies above Metal3.
+
+The route stage (flow/scripts/eco2_route.tcl) holds every unedited net as
+a fixed wire. An existing net that gains a load is held whole as well, and
+a temporary net takes its driver's pin and the new loads, so that each new
+branch starts at the driver's pin, whose diffusion protects the new gate
+when the branch's top layer is made. New nets, tie nets whose remaining wire
+crosses a pin that the change uses, and the revision bits' nets are routed
+by the router. All of them are held to Metal2 and Metal3, with Metal1 only
+inside pins, but for a revision net with wire above Metal3, which would be
+routed anew under a layer range and so gets none. Decap Metal1 is part of
+the cells and so a blockage. After the route the temporary nets' wires join
+their nets, stubs that lead to no pin are removed, and the stage stops if
+any unedited net changed in any shape, or an edited net gained or lost a
+shape on Via3 or above, or the wiring has an open, dead end or loop.
+
+Equivalence and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Equivalence runs on the edited netlist before routing (row M3), against the
+patched RTL's netlist before scan, with ``scan_en`` held at 0 as in 2.0.
+The spare flop keeps its name, since a renamed cell counts as one removed
+and one added; the check pairs it with ``u_regs.fifo_overflow_flag`` by
+function. Each level's sign-off configuration includes its locked limits
+unchanged, takes the patched RTL and bench, and has a frozen table whose
+start is the routed 2.0 DEF, which keeps ``base_layers``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` with no exception
+and holds Via3 to TopMetal2. The top's configuration takes the partition of
+the change for ``levels``, and its LEF, which must come out equal to 2.0's,
+since the top's wires to the partition pins stay.
+
+The change must start from the 2.0 that went to masks, not only from a
+rebuild (row M2). eco/base20.digest holds one digest a layer of each
+level's 2.0 GDS, flattened and merged, with the tool and kit versions and
+the source of the GDS. ``make`` compares the rebuilt 2.0 GDS with it before
+the change and stops on any difference. The 2.1 hand-off lists, for each
+level, the layers whose digest differs from 2.0's, as the mask list of the
+metal respin; it must name only Metal1, Via1, Metal2, Via2 and Metal3.
+
+Scan
+~~~~
+
+The flag stays out of the scan chains. Joining it would rewire a chain's
+order, its scan data and the flop's scan enable for one flop, and every
+chain's length and the scan-shift check would change with it. Its SCD and
+SCE stay tied low, so in test mode it takes its functional next state on
+each capture edge and is cleared by the core reset. Capture then cannot
+control or observe its logic: the stuck-at faults on the pins of the AND,
+OR and MUX, the flop's D, Q and RESET_B and the A21OI's A2 input, 28 of
+about 126,000 in the partition (0.02%), are covered by the functional
+testbench alone. The read path's other pins are tested as before,
+with the flag at its reset value of 0.

@@ -131,3 +131,21 @@ stage_read_spef final
 timing_reports final
 set antennas [check_antennas -report_file [stage_report final_antenna.rpt]]
 detailed_route -check_only -output_drc [stage_report final_drc.rpt]
+
+# Worst paths through the cells of the change, slow and fast
+set through_report [open [stage_report eco2_paths.rpt] w]
+close $through_report
+foreach name $eco(used) {
+  foreach iterm [[$block_db findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      report_checks -path_delay max -scenes {func_slow shift_slow} -through $pin \
+        -fields {slew capacitance fanout} >> [stage_report eco2_paths.rpt]
+      report_checks -path_delay min -scenes {func_fast shift_fast} -through $pin \
+        >> [stage_report eco2_paths.rpt]
+    }
+  }
+}
+foreach name $eco(new_drivers) {
+  report_checks -path_delay max -scenes func_slow -through [get_nets $name] >> [stage_report eco2_paths.rpt]
+}
