@@ -365,7 +365,7 @@ change.
        cells and before detailed routing; plain fill goes in after routing,
        and an ECO round refills with plain fill only.
      - Sign-off ``routing`` and ``drc`` on both 2.0 layouts; decap counts in
-       runs/release20.rst.
+       runs/base20.rst.
    * - N2
      - On a square grid of pitch p a cell in the middle of a square is p from
        each cluster, so a 150 um grid gives 150 um, not 100 um; the input
@@ -407,6 +407,73 @@ change.
      - ``xor2_1`` and ``o21ai_1``; tie cells counted; shares restated.
      - Cell counts by master in the hand-off's spare-cell report.
 
+Release 2.1: FIFO overflow flag as a metal-only change
+------------------------------------------------------
+
+The release 2.1 section of the specification was reviewed against the
+requirements, the whole plan and the sign-off command's notes, with the new
+flag, the revision bits, the reroute, the frozen comparison and the
+equivalence worked through ordinary operation, resets, a flag set meeting a
+clear, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The FIFO's ``error`` runs across the partition to the register block
+       and uses Metal4 and Metal5. Given a new gate input and rerouted in
+       full on Metal1 to Metal3, it would lose its Via3 to Metal5 shapes:
+       ``frozen`` fails on ``layers``, and the reused upper masks would land
+       on moved Metal3.
+     - high
+     - Every net keeps its wire; only the elements that serve a pin left are
+       removed, and new branches are routed on Metal2 and Metal3 from the
+       driver's pin, with every other wire held. The route stage stops on
+       any removed or added shape on Via3 or above, or on any change to an
+       unedited net.
+     - The route stage's own comparison; sign-off ``frozen`` (``layers``,
+       ``base_layers``) and ``antenna`` on both changed levels; each new
+       branch's layers and length in runs/eco2.rst.
+   * - M2
+     - ``make signoff`` rebuilds 2.0 and changes the rebuild. A changed tool
+       or kit, or a route drawn differently, would move a Metal4 wire, and
+       ``frozen`` and the mask list would still pass against the rebuild
+       while the masks reused from 2.0 no longer fit.
+     - high
+     - eco/base20.digest holds one digest a layer of each level's 2.0 GDS
+       with the tool and kit versions and its source; ``make`` stops before
+       the change if the rebuilt 2.0 differs; the 2.1 hand-off lists the
+       layers whose digest changed.
+     - The digest comparison in the clean ``make signoff`` of 2.1, seen to
+       stop once on a copy with one Metal4 shape moved; the mask list in the
+       2.1 hand-off.
+   * - M3
+     - The reference netlist has the flag as a register of the register
+       block, the changed layout as ``spare_c13_flop_0``. Renaming the spare
+       would count one cell removed and one added against goals of 0.
+     - medium
+     - The spare keeps its name; equivalence pairs it by function against
+       the patched RTL's netlist before scan, with ``scan_en`` held at 0;
+       the first run is on the edited netlist before routing.
+     - Equivalence on the edited netlist in the ECO's make rules; sign-off
+       ``equiv`` and ``rtl`` at the partition level.
+   * - M4
+     - A long branch from a small FIFO flop could miss the slew limit, and a
+       spare ``buf_4`` on it edits two more nets, so a goal equal to the
+       connection list's count would fail, and raising it afterwards sets a
+       goal after the result.
+     - low
+     - The goal counts the connection list plus an allowance written before
+       the first run: one buffer (2 nets) and one inverter pair (3 nets) in
+       the partition, none at the top.
+     - Sign-off ``goals`` on both changed levels.
+
 The review also checked the following and found them sound:
 
 * the D = 0 bypass, and that D = 1 to 255 never read the address being
@@ -428,3 +495,12 @@ The review also checked the following and found them sound:
   spare flop known after reset, a revision bit changed in Metal1, Metal2 and
   Via1 alone, IDCODE bit 0 still 1, spares out of the 18 chains, static IR
   unaffected, and 1.0 and 1.1 still building from their commits
+* for release 2.1: the three revision values with bit 0 moved in all three
+  sets and both top sets equal, the flag setting in the same cycle as
+  FIFO_ERROR from the registered ``error`` and ``draining``, an overflow or
+  an underflow meeting the clear, a write of bit 2 alone, the flag never set
+  without FIFO_ERROR, a core reset clearing both flags and a ring reset
+  leaving them, the first access after reset, the spare flop already a sink
+  of ``core_clk`` so the clock tree needs no exception, the logic fitting
+  one cluster, two loads on the flag, timing and hold on the new paths, and
+  the layer list; and the 2.0 plan's count of tied inputs, which is 30
