@@ -292,3 +292,4 @@ clean:
 include checks.mk
 include ci.mk
 include handoff.mk
+include digest.mk
