@@ -293,3 +293,4 @@ include checks.mk
 include ci.mk
 include handoff.mk
 include eco2.mk
+include digest.mk

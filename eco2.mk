@@ -45,6 +45,13 @@ endef
 $(eval $(call eco2_synth_rules,dsk_adc))
 $(eval $(call eco2_synth_rules,angara_dsk))
 
+# The rebuilt 2.0 must match the digest of the 2.0 layouts before either
+# level is changed
+ECO2_BASE_OK := $(BASE_OK)
+
+$(ECO2_BASE_OK): build/dsk_adc/final.gds build/angara_dsk/final.gds $(BASE_DIGEST) scripts/gds_digest.py
+	$(MAKE) base-digest
+
 # Layout change of one level: the routed 2.0 database and its parasitics are
 # the start, the edit comes first, equivalence runs on the edited netlist,
 # and only then are the new branches routed. PARTITION_VIEWS names the folder
