@@ -292,5 +292,5 @@ clean:
 include checks.mk
 include ci.mk
 include handoff.mk
-include eco2.mk
 include digest.mk
+include eco2.mk
