@@ -10,15 +10,18 @@ north and south edges. The ports and registers are specified in Angara-DSK
 interface, and the sizes and budgets behind the numbers below are derived in
 Angara-DSK specification.
 
-Three releases exist, and 2.0 is the one handed off. Release 1.1 added a
+Four releases exist, and 2.1 is the one handed off. Release 1.1 added a
 calibration abort to the top's registers as an ECO on the routed 1.0 top.
 Release 2.0 is a new base (every mask) with 1.1's function built from the
 RTL, spare cells and decap at both levels, revision cells behind the ID
 registers, and the macros' supply joined so that the column's current no
-longer runs along their pins. Its pins, outline, supply taps, ports and
-clocks are those of 1.0 and 1.1, so a chip floorplan made for either takes
-2.0 unchanged. The figures below come from the clean run of release 2.0
-(runs/release.rst) unless they name another release.
+longer runs along their pins. Release 2.1 adds a FIFO overflow flag to the
+partition's STATUS register and new revision values, as a change of Metal1
+to Metal3 on the routed 2.0 databases of both levels. Pins, outline, supply
+taps, ports and clocks are those of 1.0 in every release, so a chip
+floorplan made for any of them takes 2.1 unchanged. The figures below come
+from the clean run of release 2.1 (runs/release.rst) unless they name
+another release.
 
 Releases
 --------
@@ -29,9 +32,14 @@ Releases
    * - release
      - commit
      - how it is rebuilt
-   * - 2.0 (handed off)
+   * - 2.1 (handed off)
      - this tree (runs/release.rst names the commit)
-     - ``make signoff``, hand-off in ``build/handoff``
+     - ``make signoff``: the 2.0 levels, the comparison with the 2.0 layer
+       digests, the change of both levels, their sign-off and the 2.1
+       hand-off in ``build/handoff``
+   * - 2.0
+     - 0c02f02ea935e0d8e23f882b5cf6031460d43959
+     - check out that commit, then ``make signoff``
    * - 1.1
      - 58f25fb183bcba140e06eb8933a27422c60edd3c
      - check out that commit, then ``make signoff`` (1.0 levels, the ECO,
@@ -40,7 +48,38 @@ Releases
      - e860fe6dfeb3f8e03faba0912cb3060a87bfea8b
      - check out that commit, then ``make signoff``
 
-What 2.0 changes for the chip:
+What 2.1 changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change
+   * - pins, outline, LEF, supply taps, clock pin loads
+     - none; the partition's LEF is equal to 2.0's and the top's abstract
+       has the same pins and obstructions
+   * - registers
+     - partition STATUS bit 2 reads FIFO_OVERFLOW; partition ID 0xD5A1, top
+       ID 0xD5C3, TAP IDCODE 0x3D5C0A01 (Angara-DSK interface, sections FIFO
+       error flags and Releases)
+   * - partition GDS, netlist, parasitics and timing models
+     - six spare cells of the partition are wired as the flag and its read,
+       and one revision bit moves to its tie-high cell; 17 nets change on
+       Metal1 to Metal3, every cell stays in place
+   * - top GDS, netlist, parasitics, timing model and SDC
+     - the top takes the new partition views, and bit 0 of both revision
+       sets moves to its tie-high cell (4 nets); the SDC is the same
+   * - masks
+     - a metal respin: only Metal1, Via1, Metal2, Via2 and Metal3 differ from
+       2.0 at either level; every base layer and every mask from Via3 up is
+       2.0's (the hand-off's mask list, ``reports/masks_<level>.rpt``)
+   * - power and supply
+     - as 2.0 within the run's spread; six spare cells switch
+   * - firmware
+     - can tell an overflow (STATUS bits 0 and 2) from an underflow (bit 0
+       alone), and reads revision 3 at the top and 1 in each partition
+
+What 2.0 changed for the chip:
 
 .. list-table::
    :header-rows: 1
@@ -98,17 +137,20 @@ drives each bit.
 
 A metal-only change is made on the routed databases of 2.0
 (``build/dsk_adc/6_final.odb``, ``build/angara_dsk/6_final.odb``) as an ECO
-stage: the spares or revision cells are rewired, the changed nets are
-routed with every other wire held, and plain fill stays where it is. It may
-edit Metal1 to Metal3 and Via1 and Via2, with decap Metal1 as a blockage
-(Angara-DSK specification, section Metal-only changes). It is signed off
-with its own configuration that includes the locked limits and a
-``[frozen]`` table whose start is the 2.0 database, keeping ``base_layers``
-(every cell, decap and fill cell in place with its master), ports, pins and
-outline, with ``layers`` set to the layers the change may use and the
-rewired spares under ``except``. A partition fix is made once in the
-partition's database; the top then takes the new partition views and GDS,
-and is checked as a level above a changed block.
+stage, after the rebuilt 2.0 GDS has matched the committed layer digests
+(eco/base20.digest): the spares or revision cells are rewired, only the
+wire that served a pin left is cut, the new branches are routed on Metal2
+and Metal3 with every other wire held, and fill stays where it is
+(Angara-DSK specification, sections Metal-only changes and Release 2.1). It
+is signed off with its own configuration that includes the locked limits
+and a ``[frozen]`` table whose start is the 2.0 DEF, keeping
+``base_layers`` (every cell, decap and fill cell in place with its master),
+ports, pins, pin order, outline and clock tree with no exception, with
+``layers`` naming Via3 to TopMetal2, whose wires, vias and fill stay
+unchanged. A partition fix is made once in the partition's database; the
+top then takes the new partition views and GDS, and is checked as a level
+above a changed block. Release 2.1 is made this way, and the hand-off's
+spare reports mark the spares it used.
 
 Hand-off
 --------
