@@ -155,7 +155,7 @@ reason = "scan flops are swapped and stitched after the floorplan"
 top = "dsk_adc_tb"
 files = ["build/eco2/src/tb/dsk_model_pkg.sv", "build/eco2/src/tb/dsk_adc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=limits", "+test=loads"]
+plusargs = ["+test=limits", "+test=loads", "+test=overflow"]
 
 [power]
 workload = "test=workload"
