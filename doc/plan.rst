@@ -934,9 +934,11 @@ the column's current takes the path through the macro. We chose the width
 from the solver's figures on the new grid with the partitions' and macros'
 power: four columns left the worst pin at its share, two columns put it at
 0.77 of it with the stacks' own vias at about 0.6, and one column loaded
-the vias harder and raised the drop further. The top's drop rises from
-0.55% and 0.66% to about 0.75% and 0.85% (limit 1.4%), because the macros
-no longer carry current that was never theirs. The stacks also leave more
+the vias harder and raised the drop further. The top's drop at 1.25 times
+peak power rises from 0.56% and 0.66% (1.1) to 0.75% and 0.85% (limit
+1.4%), because the macros no longer carry current that was never theirs:
+the 2.0 top rebuilt with full stacks reads 0.51% and 0.67%, with the south
+capture macro's ``VSS!`` back at 1.72 times its share (runs/base20.rst). The stacks also leave more
 Metal5 free over the macro column for the lanes (4,500 um2 of pads instead
 of 45,000).
 

@@ -173,9 +173,39 @@ Against 1.1
 The abort's registers sit on their own gated bank and clock leaves, and the
 top's setup is 0.45 ns better than 1.1's. The static drop at 1.25 times
 rose at both levels against 1.1 and stays at 61% of its limit at the top
-(0.852% of 1.4%) and 23% in a partition (0.137% of 0.6%); where the rise
-comes from (the narrower macro stacks, the spare and decap rows, or the
-new layout) has not been analysed.
+(0.852% of 1.4%) and 23% in a partition (0.137% of 0.6%).
+
+The top's rise comes from the narrower macro stacks. A trial during the 2.1
+work rebuilt the 2.0 top with full stacks (``macro_via_columns`` left out,
+everything else as the release) and ran the sign-off's power and IR with
+the partition's own run, at the same 119.14 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top at 1.25 times peak power
+     - 1.1
+     - 2.0 with full stacks (trial)
+     - 2.0 (two-cut stacks)
+   * - static drop, VDD / VSS
+     - 0.557%, 0.660%
+     - 0.505%, 0.667%
+     - 0.754%, 0.852%
+   * - south capture macro ``VSS!``, share of the 35% allowance
+     - 1.713
+     - 1.718
+     - 0.706
+   * - north coefficient macro ``VSS!``
+     - 1.564
+     - 1.567
+     - 0.461
+
+With full stacks the 2.0 layout gives back 1.1's drop and 1.1's overloaded
+macro pins, so the rest of the 2.0 changes (spares, decaps, the new
+placement) do not account for it: the macros carried part of the column's
+current as parallel conductors, and with the narrow stacks the trunks carry
+it alone. The partition's rise, from 0.067% to 0.137% with ideal supplies
+on its own pins, was not analysed.
 
 Trunk tapers and the ring clock
 -------------------------------
