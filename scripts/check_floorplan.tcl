@@ -4,7 +4,10 @@
 # Run in OpenROAD with CHECK_SETTINGS (the level's setup.tcl) and CHECK_PLACED
 # (DEF after placement) set, and for a partition CHECK_FLOORPLAN (DEF after
 # the floorplan) too. CHECK_CASE names a Tcl file that breaks the placed
-# design for a bad-input case.
+# design for a bad-input case. On a layout after a metal-only change,
+# CHECK_USED_SPARES names the change's list of spares taken into the logic
+# (the edit stage's Tcl lists, eco(used)), and CHECK_PARTITION_BUILD the
+# folder of the partition views that the top reads.
 
 set target(utilization) 0.53
 set target(utilization_tolerance) 0.01
@@ -65,7 +68,11 @@ if {[catch {
     read_lef [kit_macro_lef $master]
   }
   foreach part $block(partitions) {
-    read_lef build/$part/$part.lef
+    if {[info exists ::env(CHECK_PARTITION_BUILD)] && $::env(CHECK_PARTITION_BUILD) ne ""} {
+      read_lef $::env(CHECK_PARTITION_BUILD)/$part.lef
+    } else {
+      read_lef build/$part/$part.lef
+    }
   }
 } message]} {
   puts "MISS unreadable settings or views: $message"
@@ -74,6 +81,28 @@ if {[catch {
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Spares that a metal-only change took into the logic
+# The list file is Tcl from the edit stage, so it is read in a safe
+# interpreter and only eco(used) is taken from it.
+set used_spares [dict create]
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  if {[catch {
+    set handle [open $::env(CHECK_USED_SPARES)]
+    set text [read $handle]
+    close $handle
+    set reader [interp create -safe]
+    $reader eval $text
+    foreach name [$reader eval {set eco(used)}] {
+      dict set used_spares $name 1
+    }
+    interp delete $reader
+  } message]} {
+    puts "MISS unreadable list of used spares $::env(CHECK_USED_SPARES): $message"
+    exit 1
+  }
+  note "[dict size $used_spares] used spares in $::env(CHECK_USED_SPARES)"
 }
 
 set is_top [expr {[llength $block(partitions)] > 0}]
@@ -739,6 +768,17 @@ foreach inst $cells {
 if {$spare_misnamed} {
   miss "$spare_misnamed spare cells misnamed"
 }
+set used_missing 0
+foreach name [dict keys $used_spares] {
+  set inst [$block_db findInst $name]
+  if {$inst eq "NULL" || ![regexp {^spare_c[0-9]+_[a-z0-9]+_[0-9]+$} $name]} {
+    incr used_missing
+    puts "  used spare $name is not a spare cell of the layout"
+  }
+}
+if {$used_missing} {
+  miss "$used_missing used spares not found among the spare cells"
+}
 set spare_count [dict size $spare_clusters]
 set level_name [$block_db getName]
 if {![info exists target(spare_clusters,$level_name)]} {
@@ -884,6 +924,22 @@ if {![llength $outlines]} {
 # tie drives more than the fanout limit, outputs stay open and the flop is in
 # no chain. Its clock pin is on the ungated core clock: the port's net, or at
 # a routed level a net reached from it through buffers and inverters only.
+# A used spare gate may have any input on a driven signal net and its output
+# loaded. A used flop may have only D and RESET_B on signal nets, as its scan
+# pins stay tied.
+proc net_driven {net pin} {
+  foreach other [$net getITerms] {
+    if {$other ne $pin && [$other isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
 set clock_nets [dict create]
 set clock_port [$block_db findBTerm $target(spare_clock)]
 if {$clock_port ne "NULL" && [$clock_port getNet] ne "NULL"} {
@@ -916,12 +972,20 @@ set driving 0
 set chained 0
 set off_clock 0
 set spare_flops 0
+set used_flops 0
+set used_inputs 0
+set used_outputs 0
+set undriven 0
 foreach cluster [lsort [dict keys $spare_clusters]] {
   foreach inst [dict get $spare_clusters $cluster] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
+    set used [dict exists $used_spares $name]
     if {$master eq $target(spare_flop)} {
       incr spare_flops
+      if {$used} {
+        incr used_flops
+      }
       if {[dict exists $in_chain $name]} {
         incr chained
         puts "  spare flop $name is in a scan chain"
@@ -951,9 +1015,20 @@ foreach cluster [lsort [dict keys $spare_clusters]] {
             incr overloaded
             puts "  spare tie $name drives $loads pins"
           }
+        } elseif {$loads > 0 && $used} {
+          incr used_outputs
         } elseif {$loads > 0} {
           incr driving
           puts "  spare $name/$pin drives [$net getName]"
+        }
+        continue
+      }
+      if {$used && ($master ne $target(spare_flop) || $pin in {D RESET_B})} {
+        if {$net eq "NULL" || ![net_driven $net $iterm]} {
+          incr undriven
+          puts "  used spare $name/$pin is on [expr {$net eq "NULL" ? "no net" : "[$net getName], which nothing drives"}]"
+        } else {
+          incr used_inputs
         }
         continue
       }
@@ -978,8 +1053,16 @@ foreach cluster [lsort [dict keys $spare_clusters]] {
 }
 if {$untied} {
   miss "$untied spare inputs not tied low in their cluster"
+} elseif {$spare_count && [dict size $used_spares]} {
+  pass "every input of the free spares and the used flops' scan inputs tied low in their cluster"
 } elseif {$spare_count} {
   pass "every spare input tied low in its cluster"
+}
+if {$undriven} {
+  miss "$undriven inputs of used spares on no driven net"
+} elseif {[dict size $used_spares]} {
+  pass "[dict size $used_spares] used spares, $used_inputs inputs on driven signal nets,\
+    $used_outputs outputs loaded"
 }
 if {$overloaded} {
   miss "$overloaded spare ties above $target(spare_tie_fanout) loads"
@@ -988,11 +1071,16 @@ if {$overloaded} {
 }
 if {$driving} {
   miss "$driving spare outputs drive a net"
+} elseif {$spare_count && [dict size $used_spares]} {
+  pass "outputs of the free spares open"
 } elseif {$spare_count} {
   pass "spare outputs open"
 }
 if {$chained} {
   miss "$chained spare flops in a scan chain"
+} elseif {$used_flops} {
+  pass "$spare_flops spare flops in no scan chain, scan inputs low, data low on the\
+    [expr {$spare_flops - $used_flops}] free ones"
 } elseif {$spare_flops} {
   pass "$spare_flops spare flops in no scan chain, data and scan inputs low"
 }
