@@ -2,7 +2,10 @@
 # Run in the layout tool with FLOW_BLOCK, FLOW_BUILD and SPARE_REPORT set, and
 # SPARE_CASE for a bad-input case. Exits 1, after writing the report, when a
 # spare gate or tie, a revision cell or one of their nets has lost
-# dont_touch, or a spare flop has gained it.
+# dont_touch, or a spare flop has gained it. After a metal-only change,
+# SPARE_USED names the change's list of spares taken into the logic (the
+# edit stage's Tcl lists, eco(used)). The signal nets of a used spare are
+# ordinary logic and need no dont_touch, but the cell keeps its own.
 
 source flow/lib/kit.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
@@ -18,6 +21,21 @@ set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lines {}
 set faults {}
+
+# Used spares, read in a safe interpreter since the list file is Tcl
+set used_spares [dict create]
+set used_source ""
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set used_source $::env(SPARE_USED)
+  set handle [open $used_source]
+  set reader [interp create -safe]
+  $reader eval [read $handle]
+  close $handle
+  foreach name [$reader eval {set eco(used)}] {
+    dict set used_spares $name 1
+  }
+  interp delete $reader
+}
 
 proc um {value} {
   global dbu
@@ -82,8 +100,14 @@ foreach inst [$block_db getInsts] {
 set masters [dict create]
 set area 0.0
 lappend lines "# spare cells of $block(name), from $::env(FLOW_BUILD)/6_final.odb"
-lappend lines "# name, master, x and y of the lower left corner in um, orientation, dont_touch, then each pin:"
+if {$used_source ne ""} {
+  lappend lines "# used spares from $used_source"
+} else {
+  lappend lines "# no list of used spares, so every spare is free"
+}
+lappend lines "# name, master, x and y of the lower left corner in um, orientation, dont_touch, used or free, then each pin:"
 lappend lines "# an input on its cluster's tie net or an open output is free, the flop's CLK is on its clock leaf"
+set used_lines {}
 foreach cluster [lsort [dict keys $clusters]] {
   set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [dict get $clusters $cluster]]
@@ -105,21 +129,39 @@ foreach cluster [lsort [dict keys $clusters]] {
     set master_name [$master getName]
     dict incr masters $master_name
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set used [dict exists $used_spares [$inst getName]]
     set inputs {}
     set outputs {}
+    set signal_pins {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
       }
+      set state [pin_state $iterm]
       if {[$iterm isOutputSignal]} {
-        lappend outputs "[[$iterm getMTerm] getName]=[pin_state $iterm]"
+        lappend outputs "[[$iterm getMTerm] getName]=$state"
       } else {
-        lappend inputs "[[$iterm getMTerm] getName]=[pin_state $iterm]"
+        lappend inputs "[[$iterm getMTerm] getName]=$state"
       }
       set net [$iterm getNet]
+      set on_signal [expr {$state ne "open" && ![string match spare_${cluster}_* $state]
+        && [[$iterm getMTerm] getName] ne "CLK"}]
+      if {$used && $on_signal} {
+        lappend signal_pins "[[$iterm getMTerm] getName]=$state"
+        continue
+      }
+      if {$on_signal} {
+        lappend faults "free spare [$inst getName]/[[$iterm getMTerm] getName] is on $state, but the spare is not in the list of used spares"
+      }
       if {$master_name ne $block(spare_flop) && $net ne "NULL" && ![$net isDoNotTouch]} {
         lappend faults "net [$net getName] of [$inst getName] is not dont_touch"
       }
+    }
+    if {$used && ![llength $signal_pins]} {
+      lappend faults "used spare [$inst getName] has no pin on a signal net"
+    }
+    if {$used} {
+      lappend used_lines [format "  %-24s %-16s %s" [$inst getName] $master_name [join [lsort $signal_pins] " "]]
     }
     set kept [$inst isDoNotTouch]
     if {$master_name eq $block(spare_flop) && $kept} {
@@ -128,13 +170,27 @@ foreach cluster [lsort [dict keys $clusters]] {
       lappend faults "spare [$inst getName] is not dont_touch"
     }
     lassign [$inst getLocation] x y
-    lappend lines [format "  %-24s %-16s %9s %9s %-3s %-3s %s" [$inst getName] $master_name \
-      [um $x] [um $y] [$inst getOrient] [expr {$kept ? "yes" : "no"}] [join [concat [lsort $inputs] [lsort $outputs]] " "]]
+    lappend lines [format "  %-24s %-16s %9s %9s %-3s %-3s %-4s %s" [$inst getName] $master_name \
+      [um $x] [um $y] [$inst getOrient] [expr {$kept ? "yes" : "no"}] [expr {$used ? "used" : "free"}] \
+      [join [concat [lsort $inputs] [lsort $outputs]] " "]]
+  }
+}
+foreach name [lsort [dict keys $used_spares]] {
+  if {![regexp {^spare_(c[0-9]+)_} $name -> cluster] || ![dict exists $clusters $cluster]
+      || [lsearch -exact [lmap inst [dict get $clusters $cluster] {$inst getName}] $name] < 0} {
+    lappend faults "used spare $name is not a spare cell of $block(name)"
   }
 }
 lappend lines ""
-lappend lines [format "spare cells: %d clusters, %d cells, %.1f um2" [dict size $clusters] \
-  [tcl::mathop::+ 0 {*}[dict values $masters]] $area]
+lappend lines "# used spares: name, master, each pin off its tie and the net it has now"
+if {[llength $used_lines]} {
+  set lines [concat $lines $used_lines]
+} else {
+  lappend lines "  none"
+}
+lappend lines ""
+lappend lines [format "spare cells: %d clusters, %d cells, %.1f um2, %d used" [dict size $clusters] \
+  [tcl::mathop::+ 0 {*}[dict values $masters]] $area [llength $used_lines]]
 foreach master [lsort [dict keys $masters]] {
   lappend lines [format "  %-16s %d" $master [dict get $masters $master]]
 }
@@ -203,7 +259,7 @@ foreach fault $faults {
 if {[llength $faults]} {
   lappend lines "FAIL spare_report: [llength $faults] faults"
 } else {
-  lappend lines "PASS spare_report: dont_touch on every spare gate, tie, revision cell and their nets, none on the spare flops"
+  lappend lines "PASS spare_report: dont_touch on every spare gate, tie, revision cell and their nets, none on the spare flops[expr {[llength $used_lines] ? ", [llength $used_lines] used spares on signal nets" : ""}]"
 }
 file mkdir [file dirname $::env(SPARE_REPORT)]
 set out [open $::env(SPARE_REPORT) w]
