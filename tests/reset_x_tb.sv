@@ -154,15 +154,40 @@ module reset_x_tb;
   );
 `endif
 
-  int unknown [OUTPUTS];
-  int first_unknown [OUTPUTS];
+  // Watched signals: the control outputs, and after a metal-only change the
+  // Q pin of every spare register taken into the logic
+`ifdef RESET_PROBES
+  localparam int PROBES = `RESET_PROBES;
+`else
+  localparam int PROBES = 0;
+`endif
+  localparam int WATCHED = OUTPUTS + PROBES;
+
+  logic  watched [WATCHED];
+  string watched_name [WATCHED];
+
+  for (genvar output_index = 0; output_index < OUTPUTS; output_index++) begin : g_watch_output
+    assign watched[output_index] = control[output_index];
+  end
+`ifdef RESET_PROBES
+  `RESET_PROBE_ASSIGNS
+`endif
+
+  int unknown [WATCHED];
+  int first_unknown [WATCHED];
 
   initial begin
     int failed;
 
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
-      unknown[output_index] = 0;
-      first_unknown[output_index] = -1;
+      watched_name[output_index] = NAME[output_index];
+    end
+`ifdef RESET_PROBES
+    `RESET_PROBE_NAMES
+`endif
+    for (int index = 0; index < WATCHED; index++) begin
+      unknown[index] = 0;
+      first_unknown[index] = -1;
     end
 
     // Every reset is asserted from time zero and released together
@@ -175,31 +200,35 @@ module reset_x_tb;
     repeat (SETTLE_CYCLES) @(negedge core_clk);
     for (int cycle = 0; cycle < RUN_CYCLES; cycle++) begin
       @(negedge core_clk);
-      for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
-        if ($isunknown(control[output_index])) begin
-          if (unknown[output_index] == 0) begin
-            first_unknown[output_index] = cycle;
+      for (int index = 0; index < WATCHED; index++) begin
+        if ($isunknown(watched[index])) begin
+          if (unknown[index] == 0) begin
+            first_unknown[index] = cycle;
           end
-          unknown[output_index]++;
+          unknown[index]++;
         end
       end
     end
 
     failed = 0;
-    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
-      if (unknown[output_index] == 0) begin
-        $display("PASS %s: known in all %0d cycles after reset", NAME[output_index], RUN_CYCLES);
+    for (int index = 0; index < WATCHED; index++) begin
+      if (unknown[index] == 0) begin
+        $display("PASS %s: known in all %0d cycles after reset", watched_name[index], RUN_CYCLES);
       end else begin
         $display("FAIL %s: unknown in %0d of %0d cycles after reset, first in cycle %0d",
-                 NAME[output_index], unknown[output_index], RUN_CYCLES, first_unknown[output_index]);
+                 watched_name[index], unknown[index], RUN_CYCLES, first_unknown[index]);
         failed++;
       end
     end
 
-    if (failed == 0) begin
+    if (failed == 0 && PROBES == 0) begin
       $display("reset run: PASS, %0d outputs", OUTPUTS);
-    end else begin
+    end else if (failed == 0) begin
+      $display("reset run: PASS, %0d outputs and %0d used spare registers", OUTPUTS, PROBES);
+    end else if (PROBES == 0) begin
       $error("reset run: FAIL, %0d of %0d outputs", failed, OUTPUTS);
+    end else begin
+      $error("reset run: FAIL, %0d of %0d outputs and used spare registers", failed, WATCHED);
     end
     $finish;
   end
