@@ -6,7 +6,7 @@
 # the floorplan) too. CHECK_CASE names a Tcl file that breaks the placed
 # design for a bad-input case. On a layout after a metal-only change,
 # CHECK_USED_SPARES names the change's list of spares taken into the logic
-# (the edit stage's Tcl lists, eco(used)), and CHECK_PARTITION_BUILD the
+# (the edit stage's Tcl lists, eco(used)), and FLOW_PARTITION_BUILD the
 # folder of the partition views that the top reads.
 
 set target(utilization) 0.53
@@ -68,8 +68,8 @@ if {[catch {
     read_lef [kit_macro_lef $master]
   }
   foreach part $block(partitions) {
-    if {[info exists ::env(CHECK_PARTITION_BUILD)] && $::env(CHECK_PARTITION_BUILD) ne ""} {
-      read_lef $::env(CHECK_PARTITION_BUILD)/$part.lef
+    if {[info exists ::env(FLOW_PARTITION_BUILD)] && $::env(FLOW_PARTITION_BUILD) ne ""} {
+      read_lef $::env(FLOW_PARTITION_BUILD)/$part.lef
     } else {
       read_lef build/$part/$part.lef
     }
