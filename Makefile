@@ -2,8 +2,8 @@
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case spare-report-case picture \
-  top-place top-check top-check-case top-picture dsk_adc angara_dsk signoff clean
+.PHONY: FORCE ci-flow equiv check-floorplan check-floorplan-case check-floorplan-used-case spare-report-case picture \
+  spare-report-used-case top-place top-check top-check-case top-picture dsk_adc angara_dsk signoff clean
 
 include tools/tools.mk
 
@@ -15,9 +15,34 @@ TOP_SIGNOFF := angara_dsk
 TOP_SCAN_REPORT := build/angara_dsk/place.log
 TOP_CHECK_DEF := build/angara_dsk/3_place.def
 TOP_CHECK_MADE := build/angara_dsk/3_place.odb
+TOP_SUPPLY_TAPS := build/angara_dsk/supply_taps.txt
 TOP_TARGET := angara_dsk
 HANDOFF := build/handoff
 CHECKS := build/checks
+
+# The partition's layout, views and sign-off run that the checks and the
+# hand-off read. A layout after a metal-only change keeps the scan chains of
+# the placement it started from, so the scan report may lie elsewhere.
+PART_BUILD := build/dsk_adc
+PART_SIGNOFF := dsk_adc
+PART_SCAN_REPORT := build/dsk_adc/place.log
+PART_CHECK_DEF := build/dsk_adc/3_place.def
+PART_CHECK_MADE := build/dsk_adc/3_place.odb
+PART_FLOORPLAN_DEF := build/dsk_adc/1_floorplan.def
+
+# Netlists of the four-state reset run
+PART_RESET_NETLIST := $(PART_BUILD)/synth.v
+TOP_RESET_NETLIST := $(TOP_BUILD)/synth.v
+
+# Lists of the spares that a metal-only change took into the logic, empty
+# for a layout without one
+PART_USED_SPARES :=
+TOP_USED_SPARES :=
+
+# Settings that only a run on another layout passes, so that the commands
+# of a run on the default layouts stay as they are
+part_views_env = $(if $(filter-out build/dsk_adc,$(PART_BUILD)),FLOW_PARTITION_BUILD=$(PART_BUILD) )
+used_env = $(if $(2),$(1)=$(2) )
 
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -165,10 +190,10 @@ $(eval $(call gds_rule,angara_dsk))
 ci-flow: build/dsk_adc/3_place.odb check-floorplan
 
 # Floorplan and scan targets of the placed partition
-check-floorplan: build/dsk_adc/3_place.odb
+check-floorplan: $(PART_CHECK_MADE)
 	FLOW_BLOCK=dsk_adc CHECK_SETTINGS=flow/dsk_adc/setup.tcl \
-	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	  CHECK_FLOORPLAN=$(PART_FLOORPLAN_DEF) CHECK_PLACED=$(PART_CHECK_DEF) \
+	  $(call used_env,CHECK_USED_SPARES,$(PART_USED_SPARES))openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Floorplan check of a placed level with each case file of a folder applied
 # in turn: $(call floorplan_cases,LEVEL,FOLDER,INPUTS). Each case must fail
@@ -199,6 +224,23 @@ check-floorplan-case: build/dsk_adc/3_place.odb
 	@$(call floorplan_cases,dsk_adc,tests/cases/floorplan_spare,\
 	  CHECK_FLOORPLAN=build/dsk_adc/1_floorplan.def CHECK_PLACED=build/dsk_adc/3_place.def)
 
+# On a layout after a metal-only change, the floorplan check must fail a free
+# spare with an input on a signal net, a used flop with a scan pin off its tie,
+# a used gate with an open input and a used spare missing under its name, and
+# must fail the whole layout when the list of used spares is left out
+check-floorplan-used-case: $(PART_CHECK_MADE)
+	@test -n "$(PART_USED_SPARES)" || { echo "check-floorplan-used-case: PART_USED_SPARES names no list"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@FLOW_BLOCK=dsk_adc CHECK_SETTINGS=flow/dsk_adc/setup.tcl CHECK_FLOORPLAN=$(PART_FLOORPLAN_DEF) \
+	  CHECK_PLACED=$(PART_CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS)/floorplan_no_used_list.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^MISS [0-9]* spare inputs not tied low" $(CHECKS)/floorplan_no_used_list.log \
+	  && grep -q "^MISS [0-9]* spare outputs drive a net" $(CHECKS)/floorplan_no_used_list.log \
+	  || { cat $(CHECKS)/floorplan_no_used_list.log; echo "the layout passed without its list of used spares"; exit 1; }
+	@echo "the layout without its list of used spares failed as expected"
+	@$(call floorplan_cases,dsk_adc,tests/cases/floorplan_spare_used,\
+	  CHECK_FLOORPLAN=$(PART_FLOORPLAN_DEF) CHECK_PLACED=$(PART_CHECK_DEF) CHECK_USED_SPARES=$(PART_USED_SPARES))
+
 # The floorplan check must reject a top macro whose pins face east, away from
 # the corridor, a missing strip cluster and a missing revision set on the
 # placed top. The check reads the partition's LEF, so the partition views
@@ -222,6 +264,19 @@ spare-report-case: build/dsk_adc/6_final.odb
 	  $(PNR_TOOL) -exit scripts/spare_report.tcl,build/checks/spare_report_case.log,FAIL spare_report: 3 faults)
 	@echo "the spare report failed as expected"
 
+# After a metal-only change, the spare report must fail a free spare of the
+# used cluster that has taken a signal
+spare-report-used-case: $(PART_BUILD)/6_final.odb
+	@test -n "$(PART_USED_SPARES)" || { echo "spare-report-used-case: PART_USED_SPARES names no list"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@$(call expect_fail,SPARE_REPORT=$(CHECKS)/spare_report_used_case.rpt SPARE_USED=$(PART_USED_SPARES) \
+	  SPARE_CASE=tests/cases/spare_report/free_spare_on_signal.tcl FLOW_BLOCK=dsk_adc FLOW_BUILD=$(PART_BUILD) \
+	  FLOW_SDC=$(dsk_adc_SDC) FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit scripts/spare_report.tcl,\
+	  $(CHECKS)/spare_report_used_case.log,FAIL spare_report: 2 faults)
+	@grep -q '^FAIL free spare spare_c13_nand2_0/A is on u_link_fifo.error' $(CHECKS)/spare_report_used_case.rpt \
+	  || { cat $(CHECKS)/spare_report_used_case.rpt; exit 1; }
+	@echo "the spare report failed as expected"
+
 # Placed partition netlist against the RTL
 equiv: build/dsk_adc/3_place.odb
 	$(call equiv_run,dsk_adc)
@@ -236,7 +291,7 @@ top-place: build/angara_dsk/3_place.odb
 top-check: $(TOP_CHECK_MADE)
 	FLOW_BLOCK=angara_dsk CHECK_SETTINGS=flow/angara_dsk/setup.tcl \
 	  CHECK_PLACED=$(TOP_CHECK_DEF) \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	  $(part_views_env)$(call used_env,CHECK_USED_SPARES,$(TOP_USED_SPARES))openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 top-picture: build/angara_dsk/3_place.odb
 	FLOW_BLOCK=angara_dsk PICTURE_DEF=build/angara_dsk/3_place.def \

@@ -2,22 +2,22 @@
 
 include tools/sim.mk
 
-.PHONY: scan-shift scan-shift-top scan-shift-case reset-x reset-x-top reset-x-case
+.PHONY: scan-shift scan-shift-top scan-shift-case reset-x reset-x-top reset-x-case reset-x-used-case
 
 # Gate-level checks: $(call sim_env,BENCH)
 sim_env = SIM_RUN="$(call sim_netlist_run,$(1))" SIM_CELL_MODELS="$(SIM_CELL_MODELS)"
 
 # Scan shift through every chain of the final netlists, with the clock tree
 # and every repair buffer in
-scan-shift: build/dsk_adc/final.v
-	$(call sim_env,scan_shift_tb) SCAN_BLOCK=dsk_adc SCAN_WORK=build/checks/scan_dsk_adc \
-	  SCAN_NETLIST=build/dsk_adc/final.v SCAN_REPORT=build/dsk_adc/place.log \
+scan-shift: $(PART_BUILD)/final.v
+	$(call sim_env,scan_shift_tb) SCAN_BLOCK=dsk_adc SCAN_WORK=$(CHECKS)/scan_dsk_adc \
+	  SCAN_NETLIST=$(PART_BUILD)/final.v SCAN_REPORT=$(PART_SCAN_REPORT) \
 	  tclsh scripts/scan_shift.tcl
 
-scan-shift-top: $(TOP_BUILD)/final.v build/dsk_adc/final.v
+scan-shift-top: $(TOP_BUILD)/final.v $(PART_BUILD)/final.v
 	$(call sim_env,scan_shift_tb) SCAN_BLOCK=angara_dsk SCAN_WORK=$(CHECKS)/scan_angara_dsk \
 	  SCAN_NETLIST=$(TOP_BUILD)/final.v SCAN_REPORT=$(TOP_SCAN_REPORT) \
-	  SCAN_PARTITION_NETLIST=build/dsk_adc/final.v SCAN_PARTITION_REPORT=build/dsk_adc/place.log \
+	  SCAN_PARTITION_NETLIST=$(PART_BUILD)/final.v SCAN_PARTITION_REPORT=$(PART_SCAN_REPORT) \
 	  tclsh scripts/scan_shift.tcl
 
 # A cut chain must fail, and only that chain
@@ -30,15 +30,16 @@ scan-shift-case: build/dsk_adc/3_place.odb
 	  && grep -q '^FAIL chain [0-3]: ' build/checks/scan_case.log \
 	  || { cat build/checks/scan_case.log; exit 1; }
 
-# No control output unknown after reset, from an unknown start
-reset-x: build/dsk_adc/synth.v
-	$(call sim_env,reset_x_tb) RESET_BLOCK=dsk_adc RESET_WORK=build/checks/reset_dsk_adc \
-	  RESET_NETLIST=build/dsk_adc/synth.v tclsh scripts/reset_x.tcl
+# No control output unknown after reset, from an unknown start. After a
+# metal-only change, every used spare flop must come out of reset known too.
+reset-x: $(PART_RESET_NETLIST)
+	$(call sim_env,reset_x_tb) RESET_BLOCK=dsk_adc RESET_WORK=$(CHECKS)/reset_dsk_adc \
+	  RESET_NETLIST=$(PART_RESET_NETLIST) $(call used_env,RESET_USED_SPARES,$(PART_USED_SPARES))tclsh scripts/reset_x.tcl
 
-reset-x-top: $(TOP_BUILD)/synth.v build/dsk_adc/synth.v
+reset-x-top: $(TOP_RESET_NETLIST) $(PART_RESET_NETLIST)
 	$(call sim_env,reset_x_tb) RESET_BLOCK=angara_dsk RESET_WORK=$(CHECKS)/reset_angara_dsk \
-	  RESET_NETLIST=$(TOP_BUILD)/synth.v RESET_PARTITION_NETLIST=build/dsk_adc/synth.v \
-	  tclsh scripts/reset_x.tcl
+	  RESET_NETLIST=$(TOP_RESET_NETLIST) RESET_PARTITION_NETLIST=$(PART_RESET_NETLIST) \
+	  $(call used_env,RESET_USED_SPARES,$(TOP_USED_SPARES))$(call used_env,RESET_PARTITION_USED_SPARES,$(PART_USED_SPARES))tclsh scripts/reset_x.tcl
 
 # A fail flag without its reset must be reported, and nothing else
 reset-x-case: build/dsk_adc/synth.v
@@ -49,12 +50,25 @@ reset-x-case: build/dsk_adc/synth.v
 	  && grep -q '^FAIL mbist_fail\[0\]: unknown' build/checks/reset_case.log \
 	  || { cat build/checks/reset_case.log; exit 1; }
 
+# After a metal-only change, a used spare flop without its reset must be
+# reported, and nothing else
+reset-x-used-case: $(PART_RESET_NETLIST)
+	@test -n "$(PART_USED_SPARES)" || { echo "reset-x-used-case: PART_USED_SPARES names no list"; exit 1; }
+	@mkdir -p $(CHECKS)
+	$(call sim_env,reset_x_tb) RESET_BLOCK=dsk_adc RESET_WORK=$(CHECKS)/reset_used_case \
+	  RESET_NETLIST=$(PART_RESET_NETLIST) RESET_USED_SPARES=$(PART_USED_SPARES) \
+	  RESET_CASE=tests/cases/reset_used_flop_unreset.edit \
+	  tclsh scripts/reset_x.tcl > $(CHECKS)/reset_used_case.log 2>&1; \
+	  test $$? -eq 1 && test `grep -c '^FAIL' $(CHECKS)/reset_used_case.log` -eq 1 \
+	  && grep -q '^FAIL spare_c13_flop_0/Q: unknown' $(CHECKS)/reset_used_case.log \
+	  || { cat $(CHECKS)/reset_used_case.log; exit 1; }
+
 .PHONY: mbist-final mbist-final-case
 
 # Memory BIST through the TAP on the final netlists of both levels, clean and
 # with a read-data bit of one partition's macro held from outside the design
 mbist_env = $(call sim_env,angara_dsk_tb) MBIST_TOP_NETLIST=$(TOP_BUILD)/final.v \
-  MBIST_PARTITION_NETLIST=build/dsk_adc/final.v
+  MBIST_PARTITION_NETLIST=$(PART_BUILD)/final.v
 
 mbist-final:
 	@mkdir -p $(CHECKS)/mbist_final $(HANDOFF)/reports
@@ -74,7 +88,7 @@ mbist-final-case:
 	@echo "both faulty fault runs failed as expected"
 
 # Checks on the routed levels, from the sign-off runs' netlists and parasitics
-SO_dsk_adc := build/signoff/dsk_adc
+SO_dsk_adc := build/signoff/$(PART_SIGNOFF)
 SO_angara_dsk := build/signoff/$(TOP_SIGNOFF)
 rc_slow := slow_1p08V_125C
 rc_fast := fast_1p32V_m40C
@@ -109,7 +123,7 @@ check-flat:
 check-insertion:
 	@mkdir -p build/checks $(CHECKS)
 	LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
-	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/insertion_dsk_adc.rpt \
+	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=$(CHECKS)/insertion_dsk_adc.rpt \
 	  $(STA_RUN) scripts/insertion.tcl
 	LEVEL=angara_dsk CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
 	  TOP_NETLIST=$(SO_angara_dsk)/layout/final.v TOP_SPEF=$(SO_angara_dsk)/parasitics/$(rc_slow).spef \
@@ -119,7 +133,7 @@ check-insertion:
 # Clock trunks at twice the minimum width on the routed layouts
 check-trunks:
 	@mkdir -p $(HANDOFF)/reports
-	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
+	LEVEL=dsk_adc DESIGN=$(PART_BUILD)/final.def CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
 	  REPORT=$(HANDOFF)/reports/clock_trunks_dsk_adc.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
 	LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def CLOCK_PORTS="$(angara_dsk_CLOCKS)" \
 	  REPORT=$(HANDOFF)/reports/clock_trunks_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
@@ -132,25 +146,25 @@ IR_DEF_dsk_adc = $(SO_dsk_adc)/layout/final.def
 IR_angara_dsk = $(SO_angara_dsk)/ir
 IR_DEF_angara_dsk = $(SO_angara_dsk)/layout/final.def
 
-check-ir-em: build/angara_dsk/supply_taps.txt
+check-ir-em: $(TOP_SUPPLY_TAPS)
 	@mkdir -p build/checks $(CHECKS) $(HANDOFF)/reports
 	python3 scripts/ir_em.py --level dsk_adc --ir $(IR_dsk_adc) --def $(IR_DEF_dsk_adc) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(dsk_adc_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --supply 1.2 --drop-limit 0.6 --report build/checks/ir_em_dsk_adc.tsv \
+	  --supply 1.2 --drop-limit 0.6 --report $(CHECKS)/ir_em_dsk_adc.tsv \
 	  --handoff $(HANDOFF)/reports/ir_em_dsk_adc.rpt
 	python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --lef build/dsk_adc/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk.tsv \
-	  --taps build/angara_dsk/supply_taps.txt --handoff $(HANDOFF)/reports/ir_em_angara_dsk.rpt
+	  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk.tsv \
+	  --taps $(TOP_SUPPLY_TAPS) --handoff $(HANDOFF)/reports/ir_em_angara_dsk.rpt
 
 # Link capture against the link clock's edge at the port, after the clock tree
 check-link:
-	LEVEL=dsk_adc DESIGN=build/dsk_adc/final.def \
+	LEVEL=dsk_adc DESIGN=$(PART_BUILD)/final.def \
 	  SPEF_SLOW=$(SO_dsk_adc)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
-	LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def \
+	$(part_views_env)LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def \
 	  SPEF_SLOW=$(SO_angara_dsk)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_angara_dsk)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
 

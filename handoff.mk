@@ -1,12 +1,24 @@
 # Hand-off of angara_dsk to chip integration
 
-.PHONY: handoff handoff-files handoff-reports handoff-reads handoff-read-abstract handoff-read-arcs \
+.PHONY: handoff handoff-files handoff-reports handoff-reads spare-reports handoff-read-abstract handoff-read-arcs \
   handoff-read-spef handoff-read-gds handoff-read-cases handoff-insertion handoff-sdc handoff-sdc-case
 
 HANDOFF_READS := $(HANDOFF)/reads
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
 HANDOFF_READ_CORNERS := slow fast
+
+# Masks of a metal-only change, for each level in MASK_LEVELS: the layers
+# whose digest differs between the base release's GDS and the new one. Only
+# the layers of MASK_ALLOWED may differ, and at least one must.
+MASK_LEVELS :=
+MASK_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3
+MASK_BASE_RELEASE := 2.0
+MASK_BASE_dsk_adc := build/dsk_adc/final.gds
+MASK_BASE_angara_dsk := build/angara_dsk/final.gds
+MASK_NEW_dsk_adc = $(PART_BUILD)/final.gds
+MASK_NEW_angara_dsk = $(TOP_BUILD)/final.gds
+MASK_DIGEST := python3 scripts/gds_digest.py --jobs 4
 
 # Views, exit reports and the integrator's reads, from the routed levels.
 # The second make starts once every level is built, so that its rules see
@@ -23,7 +35,8 @@ handoff-files: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(HANDOFF)/an
 # EM and IR at 1.25 times peak power, trunk widths, BIST on the final
 # netlists, insertion at each corner and the instance counts
 handoff-reports: check-ir-em check-trunks mbist-final handoff-insertion $(HANDOFF)/reports/instances.rpt \
-  $(HANDOFF)/reports/spares_dsk_adc.rpt $(HANDOFF)/reports/spares_angara_dsk.rpt
+  $(HANDOFF)/reports/spares_dsk_adc.rpt $(HANDOFF)/reports/spares_angara_dsk.rpt \
+  $(foreach level,$(MASK_LEVELS),$(HANDOFF)/reports/masks_$(level).rpt)
 
 handoff-reads: handoff-read-abstract handoff-read-arcs handoff-read-spef handoff-read-gds handoff-sdc
 
@@ -38,8 +51,8 @@ $(HANDOFF)/MANIFEST: FORCE
 
 # IR results of each level's last sign-off run, or of a power and IR run
 # when the layout is newer. The top's power counts the partition's own run.
-$(SO_dsk_adc)/ir/VSS.voltage.csv: build/dsk_adc/final.def build/dsk_adc/final.gds
-	signoff run signoff/dsk_adc.toml --only power,ir --out $(SO_dsk_adc)
+$(SO_dsk_adc)/ir/VSS.voltage.csv: $(PART_BUILD)/final.def $(PART_BUILD)/final.gds
+	signoff run signoff/$(PART_SIGNOFF).toml --only power,ir --out $(SO_dsk_adc)
 
 $(SO_angara_dsk)/ir/VSS.voltage.csv: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
   $(SO_dsk_adc)/ir/VSS.voltage.csv
@@ -61,7 +74,7 @@ $(HANDOFF)/angara_dsk_%.lib: $(TOP_BUILD)/angara_dsk_%.lib
 	cp $< $@
 
 # The partition's module goes ahead of the top's, so the file reads in one pass
-$(HANDOFF)/angara_dsk.v: build/dsk_adc/final.v $(TOP_BUILD)/final.v
+$(HANDOFF)/angara_dsk.v: $(PART_BUILD)/final.v $(TOP_BUILD)/final.v
 	@mkdir -p $(@D)
 	cat $^ > $@
 
@@ -71,9 +84,9 @@ $(HANDOFF)/angara_dsk_%.spef: $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/final_$*.spef $@
 
-$(HANDOFF)/dsk_adc_%.spef: build/dsk_adc/final.def
+$(HANDOFF)/dsk_adc_%.spef: $(PART_BUILD)/final.def
 	@mkdir -p $(@D)
-	cp build/dsk_adc/final_$*.spef $@
+	cp $(PART_BUILD)/final_$*.spef $@
 
 # Each view read as the integrator reads it
 
@@ -89,7 +102,7 @@ handoff-read-abstract: $(HANDOFF)/angara_dsk.lef $(foreach corner,$(HANDOFF_CORN
 # The model's port arcs against the full netlist at each corner
 handoff-read-arcs: handoff-read-abstract $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).spef)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF=$(HANDOFF) TOP_BUILD=$(TOP_BUILD) CORNER=$$corner DERATE=1 REPORT=$(HANDOFF_READS)/arcs_$$corner.rpt \
+	  $(part_views_env)HANDOFF=$(HANDOFF) TOP_BUILD=$(TOP_BUILD) CORNER=$$corner DERATE=1 REPORT=$(HANDOFF_READS)/arcs_$$corner.rpt \
 	  ABSTRACT_REPORT=$(HANDOFF_READS)/abstract_$$corner.rpt \
 	  $(STA_RUN) scripts/handoff_read_arcs.tcl > $(HANDOFF_READS)/arcs_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(HANDOFF_READS)/arcs_$$corner.log || { tail -20 $(HANDOFF_READS)/arcs_$$corner.log; exit 1; }; \
@@ -108,10 +121,10 @@ handoff-read-spef: $(HANDOFF)/angara_dsk.v $(foreach corner,$(HANDOFF_CORNERS),$
 	  ! grep -i 'warning' $(HANDOFF_READS)/spef_$$corner.log || exit 1; \
 	done
 
-handoff-read-gds: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef build/dsk_adc/dsk_adc.lef
+handoff-read-gds: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(PART_BUILD)/dsk_adc.lef
 	@mkdir -p $(HANDOFF_READS)
 	python3 scripts/handoff_read_gds.py --gds $(HANDOFF)/angara_dsk.gds --lef $(HANDOFF)/angara_dsk.lef \
-	  --partition-lef build/dsk_adc/dsk_adc.lef --report $(HANDOFF_READS)/gds.rpt
+	  --partition-lef $(PART_BUILD)/dsk_adc.lef --report $(HANDOFF_READS)/gds.rpt
 
 # Each read must fail on a bad view with its own line
 HANDOFF_CASES := build/checks/handoff_cases
@@ -139,7 +152,7 @@ handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(c
 	@for corner in $(HANDOFF_CORNERS); do \
 	  LEVEL=angara_dsk CORNER=$$corner CLOCK_PORTS="$(angara_dsk_CLOCKS)" PARTITION_CLOCK_PORTS="$(dsk_adc_CLOCKS)" \
 	  TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(HANDOFF)/angara_dsk_$$corner.spef \
-	  PARTITION_NETLIST=build/dsk_adc/final.v PARTITION_SPEF=$(HANDOFF)/dsk_adc_$$corner.spef \
+	  PARTITION_NETLIST=$(PART_BUILD)/final.v PARTITION_SPEF=$(HANDOFF)/dsk_adc_$$corner.spef \
 	  REPORT=$(HANDOFF)/reports/insertion_$$corner.rpt $(STA_RUN) scripts/insertion.tcl \
 	  > $(HANDOFF_READS)/insertion_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(HANDOFF_READS)/insertion_$$corner.log || { tail -20 $(HANDOFF_READS)/insertion_$$corner.log; exit 1; }; \
@@ -147,10 +160,10 @@ handoff-insertion: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(c
 	done
 
 # Placed instances of each level by kind, fillers, decaps and spares apart
-$(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
+$(HANDOFF)/reports/instances.rpt: $(PART_BUILD)/final.def $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	@{ echo "# placed instances by level, from the final DEFs"; \
-	  for pair in dsk_adc:build/dsk_adc/final.def angara_dsk:$(TOP_BUILD)/final.def; do \
+	  for pair in dsk_adc:$(PART_BUILD)/final.def angara_dsk:$(TOP_BUILD)/final.def; do \
 	    level=$${pair%%:*}; def=$${pair#*:}; \
 	    awk -v level=$$level '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
 	      inside && /^ *- / { kind = "cells"; \
@@ -166,19 +179,40 @@ $(HANDOFF)/reports/instances.rpt: build/dsk_adc/final.def $(TOP_BUILD)/final.def
 	@cat $@
 
 # Spare and revision cells of each level, from its final database
-$(HANDOFF)/reports/spares_dsk_adc.rpt: build/dsk_adc/6_final.odb scripts/spare_report.tcl
-	SPARE_REPORT=$@ $(call pnr_run,dsk_adc,scripts/spare_report.tcl,build/dsk_adc/spare_report.log)
+$(HANDOFF)/reports/spares_dsk_adc.rpt: $(PART_BUILD)/6_final.odb scripts/spare_report.tcl $(PART_USED_SPARES)
+	SPARE_REPORT=$@ $(call used_env,SPARE_USED,$(PART_USED_SPARES))$(call pnr_run_in,dsk_adc,$(PART_BUILD),scripts/spare_report.tcl,$(PART_BUILD)/spare_report.log)
 
-$(HANDOFF)/reports/spares_angara_dsk.rpt: $(TOP_BUILD)/6_final.odb scripts/spare_report.tcl
-	SPARE_REPORT=$@ $(call pnr_run,angara_dsk,scripts/spare_report.tcl,$(TOP_BUILD)/spare_report.log)
+$(HANDOFF)/reports/spares_angara_dsk.rpt: $(TOP_BUILD)/6_final.odb scripts/spare_report.tcl $(TOP_USED_SPARES)
+	SPARE_REPORT=$@ $(call used_env,SPARE_USED,$(TOP_USED_SPARES))$(part_views_env)$(call pnr_run_in,angara_dsk,$(TOP_BUILD),scripts/spare_report.tcl,$(TOP_BUILD)/spare_report.log)
+
+spare-reports: $(HANDOFF)/reports/spares_dsk_adc.rpt $(HANDOFF)/reports/spares_angara_dsk.rpt
+
+# Mask list of one level. The base GDS is no prerequisite, so that make never
+# rebuilds the frozen layout here, and a missing one fails the digest.
+define mask_rule
+$(HANDOFF)/reports/masks_$(1).rpt: $(MASK_NEW_$(1)) scripts/gds_digest.py
+	@mkdir -p $$(@D) $(CHECKS)
+	@$(MASK_DIGEST) diff --allow $(subst $(space),$(comma),$(MASK_ALLOWED)) $(1) $(MASK_BASE_$(1)) $(MASK_NEW_$(1)) \
+	  > $(CHECKS)/masks_$(1).log 2>&1; status=$$$$?; \
+	  changed=$$$$(sed -n 's/^layers changed: //p' $(CHECKS)/masks_$(1).log); \
+	  if [ $$$$status -ne 0 ] || [ -z "$$$$changed" ]; then cat $(CHECKS)/masks_$(1).log; \
+	    echo "FAIL masks $(1): the digest compare failed, see $(CHECKS)/masks_$(1).log"; exit 1; fi; \
+	  if [ "$$$$changed" = none ]; then echo "FAIL masks $(1): no layer differs from release $(MASK_BASE_RELEASE)"; exit 1; fi; \
+	  { echo "# masks of $(1) for release $(RELEASE): layers whose digest differs between"; \
+	    echo "# $(MASK_BASE_$(1)) (release $(MASK_BASE_RELEASE)) and $(MASK_NEW_$(1))"; \
+	    grep '^DIFF' $(CHECKS)/masks_$(1).log; \
+	    echo "PASS masks $(1): $$$$changed, within $(MASK_ALLOWED)"; } > $$@
+	@cat $$@
+endef
+$(foreach level,$(MASK_LEVELS),$(eval $(call mask_rule,$(level))))
 
 # Constraints of each mode, resolved on the routed top so that they read
 # without the sign-off procs
-$(HANDOFF)/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) $(TOP_BUILD)/final.v build/dsk_adc/dsk_adc.lef \
-  $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib) \
+$(HANDOFF)/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) $(TOP_BUILD)/final.v $(PART_BUILD)/dsk_adc.lef \
+  $(foreach corner,$(CORNERS),$(PART_BUILD)/dsk_adc_$(corner).lib) \
   flow/scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/angara_dsk/setup.tcl
 	@mkdir -p $(@D)
-	LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$* CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
+	$(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$* CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
 	  $(OPENROAD_RUN) flow/scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
 	  || { grep '^FAIL' $(@:.sdc=.log) || tail -20 $(@:.sdc=.log); exit 1; }
 	@grep '^REFERENCE' $(@:.sdc=.log)
@@ -187,10 +221,10 @@ $(HANDOFF)/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) $(TOP_BUILD)/final.v b
 # The mode's own constraints are timed first, with the sign-off procs, and the
 # hand-off SDC is then read in a plain timer and compared with them.
 handoff_read = rm -f $(4).tsv $(4).rpt; \
-  LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
+  $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
   $(OPENROAD_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_original.out 2>&1 \
   || { grep '^FAIL' $(4)_original.out || echo "FAIL handoff_sdc_read $(1) $(2): original session, see $(4)_original.out"; false; } \
-  && { LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
+  && { $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
   $(STA_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_handoff.out 2>&1; verdict=$$?; \
   grep -E '^(PASS|FAIL)' $(4)_handoff.out || echo "FAIL handoff_sdc_read $(1) $(2): no verdict, see $(4)_handoff.out"; \
   test $$verdict -eq 0 && grep -q '^PASS' $(4)_handoff.out; }

@@ -41,7 +41,7 @@ if {[catch {
   foreach lib [kit_corner_libs $block(macros) $corner] {
     read_liberty $lib
   }
-  read_liberty build/dsk_adc/dsk_adc_$corner.lib
+  read_liberty [expr {[info exists ::env(FLOW_PARTITION_BUILD)] ? $::env(FLOW_PARTITION_BUILD) : "build/dsk_adc"}]/dsk_adc_$corner.lib
   read_verilog [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/angara_dsk"}]/final.v
   link_design angara_dsk
   read_spef $handoff/angara_dsk_$corner.spef

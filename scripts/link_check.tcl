@@ -40,6 +40,12 @@ set corners {slow fast}
 array set cell_lib {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set macro_lib {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
+# Partition views from FLOW_PARTITION_BUILD when another release's are read
+set partition_build build/dsk_adc
+if {[info exists ::env(FLOW_PARTITION_BUILD)] && $::env(FLOW_PARTITION_BUILD) ne ""} {
+  set partition_build $::env(FLOW_PARTITION_BUILD)
+}
+
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_lib($corner).lib
@@ -47,7 +53,7 @@ foreach corner $corners {
     read_liberty -corner $corner $sram/lib/${macro}_$macro_lib($corner).lib
   }
   if {$level eq "angara_dsk"} {
-    set partition build/dsk_adc/dsk_adc_$corner.lib
+    set partition $partition_build/dsk_adc_$corner.lib
     if {![file readable $partition]} {
       fail "cannot read $partition"
     }
@@ -61,10 +67,10 @@ foreach macro $macros {
   read_lef $sram/lef/$macro.lef
 }
 if {$level eq "angara_dsk"} {
-  if {![file readable build/dsk_adc/dsk_adc.lef]} {
-    fail "cannot read build/dsk_adc/dsk_adc.lef"
+  if {![file readable $partition_build/dsk_adc.lef]} {
+    fail "cannot read $partition_build/dsk_adc.lef"
   }
-  read_lef build/dsk_adc/dsk_adc.lef
+  read_lef $partition_build/dsk_adc.lef
 }
 
 # Design
