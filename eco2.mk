@@ -117,3 +117,31 @@ build/eco2/abstract_equal.ok: build/dsk_adc/dsk_adc.lef build/dsk_adc_eco2/dsk_a
 dsk_adc_eco2: build/dsk_adc_eco2/final.gds build/dsk_adc_eco2/final.v $(ECO2_PART_VIEWS)
 angara_dsk_eco2: dsk_adc_eco2 build/angara_dsk_eco2/final.gds build/angara_dsk_eco2/final.v \
   build/angara_dsk_eco2/angara_dsk.lef $(foreach corner,$(CORNERS),build/angara_dsk_eco2/angara_dsk_$(corner).lib)
+
+# Project checks and hand-off of release 2.1, on the changed layouts. The
+# change keeps the 2.0 scan chains, so the 2.0 placement logs describe them.
+# The floorplan check reads the 2.0 floorplan DEF, which the change keeps.
+ECO2_RUN := TOP_BUILD=build/angara_dsk_eco2 TOP_SIGNOFF=angara_dsk_eco2 TOP_TARGET=angara_dsk_eco2 \
+  TOP_SCAN_REPORT=build/angara_dsk/place.log TOP_CHECK_DEF=build/angara_dsk_eco2/final.def \
+  TOP_CHECK_MADE=build/angara_dsk_eco2/final.def TOP_SUPPLY_TAPS=build/angara_dsk_eco2/supply_taps.txt \
+  TOP_RESET_NETLIST=build/angara_dsk_eco2/final.v TOP_USED_SPARES=build/angara_dsk_eco2/1_edit_nets.tcl \
+  PART_BUILD=build/dsk_adc_eco2 PART_SIGNOFF=dsk_adc_eco2 PART_SCAN_REPORT=build/dsk_adc/place.log \
+  PART_CHECK_DEF=build/dsk_adc_eco2/final.def PART_CHECK_MADE=build/dsk_adc_eco2/final.def \
+  PART_RESET_NETLIST=build/dsk_adc_eco2/final.v PART_USED_SPARES=build/dsk_adc_eco2/1_edit_nets.tcl \
+  HANDOFF=build/handoff21 CHECKS=build/checks21 RELEASE=2.1 MASK_LEVELS="dsk_adc angara_dsk"
+
+.PHONY: eco2-checks eco2-check-cases handoff21
+
+eco2-checks:
+	$(MAKE) $(ECO2_RUN) own-checks
+
+eco2-check-cases:
+	$(MAKE) $(ECO2_RUN) check-floorplan-used-case spare-report-used-case reset-x-used-case
+
+handoff21:
+	$(MAKE) $(ECO2_RUN) handoff
+
+# Supply taps of the changed top, for its IR-drop check
+build/angara_dsk_eco2/supply_taps.txt: build/angara_dsk_eco2/6_final.odb flow/scripts/supply_taps.tcl
+	FLOW_PARTITION_BUILD=build/dsk_adc_eco2 \
+	  $(call pnr_run_in,angara_dsk,build/angara_dsk_eco2,flow/scripts/supply_taps.tcl,build/angara_dsk_eco2/supply_taps.log)
