@@ -68,9 +68,12 @@ reset-x-used-case: $(PART_RESET_NETLIST)
 # Memory BIST through the TAP on the final netlists of both levels, clean and
 # with a read-data bit of one partition's macro held from outside the design
 mbist_env = $(call sim_env,angara_dsk_tb) MBIST_TOP_NETLIST=$(TOP_BUILD)/final.v \
-  MBIST_PARTITION_NETLIST=$(PART_BUILD)/final.v
+  MBIST_PARTITION_NETLIST=$(PART_BUILD)/final.v$(if $(MBIST_BENCH), MBIST_BENCH=$(MBIST_BENCH))
 
-mbist-final:
+# The bench folder of a release whose bench is patched, empty for tb/
+MBIST_BENCH :=
+
+mbist-final: $(if $(MBIST_BENCH),$(MBIST_BENCH)/dsk_model_pkg.sv $(MBIST_BENCH)/angara_dsk_tb.sv)
 	@mkdir -p $(CHECKS)/mbist_final $(HANDOFF)/reports
 	$(mbist_env) MBIST_WORK=$(CHECKS)/mbist_final MBIST_REPORT=$(HANDOFF)/reports/mbist_final.rpt \
 	  MBIST_FAULT=tests/cases/mbist_final/adc1_read_bit_stuck.fault tclsh scripts/mbist_final.tcl

@@ -120,7 +120,8 @@ angara_dsk_eco2: dsk_adc_eco2 build/angara_dsk_eco2/final.gds build/angara_dsk_e
 
 # Project checks and hand-off of release 2.1, on the changed layouts. The
 # change keeps the 2.0 scan chains, so the 2.0 placement logs describe them.
-# The floorplan check reads the 2.0 floorplan DEF, which the change keeps.
+# The floorplan check reads the 2.0 floorplan DEF, which the change keeps,
+# and memory BIST runs the patched bench.
 ECO2_RUN := TOP_BUILD=build/angara_dsk_eco2 TOP_SIGNOFF=angara_dsk_eco2 TOP_TARGET=angara_dsk_eco2 \
   TOP_SCAN_REPORT=build/angara_dsk/place.log TOP_CHECK_DEF=build/angara_dsk_eco2/final.def \
   TOP_CHECK_MADE=build/angara_dsk_eco2/final.def TOP_SUPPLY_TAPS=build/angara_dsk_eco2/supply_taps.txt \
@@ -128,7 +129,8 @@ ECO2_RUN := TOP_BUILD=build/angara_dsk_eco2 TOP_SIGNOFF=angara_dsk_eco2 TOP_TARG
   PART_BUILD=build/dsk_adc_eco2 PART_SIGNOFF=dsk_adc_eco2 PART_SCAN_REPORT=build/dsk_adc/place.log \
   PART_CHECK_DEF=build/dsk_adc_eco2/final.def PART_CHECK_MADE=build/dsk_adc_eco2/final.def \
   PART_RESET_NETLIST=build/dsk_adc_eco2/final.v PART_USED_SPARES=build/dsk_adc_eco2/1_edit_nets.tcl \
-  HANDOFF=build/handoff21 CHECKS=build/checks21 RELEASE=2.1 MASK_LEVELS="dsk_adc angara_dsk"
+  MBIST_BENCH=$(ECO2_SRC)/tb HANDOFF=build/handoff21 CHECKS=build/checks21 RELEASE=2.1 \
+  MASK_LEVELS="dsk_adc angara_dsk"
 
 .PHONY: eco2-checks eco2-check-cases handoff21
 

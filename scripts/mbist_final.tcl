@@ -183,8 +183,12 @@ if {[catch {
   set top_netlist $env(MBIST_TOP_NETLIST)
   set partition_netlist $env(MBIST_PARTITION_NETLIST)
   set netlists [list $top_netlist $partition_netlist]
-  set root [file join [file dirname [info script]] ..]
-  set bench_files [list [file join $root tb dsk_model_pkg.sv] [file join $root tb angara_dsk_tb.sv]]
+  # A release with a patched bench names its folder in MBIST_BENCH
+  set bench_dir [file join [file dirname [info script]] .. tb]
+  if {[info exists env(MBIST_BENCH)] && $env(MBIST_BENCH) ne ""} {
+    set bench_dir $env(MBIST_BENCH)
+  }
+  set bench_files [list [file join $bench_dir dsk_model_pkg.sv] [file join $bench_dir angara_dsk_tb.sv]]
 
   note "Memory BIST on the final netlists"
   note ""
@@ -201,7 +205,11 @@ if {[catch {
   }
   note "testbench"
   foreach file $bench_files {
-    note [format "  %-32s sha256 %s" [file join tb [file tail $file]] [sha256 $file]]
+    if {![file readable $file]} {
+      error "cannot read $file"
+    }
+    set shown [expr {[info exists env(MBIST_BENCH)] && $env(MBIST_BENCH) ne "" ? $file : [file join tb [file tail $file]]}]
+    note [format "  %-32s sha256 %s" $shown [sha256 $file]]
   }
   note "simulator"
   note "  the gate-level netlist run of tools/sim.mk, functional SRAM models, one seed"
