@@ -138,7 +138,7 @@ eco2-checks:
 	$(MAKE) $(ECO2_RUN) own-checks
 
 eco2-check-cases:
-	$(MAKE) $(ECO2_RUN) check-floorplan-used-case spare-report-used-case reset-x-used-case
+	$(MAKE) $(ECO2_RUN) check-floorplan-used-case spare-report-used-case reset-x-used-case mask-list-case
 
 handoff21:
 	$(MAKE) $(ECO2_RUN) handoff

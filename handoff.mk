@@ -1,7 +1,7 @@
 # Hand-off of angara_dsk to chip integration
 
 .PHONY: handoff handoff-files handoff-reports handoff-reads spare-reports handoff-read-abstract handoff-read-arcs \
-  handoff-read-spef handoff-read-gds handoff-read-cases handoff-insertion handoff-sdc handoff-sdc-case
+  handoff-read-spef handoff-read-gds handoff-read-cases handoff-insertion handoff-sdc handoff-sdc-case mask-list-case
 
 HANDOFF_READS := $(HANDOFF)/reads
 HANDOFF_CORNERS := slow typ fast
@@ -205,6 +205,18 @@ $(HANDOFF)/reports/masks_$(1).rpt: $(MASK_NEW_$(1)) scripts/gds_digest.py
 	@cat $$@
 endef
 $(foreach level,$(MASK_LEVELS),$(eval $(call mask_rule,$(level))))
+
+# A Metal4 shape moved in a copy of the changed partition must fail its mask
+# list on Metal4
+mask-list-case: $(MASK_NEW_dsk_adc) tests/cases/base_digest/metal4_shift.py scripts/gds_digest.py
+	@mkdir -p $(CHECKS)/mask_case
+	python3 tests/cases/base_digest/metal4_shift.py $(MASK_NEW_dsk_adc) $(CHECKS)/mask_case/dsk_adc.gds
+	@$(call expect_fail,$(MAKE) --no-print-directory $(CHECKS)/mask_case/reports/masks_dsk_adc.rpt \
+	  HANDOFF=$(CHECKS)/mask_case CHECKS=$(CHECKS)/mask_case MASK_LEVELS=dsk_adc \
+	  MASK_NEW_dsk_adc=$(CHECKS)/mask_case/dsk_adc.gds,\
+	  $(CHECKS)/mask_case/masks.log,FAIL gds_digest: Metal4 changed)
+	@grep '^FAIL' $(CHECKS)/mask_case/masks.log
+	@echo "the moved Metal4 shape failed the mask list as expected"
 
 # Constraints of each mode, resolved on the routed top so that they read
 # without the sign-off procs
