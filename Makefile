@@ -328,21 +328,26 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
   $(foreach corner,$(CORNERS),build/angara_dsk/angara_dsk_$(corner).lib) \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
-# Sign-off of both levels, then the project's own checks and the hand-off.
-# Every step runs, each leaves its exit status, and the target fails at the
-# end if any of them failed.
-signoff: angara_dsk
+# Release 2.1: sign-off of both 2.0 levels, the change of both levels once
+# the rebuilt 2.0 GDS has matched its digests, their sign-off, the project's
+# checks on the changed layouts and the 2.1 hand-off in build/handoff. Every
+# step runs, each leaves its exit status, and the target fails at the end if
+# any of them failed.
+SIGNOFF_RUNS := dsk_adc angara_dsk dsk_adc_eco2 angara_dsk_eco2
+
+signoff: angara_dsk angara_dsk_eco2
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
-	signoff run signoff/dsk_adc.toml --out build/signoff/dsk_adc; \
-	  echo $$? > build/signoff/dsk_adc.status
-	signoff run signoff/angara_dsk.toml --out build/signoff/angara_dsk; \
-	  echo $$? > build/signoff/angara_dsk.status
-	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
-	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
+	for name in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
+	done
+	$(MAKE) eco2-checks; echo $$? > build/signoff/own_checks.status
+	$(MAKE) eco2-check-cases; echo $$? > build/signoff/own_check_cases.status
+	$(MAKE) handoff21; echo $$? > build/signoff/handoff.status
 	@! grep -qvx 0 build/signoff/*.status
 
 clean:
-	rm -rf build/dsk_adc build/angara_dsk build/checks build/handoff build/signoff
+	rm -rf build/dsk_adc build/angara_dsk build/dsk_adc_eco2 build/angara_dsk_eco2 build/eco2 \
+	  build/checks build/checks21 build/handoff build/signoff
 
 include checks.mk
 include ci.mk

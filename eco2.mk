@@ -136,7 +136,7 @@ ECO2_RUN := TOP_BUILD=build/angara_dsk_eco2 TOP_SIGNOFF=angara_dsk_eco2 TOP_TARG
   PART_BUILD=build/dsk_adc_eco2 PART_SIGNOFF=dsk_adc_eco2 PART_SCAN_REPORT=build/dsk_adc/place.log \
   PART_CHECK_DEF=build/dsk_adc_eco2/final.def PART_CHECK_MADE=build/dsk_adc_eco2/final.def \
   PART_RESET_NETLIST=build/dsk_adc_eco2/final.v PART_USED_SPARES=build/dsk_adc_eco2/1_edit_nets.tcl \
-  MBIST_BENCH=$(ECO2_SRC)/tb HANDOFF=build/handoff21 CHECKS=build/checks21 RELEASE=2.1 \
+  MBIST_BENCH=$(ECO2_SRC)/tb HANDOFF=build/handoff CHECKS=build/checks21 RELEASE=2.1 \
   MASK_LEVELS="dsk_adc angara_dsk"
 
 .PHONY: eco2-checks eco2-check-cases handoff21
@@ -154,3 +154,24 @@ handoff21:
 build/angara_dsk_eco2/supply_taps.txt: build/angara_dsk_eco2/6_final.odb flow/scripts/supply_taps.tcl
 	FLOW_PARTITION_BUILD=build/dsk_adc_eco2 \
 	  $(call pnr_run_in,angara_dsk,build/angara_dsk_eco2,flow/scripts/supply_taps.tcl,build/angara_dsk_eco2/supply_taps.log)
+
+# Pictures of the change: the shapes that 2.1 adds (red) and removes (blue)
+# against the 2.0 GDS, around the partition's cluster c13 and the FIFO, and
+# around the top's two revision pairs
+ECO2_PICTURES := build/eco2/change_dsk_adc.png build/eco2/change_angara_dsk_regs.png \
+  build/eco2/change_angara_dsk_tap.png
+
+build/eco2/change_dsk_adc.png: build/dsk_adc/final.gds build/dsk_adc_eco2/final.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py --old build/dsk_adc/final.gds --new build/dsk_adc_eco2/final.gds \
+	  --area 220 340 430 500 --out $@
+
+build/eco2/change_angara_dsk_regs.png: build/angara_dsk/final.gds build/angara_dsk_eco2/final.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py --old build/angara_dsk/final.gds --new build/angara_dsk_eco2/final.gds \
+	  --area 1236 1852 1256 1866 --width 500 --out $@
+
+build/eco2/change_angara_dsk_tap.png: build/angara_dsk/final.gds build/angara_dsk_eco2/final.gds scripts/eco_picture.py
+	python3 scripts/eco_picture.py --old build/angara_dsk/final.gds --new build/angara_dsk_eco2/final.gds \
+	  --area 1214 1070 1236 1083 --width 500 --out $@
+
+eco2-pictures: $(ECO2_PICTURES)
+.PHONY: eco2-pictures
