@@ -635,14 +635,18 @@ proc eco_disconnect {inst_name pin} {
 }
 
 # A revision bit takes its tie-high cell, beside the tie-low cell, as the
-# driver of its net, so that the net keeps its wire to the register
+# driver of its net, so that the net keeps its wire to the register. The
+# tie-low cell takes the tie-high cell's former net, which has no load, as
+# the unused cell of the pair had in 2.0.
 proc revision_bit_high {set bit} {
   global eco
   set tielo "$set.g_bit\\\[$bit\\\].u_tielo"
   set tiehi "$set.g_bit\\\[$bit\\\].u_tiehi"
   set bit_net [pin_net $tielo L_LO]
+  set spare_net [pin_net $tiehi L_HI]
   eco_disconnect $tielo L_LO
   eco_connect $tiehi L_HI $bit_net
+  eco_connect $tielo L_LO $spare_net
   lappend eco(new_drivers) $bit_net
 }
 
