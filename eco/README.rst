@@ -230,55 +230,42 @@ reset synchronizer of a ring node's core-ready flag, and
 mutant is again caught only by the partition bench (``limits``).
 
 Because the draws barely reach the new logic, the flag register was also
-tested with hand-made changes to a scratch copy of the patched RTL, each run
-through the partition's ``overflow`` run and the top's ``linkstop`` and
-``resets``:
+tested with hand-made changes to a scratch copy of the patched RTL, run
+through the partition's ``overflow`` run. Every change fails it.
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - ``overflow``
-     - top
+     - ``overflow`` fails on
    * - FIFO_OVERFLOW set by any FIFO error
-     - fails (underflow reads)
-     - TOP_SET_ON_ANY_ERROR
+     - the underflow reads
    * - FIFO_OVERFLOW set by the FIFO's draining alone
-     - fails (overflow clears)
-     - TOP_SET_ON_DRAINING
+     - the overflow clears
    * - FIFO_OVERFLOW never set
-     - fails (overflow reads)
-     - TOP_SET_LOST
+     - the overflow reads
    * - FIFO_OVERFLOW set one cycle after FIFO_ERROR
-     - fails (read at the boundary)
-     - TOP_SET_LATE
+     - the read at the boundary
    * - the clear wins over a new overflow
-     - fails (clear at the boundary)
-     - TOP_CLEAR_WINS
+     - the clear at the boundary
    * - FIFO_OVERFLOW cleared by bit 2 instead of bit 0
-     - fails (overflow clears)
-     - TOP_CLEAR_BY_BIT2
+     - the overflow clears
    * - FIFO_OVERFLOW cleared by any STATUS write
-     - fails (write of bit 2 alone)
-     - TOP_CLEAR_ANY_WRITE
+     - the write of bit 2 alone
    * - FIFO_OVERFLOW never cleared
-     - fails (overflow clears)
-     - TOP_CLEAR_LOST
+     - the overflow clears
    * - FIFO_OVERFLOW without its reset
-     - fails (reads after a reset)
-     - TOP_RESET_LOST
+     - the reads after a reset
    * - STATUS bit 2 reads FIFO_ERROR
-     - fails (underflow reads)
-     - TOP_READ_BIT2_ERROR
+     - the underflow reads
    * - STATUS bit 2 reads 0
-     - fails (overflow reads)
-     - TOP_READ_BIT2_ZERO
+     - the overflow reads
 
-``linkstop`` and ``resets`` catch every change that shows after the event
-and its restart. The clear that wins over a new overflow and the flag that
-sets one cycle late differ only in the cycle of the event, which the top
-cannot choose, so only the partition bench catches them. At the top each
-change acts in all four partitions at once.
+The same changes were not run through the top bench. From the cases alone,
+``linkstop`` and ``resets`` see every change that shows after the event and
+its restart, while the clear that wins over a new overflow and the flag
+that sets one cycle late differ only in the cycle of the event, which the
+top cannot choose.
 
 Run times and CI
 ----------------
