@@ -29,6 +29,21 @@ angara_dsk_eco1,setup_slack_ns,0.405906
 angara_dsk_eco1,synth_cells,5198
 angara_dsk_eco1,timed_endpoints,12430
 angara_dsk_eco1,wire_length_um,1.01281e+06
+angara_dsk_eco2,bench_partition_samples_per_cycle,2
+angara_dsk_eco2,bench_samples_per_cycle,8
+angara_dsk_eco2,cell_area_um2,150289
+angara_dsk_eco2,core_area_um2,4.3331e+06
+angara_dsk_eco2,die_area_um2,4.37281e+06
+angara_dsk_eco2,excepted_endpoints,512
+angara_dsk_eco2,exceptions,18
+angara_dsk_eco2,hold_slack_ns,0.126106
+angara_dsk_eco2,max_delays_ns,47.52
+angara_dsk_eco2,period_ns,7.52
+angara_dsk_eco2,power_mw,119.142
+angara_dsk_eco2,setup_slack_ns,0.856333
+angara_dsk_eco2,synth_cells,5068
+angara_dsk_eco2,timed_endpoints,12446
+angara_dsk_eco2,wire_length_um,937042
 dsk_adc,bench_partition_samples_per_cycle,2
 dsk_adc,bench_samples_per_cycle,8
 dsk_adc,cell_area_um2,316722
@@ -44,3 +59,18 @@ dsk_adc,setup_slack_ns,0.771081
 dsk_adc,synth_cells,14887
 dsk_adc,timed_endpoints,21644
 dsk_adc,wire_length_um,668134
+dsk_adc_eco2,bench_partition_samples_per_cycle,2
+dsk_adc_eco2,bench_samples_per_cycle,8
+dsk_adc_eco2,cell_area_um2,316722
+dsk_adc_eco2,core_area_um2,758964
+dsk_adc_eco2,die_area_um2,773932
+dsk_adc_eco2,excepted_endpoints,444
+dsk_adc_eco2,exceptions,13
+dsk_adc_eco2,hold_slack_ns,0.039582
+dsk_adc_eco2,max_delays_ns,7.52
+dsk_adc_eco2,period_ns,7.52
+dsk_adc_eco2,power_mw,26.3034
+dsk_adc_eco2,setup_slack_ns,0.771081
+dsk_adc_eco2,synth_cells,14898
+dsk_adc_eco2,timed_endpoints,21650
+dsk_adc_eco2,wire_length_um,669115
