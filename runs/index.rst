@@ -265,3 +265,26 @@ wires.
      - 14,887 and 5,044 synthesized, 17,936 and 9,205 placed
      - die 773,932 and 4,372,806
      - `releases <release.rst>`_
+   * - eco2 (0ba139c)
+     - both, changed
+     - metal-only change of the 2.0 databases, sign-off of both changed
+       levels (PASS, record written)
+     - +0.771 / +0.856
+     - 0.00
+     - +0.040 / +0.126
+     - 0
+     - 0
+     - no cell added; 16 and 2 nets rerouted
+     - die 773,932 and 4,372,806
+     - `release 2.1 change <eco2.rst>`_
+   * - trial-ir (6722fbb)
+     - angara_dsk
+     - 2.0 top rebuilt with full macro stacks, power and IR only
+     - not timed
+     - 
+     - 
+     - 0
+     - not run
+     - 9,205 placed
+     - die 4,372,806
+     - `release 2.0 base <base20.rst>`_
