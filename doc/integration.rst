@@ -64,8 +64,8 @@ What 2.1 changes for the chip:
        error flags and Releases)
    * - partition GDS, netlist, parasitics and timing models
      - six spare cells of the partition are wired as the flag and its read,
-       and one revision bit moves to its tie-high cell; 17 nets change on
-       Metal1 to Metal3, every cell stays in place
+       and one revision bit moves to its tie-high cell; 17 nets are edited
+       on Metal1 to Metal3, every cell stays in place
    * - top GDS, netlist, parasitics, timing model and SDC
      - the top takes the new partition views, and bit 0 of both revision
        sets moves to its tie-high cell (4 nets); the SDC is the same
@@ -155,8 +155,9 @@ spare reports mark the spares it used.
 Hand-off
 --------
 
-``make handoff`` builds every file below from the routed levels, and
-``make signoff`` runs it after the sign-off runs. The files land in
+``make handoff21`` builds every file below from the changed layouts of
+release 2.1, and ``make signoff`` runs it after the sign-off runs (``make
+handoff`` builds the same from the 2.0 layouts, without the mask list). The files land in
 ``build/handoff``, with a ``MANIFEST`` that gives each file's sha256 and the
 commit it was built from. Each one can also be made alone, as the last
 column gives it.
@@ -213,10 +214,18 @@ column gives it.
      - functional
      - ``mbist-final``
    * - ``reports/spares_angara_dsk.rpt``, ``reports/spares_dsk_adc.rpt``
-     - every spare cluster and cell (name, master, place, pins), and the
-       revision cells with the cell that drives each bit
+     - every spare cluster and cell (name, master, place, pins), each marked
+       used or free, with the net of each used pin, and the revision cells
+       with the cell that drives each bit
      - one
      - ``build/handoff/reports/spares_<level>.rpt``
+   * - ``reports/masks_dsk_adc.rpt``, ``reports/masks_angara_dsk.rpt``
+     - the mask list of the metal respin: the GDS layers whose digest
+       differs from 2.0's at each level, which must lie within Metal1,
+       Via1, Metal2, Via2 and Metal3 (2.1: Via1, Metal2, Via2 and Metal3 at
+       both levels)
+     - one
+     - ``build/handoff/reports/masks_<level>.rpt``
    * - ``reports/insertion_<corner>.rpt``, ``reports/instances.rpt``
      - clock insertion from each clock port, placed instances by kind
      - slow, typical, fast

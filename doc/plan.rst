@@ -1071,7 +1071,8 @@ cell beside it (row N3): the tie-high cell's output joins the bit's net and
 the tie-low cell's output is cut from it, so the net keeps its wire to the
 register and only its end at the tie pair changes. The partition's set
 becomes 1 (ID 0xD5A1) and both top sets 3 (ID 0xD5C3, IDCODE 0x3D5C0A01).
-The tie-high cell's former net is left with no pin.
+The tie-low cell takes the tie-high cell's former net, which has no load,
+so each cell of the pair keeps a net as in 2.0.
 
 .. list-table::
    :header-rows: 1
