@@ -335,7 +335,7 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
 # any of them failed.
 SIGNOFF_RUNS := dsk_adc angara_dsk dsk_adc_eco2 angara_dsk_eco2
 
-signoff: angara_dsk angara_dsk_eco2
+signoff: angara_dsk angara_dsk_eco2 eco2-src
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
 	for name in $(SIGNOFF_RUNS); do \
 	  signoff run signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
