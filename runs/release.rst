@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit f40e87cde4b91bedbbff7e54ef4f8578dc1d8141. It was
+cloned into a fresh folder with an empty build folder, and ``make signoff``
+ran with 8 threads. It rebuilt both 2.0 levels to GDS, compared them with
+the committed 2.0 layer digests, made the metal-only change of both levels
+(edit, equivalence of the edited netlist, route, views and GDS), ran the
+sign-off command on all four configurations, the project's checks and their
+bad-input cases on the changed layouts and the 2.1 hand-off, and passed in
+55 minutes 5 seconds, every step with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - 2.0 GDS against eco/base20.digest
+     - ``PASS gds_digest`` at both levels (35 and 43 layer rows)
+   * - equivalence of each edited netlist with the patched RTL
+     - EQUIVALENT at both levels, before routing
+   * - ``signoff run signoff/dsk_adc.toml``
+     - ``SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults``
+   * - ``signoff run signoff/angara_dsk.toml``
+     - ``SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen,
+       rebuilt, faults``
+   * - ``signoff run signoff/dsk_adc_eco2.toml``
+     - ``SIGNOFF PASS dsk_adc_eco2: 31 passed; not applicable: rebuilt,
+       levels, faults``
+   * - ``signoff run signoff/angara_dsk_eco2.toml``
+     - ``SIGNOFF PASS angara_dsk_eco2: 32 passed; not applicable: rebuilt,
+       faults``
+   * - ``make eco2-checks``
+     - pass: floorplan checks with the 6 used spares from the change's list
+       and every other spare rule as strict, scan shift through all 18
+       chains, four-state reset with the new flag known after reset (in
+       the partition and in all four at the top), flat timing in every mode
+       at slow and fast, insertion, trunk width (150 and 135 nets), IR and
+       EM, link check, memory BIST on the changed netlists
+   * - ``make eco2-check-cases``
+     - pass: a free spare on a signal, a used flop's scan enable off its
+       tie, an open used input, a renamed used spare, the check without its
+       used list, the used flop without reset, and a Metal4 shape moved in
+       the changed partition each fail as they must
+   * - ``make handoff21``
+     - pass: mask lists ``Metal2 Metal3 Via1 Via2`` at both levels, spare
+       reports with 6 used spares in the partition and none at the top,
+       model read within 6.4 ps, parasitics, GDS and SDC reads; MANIFEST
+       names release 2.1 and f40e87c
+
+From the log::
+
+    PASS gds_digest: build/angara_dsk/final.gds equals eco/base20.digest on every layer of angara_dsk
+    PASS  frozen       14 of 14 items passed, 58 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS dsk_adc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS angara_dsk_eco2: 32 passed; not applicable: rebuilt, faults
+    PASS masks dsk_adc: Metal2 Metal3 Via1 Via2, within Metal1 Via1 Metal2 Via2 Metal3
+    PASS masks angara_dsk: Metal2 Metal3 Via1 Via2, within Metal1 Via1 Metal2 Via2 Metal3
+
+Figures of the run (sign-off, worst mode and corner), equal to 2.0's to
+the digit but for wire length: partition setup +0.771 ns, hold +0.040 ns,
+26.30 mW, wire 669,115 um (2.0: 668,134); top setup +0.856 ns, hold +0.126
+ns, 119.14 mW, wire 937,042 um (937,038); static drop at the workload 0.11%
+and 0.68%. Frozen figures: no cell added, removed, moved or resized at
+either level; 16 nets rerouted in the partition (goal 22) and 2 at the top
+(goal 4). runs/eco2.rst has the change itself.
+
+The first clean run, of commit 9ab09e2, passed the 2.0 levels, the digest
+comparison and the change, then failed the sign-off of ``dsk_adc_eco2``
+(design, bench, power and the checks after them), because ``make signoff``
+did not build the patched bench before the sign-off runs. Commit f40e87c
+adds it as a prerequisite. A CI clone of 9ab09e2 (.ci/run with an empty
+HOME) passed in 726 s while that run shared the machine.
+
 Release 2.0
 -----------
 
