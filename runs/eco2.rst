@@ -156,6 +156,27 @@ The sign-off counts 16 and 2 rerouted nets where the specification counted
 or after. The partition's drop at 1.25 times peak power and the EM figures
 of both levels are in runs/release.rst with the project's IR and EM check.
 
+The 2.0 base
+------------
+
+eco/base20.digest was written by scripts/gds_digest.py from a clean rebuild
+of the 2.0 release commit 0c02f02, since the GDS of the 2.0 release run was
+not kept: 35 layer rows for the partition and 43 for the top, each the
+SHA-256 of the flattened shapes merged in fixed 100 um tiles. Both clean
+runs of 2.1 rebuilt 2.0 and matched it on every layer. On the release run's
+build, with the partition's GDS replaced by a copy in which one Metal4
+shape had moved by 10 nm, ``make build/eco2/base20.ok`` stopped with exit
+status 2 before any change ran::
+
+    DIFF dsk_adc Metal4.drawing 50/0: 9511 6d6e630da043 in the digest file, 9511 ea4e760a6760 in the GDS
+    FAIL gds_digest: 1 layers of dsk_adc differ from eco/base20.digest
+    DIFF angara_dsk Metal4.drawing 50/0: 53607 0dfe2302e74a in the digest file, 53607 0cab28a1d8da in the GDS
+    FAIL gds_digest: 1 layers of angara_dsk differ from eco/base20.digest
+
+The top, whose GDS make rebuilt with the moved partition inside, failed on
+Metal4 as well. ``make base-digest-case`` repeats the partition's part of
+this on a copy.
+
 What failed on the way
 ----------------------
 
