@@ -103,6 +103,7 @@ module dsk_adc #(
   logic [23:0] fifo_data;
   logic        fifo_valid;
   logic        fifo_running;
+  logic        fifo_draining;
   logic        fifo_error;
 
   dsk_link_fifo u_link_fifo (
@@ -116,6 +117,7 @@ module dsk_adc #(
     .read_data  (fifo_data),
     .read_valid (fifo_valid),
     .running    (fifo_running),
+    .draining   (fifo_draining),
     .error      (fifo_error)
   );
 
@@ -162,6 +164,7 @@ module dsk_adc #(
     .reg_status   (reg_status),
     .fifo_error   (fifo_error),
     .fifo_running (fifo_running),
+    .fifo_draining (fifo_draining),
     .delay0       (delay[0]),
     .delay1       (delay[1]),
     .threshold0   (threshold[0]),

@@ -14,6 +14,7 @@ module dsk_adc_regs (
 
   input  logic        fifo_error,
   input  logic        fifo_running,
+  input  logic        fifo_draining,
   input  logic [7:0]  delay0,
   input  logic [7:0]  delay1,
   output logic [11:0] threshold0,
@@ -39,7 +40,7 @@ module dsk_adc_regs (
   logic [3:0] revision;
 
   revision_cells #(
-    .VALUE (4'h0)
+    .VALUE (4'h2)
   ) u_revision (
     .value (revision)
   );
@@ -91,6 +92,21 @@ module dsk_adc_regs (
     end
   end
 
+  // Sticky FIFO overflow. The FIFO's error and draining are both high in
+  // the cycle after an overflow, and draining is low after an underflow, so
+  // this flag sets with FIFO_ERROR on an overflow only and clears with it.
+  logic fifo_overflow_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_overflow_flag <= 1'b0;
+    end else if (fifo_error && fifo_draining) begin
+      fifo_overflow_flag <= 1'b1;
+    end else if (register_write && reg_addr == ADDR_STATUS && reg_wdata[0]) begin
+      fifo_overflow_flag <= 1'b0;
+    end
+  end
+
   // Answer in the cycle of the access
   assign reg_done = reg_valid;
 
@@ -99,7 +115,7 @@ module dsk_adc_regs (
     reg_status = STATUS_DONE;
     case (reg_addr)
       ADDR_ID:      reg_rdata = {PARTITION_ID, revision};
-      ADDR_STATUS:  reg_rdata = {14'd0, fifo_running, fifo_error_flag};
+      ADDR_STATUS:  reg_rdata = {13'd0, fifo_overflow_flag, fifo_running, fifo_error_flag};
       ADDR_THRESH0: reg_rdata = {4'd0, threshold0};
       ADDR_THRESH1: reg_rdata = {4'd0, threshold1};
       ADDR_DELAY:   reg_rdata = {delay1, delay0};

@@ -19,6 +19,7 @@ module dsk_link_fifo (
   output logic [23:0] read_data,
   output logic        read_valid,
   output logic        running,
+  output logic        draining,
   output logic        error
 );
 
@@ -123,7 +124,6 @@ module dsk_link_fifo (
   logic       overflow_seen;
   logic       overflow_seen_q;
   logic       overflow;
-  logic       draining;
   logic       read_enable;
   logic       underflow;
 

@@ -39,7 +39,7 @@ module angara_dsk (
 );
 
   // Revision of the ID register and the TAP's IDCODE, which always match
-  localparam logic [3:0] REVISION = 4'h2;
+  localparam logic [3:0] REVISION = 4'h4;
 
   // Clocks seen by the top's own logic
   logic ring_clock;
