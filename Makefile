@@ -7,9 +7,9 @@
 
 include tools/tools.mk
 
-# The top's own checks and the hand-off read the routed top. Releases 1.0
-# and 1.1 are rebuilt from their own commits (README).
-RELEASE := 2.0
+# The top's own checks and the hand-off read the routed top. Releases 1.0,
+# 1.1, 2.0 and 2.1 are rebuilt from their own commits (README).
+RELEASE := 3.0-base
 TOP_BUILD := build/angara_dsk
 TOP_SIGNOFF := angara_dsk
 TOP_SCAN_REPORT := build/angara_dsk/place.log
@@ -328,29 +328,25 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
   $(foreach corner,$(CORNERS),build/angara_dsk/angara_dsk_$(corner).lib) \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
-# Release 2.1: sign-off of both 2.0 levels, the change of both levels once
-# the rebuilt 2.0 GDS has matched its digests, their sign-off, the project's
-# checks on the changed layouts and the 2.1 hand-off in build/handoff. Every
-# step runs, each leaves its exit status, and the target fails at the end if
-# any of them failed.
-SIGNOFF_RUNS := dsk_adc angara_dsk dsk_adc_eco2 angara_dsk_eco2
+# Sign-off of both levels, the project's checks and their bad-input cases,
+# and the hand-off in build/handoff. Every step runs, each leaves its exit
+# status, and the target fails at the end if any of them failed.
+SIGNOFF_RUNS := dsk_adc angara_dsk
 
-signoff: angara_dsk angara_dsk_eco2 eco2-src
+signoff: angara_dsk
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
 	for name in $(SIGNOFF_RUNS); do \
 	  signoff run signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
 	done
-	$(MAKE) eco2-checks; echo $$? > build/signoff/own_checks.status
-	$(MAKE) eco2-check-cases; echo $$? > build/signoff/own_check_cases.status
-	$(MAKE) handoff21; echo $$? > build/signoff/handoff.status
+	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
+	$(MAKE) own-check-cases base-digest-case mask-list-case; echo $$? > build/signoff/own_check_cases.status
+	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
 	@! grep -qvx 0 build/signoff/*.status
 
 clean:
-	rm -rf build/dsk_adc build/angara_dsk build/dsk_adc_eco2 build/angara_dsk_eco2 build/eco2 \
-	  build/checks build/checks21 build/handoff build/signoff
+	rm -rf build/dsk_adc build/angara_dsk build/checks build/handoff build/signoff
 
 include checks.mk
 include ci.mk
 include handoff.mk
 include digest.mk
-include eco2.mk

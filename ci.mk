@@ -7,15 +7,10 @@ ci: ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-
 # CI takes the top only through placement
 ci-top-check: top-check
 
-# The partition is tested where it stands, so its bench is the top's. The
-# release 2.1 benches run on the patched copies. Mutants and coverage run on
-# the 2.1 RTL, which holds all of 2.0's, since one mutant run of the top
-# takes about ten minutes.
-ci-bench: eco2-src
-	signoff run signoff/angara_dsk.toml --only lock,design,bench --out build/ci/angara_dsk_bench
+# The partition is tested where it stands, so its bench is the top's
+ci-bench:
+	signoff run signoff/angara_dsk.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
-	signoff run signoff/angara_dsk_eco2.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_eco2_bench
-	signoff run signoff/dsk_adc_eco2.toml --only lock,design,bench --out build/ci/dsk_adc_eco2_bench
 
 # The top's early run times the partition through its views, so the
 # partition is taken to its routed views first

@@ -13,7 +13,7 @@ HANDOFF_READ_CORNERS := slow fast
 # the layers of MASK_ALLOWED may differ, and at least one must.
 MASK_LEVELS :=
 MASK_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3
-MASK_BASE_RELEASE := 2.0
+MASK_BASE_RELEASE := $(RELEASE)
 MASK_BASE_dsk_adc := build/dsk_adc/final.gds
 MASK_BASE_angara_dsk := build/angara_dsk/final.gds
 MASK_NEW_dsk_adc = $(PART_BUILD)/final.gds

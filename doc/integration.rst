@@ -23,6 +23,12 @@ floorplan made for any of them takes 2.1 unchanged. The figures below come
 from the clean run of release 2.1 (runs/release.rst) unless they name
 another release.
 
+This tree holds revision 4, the base of release 3.0, which is not released.
+It has 2.1's function, with the overflow flag written in the RTL, and is
+laid out anew at 133 MHz with the 2.0 flow; its run is recorded in
+runs/base30.rst. Its hand-off (``make handoff``) has the files below, for a
+trial integration only.
+
 Releases
 --------
 
@@ -32,11 +38,15 @@ Releases
    * - release
      - commit
      - how it is rebuilt
+   * - 3.0 base, revision 4 (not released)
+     - this tree
+     - ``make signoff``: both levels, their sign-off, the project's checks
+       and the hand-off in ``build/handoff``
    * - 2.1 (handed off)
-     - this tree (runs/release.rst names the commit)
-     - ``make signoff``: the 2.0 levels, the comparison with the 2.0 layer
-       digests, the change of both levels, their sign-off and the 2.1
-       hand-off in ``build/handoff``
+     - f40e87cde4b91bedbbff7e54ef4f8578dc1d8141
+     - check out that commit, then ``make signoff``: the 2.0 levels, the
+       comparison with the 2.0 layer digests, the change of both levels,
+       their sign-off and the 2.1 hand-off in ``build/handoff``
    * - 2.0
      - 0c02f02ea935e0d8e23f882b5cf6031460d43959
      - check out that commit, then ``make signoff``
@@ -135,29 +145,43 @@ ID[3:0]), four at the top's ID read register and four at the TAP's data
 register (IDCODE[31:28]). The same reports list them with the cell that
 drives each bit.
 
-A metal-only change is made on the routed databases of 2.0
-(``build/dsk_adc/6_final.odb``, ``build/angara_dsk/6_final.odb``) as an ECO
-stage, after the rebuilt 2.0 GDS has matched the committed layer digests
-(eco/base20.digest): the spares or revision cells are rewired, only the
-wire that served a pin left is cut, the new branches are routed on Metal2
-and Metal3 with every other wire held, and fill stays where it is
-(Angara-DSK specification, sections Metal-only changes and Release 2.1). It
-is signed off with its own configuration that includes the locked limits
-and a ``[frozen]`` table whose start is the 2.0 DEF, keeping
-``base_layers`` (every cell, decap and fill cell in place with its master),
-ports, pins, pin order, outline and clock tree with no exception, with
-``layers`` naming Via3 to TopMetal2, whose wires, vias and fill stay
-unchanged. A partition fix is made once in the partition's database; the
-top then takes the new partition views and GDS, and is checked as a level
-above a changed block. Release 2.1 is made this way, and the hand-off's
-spare reports mark the spares it used.
+A metal-only change is made on the routed databases of a released base as
+an ECO stage (Angara-DSK specification, sections Metal-only changes and
+Release 2.1): the spares or revision cells are rewired, only the wire that
+served a pin left is cut, the new branches are routed on Metal2 and Metal3
+with every other wire held, and fill stays where it is. Release 2.1 was made
+this way on 2.0, and its commit holds the make rules (eco2.mk), patches and
+sign-off configurations. A later change on revision 4 reuses the same
+parts of this tree:
+
+1. Write the base's layer digests from its release run's GDS or a clean
+   rebuild of its commit: ``make base-digest-write BASE_DIGEST=eco/base.digest
+   BASE_SOURCE="..."``, committed with the change. ``make base-digest`` then
+   stops the change on any difference in the rebuilt base.
+2. Write each level's connection list as a Tcl file of calls to the
+   procedures in flow/scripts/metal_eco.tcl (spare queries, ``eco_connect``,
+   ``eco_disconnect``, ``revision_bit_high``), and run the edit stage
+   flow/scripts/metal_edit.tcl on a copy of the routed database with
+   ``FLOW_CHANGE`` naming that list. It writes the edited database, the
+   netlist for equivalence and the list of used spares.
+3. Prove the edited netlist equal to the changed RTL before routing, then run
+   the route stage flow/scripts/metal_route.tcl, the views and the GDS.
+4. Sign off with a configuration that includes the locked limits and a
+   ``[frozen]`` table whose start is the base DEF, keeping ``base_layers``,
+   ports, pins, pin order, outline and clock tree with no exception, and
+   ``layers`` from Via3 to TopMetal2.
+5. Run the project's checks with ``PART_USED_SPARES`` and ``TOP_USED_SPARES``
+   naming the used-spare lists (the floorplan check and the spare reports
+   then hold used spares to their new nets and free ones to their ties), and
+   build the hand-off with ``MASK_LEVELS="dsk_adc angara_dsk"``, which adds
+   the mask list of each level against the base GDS.
 
 Hand-off
 --------
 
-``make handoff21`` builds every file below from the changed layouts of
-release 2.1, and ``make signoff`` runs it after the sign-off runs (``make
-handoff`` builds the same from the 2.0 layouts, without the mask list). The files land in
+``make handoff`` builds every file below from the routed layouts, and
+``make signoff`` runs it after the sign-off runs. The mask list is built only
+for a metal-only change (``MASK_LEVELS``). The files land in
 ``build/handoff``, with a ``MANIFEST`` that gives each file's sha256 and the
 commit it was built from. Each one can also be made alone, as the last
 column gives it.

@@ -7,8 +7,9 @@ cycle on the east edge. This document gives what is seen at the ports and in
 the registers, for the top (``angara_dsk``) and for the hardened partition
 (``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south). The
 numbers that the testbench needs are stated here once. The document
-describes release 2.1, and the section Releases lists what differs in 1.0,
-1.1 and 2.0.
+describes revision 4 of the die, the base of release 3.0, which has the
+function of release 2.1. The section Releases lists what differs in 1.0 to
+2.1.
 
 Conventions
 -----------
@@ -436,7 +437,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
    * - 0x00
      - ID
      - R
-     - 0xD5C3
+     - 0xD5C4
      - block identity, [15:4] fixed, [3:0] from revision cells
    * - 0x01
      - CAL_CTRL
@@ -524,7 +525,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
        commit
 
 ID[3:0] are set by revision cells, tie cells whose value can be changed by a
-metal-only revision, and read 2 in this release. The top holds a second set
+metal-only revision, and read 4 in this revision. The top holds a second set
 of revision cells at the TAP for the version field of its IDCODE. The two
 sets always carry the same value, so ID[3:0] equals IDCODE[31:28].
 
@@ -542,7 +543,7 @@ Partition registers (hop N + 1)
    * - 0x00
      - ID
      - R
-     - 0xD5A1
+     - 0xD5A2
      - partition identity, [15:4] fixed, [3:0] from the partition's revision
        cells
    * - 0x01
@@ -612,11 +613,13 @@ reset alone, the first read reads the flags as they were before it.
 Releases
 --------
 
-Release 2.1 has the ports, pins and register map of 2.0 with one bit more,
-partition STATUS bit 2 (FIFO_OVERFLOW), and new revision values. Release 2.0
-has the ports, pins and register map of 1.1, and the two differ only in the
-top's ID and the TAP's IDCODE. Release 1.0 is commit e860fe6, release 1.1
-is commit 58f25fb and release 2.0 is commit 0c02f02.
+Revision 4, the base of release 3.0, has the ports, pins, register map and
+function of 2.1 and new revision values. Release 2.1 has the ports, pins and
+register map of 2.0 with one bit more, partition STATUS bit 2
+(FIFO_OVERFLOW), and new revision values. Release 2.0 has the ports, pins
+and register map of 1.1, and the two differ only in the top's ID and the
+TAP's IDCODE. Release 1.0 is commit e860fe6, release 1.1 is commit 58f25fb,
+release 2.0 is commit 0c02f02 and release 2.1 is commit f40e87c.
 
 .. list-table::
    :header-rows: 1
@@ -626,28 +629,34 @@ is commit 58f25fb and release 2.0 is commit 0c02f02.
      - 1.1
      - 2.0
      - 2.1
+     - 3.0 base (revision 4)
    * - top ID (0x00)
      - 0xD5C0
      - 0xD5C1
      - 0xD5C2, [3:0] from revision cells
      - 0xD5C3, [3:0] from revision cells
+     - 0xD5C4, [3:0] from revision cells
    * - TAP IDCODE
      - 0x0D5C0A01
      - 0x0D5C0A01
      - 0x2D5C0A01, [31:28] from revision cells
      - 0x3D5C0A01, [31:28] from revision cells
+     - 0x4D5C0A01, [31:28] from revision cells
    * - partition ID (0x00)
      - 0xD5A0
      - 0xD5A0
      - 0xD5A0, [3:0] from revision cells
      - 0xD5A1, [3:0] from revision cells
+     - 0xD5A2, [3:0] from revision cells
    * - partition STATUS bit 2
      - reads 0
      - reads 0
      - reads 0
      - FIFO_OVERFLOW
+     - FIFO_OVERFLOW
    * - CAL_CTRL bit 1
      - none
+     - abort
      - abort
      - abort
      - abort
@@ -656,8 +665,10 @@ is commit 58f25fb and release 2.0 is commit 0c02f02.
      - an abort only
      - an abort only
      - an abort only
+     - an abort only
    * - STATUS bit 6
      - reads 0
+     - calibration aborted
      - calibration aborted
      - calibration aborted
      - calibration aborted
@@ -666,17 +677,21 @@ is commit 58f25fb and release 2.0 is commit 0c02f02.
      - written for all four ADCs in the cycle that ``load_commit`` is high
      - as in 1.1
      - as in 1.1
+     - as in 1.1
    * - end of a calibration
      - done or failed
      - done, failed or aborted
      - done, failed or aborted
      - done, failed or aborted
+     - done, failed or aborted
 
-Nothing differs at the pins or ports in the four releases. Release 1.1 was
+Nothing differs at the pins or ports between these releases. Release 1.1 was
 made as an ECO on the routed 1.0 top and changed only the top, so its
 partition is that of 1.0. Release 2.1 is a change of Metal1 to Metal3 and
 Via1 and Via2 on the routed 2.0 databases of both levels, made with spare
-and revision cells, so every cell of 2.0 stays in place.
+and revision cells, so every cell of 2.0 stays in place. Revision 4 is laid
+out anew from its RTL, where FIFO_OVERFLOW is an ordinary register of the
+partition's register block.
 
 Calibration
 -----------
@@ -859,7 +874,7 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
      - data register
    * - IDCODE (after reset)
      - 0001
-     - 32 bits, 0x3D5C0A01: version 3 in [31:28] from the TAP's revision
+     - 32 bits, 0x4D5C0A01: version 4 in [31:28] from the TAP's revision
        cells, part 0xD5C0 in [27:12], manufacturer 0x500 in [11:1], and 1 in
        bit 0
    * - MBIST_CTRL

@@ -712,6 +712,14 @@ failing test, and is recorded with it.
        0x2D5C0A01.
      - Release 2.0, so that the revision that firmware reads can change in
        metal alone (Angara-DSK design review, row N3).
+   * - FIFO_OVERFLOW, partition STATUS bit 2, as a register of
+       ``dsk_adc_regs`` fed by the FIFO's ``draining`` (``dsk_link_fifo``,
+       ``dsk_adc``); revision 4: partition ID 0xD5A2, top ID 0xD5C4, IDCODE
+       0x4D5C0A01.
+     - Release 3.0 base. Release 2.1 made the flag in metal on 2.0 from
+       spare cells (Angara-DSK interface, section FIFO error flags); the new
+       base builds it from the RTL, so that it is placed, clocked and
+       scanned like the rest, and marks the new die as revision 4.
 
 Release 1.1
 -----------
@@ -989,9 +997,9 @@ revision values (Angara-DSK interface, sections FIFO error flags and
 Releases). It is made on the routed 2.0 databases of both levels without
 adding, removing, moving or resizing a cell: spare and revision cells are
 rewired, and only Metal1, Via1, Metal2, Via2 and Metal3 change. The 2.0 RTL,
-scripts and databases stay as they are. eco/rtl.patch holds the RTL change
-and eco/tb.patch the testbench and model change, which ``make`` applies to
-copies under build/eco2/src. The patched RTL is synthesized with the 2.0
+scripts and databases stay as they are. In the release commit (f40e87c)
+eco/rtl.patch holds the RTL change and eco/tb.patch the testbench and model
+change, which ``make`` applies to copies under build/eco2/src. The patched RTL is synthesized with the 2.0
 settings only as the reference for equivalence; none of its cells go into
 the layout.
 
@@ -1096,7 +1104,7 @@ so each cell of the pair keeps a net as in 2.0.
      - none: the two branches are a few micrometres of tie wire
      - 4
 
-The goals stand in signoff/dsk_adc_eco2.toml and signoff/angara_dsk_eco2.toml
+The goals stand in signoff/dsk_adc_eco2.toml and signoff/angara_dsk_eco2.toml of the release commit
 and were written before the change was first run. The change needed neither
 repair.
 
@@ -1106,14 +1114,15 @@ Routing
 Every net keeps its wire, edited nets included, because a long net such as
 the FIFO's ``error`` already runs on Metal4 and Metal5 across the partition,
 and its Via3 and above are masks that 2.1 reuses (row M1). The edit stage
-(flow/scripts/eco2_edit.tcl with each level's connection list in
-flow/<level>/eco2.tcl) makes the connections and removes only the wire
+(flow/scripts/metal_edit.tcl, named eco2_edit.tcl in the release commit,
+with each level's connection list in flow/<level>/eco2.tcl there) makes the connections and removes only the wire
 elements that lead to no pin once a pin has left: the tie branches and the
 read-path segment of ``_00637_``. For a revision bit, which gains a new
 driver beside the old one, it removes only what stands on the tie-low
 cell's pin. It stops if an element to be removed lies above Metal3.
 
-The route stage (flow/scripts/eco2_route.tcl) holds every unedited net as
+The route stage (flow/scripts/metal_route.tcl, eco2_route.tcl in the
+release commit) holds every unedited net as
 a fixed wire. An existing net that gains a load is held whole as well, and
 a temporary net takes its driver's pin and the new loads, so that each new
 branch starts at the driver's pin, whose diffusion protects the new gate
@@ -1143,7 +1152,7 @@ the change for ``levels``, and its LEF, which must come out equal to 2.0's,
 since the top's wires to the partition pins stay.
 
 The change must start from the 2.0 that went to masks, not only from a
-rebuild (row M2). eco/base20.digest holds one digest a layer of each
+rebuild (row M2). eco/base20.digest (release commit) holds one digest a layer of each
 level's 2.0 GDS, flattened and merged, with the tool and kit versions and
 the source of the GDS. ``make`` compares the rebuilt 2.0 GDS with it before
 the change and stops on any difference. The 2.1 hand-off lists, for each
@@ -1153,13 +1162,7 @@ metal respin; it must name only Metal1, Via1, Metal2, Via2 and Metal3.
 Scan
 ~~~~
 
-The flag stays out of the scan chains. Joining it would rewire a chain's
-order, its scan data and the flop's scan enable for one flop, and every
-chain's length and the scan-shift check would change with it. Its SCD and
-SCE stay tied low, so in test mode it takes its functional next state on
-each capture edge and is cleared by the core reset. Capture then cannot
-control or observe its logic: the stuck-at faults on the pins of the AND,
-OR and MUX, the flop's D, Q and RESET_B and the A21OI's A2 input, 28 of
-about 126,000 in the partition (0.02%), are covered by the functional
-testbench alone. The read path's other pins are tested as before,
-with the flag at its reset value of 0.
+In release 2.1 the flag is a spare flop outside the scan chains, since
+joining it would have rewired a chain for one flop. Its capture coverage
+there rests on the functional testbench. From revision 4 the flag is an
+ordinary register and joins a chain like its neighbours.

@@ -637,7 +637,7 @@ proc eco_disconnect {inst_name pin} {
 # A revision bit takes its tie-high cell, beside the tie-low cell, as the
 # driver of its net, so that the net keeps its wire to the register. The
 # tie-low cell takes the tie-high cell's former net, which has no load, as
-# the unused cell of the pair had in 2.0.
+# the unused cell of the pair had in the base.
 proc revision_bit_high {set bit} {
   global eco
   set tielo "$set.g_bit\\\[$bit\\\].u_tielo"

@@ -71,7 +71,7 @@ set_net_routing -layers $eco(route_layers) $free_names
 stage_route_settings
 global_route -start_incremental
 global_route -end_incremental
-detailed_route -skip_antennas -output_drc [stage_report eco2_route_drc.rpt] -verbose 1
+detailed_route -skip_antennas -output_drc [stage_report metal_route_drc.rpt] -verbose 1
 set_net_routing -reset $free_names
 
 foreach item $branches {
@@ -94,7 +94,7 @@ foreach name $edited {
 # Every shape of an unedited net stays, and no edited net gains or loses a
 # shape on a frozen layer
 set after [shape_snapshot]
-set report [open [stage_report eco2_branches.txt] w]
+set report [open [stage_report metal_branches.txt] w]
 set faults 0
 foreach change [shape_changes $before $after] {
   lassign $change name removed added
@@ -133,19 +133,19 @@ set antennas [check_antennas -report_file [stage_report final_antenna.rpt]]
 detailed_route -check_only -output_drc [stage_report final_drc.rpt]
 
 # Worst paths through the cells of the change, slow and fast
-set through_report [open [stage_report eco2_paths.rpt] w]
+set through_report [open [stage_report metal_paths.rpt] w]
 close $through_report
 foreach name $eco(used) {
   foreach iterm [[$block_db findInst $name] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set pin [get_pins $name/[[$iterm getMTerm] getName]]
       report_checks -path_delay max -scenes {func_slow shift_slow} -through $pin \
-        -fields {slew capacitance fanout} >> [stage_report eco2_paths.rpt]
+        -fields {slew capacitance fanout} >> [stage_report metal_paths.rpt]
       report_checks -path_delay min -scenes {func_fast shift_fast} -through $pin \
-        >> [stage_report eco2_paths.rpt]
+        >> [stage_report metal_paths.rpt]
     }
   }
 }
 foreach name $eco(new_drivers) {
-  report_checks -path_delay max -scenes func_slow -through [get_nets $name] >> [stage_report eco2_paths.rpt]
+  report_checks -path_delay max -scenes func_slow -through [get_nets $name] >> [stage_report metal_paths.rpt]
 }

@@ -1,5 +1,6 @@
-# Metal-only change, first stage: the connections of the level's list on the
-# routed 2.0 database, and the wire that serves only the pins left
+# Metal-only change, first stage: the connections of the level's change list
+# (FLOW_CHANGE) on the routed base database, and the wire that serves only
+# the pins left
 source flow/lib/stage.tcl
 stage_open_modes 0_start {stage_read_spef 0_start}
 source flow/scripts/timing_reports.tcl
@@ -8,7 +9,7 @@ source flow/scripts/metal_eco.tcl
 set block_db [ord::get_db_block]
 set held_dont_touch [dont_touch_list]
 
-source flow/$flow(block)/eco2.tcl
+source $::env(FLOW_CHANGE)
 
 # Wire that served the pins left. A net that keeps its own driver loses every
 # element that leads to no pin. A net that takes a new driver loses only
@@ -43,7 +44,7 @@ foreach key {used lost gained new_nets new_pins lost_pins new_drivers} {
 }
 close $lists
 
-set report [open [stage_report eco2_connections.txt] w]
+set report [open [stage_report metal_connections.txt] w]
 puts $report "spares used"
 foreach name $eco(used) {
   puts $report "  $name [[[$block_db findInst $name] getMaster] getName]"
