@@ -6,29 +6,31 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 
+# Every run gets the speed grade's period, which the constraints need.
 # Synthesis: $(call synth_run,TOP,SDC,NETLIST,LIBS,FILES)
-synth_run = $(SYNTH_TOOL) tools/synth.tcl top $(1) sdc $(2) sdc_dir $(SDC_PROCS_DIR) out $(3) \
+synth_run = CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(SYNTH_TOOL) tools/synth.tcl top $(1) sdc $(2) sdc_dir $(SDC_PROCS_DIR) out $(3) \
   stages $(3:.v=_stages) threads $(THREADS) lef $(TECH_LEF) \
   libs "$(4)" files "$(5)" > $(3:.v=.log) 2>&1 \
   || { tail -20 $(3:.v=.log); exit 1; }
 
-# Constraint lines that match nothing, as synthesis and the layout tool
-# report them
+# Constraint lines that fail or match nothing, as synthesis and the layout
+# tool report them. gatesyn only warns (SDC-002) where an SDC line fails, a
+# missing CORE_PERIOD_NS among them, so this check is what stops the run.
 SYNTH_SDC_FAULTS := SDC-002
 PNR_SDC_FAULTS := WARNING STA-[0-9]+\].*(not found|is left out)
 
 synth_check = ! grep -E '$(SYNTH_SDC_FAULTS)' $(1:.v=.log) \
-  || { echo "constraints: lines that match nothing in $(1:.v=.log)"; exit 1; }
+  || { echo "constraints: lines that fail or match nothing in $(1:.v=.log)"; exit 1; }
 
 # Layout stage: $(call pnr_run,BLOCK,SCRIPT,LOG)
-pnr_run = FLOW_BLOCK=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) \
+pnr_run = FLOW_BLOCK=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
   FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 \
   || { tail -30 $(3); exit 1; }; \
   ! grep -E '$(PNR_SDC_FAULTS)' $(3) \
   || { echo "constraints: lines that match nothing in $(3)"; exit 1; }
 
 # Layout stage in another build folder: $(call pnr_run_in,BLOCK,FOLDER,SCRIPT,LOG)
-pnr_run_in = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_SDC=$($(1)_SDC) \
+pnr_run_in = FLOW_BLOCK=$(1) FLOW_BUILD=$(2) FLOW_SDC=$($(1)_SDC) CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
   FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit $(3) > $(4) 2>&1 \
   || { tail -30 $(4); exit 1; }; \
   ! grep -E '$(PNR_SDC_FAULTS)' $(4) \
