@@ -7,6 +7,15 @@
 
 include tools/tools.mk
 
+# Speed grade
+# Core and link clock period in ns, 7.52 for 133 MHz and 6.25 for 160 MHz. The
+# constraints take it from the environment and stop without it.
+CORE_PERIOD_NS ?= 7.52
+ifeq ($(strip $(CORE_PERIOD_NS)),)
+$(error CORE_PERIOD_NS is empty: give the core and link clock period in ns, 7.52 or 6.25)
+endif
+export CORE_PERIOD_NS
+
 # The top's own checks and the hand-off read the routed top. Releases 1.0
 # and 1.1 are rebuilt from their own commits (README).
 RELEASE := 2.0
@@ -81,12 +90,12 @@ abstract_views = $(foreach part,$($(1)_PARTITIONS),build/$(part)/$(part).lef \
   $(foreach corner,$(CORNERS),build/$(part)/$(part)_$(corner).lib))
 
 # Stage keys
-# A key holds the hash of a stage's inputs and changes only when their
-# content does, so a stage reruns only when that happens.
+# A key holds the hash of a stage's inputs and the speed grade and changes
+# only when one of them does, so a stage reruns only when that happens.
 define stage_key
 build/$(1)/$(2).key: $(3) FORCE
 	@mkdir -p $$(@D)/reports
-	@{ echo '$(4)'; cat $(3); } | sha256sum > $$@.new
+	@{ echo '$(4)'; echo 'CORE_PERIOD_NS=$$(CORE_PERIOD_NS)'; cat $(3); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

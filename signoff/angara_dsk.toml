@@ -1,6 +1,11 @@
 include = "signoff/angara_dsk.limits.toml"
 design = "design.json"
 
+# Speed grade: core and link clock period in ns, 7.52 for 133 MHz and 6.25 for
+# 160 MHz (-D core_period_ns=6.25), which every mode hands to the constraints
+[vars]
+core_period_ns = "7.52"
+
 [files]
 synth = "build/angara_dsk/synth.v"
 def = "build/angara_dsk/final.def"
@@ -9,14 +14,17 @@ gds = "build/angara_dsk/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/angara_dsk/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/angara_dsk/shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/angara_dsk/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -34,7 +42,8 @@ gds = "build/dsk_adc/final.gds"
 lib = { slow = "build/dsk_adc/dsk_adc_slow.lib", typical = "build/dsk_adc/dsk_adc_typ.lib", fast = "build/dsk_adc/dsk_adc_fast.lib" }
 
 # Test access port and scan, which the specification leaves to the block. The tester
-# gets 40% of each period outside.
+# gets 40% of each period outside (3.0/7.52 of the core period on the scan pins, which
+# the constraints scale with the grade).
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["func", "mbist"]
@@ -53,12 +62,12 @@ output_ns = [0.0, 16.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.0]
+input_pct = [0.0, 39.893617]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 3.0]
+output_pct = [0.0, 39.893617]
 
 [[timing.port]]
 name = "*"

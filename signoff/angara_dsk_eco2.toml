@@ -6,6 +6,10 @@ design = "eco/angara_dsk.json"
 # on the routed 2.0 top, with the partition of the 2.1 change. RTL and bench
 # are the patched copies, and equivalence takes the patched RTL's netlist.
 
+# Core and link clock period in ns, which every mode hands to the constraints
+[vars]
+core_period_ns = "7.52"
+
 [files]
 synth = "build/angara_dsk_eco2/synth.v"
 def = "build/angara_dsk_eco2/final.def"
@@ -42,14 +46,17 @@ max = 4
 [[mode]]
 name = "func"
 sdc = ["constraints/angara_dsk/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/angara_dsk/shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/angara_dsk/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

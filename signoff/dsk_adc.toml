@@ -1,6 +1,11 @@
 include = "signoff/dsk_adc.limits.toml"
 design = "designs/dsk_adc.json"
 
+# Speed grade: core and link clock period in ns, 7.52 for 133 MHz and 6.25 for
+# 160 MHz (-D core_period_ns=6.25), which every mode hands to the constraints
+[vars]
+core_period_ns = "7.52"
+
 [files]
 synth = "build/dsk_adc/synth.v"
 def = "build/dsk_adc/final.def"
@@ -9,14 +14,17 @@ gds = "build/dsk_adc/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dsk_adc/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsk_adc/shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/dsk_adc/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -29,26 +37,28 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Pin budgets, derived from the top's port budgets. Every pin but clocks, resets and
-# test controls is registered next to it, so the top gets most of each period.
+# test controls is registered next to it, so the top gets most of each period. The
+# core and link pins follow the grade as shares of the period: 4.5, 5.2 and 3.0 ns at
+# 7.52 ns, cut just below so that the constraints' exact shares always hold them.
 [[timing.port]]
 name = ["link_data*", "link_valid"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.5]
+input_pct = [0.0, 59.840425]
 
 [[timing.port]]
 name = ["step_arm", "load_*", "mbist_en", "mbist_port", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "mbist_compare", "mbist_expect", "mbist_clear", "scan_in*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 5.2]
+input_pct = [0.0, 69.148936]
 
 [[timing.port]]
 name = ["out_*", "stamp_*", "mbist_fail*", "scan_out*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 5.2]
+output_pct = [0.0, 69.148936]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.0]
+input_pct = [0.0, 39.893617]
 
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]

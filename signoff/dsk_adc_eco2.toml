@@ -6,6 +6,10 @@ design = "eco/dsk_adc.json"
 # to Metal3 on the routed 2.0 partition. RTL and bench are the patched
 # copies, and equivalence takes the patched RTL's netlist.
 
+# Core and link clock period in ns, which every mode hands to the constraints
+[vars]
+core_period_ns = "7.52"
+
 [files]
 synth = "build/dsk_adc_eco2/synth.v"
 def = "build/dsk_adc_eco2/final.def"
@@ -43,14 +47,17 @@ max = 22
 [[mode]]
 name = "func"
 sdc = ["constraints/dsk_adc/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsk_adc/shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/dsk_adc/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -8,14 +8,15 @@ set_output_delay {*}$writer -min 0.0 [get_ports step_fire]
 
 # Scan chains
 # Outside scan mode scan_en holds every chain, yet the scan pins stay wired to the flops,
-# so they get 40% of the core period here.
-set_input_delay {*}$writer -max 3.0 [get_ports scan_in*]
+# so they get 3.0/7.52 of the core period here (40%, 3.0 ns at 7.52 ns).
+set scan_budget [expr {$core_period * 3.0 / 7.52}]
+set_input_delay {*}$writer -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$writer -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$writer -max 3.0 [get_ports scan_out*]
+set_output_delay {*}$writer -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$writer -min 0.0 [get_ports scan_out*]
 
 # Core reset
 # core_rst_n is asynchronous and only reaches the reset synchronizer here. Bound it to one
 # core period and drop the hold check, which has no clock to refer to.
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

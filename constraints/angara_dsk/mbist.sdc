@@ -1,6 +1,7 @@
 # angara_dsk memory BIST mode, at speed on the functional clocks
 
 set sdc_dir [file dirname [info script]]
+source $sdc_dir/period.sdc
 source $sdc_dir/clocks.sdc
 
 # Scan off, so the clock muxes pass each domain's own clock

@@ -16,7 +16,7 @@ set_input_delay {*}$host -min 0.0 [get_ports ring_rst_n]
 # Request and acknowledge pass two-flop synchronizers, and address and data are held
 # while both are seen. Bound each path to one core period, the shorter clock, and
 # leave hold out because the two clocks have no fixed phase.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

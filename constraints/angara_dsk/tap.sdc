@@ -18,7 +18,7 @@ set_false_path -hold -from [get_ports trst_n]
 # Every bit of the BIST command and status passes a two-flop synchronizer, and the words
 # change only between runs. Bound each path to one core period and leave hold out
 # because the two clocks have no fixed phase.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
