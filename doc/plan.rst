@@ -120,6 +120,20 @@ Setup uncertainty is 3% of each period (0.226 ns at 7.52 ns, 1.2 ns at
 40 ns) and hold uncertainty is 50 ps, with 5% OCV. Setup is closed at the
 slow corner (1.08 V, 125 C) and hold at both the slow and the fast corner.
 
+The core and link period is one setting a speed grade, ``CORE_PERIOD_NS``:
+7.52 ns for 133 MHz and 6.25 ns for the 160 MHz grade that release 3.0
+plans. The flow and every sign-off mode set it, and the constraints stop
+without it. What follows the period is derived from it in the SDC: the
+setup uncertainty (3%, 0.1875 ns at 6.25 ns), the bounds on the crossings
+between the core and the link and ring clocks (one core period), the
+bound on the reset input, and the partition's pin budgets, which keep their
+shares of the period (4.5, 5.2 and 3.0 ns at 7.52 ns are 59.8%, 69.1% and
+39.9%). The external budgets stay in nanoseconds at both grades (link
+inputs 3.4 ns, east outputs 3.0 ns, step fire 4.1 ns, ring 18 ns), because
+the deserializer's and the writer's timing does not shrink with the clock.
+Hold uncertainty, OCV, the ring clock, ``tck`` and scan shift are the same
+at both grades.
+
 Port budgets count from the mean arrival of the port's clock at the level's
 registers (``at_mean_arrival`` in the SDC), so the insertion delay of the
 block's tree does not enter them. Port registers must stay within
