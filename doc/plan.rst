@@ -587,6 +587,19 @@ The peak workload is a step calibration while all eight channels stream
 full-scale noise through the filters and the capture buffer writes. The
 testbench's sustained workload run produces its activity.
 
+The partition's sign-off drop at 1.25 times peak power rose from 0.067%
+(VDD) in 1.1 to 0.137% in 2.0 and reads 0.17% on the 3.0 base, because of
+the decap cells, not the spares, the macro stacks or the power map
+(runs/partition_ir.rst). The IR solver builds its Metal1 network from the
+rails and from every cell's supply-pin shapes, and where the pin fingers of
+cells above and below a rail overlap by a few nanometres it carries the
+rail's current through that sliver instead of along the rail. With decaps
+in every free site such a sliver lands next to a busy rail end, beyond the
+outermost strap. Without decaps the same layouts read 0.056% and 0.059%,
+below 1.1. The figure is pessimistic and moves from build to build, and at
+under a third of the 0.6% limit it calls for no change to the grid or the
+decap fill.
+
 Electromigration
 ~~~~~~~~~~~~~~~~
 
