@@ -12,3 +12,8 @@ SIM_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2
 # $(call sim_netlist_run,TOP)
 sim_netlist_run = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) \
   -nospecify +define+FUNCTIONAL --top $(1) -f
+
+# Workload run on netlists with a VCD of the whole design, for power:
+# $(call sim_workload_run,TOP,VCD)
+sim_workload_run = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps \
+  -nospecify +define+FUNCTIONAL -vcd $(2) --top $(1) -f
