@@ -363,3 +363,4 @@ include ci.mk
 include handoff.mk
 include digest.mk
 include eco2.mk
+include trial.mk

@@ -29,15 +29,25 @@ foreach path [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
 }
 
 # Routed level with its extracted parasitics
+# A trial names an earlier stage in FLOW_ABSTRACT_STAGE, whose wires are
+# estimated from its global routes, with the same wire values at every corner.
 if {![info exists block(partitions)]} {
   set block(partitions) {}
 }
 if {![info exists block(abstract_stage)]} {
   set block(abstract_stage) 6_final
 }
+if {[info exists ::env(FLOW_ABSTRACT_STAGE)]} {
+  set block(abstract_stage) $::env(FLOW_ABSTRACT_STAGE)
+}
 kit_read_views $block(macros) $corner $block(partitions)
 read_db $flow(build)/$block(abstract_stage).odb
-read_spef $flow(build)/final_$corner.spef
+if {$block(abstract_stage) eq "6_final"} {
+  read_spef $flow(build)/final_$corner.spef
+} else {
+  kit_wire_rc
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 read_sdc $sdc_dir/[file tail $::env(FLOW_SDC)]
 

@@ -28,6 +28,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 timing_reports global_route
 
+# A trial sets FLOW_GLOBAL_ROUTE_ONLY to stop here, with the global routes
+# saved, and leaves antennas, decaps and detailed routing out
+if {[info exists ::env(FLOW_GLOBAL_ROUTE_ONLY)] && $::env(FLOW_GLOBAL_ROUTE_ONLY)} {
+  stage_save 5_1_global_route
+  write_verilog $flow(build)/5_1_global_route.v
+  exit
+}
+
 # Antennas on the global routes
 repair_antennas $kit(antenna_cell) -ratio_margin $block(antenna_margin)
 detailed_placement
