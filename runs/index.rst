@@ -288,3 +288,15 @@ wires.
      - 9,205 placed
      - die 4,372,806
      - `release 2.0 base <base20.rst>`_
+   * - trial160 (40c3792)
+     - both
+     - global route at 6.25 ns, release flow settings, partition views from
+       its global-route database
+     - +0.313 / +0.158
+     - 0.00
+     - +0.052 / +0.102
+     - 0 / 1 track, then none after repair
+     - not routed
+     - 17,915 and 9,118 at global route
+     - die 773,932 and 4,372,806
+     - `trial at 160 MHz <trial160.rst>`_
