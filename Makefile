@@ -359,3 +359,4 @@ include checks.mk
 include ci.mk
 include handoff.mk
 include digest.mk
+include trial.mk
