@@ -94,9 +94,9 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 set block(clock_ports) {core_clk link_clk ring_clk}
 
-# ring_clk reaches its mux 8 um from the pin on the pin's own layer and needs
-# no port buffer
-set block(clock_port_buffers) {core_clk link_clk}
+# ring_clk gets one too. Its mux can land 35 um and five rows from the pin,
+# and the router then tapered the jog beside the pin over 5 um.
+set block(clock_port_buffers) {core_clk link_clk ring_clk}
 
 # Repair after the tree
 set block(port_buffers) {-inputs -outputs}
