@@ -27,11 +27,12 @@ module angara_dsk_tb;
   localparam int PART_STATUS       = 'h01;
   localparam int PART_THRESH0      = 'h02;
   localparam int PART_DELAY        = 'h04;
+  localparam int PART_OVERFLOW     = 'h0004;
 
-  // Identity, release 2.0
-  localparam int TOP_ID_VALUE  = 'hD5C2;
-  localparam int PART_ID_VALUE = 'hD5A0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2D5C0A01;
+  // Identity, revision 4
+  localparam int TOP_ID_VALUE  = 'hD5C4;
+  localparam int PART_ID_VALUE = 'hD5A2;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4D5C0A01;
 
   // Ring status codes
   localparam int RING_DONE     = 0;
@@ -1568,16 +1569,28 @@ module angara_dsk_tb;
   endtask
 
   // FIFO_ERROR once its cause is gone: sticky in that partition only, kept
-  // on a write of 0 and cleared by a write of 1
-  task automatic check_fifo_error(int adc, string what);
+  // on a write of 0 and cleared by a write of 1. FIFO_OVERFLOW is set with
+  // it by an overflow only, kept on a write of bit 2 alone, and cleared with
+  // it.
+  task automatic check_fifo_error(int adc, bit overflow, string what);
     for (int other = 0; other < ADCS; other++)
       if (other != adc)
         reg_expect(other + 1, PART_STATUS, 'h0003, 'h0002, $sformatf("%s: other links undisturbed", what));
     reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0003, $sformatf("%s: FIFO_ERROR sticky, FIFO running", what));
+    reg_expect(adc + 1, PART_STATUS, PART_OVERFLOW, overflow ? PART_OVERFLOW : 0,
+               $sformatf("%s: FIFO_OVERFLOW", what));
+    if (overflow)
+      for (int other = 0; other < ADCS; other++)
+        if (other != adc)
+          reg_expect(other + 1, PART_STATUS, PART_OVERFLOW, 0, $sformatf("%s: FIFO_OVERFLOW of other links", what));
     reg_write(adc + 1, PART_STATUS, 0);
     reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0003, $sformatf("%s: FIFO_ERROR kept on a write of 0", what));
+    reg_write(adc + 1, PART_STATUS, PART_OVERFLOW);
+    reg_expect(adc + 1, PART_STATUS, 'h0007, overflow ? 'h0007 : 'h0003,
+               $sformatf("%s: both flags kept on a write of bit 2 alone", what));
     reg_write(adc + 1, PART_STATUS, 1);
     reg_expect(adc + 1, PART_STATUS, 'h0003, 'h0002, $sformatf("%s: FIFO_ERROR cleared", what));
+    reg_expect(adc + 1, PART_STATUS, PART_OVERFLOW, 0, $sformatf("%s: FIFO_OVERFLOW cleared with FIFO_ERROR", what));
   endtask
 
   // Each link clock stops mid-traffic and comes back, then one link runs fast
@@ -1629,7 +1642,7 @@ module angara_dsk_tb;
       wait_lanes(400 + lane_delay[adc], $sformatf("link %0d restart", adc));
       $display("link %0d restarted at word %0d, offset %0d (%0d before the stop)", adc, acquired_first[adc],
                lane_offset[adc], offset_before);
-      check_fifo_error(adc, $sformatf("link %0d stop", adc));
+      check_fifo_error(adc, 1'b0, $sformatf("link %0d stop", adc));
       repeat (200) @(posedge core_clk);
     end
 
@@ -1660,7 +1673,7 @@ module angara_dsk_tb;
     wait_lanes(400 + lane_delay[adc], "link 1 after overflow");
     check_fifo_offsets("link 1 after overflow");
     $display("link 1 resumed at word %0d after word %0d", acquired_first[adc], last_index[adc]);
-    check_fifo_error(adc, "link 1 overflow");
+    check_fifo_error(adc, 1'b1, "link 1 overflow");
     repeat (100) @(posedge core_clk);
   endtask
 
@@ -1932,6 +1945,86 @@ module angara_dsk_tb;
     tap_instruction(IR_BYPASS);
     reg_expect(TOP_HOP, REG_BASE_DELAY, 'h00FF, 91, "BASE_DELAY after TAP reset");
     repeat (100) @(posedge core_clk);
+
+    resets_fifo_flags();
+  endtask
+
+  // A FIFO error on one link with the east port checked around it: the link
+  // stops for 120 cycles (underflow) or runs at 1.5 times the core rate for
+  // 24 cycles (overflow), and its lanes are found again after the restart
+  task automatic link_fault(int adc, bit overflow, string what);
+    int low_seen;
+    lane_state[adc] = LANE_DRAIN;
+    low_seen        = -1;
+    if (overflow) begin
+      link_speed[adc] = 1.5;
+      for (int i = 0; i < 200 && low_seen < 0; i++) begin
+        @(negedge core_clk);
+        if (i == 24)
+          link_speed[adc] = 1.0;
+        if (out_valid === 1'b0)
+          low_seen = core_count;
+      end
+      link_speed[adc] = 1.0;
+      if (low_seen < 0)
+        fail($sformatf("%s: out_valid stayed high", what));
+    end else begin
+      @(posedge core_clk);
+      link_enable[adc] = 1'b0;
+      repeat (120) @(negedge core_clk);
+    end
+    acq_count[adc]   = 0;
+    acq_floor[adc]   = last_index[adc] + 1;
+    acq_exact[adc]   = !overflow;
+    lane_state[adc]  = LANE_ACQUIRE;
+    link_enable[adc] = 1'b1;
+    wait_lanes(400 + lane_delay[adc], what);
+  endtask
+
+  // FIFO flags across each reset alone in mid-traffic, with a STATUS read in
+  // the first ring cycle after it ends: a ring reset keeps them, a core reset
+  // clears them
+  task automatic resets_fifo_flags();
+    int status;
+    int data;
+    $display("resets: FIFO flags across a ring reset and a core reset");
+    link_fault(2, 1'b1, "resets: link 2 overflow");
+    link_fault(0, 1'b0, "resets: link 0 underflow");
+    reg_expect(3, PART_STATUS, 'h0007, 'h0007, "resets: overflow in u_adc2");
+    reg_expect(1, PART_STATUS, 'h0007, 'h0003, "resets: underflow in u_adc0");
+
+    @(negedge ring_clk);
+    #(ring_period * 0.37);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    request_open = 1'b0;
+    ring_rst_n = 1'b1;
+    ring_access(1'b0, 3, PART_STATUS, 0, status, data);
+    if (status == RING_DONE && (data & 'h0005) != 'h0005)
+      fail($sformatf("resets: first STATUS read of u_adc2 after the ring reset reads 0x%04h", data));
+    else if (status != RING_DONE && status != RING_RESET)
+      fail($sformatf("resets: first STATUS read of u_adc2 after the ring reset answered with status %0d", status));
+    reg_expect(3, PART_STATUS, 'h0005, 'h0005, "resets: u_adc2 flags after the ring reset");
+    reg_expect(1, PART_STATUS, 'h0005, 'h0001, "resets: u_adc0 flags after the ring reset");
+
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    for (int adc = 0; adc < ADCS; adc++)
+      lane_state[adc] = LANE_OFF;
+    forget_core_registers();
+    repeat (12) @(posedge core_clk);
+    @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    lanes_restart(1'b1);
+    ring_access(1'b0, 3, PART_STATUS, 0, status, data);
+    if (status == RING_DONE && (data & 'h0005) != 0)
+      fail($sformatf("resets: first STATUS read of u_adc2 after the core reset reads 0x%04h", data));
+    else if (status != RING_DONE && status != RING_RESET)
+      fail($sformatf("resets: first STATUS read of u_adc2 after the core reset answered with status %0d", status));
+    wait_lanes(300, "resets: after the core reset");
+    for (int adc = 0; adc < ADCS; adc++)
+      reg_expect(adc + 1, PART_STATUS, 'h0007, 'h0002, "resets: FIFO flags after the core reset");
   endtask
 
   // Memory BIST of all twelve macros through the TAP, clean and with faults

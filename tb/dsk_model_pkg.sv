@@ -183,6 +183,31 @@ package dsk_model_pkg;
     return result;
   endfunction
 
+  // FIFO_ERROR and FIFO_OVERFLOW of a partition's STATUS after a core cycle
+  // in which the FIFO may register an error and a write may clear bit 0
+  typedef struct packed {
+    bit error;
+    bit overflow;
+  } fifo_flags_t;
+
+  function automatic fifo_flags_t fifo_flags_next(fifo_flags_t flags, bit clear, bit underflow, bit overflow);
+    fifo_flags_t next;
+    next.error    = (flags.error && !clear) || underflow || overflow;
+    next.overflow = (flags.overflow && !clear) || overflow;
+    return next;
+  endfunction
+
+  // Flags after an error registered in cycle error_cycle and a clearing
+  // write performed in cycle clear_cycle
+  function automatic fifo_flags_t fifo_flags_after(fifo_flags_t flags, bit overflow, int error_cycle,
+                                                   int clear_cycle);
+    if (error_cycle < clear_cycle)
+      return fifo_flags_next(fifo_flags_next(flags, 1'b0, !overflow, overflow), 1'b1, 1'b0, 1'b0);
+    if (error_cycle > clear_cycle)
+      return fifo_flags_next(fifo_flags_next(flags, 1'b1, 1'b0, 1'b0), 1'b0, !overflow, overflow);
+    return fifo_flags_next(flags, 1'b1, !overflow, overflow);
+  endfunction
+
   // Cycles from the FIFO read register to the east port through tap 0
   function automatic int east_latency(int whole_delay);
     return EAST_LATENCY + whole_delay;
