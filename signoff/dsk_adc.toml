@@ -116,12 +116,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
 
-# Partition bench: lane data, valid and over-range flags at the partition's own pins
+# Partition bench: lane data, valid and over-range flags, and the FIFO flags over the ring, at the partition's own pins
 [[extra_bench]]
 top = "dsk_adc_tb"
 files = ["tb/dsk_model_pkg.sv", "tb/dsk_adc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=limits", "+test=loads"]
+plusargs = ["+test=limits", "+test=loads", "+test=overflow"]
 
 [power]
 workload = "test=workload"
