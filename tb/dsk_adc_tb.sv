@@ -16,13 +16,17 @@ module dsk_adc_tb;
   // latency table of the Angara-DSK interface. Output cycle t holds tap k of
   // the word that the delay line reads in cycle t - READ_TO_OUT - k, with the
   // D active in that cycle; that word left the FIFO read register D + 1
-  // cycles before the read. The coefficients of output t are those active in
-  // cycle t - TAP_TO_OUT, when its tap 0 word sits in the tap register. A
-  // commit seen at the pins in cycle p makes the new D and taps active from
-  // cycle p + COMMIT_TO_ACTIVE.
+  // cycles before the read. A commit seen at the pins in cycle p makes the
+  // new D and taps active from cycle p + COMMIT_TO_ACTIVE.
   localparam int READ_TO_OUT      = 9;
-  localparam int TAP_TO_OUT       = 6;
   localparam int COMMIT_TO_ACTIVE = 2;
+
+  // The coefficients of output t are those active in cycle t - tap_lag. The
+  // interface document does not say which output first uses new taps, so
+  // every lag from 0 to READ_TO_OUT (new taps no later than the first word
+  // read at the new D) is a candidate until an output rules it out, and the
+  // one left holds for the rest of the run.
+  localparam int TAP_LAG_MAX = READ_TO_OUT;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -138,27 +142,26 @@ module dsk_adc_tb;
   // The link clock runs at the core period, 0.3 of a period behind it, so the
   // FIFO crossing stays fixed between resets. It can run at twice the core
   // rate or stop for whole core cycles, and keeps its phase through both.
+  // Each edge is placed on an ideal time line, because a quarter period of
+  // 6.25 ns rounds to the picosecond and would drift the phase by 2 ps for
+  // every fast cycle.
   typedef enum int {LINK_RUN, LINK_FAST, LINK_STOP} link_mode_e;
 
   link_mode_e link_mode = LINK_RUN;
 
   initial begin
     link_mode_e mode;
+    real        edge_time;
     void'($value$plusargs("period_ns=%f", core_period));
-    #(core_period * 0.3);
+    edge_time = core_period * 0.3;
+    #(edge_time);
     forever begin
       mode = link_mode;
-      if (mode == LINK_FAST) begin
-        repeat (4) begin
-          #(core_period / 4.0);
+      for (int quarter = 1; quarter <= 4; quarter++) begin
+        edge_time += core_period / 4.0;
+        #(edge_time - $realtime);
+        if (mode == LINK_FAST || (mode == LINK_RUN && quarter % 2 == 0))
           link_clk = ~link_clk;
-        end
-      end else begin
-        repeat (2) begin
-          #(core_period / 2.0);
-          if (mode == LINK_RUN)
-            link_clk = ~link_clk;
-        end
       end
     end
   end
@@ -169,10 +172,18 @@ module dsk_adc_tb;
   bit ring_idle   = 1'b1;
   bit ring_locked = 1'b0;
 
+  // In the overflow run the ring is locked to core_clk at a whole number of
+  // core cycles, so every frame reaches the core side a fixed number of
+  // cycles after it starts. The ratio is the smallest even one that keeps
+  // both ring_clk phases at 20 ns or longer (6 at 7.52 ns, 8 at 6.25 ns).
+  int ring_ratio = 6;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
     ring_locked = (test_name == "overflow");
     ring_idle   = !ring_locked;
+    ring_ratio  = 2 * int'($ceil(ring_period / (2.0 * core_period) - 1.0e-6));
     #1.0;
     ring_rst_n = 1'b0;
     if (ring_locked) begin
@@ -319,7 +330,10 @@ module dsk_adc_tb;
     bit         invalid_limit;
   } lane_expect_t;
 
-  function automatic lane_expect_t expect_lane(int ch, int cycle, int lane_lag);
+  bit [TAP_LAG_MAX:0] tap_lags = '1;
+  int                 tap_lag  = 0;
+
+  function automatic lane_expect_t expect_lane(int ch, int cycle, int lane_lag, int taps_lag);
     fir_history_t history;
     lane_expect_t expected;
     int           read_cycle;
@@ -330,7 +344,7 @@ module dsk_adc_tb;
       history[k] = line_word(index >= first_live && word_valid[index & (HISTORY - 1)], 1'b0,
                              word_sample[ch][index & (HISTORY - 1)]);
     end
-    expected.result   = fir_output(cycle_coef[ch][(cycle - TAP_TO_OUT) & (HISTORY - 1)], history);
+    expected.result   = fir_output(cycle_coef[ch][(cycle - taps_lag) & (HISTORY - 1)], history);
     expected.at_limit      = history[0].valid && history[0].overrange;
     expected.invalid_limit = !history[0].valid && history[0].overrange;
     return expected;
@@ -355,28 +369,53 @@ module dsk_adc_tb;
   int flags_clipped  = 0;
   int invalid_limits = 0;
 
-  function automatic bit lanes_match(int cycle, int lane_lag);
+  function automatic bit lanes_match(int cycle, int lane_lag, int taps_lag, bit with_flags);
     lane_expect_t expected [2];
     int           slot;
     slot = cycle & (HISTORY - 1);
     for (int ch = 0; ch < 2; ch++)
-      expected[ch] = expect_lane(ch, cycle, lane_lag);
+      expected[ch] = expect_lane(ch, cycle, lane_lag, taps_lag);
     if (seen_valid[slot] !== (expected[0].result.valid && expected[1].result.valid))
       return 1'b0;
-    for (int ch = 0; ch < 2; ch++)
+    for (int ch = 0; ch < 2; ch++) begin
       if ($isunknown(seen_data[slot][12*ch +: 12])
           || to_signed12(seen_data[slot][12*ch +: 12]) != expected[ch].result.sample)
         return 1'b0;
+      if (with_flags
+          && seen_overrange[slot][ch] !== (expected[ch].result.valid && expected[ch].result.overrange))
+        return 1'b0;
+    end
     return 1'b1;
   endfunction
+
+  // Tap lags that this output rules out are dropped. If it rules out all of
+  // them, the set is kept and the check below reports the miss.
+  task automatic narrow_tap_lags(int cycle);
+    bit [TAP_LAG_MAX:0] left;
+    if ($onehot(tap_lags))
+      return;
+    left = '0;
+    for (int candidate = 0; candidate <= TAP_LAG_MAX; candidate++)
+      if (tap_lags[candidate] && lanes_match(cycle, lag, candidate, 1'b1))
+        left[candidate] = 1'b1;
+    if (left == '0)
+      return;
+    tap_lags = left;
+    for (int candidate = TAP_LAG_MAX; candidate >= 0; candidate--)
+      if (left[candidate])
+        tap_lag = candidate;
+    if ($onehot(left))
+      $display("[%0t] new taps act on the output %0d cycles after they become active", $time, tap_lag);
+  endtask
 
   task automatic check_cycle(int cycle);
     lane_expect_t expected [2];
     bit           flag;
     int           slot;
     slot = cycle & (HISTORY - 1);
+    narrow_tap_lags(cycle);
     for (int ch = 0; ch < 2; ch++)
-      expected[ch] = expect_lane(ch, cycle, lag);
+      expected[ch] = expect_lane(ch, cycle, lag, tap_lag);
 
     if (seen_valid[slot] !== (expected[0].result.valid && expected[1].result.valid))
       fail($sformatf("cycle %0d: out_valid %b, the model gives %b", cycle, seen_valid[slot],
@@ -427,7 +466,7 @@ module dsk_adc_tb;
       bit ok;
       ok = 1'b1;
       for (int c = acq_first - ACQ_LEAD; c <= cycle && ok; c++)
-        ok = lanes_match(c, candidate);
+        ok = lanes_match(c, candidate, tap_lag, 1'b0);
       if (ok) begin
         found = candidate;
         fits++;
@@ -513,6 +552,11 @@ module dsk_adc_tb;
     return row;
   endfunction
 
+  task automatic taps_timed();
+    if (!$onehot(tap_lags))
+      fail($sformatf("no output showed when new taps act (lags %b left)", tap_lags));
+  endtask
+
   // D = 0 and tap 0 at unity after reset, a short load, then a reset in
   // mid-stream that must bring both back
   task automatic test_limits();
@@ -527,6 +571,7 @@ module dsk_adc_tb;
 
     core_reset(16);
     run_checked(400, "D 0 after a core reset");
+    taps_timed();
   endtask
 
   // D and taps through the load interface
@@ -573,6 +618,7 @@ module dsk_adc_tb;
 
     if (flags_clipped == 0)
       fail("no clipped output was flagged");
+    taps_timed();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -588,23 +634,18 @@ module dsk_adc_tb;
   localparam int RING_RESET      = 2;
   localparam int RING_TIMEOUT    = 120;
 
-  // The ring runs at a sixth of the core rate, locked to core_clk, so every
-  // frame reaches the core side a fixed number of cycles after it starts
-  localparam int RING_RATIO = 6;
-
   localparam int SETTLE_CYCLES  = 60;
   localparam int EVENT_CYCLES   = 16;
   localparam int RECOVER_CYCLES = 150;
   localparam int FRAME_LEAD     = 8;
-  localparam int OFFSET_MIN     = -RING_RATIO * FRAME_LEAD + 1;
   localparam int OFFSET_MAX     = 60;
 
   int ring_phase = 0;
 
   always @(posedge core_clk) begin
     if (ring_locked) begin
-      ring_phase = (ring_phase + 1) % RING_RATIO;
-      if (ring_phase == 0 || ring_phase == RING_RATIO / 2) begin
+      ring_phase = (ring_phase + 1) % ring_ratio;
+      if (ring_phase == 0 || ring_phase == ring_ratio / 2) begin
         #(core_period / 4.0);
         ring_clk = (ring_phase == 0);
       end
@@ -819,11 +860,11 @@ module dsk_adc_tb;
         repeat (FRAME_LEAD) @(negedge ring_clk);
         ring_access(clear, PART_STATUS, clear ? STATUS_ERROR : 0, status, data);
       end
-      link_event(overflow, reference + RING_RATIO * FRAME_LEAD + offset);
+      link_event(overflow, reference + ring_ratio * FRAME_LEAD + offset);
     join
-    if (frame_cycle != reference + RING_RATIO * FRAME_LEAD)
+    if (frame_cycle != reference + ring_ratio * FRAME_LEAD)
       fail($sformatf("bench: frame started in cycle %0d, planned for %0d", frame_cycle,
-                     reference + RING_RATIO * FRAME_LEAD));
+                     reference + ring_ratio * FRAME_LEAD));
     if (status != RING_DONE)
       fail($sformatf("STATUS %s at offset %0d answered with status %0d", clear ? "write" : "read", offset, status));
     if (clear) begin
@@ -854,7 +895,7 @@ module dsk_adc_tb;
   endtask
 
   // Binary search for the offset after which the probe changes; returns the
-  // last offset with the value seen at OFFSET_MIN
+  // last offset with the value seen at the earliest offset
   task automatic flag_boundary(bit overflow, bit clear, output int boundary);
     int low;
     int high;
@@ -862,7 +903,7 @@ module dsk_adc_tb;
     bit low_set;
     bit high_set;
     bit middle_set;
-    low  = OFFSET_MIN;
+    low  = -ring_ratio * FRAME_LEAD + 1;
     high = OFFSET_MAX;
     flag_probe(overflow, clear, low, low_set);
     flag_probe(overflow, clear, high, high_set);
@@ -951,7 +992,7 @@ module dsk_adc_tb;
     run_checked(300, "after the overflow");
     reg_expect(PART_STATUS, 'h0007, STATUS_ERROR | STATUS_RUNNING | STATUS_OVERFLOW, "after the overflow");
     @(negedge ring_clk);
-    #(RING_RATIO * core_period * 0.37);
+    #(ring_ratio * core_period * 0.37);
     ring_rst_n = 1'b0;
     repeat (3) @(negedge ring_clk);
     request_open = 1'b0;
