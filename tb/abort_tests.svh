@@ -826,6 +826,52 @@
     set_steps(FIRE_WIDTH, WINDOW, INTERVAL);
   endtask
 
+  // Core reset in the drain, 8 cycles after A (inside the 16-cycle minimum)
+  // and 200 cycles after it (in a firing of STEP_WIDTH 255). The reset is
+  // placed from the measured write latency, so it needs no ring answer,
+  // which in normal mode can take longer than the whole drain.
+  task automatic drain_resets();
+    int    offsets [2];
+    int    target;
+    int    status;
+    int    echo;
+    string what;
+    offsets = '{8, 200};
+    foreach (offsets[i]) begin
+      what = $sformatf("core reset %0d cycles into the drain", offsets[i]);
+      program_thresholds(100, 20);
+      set_steps(LONG_WIDTH, WINDOW, LONG_INTERVAL);
+      launch(plan_two(), what);
+      target = firing_due(1);
+      abort_cycle = target;
+      cal_cut     = 1'b1;
+      frame_at(target - write_latency, what);
+      host_begin(1'b0, 1'b1, TOP_HOP, REG_CAL_CTRL, CAL_ABORT);
+      wait_cycle(target + offsets[i]);
+      if (step_fire !== 1'b1 || fire_rise_at != target)
+        fail($sformatf("bench: %s, step_fire %b, the last firing rose in cycle %0d, the abort acted in %0d", what,
+                       step_fire, fire_rise_at, target));
+      core_reset(4);
+      host_end(status, echo);
+      if (status != RING_DONE && status != RING_RESET)
+        fail($sformatf("%s: the aborting write answered with status %0d", what, status));
+      watch_fire  = 1'b0;
+      cal_cut     = 1'b0;
+      abort_cycle = NEVER;
+      start_frame = NEVER;
+      wait_lanes(300, what);
+      host_expect(TOP_HOP, REG_STATUS, STATUS_CAL, 0, $sformatf("%s: STATUS", what));
+      wait_cycle(target + LONG_WIDTH + QUIET_CYCLES);
+      host_expect(TOP_HOP, REG_STATUS, STATUS_CAL, 0, $sformatf("%s: STATUS after the drain would have ended", what));
+      for (int adc = 0; adc < ADCS; adc++)
+        host_expect(TOP_HOP, REG_DELAY0 + adc, 'hFFFF, 0, $sformatf("%s: DELAY%0d", what, adc));
+      partition_delays(what);
+      if (ledger_fires != 2)
+        fail($sformatf("%s: %0d firings", what, ledger_fires));
+      $display("%s: the reset cleared the calibration and the delays", what);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Each continuation runs in a process of its own, which the run selection
   // starts. The compiled model would otherwise build it into the process that
@@ -866,6 +912,7 @@
     clamp_at_commit();
     capture_found();
     drain_starts();
+    drain_resets();
   endtask
 
   // Normal mode, after the first part of the resets run. The ring runs on its
@@ -974,26 +1021,4 @@
     $display("ring reset: %0d of %0d aborts landed, %0d calibrations ran on", landed, frame_cycles, ran);
     if (landed == 0 || ran == 0)
       fail("bench: the ring resets never both kept and lost the abort");
-
-    // Core reset in the drain. With STEP_WIDTH 255 the drain lasts until
-    // step_fire falls, long after the abort's answer is back.
-    what = "core reset in the drain";
-    set_steps(LONG_WIDTH, WINDOW, LONG_INTERVAL);
-    launch(plan_two(), what);
-    wait_fired(2);
-    cal_cut = 1'b1;
-    host_write_reg(TOP_HOP, REG_CAL_CTRL, CAL_ABORT, what);
-    if (step_fire !== 1'b1 || answer_cycle >= fire_rise_at + LONG_WIDTH - 8)
-      fail($sformatf("bench: %s, the abort answered in cycle %0d, step_fire rose in %0d", what, answer_cycle,
-                     fire_rise_at));
-    core_reset(4);
-    watch_fire = 1'b0;
-    cal_cut    = 1'b0;
-    wait_lanes(300, what);
-    host_expect(TOP_HOP, REG_STATUS, STATUS_CAL, 0, $sformatf("%s: STATUS", what));
-    repeat (QUIET_CYCLES) @(posedge core_clk);
-    host_expect(TOP_HOP, REG_STATUS, STATUS_CAL, 0, $sformatf("%s: STATUS after the drain would have ended", what));
-    for (int adc = 0; adc < ADCS; adc++)
-      host_expect(TOP_HOP, REG_DELAY0 + adc, 'hFFFF, 0, $sformatf("%s: DELAY%0d", what, adc));
-    partition_delays(what);
   endtask

@@ -2376,13 +2376,24 @@ module angara_dsk_tb;
     test_reset_under_write();
   endtask
 
-  // Core reset of one cycle at each core cycle of a COEF_DATA write in flight
+  // Core reset of one cycle at each core cycle of a COEF_DATA write in
+  // flight, from 150 to 384 ns after its frame starts (cycles 20 to 51 at
+  // 7.52 ns). The ring runs at 40 ns whatever the core period, so the span is
+  // set in time. It must hold resets both before and after the write lands.
   task automatic test_shortreset();
     int base_address;
     int status;
     int echo;
     int data;
     int old_value;
+    int first;
+    int last;
+    int landed;
+    int missed;
+    first  = int'($ceil(150.0 / core_period));
+    last   = int'($floor(384.0 / core_period));
+    landed = 0;
+    missed = 0;
     bring_up(2.0, 5.0, 1.0, 6.5);
     base_address = (9 << 3) + 2;
     reg_write(TOP_HOP, REG_COEF_ADDR, 0);
@@ -2391,7 +2402,7 @@ module angara_dsk_tb;
     reg_write(TOP_HOP, REG_COEF_DATA, 'h111);
     old_value = 'h111;
 
-    for (int delay = 20; delay < 52; delay++) begin
+    for (int delay = first; delay <= last; delay++) begin
       int value;
       value = 'h500 + delay;
       reg_write(TOP_HOP, REG_COEF_ADDR, base_address);
@@ -2419,16 +2430,24 @@ module angara_dsk_tb;
       reg_expect(TOP_HOP, REG_COEF_DATA, 'h0FFF, 'h123, $sformatf("short core reset at %0d: word 0", delay));
       reg_write(TOP_HOP, REG_COEF_ADDR, base_address);
       reg_read(TOP_HOP, REG_COEF_DATA, data);
-      if (data[11:0] == value)
+      if (data[11:0] == value) begin
         old_value = value;
-      else if (data[11:0] != old_value || status == RING_DONE)
+        landed++;
+      end else if (data[11:0] != old_value || status == RING_DONE) begin
         fail($sformatf("short core reset at %0d: word holds 0x%03h after status %0d", delay, data[11:0], status));
+      end else begin
+        missed++;
+      end
 
       // Put word 0 back for the next point
       reg_write(TOP_HOP, REG_COEF_ADDR, 0);
       reg_write(TOP_HOP, REG_COEF_DATA, 'h123);
       wait_lanes(300, "after short core reset");
     end
+    $display("short core resets %0d to %0d cycles into a write: %0d landed before the reset, %0d were lost", first, last,
+             landed, missed);
+    if (landed == 0 || missed == 0)
+      fail("bench: the short core resets did not fall both before and after the write landed");
   endtask
 
   // ---------------------------------------------------------------------------
