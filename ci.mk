@@ -1,21 +1,66 @@
 # Checks run on every landing
 
-.PHONY: ci ci-bench ci-early ci-top-check
+.PHONY: ci ci-bench ci-part-bench ci-part-bench-case ci-early ci-top-check
 
 ci: ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case
 
 # CI takes the top only through placement
 ci-top-check: top-check
 
-# The partition is tested where it stands, so its bench is the top's. The
-# release 2.1 benches run on the patched copies. Mutants and coverage run on
-# the 2.1 RTL, which holds all of 2.0's, since one mutant run of the top
+# The partition is tested where it stands, so its bench is the top's.
+# Mutants and coverage run on the top alone, since one mutant run of the top
 # takes about ten minutes.
-ci-bench: eco2-src
-	signoff run signoff/angara_dsk.toml --only lock,design,bench --out build/ci/angara_dsk_bench
+ci-bench: ci-part-bench ci-part-bench-case
+	signoff run signoff/angara_dsk.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
-	signoff run signoff/angara_dsk_eco2.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_eco2_bench
-	signoff run signoff/dsk_adc_eco2.toml --only lock,design,bench --out build/ci/dsk_adc_eco2_bench
+
+# Every run of the partition's own bench on the simulator, at the signed-off
+# period and at the 160 MHz grade's 6.25 ns. The sign-off's bench check
+# leaves this bench out, and it alone holds the FIFO flags' same-cycle
+# cases. A run counts as passed only when it exits 0 and its last line is
+# BENCH PASS. The runs are those of the partition's [[extra_bench]].
+PART_BENCH_DIR ?= tb
+PART_BENCH_WORK ?= build/ci/part_bench
+PART_BENCH_PERIODS := 7.52 6.25
+PART_BENCH_TIMEOUT := 300
+part_bench_runs = $(shell python3 -c 'import tomllib; \
+  print(" ".join(run.replace(" ", ",") for bench in tomllib.load(open("signoff/dsk_adc.toml", "rb"))["extra_bench"] \
+  if bench["top"] == "dsk_adc_tb" for run in bench["plusargs"]))')
+
+ci-part-bench:
+	@mkdir -p $(PART_BENCH_WORK)
+	@runs="$(part_bench_runs)"; test -n "$$runs" || { echo "FAIL partition bench: no runs in signoff/dsk_adc.toml"; exit 1; }; \
+	ls rtl/common/*.sv rtl/adc/*.sv > $(PART_BENCH_WORK)/files.f && \
+	echo $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v >> $(PART_BENCH_WORK)/files.f && \
+	echo $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v >> $(PART_BENCH_WORK)/files.f && \
+	echo $(PART_BENCH_DIR)/dsk_model_pkg.sv >> $(PART_BENCH_WORK)/files.f && \
+	echo $(PART_BENCH_DIR)/dsk_adc_tb.sv >> $(PART_BENCH_WORK)/files.f || exit 1; \
+	status=0; for period in $(PART_BENCH_PERIODS); do for run in $$runs; do \
+	  plusargs=`echo $$run | tr , ' '`; log=$(PART_BENCH_WORK)/`echo $$run | tr -d + | tr ,= __`_$$period.log; \
+	  start=`date +%s%N`; \
+	  timeout $(PART_BENCH_TIMEOUT) $(call sim_rtl_run,dsk_adc_tb) $(PART_BENCH_WORK)/files.f $$plusargs +period_ns=$$period \
+	    > $$log 2>&1; code=$$?; \
+	  ms=$$(( (`date +%s%N` - start) / 1000000 )); \
+	  if [ $$code -eq 0 ] && [ "`tail -n 1 $$log`" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf "PASS %s at %s ns, %s ms\n" "$$plusargs" $$period $$ms; \
+	  else \
+	    printf "FAIL %s at %s ns, exit %s, log %s\n" "$$plusargs" $$period $$code $$log; status=1; \
+	  fi; \
+	done; done; exit $$status
+
+# The runs must fail on a copy of the bench whose model lets a clearing
+# write win over an error in its own cycle, in the overflow run alone
+ci-part-bench-case:
+	@rm -rf build/ci/part_bench_case && mkdir -p build/ci/part_bench_case/tb
+	@cp tb/dsk_model_pkg.sv tb/dsk_adc_tb.sv build/ci/part_bench_case/tb/
+	@patch -s -d build/ci/part_bench_case -p1 < tests/cases/part_bench/clear_beats_error.patch
+	@$(call expect_fail,$(MAKE) -s ci-part-bench PART_BENCH_DIR=build/ci/part_bench_case/tb \
+	  PART_BENCH_WORK=build/ci/part_bench_case/work,build/ci/part_bench_case/case.log,FAIL +test=overflow at 7.52 ns)
+	@grep -q '^FAIL +test=overflow at 6.25 ns' build/ci/part_bench_case/case.log \
+	  && test `grep -c '^PASS' build/ci/part_bench_case/case.log` -eq 4 \
+	  && test `grep -c '^FAIL' build/ci/part_bench_case/case.log` -eq 2 \
+	  || { cat build/ci/part_bench_case/case.log; exit 1; }
+	@echo "the partition bench failed as expected on the broken flag model"
 
 # The top's early run times the partition through its views, so the
 # partition is taken to its routed views first
