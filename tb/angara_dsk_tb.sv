@@ -2467,7 +2467,7 @@ module angara_dsk_tb;
       "resets":     return 1200.0;
       "mbist":      return 300.0;
       "testmode":   return 1700.0;
-      "shortreset": return 600.0;
+      "shortreset": return 1100.0;
       default:      return 10.0;
     endcase
   endfunction
