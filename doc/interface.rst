@@ -245,13 +245,19 @@ underflow at a link that stalled or started late. The two flags and their
 clear are described under Partition registers.
 
 The FIFO read register is the partition's first core register. All latency
-figures count from it.
+figures count from it. With the link clock at the core frequency, a link
+word reaches the FIFO read register 6 to 13 core cycles after it is
+sampled at the link pins, by the phase between the two clocks and the
+crossing's synchronizers. The exact count is free within that range and
+moves by up to one cycle at a core reset.
 
 Edge timestamper
 ~~~~~~~~~~~~~~~~
 
 Each channel has a timestamper. A search opens on the cycle in which
-``step_arm`` is first seen high and stays open while it is high. Let the
+``step_arm`` is first seen high and stays open while it is high. At the top,
+the search of every channel opens two cycles after ``step_fire`` rises at
+the north port and stays open for STEP_WINDOW cycles. Let the
 samples that leave the FIFO during the search be numbered ``x[0]``,
 ``x[1]``, and so on, with ``x[0]`` the sample in the FIFO read register in
 the cycle the search opens. The first ``n >= 1`` with ``x[n-1] < T`` and
@@ -351,9 +357,12 @@ every shadow register into the active one in one cycle, for both channels
 at once. The active D and coefficients change between two samples: the word
 that leaves the read register in the cycle after the commit is read at the
 new distance, so samples around a change of D are skipped or repeated, and
-the filter history mixes old and new delays for FIR_TAPS - 1 words. After
-reset, D is 0 in both channels and the shadow registers equal the active
-ones.
+the filter history mixes old and new delays for FIR_TAPS - 1 words. The
+new coefficients act on a partition output no later than the first word
+read at the new distance, which leaves the partition 11 cycles after the
+cycle in which ``load_commit`` is high at its pin. Before that word, the
+cycle in which they take over is free. After reset, D is 0 in both channels and the shadow registers equal
+the active ones.
 
 Register ring
 -------------
@@ -385,7 +394,11 @@ A write to a read-only register is answered done and changes nothing. A
 request with hop above 0 leaves with hop minus 1. Answers pass unchanged.
 The top node has hop 0 and ``u_adcN`` hop N + 1. A request that comes back to
 the top exit unanswered leaves as an answer with status 4. Each node adds a
-delay of at most 6 ring cycles plus the access time.
+delay of at most 6 ring cycles plus the access time. At a node, a read and a write of
+the same register reach the core side the same number of cycles after
+their frames are stored, so a write and a read of one register issued in
+that order are seen by the core side in that order and a fixed number of
+cycles apart.
 
 .. list-table::
    :header-rows: 1
