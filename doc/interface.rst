@@ -394,11 +394,9 @@ A write to a read-only register is answered done and changes nothing. A
 request with hop above 0 leaves with hop minus 1. Answers pass unchanged.
 The top node has hop 0 and ``u_adcN`` hop N + 1. A request that comes back to
 the top exit unanswered leaves as an answer with status 4. Each node adds a
-delay of at most 6 ring cycles plus the access time. At a node, a read and a write of
-the same register reach the core side the same number of cycles after
-their frames are stored, so a write and a read of one register issued in
-that order are seen by the core side in that order and a fixed number of
-cycles apart.
+delay of at most 6 ring cycles plus the access time. At a node, a read and a write reach
+the core side the same number of core cycles after their frames are
+stored.
 
 .. list-table::
    :header-rows: 1
