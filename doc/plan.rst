@@ -1193,3 +1193,25 @@ In release 2.1 the flag is a spare flop outside the scan chains, since
 joining it would have rewired a chain for one flop. Its capture coverage
 there rests on the functional testbench. From revision 4 the flag is an
 ordinary register and joins a chain like its neighbours.
+
+Revision 4: the base of release 3.0
+-----------------------------------
+
+Release 3.0 is planned as a 160 MHz speed grade of the same function, on one
+database per level that signs off at 133 MHz and at 160 MHz. Revision 4 is
+its base. The RTL holds 2.1's flag as an ordinary register, which joins a
+partition chain (2,685 flops in four chains of at most 672), and revision 4
+(Angara-DSK interface, section Releases). Both levels are laid out from
+``rtl/`` with the 2.0 flow at 133 MHz, so spares, decap, revision cells,
+macro supply and outlines are as in 2.0. The one flow change gives the
+partition's ``ring_clk`` a port buffer, because on the new placement its
+clock mux landed five rows from the pin and the router tapered the trunk
+beside the pin (runs/base30.rst).
+
+The constraints take the period from the grade's setting (section Clocks
+and modes). A first trial took both levels through placement, clock tree
+and global route at 6.25 ns with nothing else changed, and met setup with
+0.31 ns (partition) and 0.16 ns (top) at the slow corner on estimated wires
+(runs/trial160.rst). The thinnest classes there are the SRAM reads into
+their registers, the solver and FIR logic depth, and the BIST compare's
+fanout at the top. The 3.0 plan starts from that record.
