@@ -300,3 +300,40 @@ wires.
      - 17,915 and 9,118 at global route
      - die 773,932 and 4,372,806
      - `trial at 160 MHz <trial160.rst>`_
+   * - base30 (297e5c3)
+     - both
+     - full flow at 7.52 ns in place, sign-off with the 2.1 bench (bench
+       items fail on the new IDs); trunk check fails on the partition's
+       ``ring_clk``
+     - +0.880 / +0.670
+     - 0.00
+     - +0.057 / +0.126
+     - 0
+     - 0
+     - 14,914 and 5,076 synthesized
+     - die 773,932 and 4,372,806
+     - `3.0 base <base30.rst>`_
+   * - base30 clean (1099e26)
+     - both
+     - clean make signoff at 7.52 ns with the ``ring_clk`` port buffer:
+       SIGNOFF PASS at both levels, every project check passes
+     - +0.948 / +0.817
+     - 0.00
+     - +0.046 / +0.121
+     - 0
+     - 0
+     - 14,914 and 5,083 synthesized
+     - die 773,932 and 4,372,806
+     - `3.0 base <base30.rst>`_
+   * - partition-ir (c6eb753)
+     - dsk_adc
+     - power and IR only, on 1.1, 2.0 and 3.0 partitions with and without
+       decaps
+     - not timed
+     - 
+     - 
+     - not read
+     - not run
+     - 
+     - die 773,932
+     - `partition static drop <partition_ir.rst>`_
