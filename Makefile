@@ -337,8 +337,8 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
   $(foreach corner,$(CORNERS),build/angara_dsk/angara_dsk_$(corner).lib) \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
-# Sign-off of both levels, the project's checks and their bad-input cases,
-# and the hand-off in build/handoff. Every step runs, each leaves its exit
+# Sign-off of both levels, the project's checks, the hand-off in
+# build/handoff and the bad-input cases, some of which read the hand-off. Every step runs, each leaves its exit
 # status, and the target fails at the end if any of them failed.
 SIGNOFF_RUNS := dsk_adc angara_dsk
 
@@ -348,8 +348,8 @@ signoff: angara_dsk
 	  signoff run signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
 	done
 	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
-	$(MAKE) own-check-cases base-digest-case mask-list-case; echo $$? > build/signoff/own_check_cases.status
 	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
+	$(MAKE) -k own-check-cases base-digest-case mask-list-case; echo $$? > build/signoff/own_check_cases.status
 	@! grep -qvx 0 build/signoff/*.status
 
 clean:

@@ -129,7 +129,7 @@ handoff-read-gds: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(PART_BUI
 # Each read must fail on a bad view with its own line
 HANDOFF_CASES := build/checks/handoff_cases
 
-handoff-read-cases: handoff-read-abstract
+handoff-read-cases: handoff-read-abstract handoff-files
 	@mkdir -p $(HANDOFF_CASES)
 	@sed -f tests/cases/handoff/drop_pin.sed $(HANDOFF)/angara_dsk.lef > $(HANDOFF_CASES)/angara_dsk.lef
 	@cp $(HANDOFF)/angara_dsk_slow.lib $(HANDOFF_CASES)/
