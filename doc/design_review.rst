@@ -446,7 +446,7 @@ clear, and the budgets.
        ``frozen`` and the mask list would still pass against the rebuild
        while the masks reused from 2.0 no longer fit.
      - high
-     - eco/base20.digest holds one digest a layer of each level's 2.0 GDS
+     - eco/base20.digest (in the 2.1 release commit, f40e87c) holds one digest a layer of each level's 2.0 GDS
        with the tool and kit versions and its source; ``make`` stops before
        the change if the rebuilt 2.0 differs; the 2.1 hand-off lists the
        layers whose digest changed.
