@@ -8,11 +8,39 @@ levels laid out anew with the 2.0 flow (spares, decap, revision cells) at
 133 MHz. The constraints now take the core and link period from
 ``CORE_PERIOD_NS``, here 7.52 ns. It is not a release.
 
-The run of record is a clean ``make signoff THREADS=8`` of commit 1099e26
-in a fresh clone with an empty build folder. It rebuilt both levels, ran
-the sign-off command on each, then the project's checks, their bad-input
-cases and the hand-off. The commits after 1099e26 change only documents and
-records.
+The run of record is a clean ``make signoff THREADS=8`` of commit
+0fdcdc4e in a fresh clone with an empty build folder. It rebuilt both
+levels, ran the sign-off command on each, then the project's checks, the
+hand-off and the bad-input cases, and ended with exit 0 after 36 min 55 s.
+The commits after it change only documents and records.
+
+Result
+------
+
+::
+
+    SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen, rebuilt, faults
+    mutants  dsk_adc 29 of 30 caught, control 20 of 20; angara_dsk 29 of 30, control 18 of 20
+    coverage dsk_adc lines 406 of 409, branches 162 of 166; angara_dsk 980 of 989, 419 of 441
+    record   17 of 17 items within 2% of runs/signoff.csv at both levels
+
+Every project check passed (scan shift through all 18 chains, four-state
+reset at both levels, flat timing in every mode at both corners, insertion,
+trunk width, IR and EM, the link check, memory BIST on the final netlists
+with the injected fault caught in its own macro), as did every bad-input
+case, and the hand-off was built and read (its MANIFEST names release
+3.0-base and commit 0fdcdc4). The placed instances are 17,445 cells, 414
+spares and 2 macros a partition, and 7,978 cells, 766 spares, 657 antenna
+diodes and 4 macros at the top, with 24,431 and 43,668 decaps beside them.
+
+The first clean run, of 1099e26, passed both sign-offs, the checks and the
+hand-off in 44 min 19 s, then stopped in the bad-input cases: the hand-off
+read case ran before the hand-off had written its parasitics
+(``cannot read file build/handoff/angara_dsk_slow.spef``). ``make
+signoff`` now builds the hand-off first and runs every case, and that case
+names the hand-off files as prerequisites (0fdcdc4). The layouts of both
+runs are the same, DEF for DEF.
 
 Against 2.0 and 2.1
 -------------------

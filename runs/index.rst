@@ -315,6 +315,18 @@ wires.
      - `3.0 base <base30.rst>`_
    * - base30 clean (1099e26)
      - both
+     - clean make signoff: SIGNOFF PASS at both levels, checks and hand-off
+       pass, then a bad-input case reads the hand-off before it exists
+     - +0.948 / +0.817
+     - 0.00
+     - +0.046 / +0.121
+     - 0
+     - 0
+     - 14,914 and 5,083 synthesized
+     - die 773,932 and 4,372,806
+     - `3.0 base <base30.rst>`_
+   * - base30 clean (0fdcdc4)
+     - both
      - clean make signoff at 7.52 ns with the ``ring_clk`` port buffer:
        SIGNOFF PASS at both levels, every project check passes
      - +0.948 / +0.817
