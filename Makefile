@@ -9,8 +9,9 @@ include tools/tools.mk
 
 # Speed grade
 # Core and link clock period in ns, 7.52 for 133 MHz and 6.25 for 160 MHz. The
-# constraints take it from the environment and stop without it.
-CORE_PERIOD_NS ?= 7.52
+# layout is built at 6.25 ns and signed off at both grades. The constraints
+# take the period from the environment and stop without it.
+CORE_PERIOD_NS ?= 6.25
 ifeq ($(strip $(CORE_PERIOD_NS)),)
 $(error CORE_PERIOD_NS is empty: give the core and link clock period in ns, 7.52 or 6.25)
 endif
@@ -340,7 +341,7 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
 # Sign-off of both levels, the project's checks, the hand-off in
 # build/handoff and the bad-input cases, some of which read the hand-off. Every step runs, each leaves its exit
 # status, and the target fails at the end if any of them failed.
-SIGNOFF_RUNS := dsk_adc angara_dsk
+SIGNOFF_RUNS := dsk_adc_160 angara_dsk_160 dsk_adc angara_dsk
 
 signoff: angara_dsk
 	@mkdir -p build/signoff && rm -f build/signoff/*.status

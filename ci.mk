@@ -11,8 +11,8 @@ ci-top-check: top-check
 # Mutants and coverage run on the top alone, since one mutant run of the top
 # takes about ten minutes.
 ci-bench: ci-part-bench ci-part-bench-case
-	signoff run signoff/angara_dsk.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
-	signoff run signoff/dsk_adc.toml --only lock,design,bench --out build/ci/dsk_adc_bench
+	signoff run signoff/angara_dsk_160.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
+	signoff run signoff/dsk_adc_160.toml --only lock,design,bench --out build/ci/dsk_adc_bench
 
 # Every run of the partition's own bench on the simulator, at the signed-off
 # period and at the 160 MHz grade's 6.25 ns. The sign-off's bench check
@@ -24,12 +24,12 @@ PART_BENCH_WORK ?= build/ci/part_bench
 PART_BENCH_PERIODS := 7.52 6.25
 PART_BENCH_TIMEOUT := 300
 part_bench_runs = $(shell python3 -c 'import tomllib; \
-  print(" ".join(run.replace(" ", ",") for bench in tomllib.load(open("signoff/dsk_adc.toml", "rb"))["extra_bench"] \
+  print(" ".join(run.replace(" ", ",") for bench in tomllib.load(open("signoff/common/dsk_adc.toml", "rb"))["extra_bench"] \
   if bench["top"] == "dsk_adc_tb" for run in bench["plusargs"]))')
 
 ci-part-bench:
 	@mkdir -p $(PART_BENCH_WORK)
-	@runs="$(part_bench_runs)"; test -n "$$runs" || { echo "FAIL partition bench: no runs in signoff/dsk_adc.toml"; exit 1; }; \
+	@runs="$(part_bench_runs)"; test -n "$$runs" || { echo "FAIL partition bench: no runs in signoff/common/dsk_adc.toml"; exit 1; }; \
 	ls rtl/common/*.sv rtl/adc/*.sv > $(PART_BENCH_WORK)/files.f && \
 	echo $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v >> $(PART_BENCH_WORK)/files.f && \
 	echo $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v >> $(PART_BENCH_WORK)/files.f && \
@@ -66,5 +66,5 @@ ci-part-bench-case:
 # partition is taken to its routed views first
 ci-early: build/dsk_adc/3_place.odb build/angara_dsk/synth.v \
   build/dsk_adc/dsk_adc.lef $(foreach corner,$(CORNERS),build/dsk_adc/dsk_adc_$(corner).lib)
-	signoff run signoff/dsk_adc.toml --early build/dsk_adc/3_place.def --out build/ci/dsk_adc_early
-	signoff run signoff/angara_dsk.toml --early build/angara_dsk/synth.v --out build/ci/angara_dsk_early
+	signoff run signoff/dsk_adc_160.toml --early build/dsk_adc/3_place.def --out build/ci/dsk_adc_early
+	signoff run signoff/angara_dsk_160.toml --early build/angara_dsk/synth.v --out build/ci/angara_dsk_early

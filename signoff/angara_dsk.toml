@@ -1,157 +1,16 @@
-include = "signoff/angara_dsk.limits.toml"
+include = ["signoff/angara_dsk.limits.toml", "signoff/common/angara_dsk.toml"]
 design = "design.json"
 
-# Speed grade: core and link clock period in ns, 7.52 for 133 MHz and 6.25 for
-# 160 MHz (-D core_period_ns=6.25), which every mode hands to the constraints
+# 133 MHz grade: core and link clock period in ns, which every mode hands to
+# the constraints
 [vars]
 core_period_ns = "7.52"
 
-[files]
-synth = "build/angara_dsk/synth.v"
-def = "build/angara_dsk/final.def"
-gds = "build/angara_dsk/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/angara_dsk/func.sdc"]
-vars = { CORE_PERIOD_NS = "$core_period_ns" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/angara_dsk/shift.sdc"]
-vars = { CORE_PERIOD_NS = "$core_period_ns" }
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/angara_dsk/mbist.sdc"]
-vars = { CORE_PERIOD_NS = "$core_period_ns" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
+# The partition's run of this grade gives its power and its verdict, so the
+# other grade's newer run on the same layout is never taken instead
 [[macro]]
 name = "dsk_adc"
 lef = "build/dsk_adc/dsk_adc.lef"
 gds = "build/dsk_adc/final.gds"
 lib = { slow = "build/dsk_adc/dsk_adc_slow.lib", typical = "build/dsk_adc/dsk_adc_typ.lib", fast = "build/dsk_adc/dsk_adc_fast.lib" }
-
-# Test access port and scan, which the specification leaves to the block. The tester
-# gets 40% of each period outside (3.0/7.52 of the core period on the scan pins, which
-# the constraints scale with the grade).
-[[timing.port]]
-name = "ring_rst_n"
-modes = ["func", "mbist"]
-input_ns = [0.0, 18.0]
-
-[[timing.port]]
-name = ["tms", "tdi"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = "tdo"
-modes = ["func", "mbist"]
-output_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "mbist"]
-input_pct = [0.0, 39.893617]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "mbist"]
-output_pct = [0.0, 39.893617]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-# Ring node at the top
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request*", "u_ring_node.ack*"]
-reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.xfer_*", "u_ring_node.answer_*"]
-reason = "address, data and answer are held while the request or acknowledge is seen"
-
-# TAP and memory BIST
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.start_toggle*", "u_tap.inject*", "u_mbist.busy*", "u_mbist.done*", "u_capture.bist_fail*", "u_coef_table.bist_fail*", "u_adc*mbist_fail*"]
-reason = "the BIST start toggle, its fault select and the BIST status each pass a two-flop synchronizer, and change only between runs"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-modes = ["func", "mbist"]
-reason = "trst_n clears the TAP directly, as IEEE 1149.1 allows, and is released while tms is high, which holds the TAP in Test-Logic-Reset on any tck edge"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func", "mbist"]
-reason = "each domain releases a reset through its own reset synchronizer, and the core reset status enters the ring domain through one"
-
-# The partition's own run checks the rest of this path, where the reset
-# reaches its link and ring domains only through reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["reset_stage*"]
-to = ["u_adc*.core_rst_n"]
-modes = ["func", "mbist"]
-reason = "the synchronized core reset enters each partition on core_clk; inside, dsk_adc's crossings check holds it to reset synchronizers on link_clk and ring_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["reset_stage[4]"]
-to = ["u_ring_node.u_core_ready.*"]
-modes = ["func", "mbist"]
-reason = "the synchronized core reset clears the ring node's core-ready flag through a reset synchronizer on ring_clk, which releases it two ring cycles after the core reset ends"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another hold the shifted bit for half a cycle"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan"
-
-[power]
-workload = "test=workload"
-
-# Six TopMetal2 taps a rail, three on the north edge and three on the south,
-# where the outermost TopMetal2 straps cross the rail's TopMetal1 trunks over
-# the macro column
-# (the power grid stage lists them in build/angara_dsk/supply_taps.txt)
-sources.VDD = [
-  ["TopMetal2", 1351.100, 2933.780],
-  ["TopMetal2", 1351.100, 53.780],
-  ["TopMetal2", 1393.100, 2933.780],
-  ["TopMetal2", 1393.100, 53.780],
-  ["TopMetal2", 1435.100, 2933.780],
-  ["TopMetal2", 1435.100, 53.780]
-]
-sources.VSS = [
-  ["TopMetal2", 1330.100, 2963.780],
-  ["TopMetal2", 1330.100, 23.780],
-  ["TopMetal2", 1372.100, 2963.780],
-  ["TopMetal2", 1372.100, 23.780],
-  ["TopMetal2", 1414.100, 2963.780],
-  ["TopMetal2", 1414.100, 23.780]
-]
+report = "build/signoff/dsk_adc/report.json"
