@@ -30,7 +30,7 @@ $(call stage_key,$(TRIAL:build/%=%)/$(1),place,$(TRIAL)/$(1)/2_pdn.odb $(call sd
   flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macro_branches.tcl \
   flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/checks.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),tree,$(TRIAL)/$(1)/3_place.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
-  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/clock_trunks.tcl)
+  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_trunks.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),cts,$(TRIAL)/$(1)/4_1_tree.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/scripts/clock_repair.tcl flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),route,$(TRIAL)/$(1)/4_cts.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
@@ -77,12 +77,12 @@ $(TRIAL)/dsk_adc/dsk_adc.lef: $(TRIAL)/dsk_adc/dsk_adc_slow.lib
 # class, in one table a level
 define trial_report_rules
 $(TRIAL)/$(1)/reports/trial_timing.tsv: $(TRIAL)/$(1)/5_1_global_route.odb $(call trial_views,$(1)) \
-  $(call sdc_files,$(1)) $(call flow_lib,$(1)) flow/scripts/trial_report.tcl
+  $(call sdc_files,$(1)) $(call flow_lib,$(1)) flow/scripts/class_report.tcl
 	for mode in func mbist shift; do for corner in slow fast; do \
-	  TRIAL_MODE=$$$$mode TRIAL_CORNER=$$$$corner $(trial_env) $$(call pnr_run_in,$(1),$(TRIAL)/$(1),\
-	    flow/scripts/trial_report.tcl,$(TRIAL)/$(1)/trial_$$$${mode}_$$$$corner.log) || exit 1; \
+	  CLASS_MODE=$$$$mode CLASS_CORNER=$$$$corner $(trial_env) $$(call pnr_run_in,$(1),$(TRIAL)/$(1),\
+	    flow/scripts/class_report.tcl,$(TRIAL)/$(1)/class_$$$${mode}_$$$$corner.log) || exit 1; \
 	done; done
-	{ head -1 $(TRIAL)/$(1)/reports/trial_func_slow.tsv; for file in $(TRIAL)/$(1)/reports/trial_*_*.tsv; do \
+	{ head -1 $(TRIAL)/$(1)/reports/class_5_1_global_route_func_slow.tsv; for file in $(TRIAL)/$(1)/reports/class_5_1_global_route_*_*.tsv; do \
 	  tail -n +2 $$$$file; done; } > $$@
 endef
 $(eval $(call trial_report_rules,dsk_adc))

@@ -18,5 +18,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $block(clock_fanout) -max_skew $block(clock_skew) \
   -apply_ndr none
 estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
+source flow/scripts/macro_clocks.tcl
 source flow/scripts/clock_trunks.tcl

@@ -28,11 +28,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 timing_reports global_route
 
-# A trial sets FLOW_GLOBAL_ROUTE_ONLY to stop here, with the global routes
-# saved, and leaves antennas, decaps and detailed routing out
+# The global routes are kept for the timing by path class. A trial sets
+# FLOW_GLOBAL_ROUTE_ONLY to stop here, and leaves antennas, decaps and
+# detailed routing out.
+stage_save 5_1_global_route
+write_verilog $flow(build)/5_1_global_route.v
 if {[info exists ::env(FLOW_GLOBAL_ROUTE_ONLY)] && $::env(FLOW_GLOBAL_ROUTE_ONLY)} {
-  stage_save 5_1_global_route
-  write_verilog $flow(build)/5_1_global_route.v
   exit
 }
 

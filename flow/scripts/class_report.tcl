@@ -1,26 +1,39 @@
-# Timing of a trial's global-route database, one mode and corner a session
-# FLOW_BLOCK, FLOW_BUILD, FLOW_THREADS, TRIAL_MODE and TRIAL_CORNER are set;
-# the partition views come from FLOW_PARTITION_BUILD.
+# Timing by path class of one stage's database, one mode and corner a session
+# FLOW_BLOCK, FLOW_BUILD, FLOW_THREADS, CLASS_MODE and CLASS_CORNER are set.
+# CLASS_STAGE names the database, 5_1_global_route with estimated wires by
+# default; for 6_final the parasitics come from the final stage's SPEF. The
+# partition views come from FLOW_PARTITION_BUILD.
 
 set flow(block) $::env(FLOW_BLOCK)
 set flow(build) $::env(FLOW_BUILD)
-set mode $::env(TRIAL_MODE)
-set corner $::env(TRIAL_CORNER)
+set mode $::env(CLASS_MODE)
+set corner $::env(CLASS_CORNER)
+set stage 5_1_global_route
+if {[info exists ::env(CLASS_STAGE)]} {
+  set stage $::env(CLASS_STAGE)
+}
 source flow/lib/kit.tcl
 source flow/lib/scan.tcl
 source flow/$flow(block)/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# Global-route database with estimated wires
-# Port budgets count from the tree's mean arrival, so the wires are estimated
+# Database and parasitics
+# Port budgets count from the tree's mean arrival, so the parasitics come
 # before the constraints and again after them.
 kit_read_views $block(macros) $corner $block(partitions)
-read_db $flow(build)/5_1_global_route.odb
+read_db $flow(build)/$stage.odb
 kit_wire_rc
-estimate_parasitics -global_routing
+if {$stage eq "6_final"} {
+  set parasitics [list read_spef $flow(build)/final_$corner.spef]
+} else {
+  set parasitics {estimate_parasitics -global_routing}
+}
+{*}$parasitics
 set ::clock_tree_built 1
 read_sdc constraints/$flow(block)/$mode.sdc
-estimate_parasitics -global_routing
+if {$stage ne "6_final"} {
+  {*}$parasitics
+}
 
 # Path classes: name, then patterns of startpoint and endpoint (- for any),
 # and the checks that count. Every path end goes to the first class that takes it.
@@ -141,7 +154,7 @@ proc stage_report_path {name} {
   file mkdir $flow(build)/reports
   return $flow(build)/reports/$name
 }
-set stem [stage_report_path trial_${mode}_$corner]
+set stem [stage_report_path class_${stage}_${mode}_$corner]
 
 # Worst path end of each class
 set worst [dict create]
@@ -189,4 +202,4 @@ foreach {class from to roles} $classes {
     -fields {slew capacitance fanout} -format full_clock_expanded >> $stem.rpt
 }
 close $summary
-puts "trial_report: wrote $stem.tsv"
+puts "class_report: wrote $stem.tsv"

@@ -1,0 +1,146 @@
+# Macro clock branches
+# An SRAM's read data leaves its clock pin an access time later, and that is
+# the whole of the read path's budget. Each SRAM therefore takes its clock from
+# an earlier net of the tree than the registers that its data reaches, through
+# one buffer of its own beside the clock pins: the read registers are then
+# clocked block(macro_clock_lead) later than the macro. The buffer drives only
+# the macro's clock pins, so the edge at the pin is sharp, since the access time
+# in the timing model grows with clock slew. The branch is moved one net up the
+# tree at a time until the lead is reached, and never past a cell that is not a
+# buffer, such as a test mux or a clock gate.
+set block_db [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+lassign $block(macro_clock_lead) lead_min lead_max
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+set report [open [stage_report macro_clocks.rpt] w]
+puts $report [format "%-44s %8s %8s %8s %8s  %s" macro macro_ns reads_ns lead_ns slew_ns "branch net"]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ni $block(macros)} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pins {}
+  set data_pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match *CLK $mterm]} {
+      lappend clock_pins $iterm
+    } elseif {[string match *DOUT* $mterm]} {
+      lappend data_pins [sta::find_pin "$name/$mterm"]
+    }
+  }
+  set clock [lindex $clock_pins 0]
+
+  # Earliest clock among the registers behind the read data
+  set reads {}
+  foreach end [get_fanout -from $data_pins -endpoints_only] {
+    set cell [get_cells -of_objects $end]
+    set register_clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$register_clock ne ""} {
+      lappend reads [get_property $register_clock arrival_max_rise]
+    }
+  }
+  if {![llength $reads]} {
+    error "macro clocks: no register takes the read data of $name"
+  }
+  set reads [tcl::mathfunc::min {*}$reads]
+
+  # The macro's own buffer: the leaf driver when it serves these pins alone,
+  # else a new one beside the first clock pin
+  set net [$clock getNet]
+  set driver [net_driver $net]
+  set own [expr {$driver ne "" && [is_clock_buffer [$driver getInst]] \
+    && [llength [$net getITerms]] == [llength $clock_pins] + 1}]
+  foreach iterm $clock_pins {
+    if {[$iterm getNet] ne $net} {
+      error "macro clocks: the clock pins of $name are on different nets"
+    }
+  }
+  if {$own} {
+    set buffer [$driver getInst]
+    $buffer setDoNotTouch 0
+  } else {
+    set box [$clock getBBox]
+    set pins {}
+    foreach iterm $clock_pins {
+      lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    }
+    set buffer [insert_buffer -buffer_cell $block(macro_clock_buffer) -load_pins $pins \
+      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+      -buffer_name macro_clock -net_name macro_clock]
+    set buffer [$block_db findInst [get_full_name $buffer]]
+  }
+  set input [$buffer findITerm A]
+
+  # Up the tree, one net at a time
+  estimate_parasitics -placement
+  set lead [expr {$reads - [pin_arrival $clock]}]
+  while {$lead < $lead_min} {
+    set upper [net_driver [$input getNet]]
+    if {$upper eq "" || ![is_clock_buffer [$upper getInst]]} {
+      break
+    }
+    set parent [[[$upper getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set lead [expr {$reads - [pin_arrival $clock]}]
+  }
+
+  # A lead beyond the bound takes a second buffer at the pins, which also
+  # keeps the edge there sharp, as long as the bound below still holds
+  set second ""
+  if {$lead > $lead_max} {
+    set box [$clock getBBox]
+    set pins {}
+    foreach iterm $clock_pins {
+      lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    }
+    set second [insert_buffer -buffer_cell $block(macro_clock_buffer) -load_pins $pins \
+      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+      -buffer_name macro_clock_pin -net_name macro_clock_pin]
+    estimate_parasitics -placement
+    set lead [expr {$reads - [pin_arrival $clock]}]
+    if {$lead < $lead_min} {
+      remove_buffers [list [get_full_name $second]]
+      set second ""
+      estimate_parasitics -placement
+      set lead [expr {$reads - [pin_arrival $clock]}]
+    } else {
+      set_dont_touch $second
+    }
+  }
+  set_dont_touch [sta::find_instance [$buffer getName]]
+  set slew [get_property [sta::find_pin "$name/[[$clock getMTerm] getName]"] slew_max_rise]
+  puts $report [format "%-44s %8.3f %8.3f %8.3f %8.3f  %s" $name [pin_arrival $clock] $reads $lead $slew \
+    [[$input getNet] getName]]
+  if {$lead < $lead_min || $lead > $lead_max} {
+    puts "WARNING macro clocks: $name leads its read registers by [format %.3f $lead] ns"
+  }
+}
+close $report
+detailed_placement
+estimate_parasitics -placement
