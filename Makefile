@@ -110,7 +110,7 @@ $(call stage_key,$(1),floorplan,build/$(1)/synth.v $(call sdc_files,$(1)) \
 $(call stage_key,$(1),pdn,build/$(1)/1_floorplan.odb $(call flow_lib,$(1)) flow/scripts/pdn.tcl)
 $(call stage_key,$(1),place,build/$(1)/2_pdn.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macro_branches.tcl \
-  flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/checks.tcl)
+  flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/port_registers.tcl flow/scripts/checks.tcl)
 
 build/$(1)/synth.v: build/$(1)/synth.key
 	$$(call synth_run,$(1),$($(1)_SDC),$$@,$(call libs_slow,$(1)),$($(1)_RTL))

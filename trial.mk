@@ -28,7 +28,7 @@ $(call stage_key,$(TRIAL:build/%=%)/$(1),floorplan,$(TRIAL)/$(1)/synth.v $(call 
 $(call stage_key,$(TRIAL:build/%=%)/$(1),pdn,$(TRIAL)/$(1)/1_floorplan.odb $(call flow_lib,$(1)) flow/scripts/pdn.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),place,$(TRIAL)/$(1)/2_pdn.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macro_branches.tcl \
-  flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/checks.tcl)
+  flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/port_registers.tcl flow/scripts/checks.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),tree,$(TRIAL)/$(1)/3_place.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_trunks.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),cts,$(TRIAL)/$(1)/4_1_tree.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \

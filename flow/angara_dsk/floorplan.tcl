@@ -184,14 +184,23 @@ set_io_pin_constraint -pin_names [get_ports $block(gap_pins)] \
 # to Metal4
 set pins_lx [expr {$column_ux + $block(halo_x)}]
 set pins_ux [expr {$strip_x - $block(halo_x)}]
-foreach {edge region} {north top south bottom} {
-  set names {}
+proc pin_edge {name} {
+  global block
   foreach {pattern side} $block(pin_edges) {
-    if {$side eq $edge} {
-      lappend names $pattern
+    if {[string match $pattern $name]} {
+      return $side
     }
   }
-  set_io_pin_constraint -pin_names [get_ports $names] -region $region:$pins_lx-$pins_ux
+  return east
+}
+foreach {edge region} {north top south bottom} {
+  set ports {}
+  foreach port [get_ports *] {
+    if {[pin_edge [get_full_name $port]] eq $edge} {
+      lappend ports $port
+    }
+  }
+  set_io_pin_constraint -pin_names $ports -region $region:$pins_lx-$pins_ux
 }
 place_pins -hor_layers $block(pin_layer) -ver_layers $block(pin_layer_vertical) -corner_avoidance 10 \
   -min_distance $block(pin_spacing)

@@ -39,9 +39,12 @@ set block(halo_y) 10.0
 set block(gap_pins) {core_clk core_rst_n out_valid}
 
 # Pin edges, first match wins, the rest on the east edge
+# Scan chains 0 to 7 run through u_adc0 and u_adc1 in the northern half, so
+# their ports stand on the north edge, and the rest on the south edge.
 set block(pin_edges) {
   link* west
   step_fire north ring_* north
+  scan_in?[0-7]? north scan_out?[0-7]? north
   tck south tms south tdi south tdo south trst_n south
   test_mode south scan_* south
 }
@@ -77,6 +80,8 @@ set block(macro_via_columns) 2
 
 # Placement
 set block(density) 0.60
+# step_fire has 4.1 ns outside, so its register stands at the north pin
+set block(port_registers) {step_fire}
 # Each SRAM gets its own buffer on the nets that reach several of them
 set block(branch_buffer) sg13g2_buf_4
 set block(branch_buffer_offset) 4.0

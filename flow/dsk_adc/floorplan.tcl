@@ -83,9 +83,10 @@ lassign $block(lane_band) lane_low lane_high
 set west_ports [get_ports $block(west_pins)]
 set lane_ports [get_ports $block(lane_pins)]
 set clock_port [get_ports $block(clock_pin)]
+set scan_ports [get_ports $block(scan_pins)]
 set east_ports {}
 foreach port [get_ports *] {
-  if {[lsearch -exact [concat $west_ports $lane_ports $clock_port] $port] < 0} {
+  if {[lsearch -exact [concat $west_ports $lane_ports $clock_port $scan_ports] $port] < 0} {
     lappend east_ports $port
   }
 }
@@ -99,5 +100,7 @@ place_pin -pin_name $block(clock_pin) -layer $block(pin_layer) -location [list $
   -pin_size {0.72 0.20} -force_to_die_boundary
 set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $lane_ports -region right:$lane_low-$lane_high
+lassign $block(scan_band) scan_low scan_high
+set_io_pin_constraint -pin_names $scan_ports -region right:$scan_low-$scan_high
 set_io_pin_constraint -pin_names $east_ports -region right:*
 place_pins -hor_layers $block(pin_layer) -ver_layers Metal2 -corner_avoidance 10

@@ -9,8 +9,8 @@ set block(delay_line) RM_IHPSG13_2P_256x16_c2_bm_bist
 set block(utilization) 0.53
 set block(aspect) 1.5
 set block(core_space) {3.78 3.78 4.80 4.80}
-# Core of the RTL freeze (1,068.00 x 710.64 um), so that the outline and pins
-# stay those of release 1.0 for every later release
+# Core of the RTL freeze (1,068.00 x 710.64 um), so that the outline stays
+# that of release 1.0 for every later release
 set block(core_rows) 188
 set block(core_sites) 2225
 set block(signal_layers) Metal2-Metal5
@@ -23,6 +23,13 @@ set block(west_pins) {link_*}
 set block(lane_pins) {out_*}
 set block(lane_band) {300 520}
 set block(clock_pin) core_clk
+
+# Scan ports sit just below the lane band. At the top, chains of the northern
+# partitions enter from the north edge and those of the southern ones from the
+# south edge, so a height near the middle keeps every partition's scan wires
+# short.
+set block(scan_pins) {scan_in* scan_out*}
+set block(scan_band) {255 295}
 
 # The read data register has to sit at the macro pins, so the pin side keeps
 # only a narrow keep-out. Across, the keep-out leaves room for the channel's
