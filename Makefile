@@ -126,7 +126,7 @@ build/$(1)/3_place.odb: build/$(1)/place.key
 	$$(call pnr_run,$(1),flow/scripts/place.tcl,build/$(1)/place.log)
 
 $(call stage_key,$(1),tree,build/$(1)/3_place.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
-  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_trunks.tcl)
+  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/macro_clocks.tcl flow/scripts/link_clocks.tcl flow/scripts/clock_trunks.tcl)
 $(call stage_key,$(1),cts,build/$(1)/4_1_tree.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/scripts/clock_repair.tcl flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
 

@@ -30,7 +30,7 @@ $(call stage_key,$(TRIAL:build/%=%)/$(1),place,$(TRIAL)/$(1)/2_pdn.odb $(call sd
   flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/macro_branches.tcl \
   flow/scripts/spare_cells.tcl flow/scripts/revision_place.tcl flow/scripts/port_registers.tcl flow/scripts/checks.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),tree,$(TRIAL)/$(1)/3_place.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
-  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_trunks.tcl)
+  flow/$(1)/clock.tcl flow/scripts/clock.tcl flow/scripts/macro_clocks.tcl flow/scripts/link_clocks.tcl flow/scripts/clock_trunks.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),cts,$(TRIAL)/$(1)/4_1_tree.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \
   flow/scripts/clock_repair.tcl flow/scripts/hold_margins.tcl flow/scripts/timing_reports.tcl)
 $(call stage_key,$(TRIAL:build/%=%)/$(1),route,$(TRIAL)/$(1)/4_cts.odb $(call sdc_files,$(1)) $(call flow_lib,$(1)) \

@@ -141,7 +141,7 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 # Each SRAM is clocked this much ahead of the registers that take its read
 # data (lower and upper bound in ns), from its own buffer
-set block(macro_clock_lead) {0.15 0.25}
+set block(macro_clock_lead) {0.20 0.25}
 set block(macro_clock_buffer) sg13g2_buf_4
 set block(clock_ports) {core_clk link0_clk link1_clk link2_clk link3_clk ring_clk tck}
 

@@ -18,4 +18,5 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 source flow/scripts/macro_clocks.tcl
+source flow/scripts/link_clocks.tcl
 source flow/scripts/clock_trunks.tcl

@@ -101,8 +101,11 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 # Each SRAM is clocked this much ahead of the registers that take its read
 # data (lower and upper bound in ns), from its own buffer
-set block(macro_clock_lead) {0.15 0.25}
+set block(macro_clock_lead) {0.20 0.25}
 set block(macro_clock_buffer) sg13g2_buf_4
+# The registers behind the link pins get a short branch of the link clock
+set block(link_input_ports) {link_data* link_valid}
+set block(link_clock_buffer) sg13g2_buf_4
 set block(clock_ports) {core_clk link_clk ring_clk}
 
 # ring_clk gets one too. Its mux can land 35 um and five rows from the pin,
