@@ -43,6 +43,8 @@ if {$flow(block) eq "dsk_adc"} {
     clock_gating - {*_gate.u_cell/*} -
     crossings - - path_delay
     sram_read {*u_sram.u_macro/*} - -
+    sram_inputs - {*u_sram.u_macro/*} -
+    read_launch @reads - -
     bist_compare - {u_bist.mbist_fail*} -
     fir - {g_channel*u_fir.*} -
     link_inputs {link_data* link_valid} - -
@@ -56,6 +58,8 @@ if {$flow(block) eq "dsk_adc"} {
     clock_gating - {*_gate.u_cell/*} -
     crossings - - path_delay
     sram_read {u_capture*u_sram.u_macro/* u_coef_table*u_sram.u_macro/*} - -
+    sram_inputs - {u_capture*u_sram.u_macro/* u_coef_table*u_sram.u_macro/*} -
+    read_launch @reads - -
     bist_compare - {u_capture.bist_fail* u_coef_table.bist_fail*} -
     solver - {u_solver.*} -
     link_inputs {link*_data* link*_valid} - -
@@ -72,9 +76,25 @@ if {$corner eq "slow"} {
   set delay min
 }
 
+# Read registers: every register that an SRAM's read data reaches, which
+# the class @reads names by the register's output pin
+set reads [dict create]
+foreach macro [get_cells -hierarchical *u_sram.u_macro] {
+  set data [get_pins -quiet [get_full_name $macro]/*DOUT*]
+  foreach end [get_fanout -from $data -endpoints_only] {
+    set register [get_full_name [get_cells -of_objects $end]]
+    dict set reads $register/Q 1
+    dict set reads $register/Q_N 1
+  }
+}
+
 proc matches {name patterns} {
+  global reads
   if {$patterns eq "-"} {
     return 1
+  }
+  if {$patterns eq "@reads"} {
+    return [dict exists $reads $name]
   }
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
