@@ -66,9 +66,12 @@ reset-x-used-case: $(PART_RESET_NETLIST)
 .PHONY: mbist-final mbist-final-case
 
 # Memory BIST through the TAP on the final netlists of both levels, clean and
-# with a read-data bit of one partition's macro held from outside the design
+# with a read-data bit of one partition's macro held from outside the design,
+# at the 160 MHz grade's period. The netlist runs carry no cell delays, so
+# one grade is enough.
+MBIST_PERIOD_NS := 6.25
 mbist_env = $(call sim_env,angara_dsk_tb) MBIST_TOP_NETLIST=$(TOP_BUILD)/final.v \
-  MBIST_PARTITION_NETLIST=$(PART_BUILD)/final.v$(if $(MBIST_BENCH), MBIST_BENCH=$(MBIST_BENCH))
+  MBIST_PARTITION_NETLIST=$(PART_BUILD)/final.v MBIST_PERIOD_NS=$(MBIST_PERIOD_NS)$(if $(MBIST_BENCH), MBIST_BENCH=$(MBIST_BENCH))
 
 # The bench folder of a release whose bench is patched, empty for tb/
 MBIST_BENCH :=
@@ -79,47 +82,80 @@ mbist-final: $(if $(MBIST_BENCH),$(MBIST_BENCH)/dsk_model_pkg.sv $(MBIST_BENCH)/
 	  MBIST_FAULT=tests/cases/mbist_final/adc1_read_bit_stuck.fault tclsh scripts/mbist_final.tcl
 
 # The fault run must fail when the fault is left out, and when it lands in
-# another partition than the one expected
+# another partition than the one expected. Both runs must fail on a copy of
+# the bench that ignores the period it is given.
 mbist-final-case:
-	@mkdir -p build/checks/mbist_final
+	@mkdir -p build/checks/mbist_final/period_ignored
+	@cp $(addprefix $(or $(MBIST_BENCH),tb)/,dsk_model_pkg.sv abort_tests.svh) build/checks/mbist_final/period_ignored/
+	@sed -f tests/cases/mbist_final/period_ignored.sed $(or $(MBIST_BENCH),tb)/angara_dsk_tb.sv \
+	  > build/checks/mbist_final/period_ignored/angara_dsk_tb.sv
+	@! cmp -s $(or $(MBIST_BENCH),tb)/angara_dsk_tb.sv build/checks/mbist_final/period_ignored/angara_dsk_tb.sv
+	@$(call expect_fail,$(mbist_env) MBIST_BENCH=build/checks/mbist_final/period_ignored \
+	  MBIST_WORK=build/checks/mbist_final/period_ignored/work MBIST_FAULT=tests/cases/mbist_final/adc1_read_bit_stuck.fault \
+	  tclsh scripts/mbist_final.tcl,build/checks/mbist_final/case_period_ignored.log,FAIL clean run: the bench ran at 7.520 ns$(comma) not at $(MBIST_PERIOD_NS) ns)
+	@grep -q 'FAIL fault run: the bench ran at 7.520 ns' build/checks/mbist_final/case_period_ignored.log \
+	  || { cat build/checks/mbist_final/case_period_ignored.log; exit 1; }
 	@$(call expect_fail,$(mbist_env) MBIST_WORK=build/checks/mbist_final/left_out \
 	  MBIST_FAULT=tests/cases/mbist_final/fault_left_out.fault tclsh scripts/mbist_final.tcl,\
 	  build/checks/mbist_final/case_left_out.log,FAIL fault run: round 0 flags no macro$(comma) expected macro 3)
 	@$(call expect_fail,$(mbist_env) MBIST_WORK=build/checks/mbist_final/other_partition \
 	  MBIST_FAULT=tests/cases/mbist_final/other_partition.fault tclsh scripts/mbist_final.tcl,\
 	  build/checks/mbist_final/case_other_partition.log,FAIL fault run: round 0 flags macro 1$(comma) expected macro 3)
-	@echo "both faulty fault runs failed as expected"
+	@echo "both faulty fault runs and the bench without its period failed as expected"
 
-# Checks on the routed levels, from the sign-off runs' netlists and parasitics
-SO_dsk_adc := build/signoff/$(PART_SIGNOFF)
-SO_angara_dsk := build/signoff/$(TOP_SIGNOFF)
+# Checks on the routed levels, from the sign-off runs' netlists and parasitics.
+# The layout is signed off at two grades, each with its own runs: 133 MHz
+# (7.52 ns) under the plain configuration names and 160 MHz (6.25 ns) under
+# names ending in _160. A check whose result depends on the period runs at
+# both grades, and its targets and reports carry the grade (133 or 160).
+GRADES := 133 160
+GRADE_PERIOD_133 := 7.52
+GRADE_PERIOD_160 := 6.25
+GRADE_CONFIG_133 :=
+GRADE_CONFIG_160 := _160
+SO_dsk_adc_133 := build/signoff/$(PART_SIGNOFF)
+SO_dsk_adc_160 := build/signoff/$(PART_SIGNOFF)_160
+SO_angara_dsk_133 := build/signoff/$(TOP_SIGNOFF)
+SO_angara_dsk_160 := build/signoff/$(TOP_SIGNOFF)_160
+
+# Checks that the period leaves alone read the 133 MHz runs
+SO_dsk_adc := $(SO_dsk_adc_133)
+SO_angara_dsk := $(SO_angara_dsk_133)
 rc_slow := slow_1p08V_125C
 rc_fast := fast_1p32V_m40C
 STA_RUN := sta -no_init -exit -threads 4
 OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
 
+grade_targets = $(foreach grade,$(GRADES),$(1)-$(grade))
+
 .PHONY: own-checks own-check-cases check-flat check-insertion check-trunks check-ir-em check-link \
-  check-phys-cases
+  check-phys-cases $(call grade_targets,check-flat) $(call grade_targets,check-ir-em) \
+  $(call grade_targets,check-link)
 
 own-checks: check-floorplan scan-shift reset-x own-checks-top
 
-# The top's checks, on its routed layout
+# The top's checks, on its routed layout. Scan shift runs at 25 MHz and the
+# reset, trunk and insertion checks have no period in them, so they run once.
 own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion check-trunks \
   check-ir-em check-link mbist-final
 
 own-check-cases: check-floorplan-case top-check-case spare-report-case scan-shift-case reset-x-case check-phys-cases \
   mbist-final-case handoff-read-cases handoff-sdc-case
 
-# Flat timing of both levels in every mode, slow and fast
-check-flat:
+# Flat timing of both levels in every mode, slow and fast, at each grade
+check-flat: $(call grade_targets,check-flat)
+
+$(call grade_targets,check-flat): check-flat-%:
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift mbist; do for corner in slow fast; do \
 	  rc=$$( [ $$corner = slow ] && echo $(rc_slow) || echo $(rc_fast) ); \
-	  TOP_NETLIST=$(SO_angara_dsk)/layout/final.v PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
-	  TOP_SPEF=$(SO_angara_dsk)/parasitics/$$rc.spef PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$$rc.spef \
-	  MODE=$$mode CORNER=$$corner REPORT=$(CHECKS)/flat \
-	  $(STA_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' $(CHECKS)/flat_$${mode}_$$corner.log || { echo "FAIL flat_timing $$mode $$corner: no verdict"; status=1; }; \
+	  log=$(CHECKS)/flat_$*_$${mode}_$$corner.log; \
+	  CORE_PERIOD_NS=$(GRADE_PERIOD_$*) \
+	  TOP_NETLIST=$(SO_angara_dsk_$*)/layout/final.v PARTITION_NETLIST=$(SO_dsk_adc_$*)/layout/final.v \
+	  TOP_SPEF=$(SO_angara_dsk_$*)/parasitics/$$rc.spef PARTITION_SPEF=$(SO_dsk_adc_$*)/parasitics/$$rc.spef \
+	  MODE=$$mode CORNER=$$corner REPORT=$(CHECKS)/flat_$* \
+	  $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL flat_timing $$mode $$corner at $(GRADE_PERIOD_$*) ns: no verdict"; status=1; }; \
 	done; done; exit $$status
 
 # Insertion delay from block and partition clock ports
@@ -141,34 +177,40 @@ check-trunks:
 	LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def CLOCK_PORTS="$(angara_dsk_CLOCKS)" \
 	  REPORT=$(HANDOFF)/reports/clock_trunks_angara_dsk.rpt $(OPENROAD_RUN) scripts/trunk_width.tcl
 
-# IR drop and electromigration at 1.25 times the workload's power, with the
-# hand-off reports. Another sign-off run is checked by setting its IR folder
-# and its layout in IR_<level> and IR_DEF_<level>.
-IR_dsk_adc = $(SO_dsk_adc)/ir
-IR_DEF_dsk_adc = $(SO_dsk_adc)/layout/final.def
-IR_angara_dsk = $(SO_angara_dsk)/ir
-IR_DEF_angara_dsk = $(SO_angara_dsk)/layout/final.def
+# IR drop and electromigration at 1.25 times each grade's workload power,
+# with the hand-off reports. Another sign-off run is checked by setting its
+# IR folder and its layout in IR_<level>_<grade> and IR_DEF_<level>_<grade>.
+$(foreach grade,$(GRADES),$(foreach level,dsk_adc angara_dsk,\
+  $(eval IR_$(level)_$(grade) = $(SO_$(level)_$(grade))/ir)\
+  $(eval IR_DEF_$(level)_$(grade) = $(SO_$(level)_$(grade))/layout/final.def)))
 
-check-ir-em: $(TOP_SUPPLY_TAPS)
-	@mkdir -p build/checks $(CHECKS) $(HANDOFF)/reports
-	python3 scripts/ir_em.py --level dsk_adc --ir $(IR_dsk_adc) --def $(IR_DEF_dsk_adc) \
+check-ir-em: $(call grade_targets,check-ir-em)
+
+$(call grade_targets,check-ir-em): check-ir-em-%: $(TOP_SUPPLY_TAPS)
+	@mkdir -p $(CHECKS) $(HANDOFF)/reports
+	python3 scripts/ir_em.py --level dsk_adc --grade "$* MHz ($(GRADE_PERIOD_$*) ns)" \
+	  --ir $(IR_dsk_adc_$*) --def $(IR_DEF_dsk_adc_$*) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(dsk_adc_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --supply 1.2 --drop-limit 0.6 --report $(CHECKS)/ir_em_dsk_adc.tsv \
-	  --handoff $(HANDOFF)/reports/ir_em_dsk_adc.rpt
-	python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
+	  --supply 1.2 --drop-limit 0.6 --report $(CHECKS)/ir_em_dsk_adc_$*.tsv \
+	  --handoff $(HANDOFF)/reports/ir_em_dsk_adc_$*.rpt
+	python3 scripts/ir_em.py --level angara_dsk --grade "$* MHz ($(GRADE_PERIOD_$*) ns)" \
+	  --ir $(IR_angara_dsk_$*) --def $(IR_DEF_angara_dsk_$*) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-	  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk.tsv \
-	  --taps $(TOP_SUPPLY_TAPS) --handoff $(HANDOFF)/reports/ir_em_angara_dsk.rpt
+	  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk_$*.tsv \
+	  --taps $(TOP_SUPPLY_TAPS) --handoff $(HANDOFF)/reports/ir_em_angara_dsk_$*.rpt
 
-# Link capture against the link clock's edge at the port, after the clock tree
-check-link:
-	LEVEL=dsk_adc DESIGN=$(PART_BUILD)/final.def \
-	  SPEF_SLOW=$(SO_dsk_adc)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc)/parasitics/$(rc_fast).spef \
+# Link capture against the link clock's edge at the port, after the clock
+# tree, at each grade
+check-link: $(call grade_targets,check-link)
+
+$(call grade_targets,check-link): check-link-%:
+	CORE_PERIOD_NS=$(GRADE_PERIOD_$*) LEVEL=dsk_adc DESIGN=$(PART_BUILD)/final.def \
+	  SPEF_SLOW=$(SO_dsk_adc_$*)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc_$*)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
-	$(part_views_env)LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def \
-	  SPEF_SLOW=$(SO_angara_dsk)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_angara_dsk)/parasitics/$(rc_fast).spef \
+	CORE_PERIOD_NS=$(GRADE_PERIOD_$*) $(part_views_env)LEVEL=angara_dsk DESIGN=$(TOP_BUILD)/final.def \
+	  SPEF_SLOW=$(SO_angara_dsk_$*)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_angara_dsk_$*)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
 
 # Each bad input must fail with its own line
@@ -194,7 +236,7 @@ check-phys-cases:
 	  --def tests/cases/ir_em/macro_pin.def --lef $(TECH_LEF) --lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
 	  --supply 1.2 --drop-limit 0.6 --report build/checks/case_ir_macro.tsv,build/checks/case_ir_macro.log,\
 	  VDD pin VDD! of u_sram (RM_IHPSG13_2P_256x16_c2_bm_bist) on Metal4 at (18.36$(comma) 40.00) carries 3.75 mA)
-	@$(call expect_fail,python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk) --def $(IR_DEF_angara_dsk) \
+	@$(call expect_fail,python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk_133) --def $(IR_DEF_angara_dsk_133) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) --lef build/dsk_adc/dsk_adc.lef \
 	  --supply 1.2 --drop-limit 1.4 --report build/checks/case_ir_tap.tsv --taps tests/cases/ir_em/tap_on_ground_strap.txt,\

@@ -32,8 +32,8 @@ handoff-files: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(HANDOFF)/an
     $(HANDOFF)/angara_dsk_$(corner).spef $(HANDOFF)/dsk_adc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/angara_dsk_$(mode).sdc)
 
-# EM and IR at 1.25 times peak power, trunk widths, BIST on the final
-# netlists, insertion at each corner and the instance counts
+# EM and IR at 1.25 times each grade's peak power, trunk widths, BIST on the
+# final netlists, insertion at each corner and the instance counts
 handoff-reports: check-ir-em check-trunks mbist-final handoff-insertion $(HANDOFF)/reports/instances.rpt \
   $(HANDOFF)/reports/spares_dsk_adc.rpt $(HANDOFF)/reports/spares_angara_dsk.rpt \
   $(foreach level,$(MASK_LEVELS),$(HANDOFF)/reports/masks_$(level).rpt)
@@ -49,16 +49,20 @@ $(HANDOFF)/MANIFEST: FORCE
 	} > $@
 	@cat $@
 
-# IR results of each level's last sign-off run, or of a power and IR run
-# when the layout is newer. The top's power counts the partition's own run.
-$(SO_dsk_adc)/ir/VSS.voltage.csv: $(PART_BUILD)/final.def $(PART_BUILD)/final.gds
-	signoff run signoff/$(PART_SIGNOFF).toml --only power,ir --out $(SO_dsk_adc)
+# IR results of each level's last sign-off run at a grade, or of a power and
+# IR run when the layout is newer. The top's power counts the partition's own
+# run of the same grade.
+define grade_ir_rules
+$(SO_dsk_adc_$(1))/ir/VSS.voltage.csv: $(PART_BUILD)/final.def $(PART_BUILD)/final.gds
+	signoff run $$(signoff_jobs) signoff/$(PART_SIGNOFF)$(GRADE_CONFIG_$(1)).toml --only power,ir --out $(SO_dsk_adc_$(1))
 
-$(SO_angara_dsk)/ir/VSS.voltage.csv: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
-  $(SO_dsk_adc)/ir/VSS.voltage.csv
-	signoff run signoff/$(TOP_SIGNOFF).toml --only power,ir --out $(SO_angara_dsk)
+$(SO_angara_dsk_$(1))/ir/VSS.voltage.csv: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
+  $(SO_dsk_adc_$(1))/ir/VSS.voltage.csv
+	signoff run $$(signoff_jobs) signoff/$(TOP_SIGNOFF)$(GRADE_CONFIG_$(1)).toml --only power,ir --out $(SO_angara_dsk_$(1))
 
-check-ir-em: $(SO_dsk_adc)/ir/VSS.voltage.csv $(SO_angara_dsk)/ir/VSS.voltage.csv
+check-ir-em-$(1): $(SO_dsk_adc_$(1))/ir/VSS.voltage.csv $(SO_angara_dsk_$(1))/ir/VSS.voltage.csv
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_ir_rules,$(grade))))
 
 # Views
 $(HANDOFF)/angara_dsk.gds: $(TOP_BUILD)/final.gds

@@ -120,6 +120,7 @@ if {$mode ne "shift" && [catch {read_sdc constraints/angara_dsk/flat.sdc} messag
   fail "cannot read constraints/angara_dsk/flat.sdc: $message"
 }
 set_propagated_clock [all_clocks]
+set period [format %g [get_property [get_clocks core_clk] period]]
 
 # Optional case, read last
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
@@ -159,7 +160,7 @@ report_checks -through [get_pins u_adc*/*] -path_delay min -group_path_count $pa
 report_checks -path_delay max -group_path_count $path_count -sort_by_slack -format full_clock_expanded > $stem.setup.rpt
 report_checks -path_delay min -group_path_count $path_count -sort_by_slack -format full_clock_expanded > $stem.hold.rpt
 
-puts "flat timing, mode $mode, corner $corner"
+puts "flat timing, mode $mode, corner $corner, core_clk period $period ns"
 foreach line $figures {
   puts "  $line"
 }
@@ -183,8 +184,8 @@ if {![llength $crossing]} {
 
 if {[llength $problems]} {
   foreach problem $problems {
-    puts "FAIL flat_timing $mode $corner: $problem"
+    puts "FAIL flat_timing $mode $corner at $period ns: $problem"
   }
   exit 1
 }
-puts "PASS flat_timing $mode $corner: no negative slack, parasitics on every level"
+puts "PASS flat_timing $mode $corner at $period ns: no negative slack, parasitics on every level"

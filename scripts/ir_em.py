@@ -494,10 +494,11 @@ def main():
     parser.add_argument("--report", required=True, help="file for every shape and via")
     parser.add_argument("--handoff", help="summary report for integration (reStructuredText)")
     parser.add_argument("--level", default="", help="name in the summary lines")
+    parser.add_argument("--grade", default="", help="speed grade whose power the results are at, for the lines")
     parser.add_argument("--taps", help="supply taps, one 'net layer x y edge' line each, for their currents")
     parser.add_argument("--tap-size", type=float, default=10.0, help="side of the square feed at a tap (um)")
     options = parser.parse_args()
-    label = f"ir_em {options.level}".strip()
+    label = " ".join(part for part in ("ir_em", options.level, options.grade and f"at {options.grade}") if part)
     try:
         failures, summary = check(options)
     except (CannotRun, OSError) as error:
@@ -933,6 +934,7 @@ def handoff_text(options, lef, files, rails, records, coverage, placement, termi
     verdict = "FAIL" if failures else "PASS"
     text = [heading(f"IR drop and electromigration of {level}", "="),
             f":Verdict: {verdict}",
+            *([f":Grade: {options.grade}"] if options.grade else []),
             f":Layout: {options.def_path}",
             f":Layout sha256: {sha256(options.def_path)}",
             f":IR results: {options.ir}",

@@ -86,6 +86,7 @@ set ::link_inputs_at_port 1
 set ::clock_tree_built 0
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
+set period [format %g [get_property [get_clocks core_clk] period]]
 
 # Parasitics
 foreach corner $corners {
@@ -144,6 +145,6 @@ foreach port $ports {
 }
 
 if {$failures} {
-  fail "$failures link input and corner pairs have negative slack"
+  fail "$failures link input and corner pairs have negative slack at $period ns"
 }
-puts "PASS link_check: every link input meets setup and hold at both corners"
+puts "PASS link_check: every link input meets setup and hold at both corners at $period ns"

@@ -190,6 +190,15 @@ if {[catch {
   }
   set bench_files [list [file join $bench_dir dsk_model_pkg.sv] [file join $bench_dir angara_dsk_tb.sv]]
 
+  # Core and link period of the runs, the bench's own unless MBIST_PERIOD_NS is set
+  set period {}
+  if {[info exists env(MBIST_PERIOD_NS)] && $env(MBIST_PERIOD_NS) ne ""} {
+    set period $env(MBIST_PERIOD_NS)
+    if {![string is double -strict $period] || $period <= 0} {
+      error "MBIST_PERIOD_NS is $period, not a period in ns"
+    }
+  }
+
   note "Memory BIST on the final netlists"
   note ""
   note "Both runs simulate the top netlist with its four partitions taken from the"
@@ -213,6 +222,8 @@ if {[catch {
   }
   note "simulator"
   note "  the gate-level netlist run of tools/sim.mk, functional SRAM models, one seed"
+  note "core and link clock period"
+  note "  [expr {$period eq {} ? {the bench's own} : "$period ns"}]"
 
   # Each level's netlist must hold its own module and only that, so that no
   # partition model can come from anywhere but the partition netlist
@@ -311,9 +322,10 @@ if {[catch {
   close $handle
 
   # Runs: name, plusargs, extra files, macro failed from outside
+  set timing [expr {$period eq {} ? {} : [list +period_ns=$period]}]
   set runs [list \
-    [list clean {+test=mbist} {} {}] \
-    [list fault [list +test=mbist +mbist_fault_macro=$fault_macro] [list $fault_file] $fault_macro]]
+    [list clean [concat +test=mbist $timing] {} {}] \
+    [list fault [concat +test=mbist +mbist_fault_macro=$fault_macro $timing] [list $fault_file] $fault_macro]]
   foreach run $runs {
     lassign $run name plusargs extra
     run_arguments $work/$name.f $plusargs [concat $models $netlists $bench_files $extra]
@@ -353,8 +365,11 @@ foreach run $runs {
   note "  simulator lines"
   set rounds [dict create]
   set bench ""
+  set bench_period {}
   foreach line [split $output \n] {
-    if {[regexp {^mbist round (\d+): status 0x([0-9a-fA-F]{4}) after \d+ polls} $line -> round word]} {
+    if {[regexp {^test \S+, core period ([0-9.]+) ns} $line -> bench_period]} {
+      note "    $line"
+    } elseif {[regexp {^mbist round (\d+): status 0x([0-9a-fA-F]{4}) after \d+ polls} $line -> round word]} {
       dict set rounds $round [expr {"0x$word"}]
       note "    $line"
     } elseif {[regexp {^BENCH (PASS|FAIL)} $line -> bench]} {
@@ -384,6 +399,11 @@ foreach run $runs {
   }
 
   set run_failures $failures
+  if {$bench_period eq ""} {
+    fail "$name run: the bench gave no core period"
+  } elseif {$period ne "" && abs($bench_period - $period) > 0.0005} {
+    fail "$name run: the bench ran at $bench_period ns, not at $period ns"
+  }
   for {set round 0} {$round < 3} {incr round} {
     if {![dict exists $rounds $round]} {
       fail "$name run: round $round gave no status word"
