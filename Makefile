@@ -338,19 +338,26 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
   $(foreach corner,$(CORNERS),build/angara_dsk/angara_dsk_$(corner).lib) \
   build/angara_dsk/supply_taps.txt build/angara_dsk/final.png
 
-# Sign-off of both levels, the project's checks, the hand-off in
-# build/handoff and the bad-input cases, some of which read the hand-off. Every step runs, each leaves its exit
-# status, and the target fails at the end if any of them failed.
+# Sign-off of both levels at both grades, the project's checks at both
+# grades, the hand-off in build/handoff, the bad-input cases, some of which
+# read the hand-off, and last the rerun of the 160 MHz top against the newer
+# 133 MHz partition run. Every step runs, each leaves its exit status, and the
+# target fails at the end if any of them failed.
 SIGNOFF_RUNS := dsk_adc_160 angara_dsk_160 dsk_adc angara_dsk
+
+# Cores of each sign-off run and rerun, the command's own choice when empty
+SIGNOFF_JOBS :=
+signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff: angara_dsk
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
 	for name in $(SIGNOFF_RUNS); do \
-	  signoff run signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
+	  signoff run $(signoff_jobs) signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
 	done
 	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
 	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
-	$(MAKE) -k own-check-cases base-digest-case mask-list-case; echo $$? > build/signoff/own_check_cases.status
+	$(MAKE) -k own-check-cases base-digest-case mask-list-case check-grade-order-case; echo $$? > build/signoff/own_check_cases.status
+	$(MAKE) check-grade-order; echo $$? > build/signoff/grade_order.status
 	@! grep -qvx 0 build/signoff/*.status
 
 clean:

@@ -213,6 +213,46 @@ $(call grade_targets,check-link): check-link-%:
 	  SPEF_SLOW=$(SO_angara_dsk_$*)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_angara_dsk_$*)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl
 
+# Grade order. make signoff runs the 133 MHz partition after the 160 MHz top,
+# so the top is then run again on its power and levels checks, which must
+# give what its whole run gave. A top that read the newest partition run
+# instead of its own grade's would now count the 133 MHz power.
+.PHONY: check-grade-order check-grade-order-case
+
+GRADE_ORDER_TOP := $(TOP_SIGNOFF)_160
+GRADE_ORDER := $(CHECKS)/grade_order
+
+# The 133 MHz partition run must be newer than the top's whole run, or the
+# rerun would show nothing
+grade_order_newer = test -f $(SO_angara_dsk_160)/report.json && test $(SO_dsk_adc_133)/report.json -nt $(SO_angara_dsk_160)/report.json \
+  || { echo "FAIL grade order: $(SO_dsk_adc_133)/report.json is not newer than $(SO_angara_dsk_160)/report.json"; exit 1; }
+
+# A rerun's verdict is PARTIAL, or FAIL when a check failed, and the compare
+# judges it, so its exit status is left out. The levels check gives its
+# figure only beside the size check: $(call grade_order_rerun,CONFIG,OUT)
+grade_order_rerun = signoff run $(signoff_jobs) $(1) --only power,size,levels --out $(2) > $(2).log 2>&1; tail -n 1 $(2).log
+
+check-grade-order:
+	@$(grade_order_newer)
+	@rm -rf $(GRADE_ORDER)/rerun && mkdir -p $(GRADE_ORDER)
+	@$(call grade_order_rerun,signoff/$(GRADE_ORDER_TOP).toml,$(GRADE_ORDER)/rerun)
+	python3 scripts/rerun_compare.py --whole $(SO_angara_dsk_160)/report.json --rerun $(GRADE_ORDER)/rerun/report.json
+
+# A copy of the top's configuration without its partition's report must
+# take the newer 133 MHz partition run and fail the compare on its power
+check-grade-order-case:
+	@$(grade_order_newer)
+	@rm -rf $(GRADE_ORDER)/case && mkdir -p $(GRADE_ORDER)/case
+	@sed -f tests/cases/grade_order/no_partition_report.sed signoff/$(GRADE_ORDER_TOP).toml \
+	  > $(GRADE_ORDER)/case/$(GRADE_ORDER_TOP).toml
+	@! cmp -s signoff/$(GRADE_ORDER_TOP).toml $(GRADE_ORDER)/case/$(GRADE_ORDER_TOP).toml \
+	  || { echo "the case left the partition's report in"; exit 1; }
+	@$(call grade_order_rerun,$(GRADE_ORDER)/case/$(GRADE_ORDER_TOP).toml,$(GRADE_ORDER)/case/rerun)
+	@$(call expect_fail,python3 scripts/rerun_compare.py --whole $(SO_angara_dsk_160)/report.json \
+	  --rerun $(GRADE_ORDER)/case/rerun/report.json,$(GRADE_ORDER)/case/compare.log,FAIL rerun_compare: dsk_adc power_mw is)
+	@grep '^FAIL' $(GRADE_ORDER)/case/compare.log
+	@echo "the top without its partition's report failed the grade order check as expected"
+
 # Each bad input must fail with its own line
 expect_fail = { $(1) > $(2) 2>&1; test $$? -ne 0 && grep -q '$(3)' $(2); } || { cat $(2); exit 1; }
 

@@ -1,0 +1,2 @@
+# grade order case: the top's configuration no longer names its partition's report
+/^report *=/d
