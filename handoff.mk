@@ -27,10 +27,13 @@ handoff: $(TOP_TARGET)
 	$(MAKE) handoff-files handoff-reports handoff-reads
 	$(MAKE) $(HANDOFF)/MANIFEST
 
+# Constraints of each mode at each grade, named angara_dsk_MODE_GRADE.sdc
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/angara_dsk_$(mode)_$(grade).sdc))
+
 handoff-files: $(HANDOFF)/angara_dsk.gds $(HANDOFF)/angara_dsk.lef $(HANDOFF)/angara_dsk.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/angara_dsk_$(corner).lib \
     $(HANDOFF)/angara_dsk_$(corner).spef $(HANDOFF)/dsk_adc_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/angara_dsk_$(mode).sdc)
+  $(HANDOFF_SDCS)
 
 # EM and IR at 1.25 times each grade's peak power, trunk widths, BIST on the
 # final netlists, insertion at each corner and the instance counts
@@ -42,7 +45,8 @@ handoff-reads: handoff-read-abstract handoff-read-arcs handoff-read-spef handoff
 
 # Contents with their checksums and the commit they were built from
 $(HANDOFF)/MANIFEST: FORCE
-	@{ echo "# angara_dsk release $(RELEASE) hand-off, built from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"; \
+	@{ echo "# angara_dsk release $(RELEASE) hand-off, built from commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes not committed')"; \
+	  echo "# signed off at $(foreach grade,$(GRADES),$(grade) MHz ($(GRADE_PERIOD_$(grade)) ns)$(if $(filter-out $(lastword $(GRADES)),$(grade)), and)); files of one grade end in _133 or _160"; \
 	  cd $(HANDOFF) && { find . -maxdepth 1 -type f \( -name '*.gds' -o -name '*.lef' -o -name '*.lib' \
 	    -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' \); \
 	    find reports reads -type f -name '*.rpt' ! -name '*.annotation.rpt'; } | sort | xargs sha256sum; \
@@ -222,40 +226,53 @@ mask-list-case: $(MASK_NEW_dsk_adc) tests/cases/base_digest/metal4_shift.py scri
 	@grep '^FAIL' $(CHECKS)/mask_case/masks.log
 	@echo "the moved Metal4 shape failed the mask list as expected"
 
-# Constraints of each mode, resolved on the routed top so that they read
-# without the sign-off procs
-$(HANDOFF)/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) $(TOP_BUILD)/final.v $(PART_BUILD)/dsk_adc.lef \
+# Constraints of each mode at each grade, resolved on the routed top so that
+# they read without the sign-off procs. The stem is MODE_GRADE.
+sdc_mode = $(word 1,$(subst _, ,$(1)))
+sdc_grade = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_SDCS): $(HANDOFF)/angara_dsk_%.sdc: $(call sdc_files,angara_dsk) $(TOP_BUILD)/final.v $(PART_BUILD)/dsk_adc.lef \
   $(foreach corner,$(CORNERS),$(PART_BUILD)/dsk_adc_$(corner).lib) \
   flow/scripts/handoff_sdc.tcl flow/lib/kit.tcl flow/angara_dsk/setup.tcl
 	@mkdir -p $(@D)
-	$(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$* CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
+	CORE_PERIOD_NS=$(GRADE_PERIOD_$(call sdc_grade,$*)) $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) \
+	  MODE=$(call sdc_mode,$*) CORNERS="$(CORNERS)" SDC_PROCS=$(SDC_PROCS) OUT=$@ \
 	  $(OPENROAD_RUN) flow/scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
 	  || { grep '^FAIL' $(@:.sdc=.log) || tail -20 $(@:.sdc=.log); exit 1; }
 	@grep '^REFERENCE' $(@:.sdc=.log)
 
-# Read check of one mode at one corner: $(call handoff_read,MODE,CORNER,SDC,STEM)
-# The mode's own constraints are timed first, with the sign-off procs, and the
-# hand-off SDC is then read in a plain timer and compared with them.
+# Read check of one mode at one corner and period:
+# $(call handoff_read,MODE,CORNER,SDC,STEM,PERIOD)
+# The mode's own constraints are timed first at the period, with the sign-off
+# procs, and the hand-off SDC is then read in a plain timer and compared with them.
 handoff_read = rm -f $(4).tsv $(4).rpt; \
-  $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
+  CORE_PERIOD_NS=$(5) $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=original FIGURES=$(4).tsv \
   $(OPENROAD_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_original.out 2>&1 \
   || { grep '^FAIL' $(4)_original.out || echo "FAIL handoff_sdc_read $(1) $(2): original session, see $(4)_original.out"; false; } \
-  && { $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
+  && { CORE_PERIOD_NS=$(5) $(part_views_env)LEVEL=angara_dsk TOP_BUILD=$(TOP_BUILD) MODE=$(1) CORNER=$(2) SIDE=handoff SDC=$(3) FIGURES=$(4).tsv LOG=$(4).rpt \
   $(STA_RUN) flow/scripts/handoff_sdc_read.tcl > $(4)_handoff.out 2>&1; verdict=$$?; \
   grep -E '^(PASS|FAIL)' $(4)_handoff.out || echo "FAIL handoff_sdc_read $(1) $(2): no verdict, see $(4)_handoff.out"; \
   test $$verdict -eq 0 && grep -q '^PASS' $(4)_handoff.out; }
 
-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/angara_dsk_$(mode).sdc)
+# Every mode of both grades at the read corners, each grade's SDC against its
+# own period
+handoff-sdc: $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)/reads
-	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_READ_CORNERS); do \
-	  { $(call handoff_read,$$mode,$$corner,$(HANDOFF)/angara_dsk_$$mode.sdc,$(HANDOFF)/reads/$${mode}_$${corner}); } \
-	  || status=1; \
-	done; done; exit $$status
+	@status=0; for pair in $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade))); do \
+	  grade=$${pair%%:*}; period=$${pair#*:}; echo "$$grade MHz grade, $$period ns"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_READ_CORNERS); do \
+	    { $(call handoff_read,$$mode,$$corner,$(HANDOFF)/angara_dsk_$${mode}_$$grade.sdc,$(HANDOFF)/reads/$${mode}_$${corner}_$$grade,$$period); } \
+	    || status=1; \
+	  done; done; \
+	done; exit $$status
 
-# A reference pin that the netlist lacks must stop the read check
-handoff-sdc-case: $(HANDOFF)/angara_dsk_func.sdc
+# A reference pin that the netlist lacks must stop the read check, and so
+# must the 133 MHz grade's constraints read against the 160 MHz period
+handoff-sdc-case: $(HANDOFF)/angara_dsk_func_133.sdc
 	@mkdir -p $(HANDOFF)/case
-	@sed -f tests/cases/handoff_sdc/renamed_reference_pin.sed $< > $(HANDOFF)/case/angara_dsk_func.sdc
-	@! cmp -s $< $(HANDOFF)/case/angara_dsk_func.sdc || { echo "the case renamed no pin"; exit 1; }
-	@$(call expect_fail,{ $(call handoff_read,func,slow,$(HANDOFF)/case/angara_dsk_func.sdc,$(HANDOFF)/case/func_slow); },$(HANDOFF)/case/func_slow.out,FAIL handoff_sdc_read func slow: read_sdc .* warned: .*pin .renamed_.* not found)
+	@sed -f tests/cases/handoff_sdc/renamed_reference_pin.sed $< > $(HANDOFF)/case/angara_dsk_func_133.sdc
+	@! cmp -s $< $(HANDOFF)/case/angara_dsk_func_133.sdc || { echo "the case renamed no pin"; exit 1; }
+	@$(call expect_fail,{ $(call handoff_read,func,slow,$(HANDOFF)/case/angara_dsk_func_133.sdc,$(HANDOFF)/case/func_slow,$(GRADE_PERIOD_133)); },$(HANDOFF)/case/func_slow.out,FAIL handoff_sdc_read func slow: read_sdc .* warned: .*pin .renamed_.* not found)
 	@echo "the renamed reference pin failed as expected"
+	@$(call expect_fail,{ $(call handoff_read,func,slow,$<,$(HANDOFF)/case/func_slow_grade,$(GRADE_PERIOD_160)); },$(HANDOFF)/case/func_slow_grade.out,FAIL handoff_sdc_read func slow: setup of core_clk differs by)
+	@echo "the 133 MHz constraints failed against the 160 MHz period as expected"
