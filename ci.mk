@@ -1,8 +1,18 @@
 # Checks run on every landing
 
-.PHONY: ci ci-bench ci-part-bench ci-part-bench-case ci-early ci-top-check
+.PHONY: ci ci-lock ci-bench ci-part-bench ci-part-bench-case ci-early ci-top-check
 
-ci: ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case
+ci: ci-lock ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case
+
+# The locked bench, pending list and limits of both grades, and each sign-off
+# configuration on its own grade's locked limits
+ci-lock:
+	signoff lock
+	@mkdir -p build/ci
+	@for name in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/$$name.toml --only lock --out build/ci/lock_$$name > build/ci/lock_$$name.log 2>&1; status=$$?; \
+	  tail -n 1 build/ci/lock_$$name.log; test $$status -eq 0 || exit 1; \
+	done
 
 # CI takes the top only through placement
 ci-top-check: top-check
@@ -14,8 +24,8 @@ ci-bench: ci-part-bench ci-part-bench-case
 	signoff run signoff/angara_dsk_160.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc_160.toml --only lock,design,bench --out build/ci/dsk_adc_bench
 
-# Every run of the partition's own bench on the simulator, at the signed-off
-# period and at the 160 MHz grade's 6.25 ns. The sign-off's bench check
+# Every run of the partition's own bench on the simulator, at the periods of
+# both grades, 7.52 and 6.25 ns. The sign-off's bench check
 # leaves this bench out, and it alone holds the FIFO flags' same-cycle
 # cases. A run counts as passed only when it exits 0 and its last line is
 # BENCH PASS. The runs are those of the partition's [[extra_bench]].
