@@ -345,8 +345,8 @@ angara_dsk: dsk_adc build/angara_dsk/final.gds build/angara_dsk/final.v build/an
 # target fails at the end if any of them failed.
 SIGNOFF_RUNS := dsk_adc_160 angara_dsk_160 dsk_adc angara_dsk
 
-# Cores of each sign-off run and rerun, the command's own choice when empty
-SIGNOFF_JOBS :=
+# Cores of each sign-off run and rerun, fixed so that runs repeat exactly
+SIGNOFF_JOBS ?= 8
 signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff: angara_dsk
