@@ -349,10 +349,13 @@ SIGNOFF_RUNS := dsk_adc_160 angara_dsk_160 dsk_adc angara_dsk
 SIGNOFF_JOBS ?= 8
 signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff: angara_dsk
 	@mkdir -p build/signoff && rm -f build/signoff/*.status
 	for name in $(SIGNOFF_RUNS); do \
-	  signoff run $(signoff_jobs) signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
+	  signoff run $(signoff_jobs) $(SIGNOFF_RECORD) signoff/$$name.toml --out build/signoff/$$name; echo $$? > build/signoff/$$name.status; \
 	done
 	$(MAKE) own-checks; echo $$? > build/signoff/own_checks.status
 	$(MAKE) handoff; echo $$? > build/signoff/handoff.status
