@@ -74,6 +74,9 @@ set block(supply_trunk_overhang) 6.0
 # Each macro supply pin joins a trunk through a stack two cuts wide, so the
 # column's current stays in the trunks instead of running along the pins
 set block(macro_via_columns) 2
+# A capture macro's supply pins join the trunks only within 100 um of its
+# 596 um, about its middle, so the column's current stays in the trunks
+set block(capture_supply_span) 100.0
 
 # Placement
 set block(density) 0.60

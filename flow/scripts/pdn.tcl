@@ -106,6 +106,46 @@ foreach part $block(partitions) {
 
 pdngen
 
+# Capture macro stacks near the middle only
+# The IR solver joins all shapes of a macro supply pin in one node, so stacks
+# along the whole 596 um of a capture macro let the column's current run
+# through its pins past the trunks. Every stack of a capture macro more than
+# half the span from its middle is taken out again, with its Metal5 pad.
+if {[info exists block(capture_supply_span)]} {
+  set reach [expr {round($block(capture_supply_span) * $dbu / 2)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $block(capture_macro)} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set middle [expr {([$outline yMin] + [$outline yMax]) / 2}]
+    foreach net {VDD VSS} {
+      foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$box getTechVia]
+            }
+            set layer [[$via getBottomLayer] getName]
+          } else {
+            set layer [[$box getTechLayer] getName]
+          }
+          if {$layer ni {Metal4 Metal5}} {
+            continue
+          }
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] \
+            && $y < [$outline yMax] && abs($y - $middle) > $reach} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file [stage_report pdn_$net.rpt]
 }
