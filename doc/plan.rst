@@ -977,6 +977,18 @@ capture macro's ``VSS!`` back at 1.72 times its share (runs/base20.rst). The sta
 Metal5 free over the macro column for the lanes (4,500 um2 of pads instead
 of 45,000).
 
+At 160 MHz the capture macros draw more, and the south one's ``VSS!`` rose
+to 0.89 of its share with two-cut stacks, almost all of it column current
+again. Release 3.0 therefore joins each capture macro to the trunks only
+within 100 um about its middle (``block(capture_supply_span)``), 8 of the 52
+shapes of each pin. The column's current cannot pass along the bar over
+100 um, and the macro's own 6 mA at 1.25 times its power leaves through 24
+stacks a net. At 1.25 times the 160 MHz workload power the south capture
+macro's ``VSS!`` reads 0.37 of its share, and the top's drop 1.08% and
+1.18% (runs/macro_supply160.rst). The coefficient macros keep their stacks
+along the whole length, and the north one's ``VSS!`` at 0.61 is now the worst
+macro pin.
+
 The partition's delay-line macros stand upright, and their Metal4 pins are
 crossed by Metal5 stripes every 12 um, fed from all 21 of the partition's
 TopMetal1 pins, so no column current runs along them and their busiest
