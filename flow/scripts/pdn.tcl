@@ -112,6 +112,7 @@ pdngen
 # through its pins past the trunks. Every stack of a capture macro more than
 # half the span from its middle is taken out again, with its Metal5 pad.
 if {[info exists block(capture_supply_span)]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set reach [expr {round($block(capture_supply_span) * $dbu / 2)}]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $block(capture_macro)} {
