@@ -56,6 +56,10 @@ module dsk_solver (
 
   solver_state_t state;
 
+  // A copy of state == COLLECT, set and cleared with the state, so that the
+  // report counters and sums start from a register instead of the decode
+  logic collecting;
+
   logic start_accept;
   logic abort_accept;
 
@@ -75,7 +79,7 @@ module dsk_solver (
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
     assign channel_complete[c] = report_count[c][4];
-    assign report_accept[c]    = (state == COLLECT) && stamp_valid[c] && !channel_complete[c];
+    assign report_accept[c]    = collecting && stamp_valid[c] && !channel_complete[c];
     assign found_accept[c]     = report_accept[c] && stamp_found[c];
 
     always_ff @(posedge clk) begin
@@ -228,6 +232,7 @@ module dsk_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
+      collecting  <= 1'b0;
       adc         <= 2'd0;
       load_index  <= 5'd0;
       busy        <= 1'b0;
@@ -250,12 +255,14 @@ module dsk_solver (
 
       if (abort_accept) begin
         state       <= DRAIN;
+        collecting  <= 1'b0;
         drain_count <= 4'd0;
       end else begin
         case (state)
           IDLE: begin
             if (start_accept) begin
               state       <= COLLECT;
+              collecting  <= 1'b1;
               busy        <= 1'b1;
               done        <= 1'b0;
               failed      <= 1'b0;
@@ -268,7 +275,8 @@ module dsk_solver (
 
           COLLECT: begin
             if (&channel_complete) begin
-              state <= CHECK;
+              state      <= CHECK;
+              collecting <= 1'b0;
             end
           end
 
