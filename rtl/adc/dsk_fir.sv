@@ -1,10 +1,13 @@
 // Fractional-delay FIR for one channel.
 //
-// Each product is formed in two cycles: the sample times three 4-bit slices
-// of the coefficient, then the shifted sum of the three. The adder tree
-// adds pairs, then the pair sums with the rounding constant, and the last
-// stage shifts by 10 and saturates to 12 bits. Valid, marker and over-range
-// follow tap 0 through the same six stages.
+// The sample is first multiplied by three 4-bit slices of each coefficient,
+// and the next stage adds the shifted slices of two neighbouring taps into a
+// pair sum. The pair sums and the rounding constant are then reduced to a sum
+// and a carry word, and only the low ten bits, which the shift drops, are
+// added at once for their carry. The stage after adds the upper parts and
+// that carry into bits 26 to 10 of the total, and the last one saturates to
+// 12 bits. Valid, marker and over-range follow tap 0 through the same six
+// stages.
 module dsk_fir #(
   parameter int FIR_TAPS = 6
 ) (
@@ -98,17 +101,15 @@ module dsk_fir #(
     end
   end
 
-  // Full products
+  // Full products, summed in pairs
   logic signed [23:0] product [FIR_TAPS];
+  logic signed [24:0] pair_sum [PAIRS];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < FIR_TAPS; k++) begin
-      product[k] <= (24'(product_high[k]) <<< 8) + (24'(product_middle[k]) <<< 4) + 24'(product_low[k]);
+      product[k] = (24'(product_high[k]) <<< 8) + (24'(product_middle[k]) <<< 4) + 24'(product_low[k]);
     end
   end
-
-  // Pair sums
-  logic signed [24:0] pair_sum [PAIRS];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
@@ -120,19 +121,44 @@ module dsk_fir #(
     end
   end
 
-  // Total with the rounding constant, kept from bit 10 up
-  logic signed [26:0] total_next;
-  logic signed [16:0] scaled;
+  // Pair sums and the rounding constant as a sum and a carry word
+  // Each pair sum goes through one row of full adders, so no carry ripples
+  // there. Both words wrap at 27 bits like the total itself, which keeps
+  // their sum exact.
+  logic [26:0] save_sum_next;
+  logic [26:0] save_carry_next;
+  logic [26:0] addend;
+  logic [26:0] majority;
+  logic [10:0] low_next;
 
   always_comb begin
-    total_next = 27'sd512;
+    save_sum_next   = 27'd512;
+    save_carry_next = 27'd0;
     for (int p = 0; p < PAIRS; p++) begin
-      total_next = total_next + 27'(pair_sum[p]);
+      addend          = 27'(pair_sum[p]);
+      majority        = (save_sum_next & save_carry_next) | (save_sum_next & addend) | (save_carry_next & addend);
+      save_sum_next   = save_sum_next ^ save_carry_next ^ addend;
+      save_carry_next = majority << 1;
     end
   end
 
+  assign low_next = {1'b0, save_sum_next[9:0]} + {1'b0, save_carry_next[9:0]};
+
+  logic [16:0] save_sum;
+  logic [16:0] save_carry;
+  logic        low_carry;
+
   always_ff @(posedge clk) begin
-    scaled <= total_next[26:10];
+    save_sum   <= save_sum_next[26:10];
+    save_carry <= save_carry_next[26:10];
+    low_carry  <= low_next[10];
+  end
+
+  // Total from bit 10 up
+  logic signed [16:0] scaled;
+
+  always_ff @(posedge clk) begin
+    scaled <= save_sum + save_carry + {16'd0, low_carry};
   end
 
   // Saturate
