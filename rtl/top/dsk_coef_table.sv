@@ -2,7 +2,8 @@
 // The ring writes and reads one tap at a time through COEF_ADDR and COEF_DATA,
 // and the solver reads whole rows while it owns the table. Read data of both
 // macros is registered at their pins and shared by the ring, the solver and
-// the BIST compare.
+// the BIST compare, which sits beside each macro with its own copy of the
+// expected bit.
 module dsk_coef_table (
   input  logic        clk,
   input  logic        rst_n,
@@ -98,6 +99,8 @@ module dsk_coef_table (
   logic [63:0] macro_rdata [2];
   logic [63:0] read_data   [2];
   logic        read_issued;
+  logic        expect_stage;
+  logic [1:0]  mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,6 +142,23 @@ module dsk_coef_table (
     end
 
     assign read_data[k] = held;
+
+    // Expected bit and compare beside the macro
+    // Each macro must keep its own copy, so that only the mismatch crosses
+    // the column. The keep attribute sits on the process, where it stops
+    // synthesis from merging the two equal registers.
+    logic expect_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expect_copy <= 1'b0;
+      end else begin
+        expect_copy <= expect_stage;
+      end
+    end
+
+    assign mismatch[k] = (held != {64{expect_copy}});
   end
 
   // Solver row, two cycles after its read
@@ -164,22 +184,21 @@ module dsk_coef_table (
   assign access_rdata  = read_done ? {4'd0, read_tap} : {7'd0, coef_addr};
   assign access_status = refused ? STATUS_BUSY : STATUS_DONE;
 
-  // BIST compare, two cycles after the read
+  // BIST result, two cycles after the read
   logic [1:0] compare_stage;
-  logic [1:0] expect_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_stage <= 2'd0;
-      expect_stage  <= 2'd0;
+      expect_stage  <= 1'b0;
       bist_fail     <= 2'd0;
     end else begin
       compare_stage <= {compare_stage[0], bist_read};
-      expect_stage  <= {expect_stage[0], bist_expect};
+      expect_stage  <= bist_expect;
       for (int k = 0; k < 2; k++) begin
         if (bist_clear) begin
           bist_fail[k] <= 1'b0;
-        end else if (compare_stage[1] && (read_data[k] != {64{expect_stage[1]}})) begin
+        end else if (compare_stage[1] && mismatch[k]) begin
           bist_fail[k] <= 1'b1;
         end
       end
