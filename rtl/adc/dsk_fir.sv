@@ -1,12 +1,12 @@
 // Fractional-delay FIR for one channel.
 //
-// The sample is first multiplied by three 4-bit slices of each coefficient,
-// and the next stage adds the shifted slices of two neighbouring taps into a
-// pair sum. The pair sums and the rounding constant are then reduced to a sum
-// and a carry word, and only the low ten bits, which the shift drops, are
-// added at once for their carry. The stage after adds the upper parts and
-// that carry into bits 26 to 10 of the total, and the last one saturates to
-// 12 bits. Valid, marker and over-range follow tap 0 through the same six
+// The sample is first multiplied by three 4-bit slices of each coefficient.
+// The next stage reduces the shifted slices of two neighbouring taps to a
+// sum and a carry word, and the stage after reduces all pair words and the
+// rounding constant to one sum and carry word, adding only the low ten bits,
+// which the shift drops, for their carry. The fourth stage adds the upper
+// parts into bits 26 to 10 of the total, and the last one saturates to 12
+// bits. Valid, marker and over-range follow tap 0 through the same six
 // stages.
 module dsk_fir #(
   parameter int FIR_TAPS = 6
@@ -101,44 +101,49 @@ module dsk_fir #(
     end
   end
 
-  // Full products, summed in pairs
-  logic signed [23:0] product [FIR_TAPS];
-  logic signed [24:0] pair_sum [PAIRS];
+  // One row of full adders, three words in and a sum and a carry word out
+  function automatic logic [53:0] add_row(logic [26:0] sum, logic [26:0] carry, logic [26:0] addend);
+    return {sum ^ carry ^ addend, ((sum & carry) | (sum & addend) | (carry & addend)) << 1};
+  endfunction
+
+  // Pair sums as a sum and a carry word
+  // Every word wraps at 27 bits like the total itself, which keeps the sums
+  // exact, and no carry ripples until the low bits of the next stage.
+  logic [26:0] pair_sum_next   [PAIRS];
+  logic [26:0] pair_carry_next [PAIRS];
+  logic [26:0] pair_sum        [PAIRS];
+  logic [26:0] pair_carry      [PAIRS];
 
   always_comb begin
-    for (int k = 0; k < FIR_TAPS; k++) begin
-      product[k] = (24'(product_high[k]) <<< 8) + (24'(product_middle[k]) <<< 4) + 24'(product_low[k]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (2 * p + 1 < FIR_TAPS) begin
-        pair_sum[p] <= 25'(product[2*p]) + 25'(product[2*p+1]);
-      end else begin
-        pair_sum[p] <= 25'(product[2*p]);
+      pair_sum_next[p]   = 27'd0;
+      pair_carry_next[p] = 27'd0;
+      for (int k = 2 * p; k < 2 * p + 2; k++) begin
+        if (k < FIR_TAPS) begin
+          {pair_sum_next[p], pair_carry_next[p]} = add_row(pair_sum_next[p], pair_carry_next[p], 27'(product_low[k]));
+          {pair_sum_next[p], pair_carry_next[p]} = add_row(pair_sum_next[p], pair_carry_next[p], 27'(product_middle[k]) << 4);
+          {pair_sum_next[p], pair_carry_next[p]} = add_row(pair_sum_next[p], pair_carry_next[p], 27'(product_high[k]) << 8);
+        end
       end
     end
   end
 
-  // Pair sums and the rounding constant as a sum and a carry word
-  // Each pair sum goes through one row of full adders, so no carry ripples
-  // there. Both words wrap at 27 bits like the total itself, which keeps
-  // their sum exact.
+  always_ff @(posedge clk) begin
+    pair_sum   <= pair_sum_next;
+    pair_carry <= pair_carry_next;
+  end
+
+  // All pair words and the rounding constant as one sum and carry word
   logic [26:0] save_sum_next;
   logic [26:0] save_carry_next;
-  logic [26:0] addend;
-  logic [26:0] majority;
   logic [10:0] low_next;
 
   always_comb begin
     save_sum_next   = 27'd512;
     save_carry_next = 27'd0;
     for (int p = 0; p < PAIRS; p++) begin
-      addend          = 27'(pair_sum[p]);
-      majority        = (save_sum_next & save_carry_next) | (save_sum_next & addend) | (save_carry_next & addend);
-      save_sum_next   = save_sum_next ^ save_carry_next ^ addend;
-      save_carry_next = majority << 1;
+      {save_sum_next, save_carry_next} = add_row(save_sum_next, save_carry_next, pair_sum[p]);
+      {save_sum_next, save_carry_next} = add_row(save_sum_next, save_carry_next, pair_carry[p]);
     end
   end
 
