@@ -38,8 +38,9 @@ Units
        for D = 0
    * - ``dsk_adc``
      - ``dsk_fir`` (one per channel)
-     - FIR_TAPS taps, two-stage multipliers, two-stage adder tree, rounding
-       and saturation to 12 bits
+     - FIR_TAPS taps, partial products of 4-bit coefficient slices, pair
+       sums and their total in carry-save form, the final add with
+       rounding, and saturation to 12 bits
    * - ``dsk_adc``
      - ``dsk_ring_node``, ``dsk_adc_regs``, ``dsk_adc_bist``
      - the partition's registers on the ring, BIST access to both macros
@@ -747,6 +748,29 @@ failing test, and is recorded with it.
        spare cells (Angara-DSK interface, section FIFO error flags); the new
        base builds it from the RTL, so that it is placed, clocked and
        scanned like the rest, and marks the new die as revision 4.
+   * - The solver keeps a copy of the COLLECT state in a register of its
+       own, set and cleared with the state, and the report counters and
+       stamp sums read it instead of decoding the state (``dsk_solver``).
+     - Release 3.0. In Trial at 160 MHz (section Worst path by class) the
+       solver's worst path ran from the state register through the decode
+       into the channel sums, with 28 levels and 0.284 ns of slack at
+       global route. Sign-off reads 0.13 to 0.28 ns less than that stage,
+       which leaves no clear margin.
+   * - The FIR's second stage reduces the partial products of two taps to
+       a sum and a carry word with rows of full adders. The third reduces
+       all pair words and the rounding constant to one sum and carry word
+       and adds only their low ten bits, for the carry, and the fourth adds
+       the upper bits (``dsk_fir``). Stages, latency and results are
+       unchanged.
+     - Release 3.0. The same trial found the pair-sum adder after the
+       product registers at 31 levels and 0.358 ns.
+   * - The coefficient table registers the BIST expected bit again beside
+       each macro, in place of its second central stage, and compares there
+       (``dsk_coef_table``). The copies carry a keep attribute, so that
+       no synthesis merges the equal registers.
+     - Release 3.0. In the same trial the expected bit travelled 1.7 mm
+       from the central register to the compares through 2.1 ns of buffers,
+       and the top's BIST compare had 0.327 ns.
 
 Release 1.1
 -----------
@@ -1214,4 +1238,6 @@ and global route at 6.25 ns with nothing else changed, and met setup with
 0.31 ns (partition) and 0.16 ns (top) at the slow corner on estimated wires
 (runs/trial160.rst). The thinnest classes there are the SRAM reads into
 their registers, the solver and FIR logic depth, and the BIST compare's
-fanout at the top. The 3.0 plan starts from that record.
+fanout at the top. The 3.0 plan starts from that record, and the RTL
+changes that answer the solver, the FIR and the BIST compare are listed
+under RTL freeze.
