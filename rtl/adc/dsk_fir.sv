@@ -1,10 +1,13 @@
 // Fractional-delay FIR for one channel.
 //
-// Each product is formed in two cycles: the sample times three 4-bit slices
-// of the coefficient, then the shifted sum of the three. The adder tree
-// adds pairs, then the pair sums with the rounding constant, and the last
-// stage shifts by 10 and saturates to 12 bits. Valid, marker and over-range
-// follow tap 0 through the same six stages.
+// The sample is first multiplied by three 4-bit slices of each coefficient.
+// The next stage reduces the shifted slices of two neighbouring taps to a
+// sum and a carry word, and the stage after reduces all pair words and the
+// rounding constant to one sum and carry word, adding only the low ten bits,
+// which the shift drops, for their carry. The fourth stage adds the upper
+// parts into bits 26 to 10 of the total, and the last one saturates to 12
+// bits. Valid, marker and over-range follow tap 0 through the same six
+// stages.
 module dsk_fir #(
   parameter int FIR_TAPS = 6
 ) (
@@ -98,41 +101,69 @@ module dsk_fir #(
     end
   end
 
-  // Full products
-  logic signed [23:0] product [FIR_TAPS];
+  // One row of full adders, three words in and a sum and a carry word out
+  function automatic logic [53:0] add_row(logic [26:0] sum, logic [26:0] carry, logic [26:0] addend);
+    return {sum ^ carry ^ addend, ((sum & carry) | (sum & addend) | (carry & addend)) << 1};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < FIR_TAPS; k++) begin
-      product[k] <= (24'(product_high[k]) <<< 8) + (24'(product_middle[k]) <<< 4) + 24'(product_low[k]);
-    end
-  end
+  // Pair sums as a sum and a carry word
+  // Every word wraps at 27 bits like the total itself, which keeps the sums
+  // exact, and no carry ripples until the low bits of the next stage.
+  logic [26:0] pair_sum_next   [PAIRS];
+  logic [26:0] pair_carry_next [PAIRS];
+  logic [26:0] pair_sum        [PAIRS];
+  logic [26:0] pair_carry      [PAIRS];
 
-  // Pair sums
-  logic signed [24:0] pair_sum [PAIRS];
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (2 * p + 1 < FIR_TAPS) begin
-        pair_sum[p] <= 25'(product[2*p]) + 25'(product[2*p+1]);
-      end else begin
-        pair_sum[p] <= 25'(product[2*p]);
+      pair_sum_next[p]   = 27'd0;
+      pair_carry_next[p] = 27'd0;
+      for (int k = 2 * p; k < 2 * p + 2; k++) begin
+        if (k < FIR_TAPS) begin
+          {pair_sum_next[p], pair_carry_next[p]} = add_row(pair_sum_next[p], pair_carry_next[p], 27'(product_low[k]));
+          {pair_sum_next[p], pair_carry_next[p]} = add_row(pair_sum_next[p], pair_carry_next[p], 27'(product_middle[k]) << 4);
+          {pair_sum_next[p], pair_carry_next[p]} = add_row(pair_sum_next[p], pair_carry_next[p], 27'(product_high[k]) << 8);
+        end
       end
     end
   end
 
-  // Total with the rounding constant, kept from bit 10 up
-  logic signed [26:0] total_next;
-  logic signed [16:0] scaled;
+  always_ff @(posedge clk) begin
+    pair_sum   <= pair_sum_next;
+    pair_carry <= pair_carry_next;
+  end
+
+  // All pair words and the rounding constant as one sum and carry word
+  logic [26:0] save_sum_next;
+  logic [26:0] save_carry_next;
+  logic [10:0] low_next;
 
   always_comb begin
-    total_next = 27'sd512;
+    save_sum_next   = 27'd512;
+    save_carry_next = 27'd0;
     for (int p = 0; p < PAIRS; p++) begin
-      total_next = total_next + 27'(pair_sum[p]);
+      {save_sum_next, save_carry_next} = add_row(save_sum_next, save_carry_next, pair_sum[p]);
+      {save_sum_next, save_carry_next} = add_row(save_sum_next, save_carry_next, pair_carry[p]);
     end
   end
 
+  assign low_next = {1'b0, save_sum_next[9:0]} + {1'b0, save_carry_next[9:0]};
+
+  logic [16:0] save_sum;
+  logic [16:0] save_carry;
+  logic        low_carry;
+
   always_ff @(posedge clk) begin
-    scaled <= total_next[26:10];
+    save_sum   <= save_sum_next[26:10];
+    save_carry <= save_carry_next[26:10];
+    low_carry  <= low_next[10];
+  end
+
+  // Total from bit 10 up
+  logic signed [16:0] scaled;
+
+  always_ff @(posedge clk) begin
+    scaled <= save_sum + save_carry + {16'd0, low_carry};
   end
 
   // Saturate
