@@ -85,6 +85,9 @@ set block(capture_supply_span) 100.0
 set block(density) 0.60
 # step_fire has 4.1 ns outside, so its register stands at the north pin
 set block(port_registers) {step_fire}
+# Each coefficient macro's copy of the BIST expected bit stands at its read
+# data, so that only the fail bit crosses the column
+set block(macro_registers) {u_coef_table.g_macro*.expect_copy*}
 # Each SRAM gets its own buffer on the nets that reach several of them
 set block(branch_buffer) sg13g2_buf_4
 set block(branch_buffer_offset) 4.0
@@ -144,8 +147,10 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 # Each SRAM is clocked this much ahead of the registers that take its read
 # data (lower and upper bound in ns), from its own buffer
-set block(macro_clock_lead) {0.20 0.25}
+set block(macro_clock_lead) {0.15 0.25}
 set block(macro_clock_buffer) sg13g2_buf_4
+set block(macro_clock_masters) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block(macro_clock_slew) 0.15
 set block(clock_ports) {core_clk link0_clk link1_clk link2_clk link3_clk ring_clk tck}
 
 # The link ports end at partition pins beside them. The tree builder puts the

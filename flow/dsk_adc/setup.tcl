@@ -101,8 +101,10 @@ set block(trunk_rule) clock_trunk
 set block(trunk_width) 0.40
 # Each SRAM is clocked this much ahead of the registers that take its read
 # data (lower and upper bound in ns), from its own buffer
-set block(macro_clock_lead) {0.20 0.25}
+set block(macro_clock_lead) {0.15 0.25}
 set block(macro_clock_buffer) sg13g2_buf_4
+set block(macro_clock_masters) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block(macro_clock_slew) 0.15
 # The registers behind the link pins get a short branch of the link clock
 set block(link_input_ports) {link_data* link_valid}
 set block(link_clock_buffer) sg13g2_buf_4

@@ -94,45 +94,58 @@ foreach inst [$block_db getInsts] {
   }
   set input [$buffer findITerm A]
 
-  # Up the tree, one net at a time
-  estimate_parasitics -placement
-  set lead [expr {$reads - [pin_arrival $clock]}]
-  while {$lead < $lead_min} {
-    set upper [net_driver [$input getNet]]
+  # Every net up the tree, with each of the buffer's sizes, and without and
+  # with a second buffer at the pins. The largest lead inside the bounds with
+  # a sharp edge (block(macro_clock_slew)) wins, else the one nearest to them.
+  set nets [list [$input getNet]]
+  while {1} {
+    set upper [net_driver [lindex $nets end]]
     if {$upper eq "" || ![is_clock_buffer [$upper getInst]]} {
       break
     }
-    set parent [[[$upper getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    set lead [expr {$reads - [pin_arrival $clock]}]
+    lappend nets [[[$upper getInst] findITerm A] getNet]
   }
-
-  # A lead beyond the bound takes a second buffer at the pins, which also
-  # keeps the edge there sharp, as long as the bound below still holds
-  set second ""
-  if {$lead > $lead_max} {
-    set box [$clock getBBox]
-    set pins {}
-    foreach iterm $clock_pins {
-      lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+  set box [$clock getBBox]
+  set pins {}
+  foreach iterm $clock_pins {
+    lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+  }
+  set best ""
+  set buffer_sta [sta::find_instance [$buffer getName]]
+  foreach second {0 1} {
+    if {$second} {
+      set pin_buffer [insert_buffer -buffer_cell $block(macro_clock_buffer) -load_pins $pins \
+        -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+          [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+        -buffer_name macro_clock_pin -net_name macro_clock_pin]
     }
-    set second [insert_buffer -buffer_cell $block(macro_clock_buffer) -load_pins $pins \
-      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
-      -buffer_name macro_clock_pin -net_name macro_clock_pin]
-    estimate_parasitics -placement
-    set lead [expr {$reads - [pin_arrival $clock]}]
-    if {$lead < $lead_min} {
-      remove_buffers [list [get_full_name $second]]
-      set second ""
-      estimate_parasitics -placement
-      set lead [expr {$reads - [pin_arrival $clock]}]
-    } else {
-      set_dont_touch $second
+    foreach master $block(macro_clock_masters) {
+      replace_cell $buffer_sta $master
+      foreach net $nets {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set lead [expr {$reads - [pin_arrival $clock]}]
+        set slew [get_property [sta::find_pin "$name/[[$clock getMTerm] getName]"] slew_max_rise]
+        set miss [expr {max($lead_min - $lead, $lead - $lead_max, 0.0) + max($slew - $block(macro_clock_slew), 0.0)}]
+        set score [expr {$miss > 0 ? $miss : -$lead}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score $second $master [$net getName]]
+        }
+      }
     }
   }
+  lassign $best score second master net
+  replace_cell $buffer_sta $master
+  $input disconnect
+  $input connect [$block_db findNet $net]
+  if {$second} {
+    set_dont_touch $pin_buffer
+  } else {
+    remove_buffers [list [get_full_name $pin_buffer]]
+  }
+  estimate_parasitics -placement
+  set lead [expr {$reads - [pin_arrival $clock]}]
   set_dont_touch [sta::find_instance [$buffer getName]]
   set slew [get_property [sta::find_pin "$name/[[$clock getMTerm] getName]"] slew_max_rise]
   puts $report [format "%-44s %8.3f %8.3f %8.3f %8.3f  %s" $name [pin_arrival $clock] $reads $lead $slew \

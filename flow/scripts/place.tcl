@@ -8,14 +8,10 @@ set_dont_use $kit(dont_use)
 if {[info exists block(branch_buffer)]} {
   source flow/scripts/macro_branches.tcl
 }
-if {[info exists block(port_registers)]} {
-  source flow/scripts/port_registers.tcl
-}
+source flow/scripts/port_registers.tcl
 global_placement -timing_driven -density $block(density)
-if {[info exists block(port_registers)]} {
-  foreach register $port_registers {
-    $register setPlacementStatus PLACED
-  }
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
 }
 
 source flow/scripts/scan_stitch.tcl
