@@ -474,6 +474,67 @@ clear, and the budgets.
        the partition, none at the top.
      - Sign-off ``goals`` on both changed levels.
 
+Release 3.0: the 160 MHz grade
+------------------------------
+
+The release 3.0 section of the specification was reviewed against the
+requirements, the trial at 6.25 ns and the sign-off command's notes, with
+the macro supply, the margins and the two grades on one layout worked
+through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The IR solver joins every shape of a macro supply pin in one node, so a
+       turned capture macro is a bar beside the TopMetal1 trunks. About 96%
+       of the south capture macro's busiest ``VSS!`` shape is column current
+       passing through it, which reaches about 0.89 of its share at 160 MHz
+       and more with more connections.
+     - high
+     - The capture macros join the trunks only within 100 um of their
+       middle (stacks elsewhere removed after the grid is built). The 1.68
+       times power rise is explained in runs/macro_supply160.rst: more
+       writes per microsecond in the workload at 6.25 ns, squared by the
+       power tool's reading of the macro's enable and write enable as
+       independent. No TopMetal1 was added beside the south pair: the
+       9 um left there took no strap from the grid generator, and the drop
+       stays within its limit without one.
+     - ``make check-ir-em`` at 1.25 times each grade's workload power
+       (``check-ir-em-160``, ``check-ir-em-133``); sign-off ``ir`` of
+       ``angara_dsk_160``; worst shape before and after in
+       runs/macro_supply160.rst.
+   * - G2
+     - The loss from global route to sign-off was taken from 2.1, not from
+       the 3.0 RTL. Applied at 6.25 ns, the solver and the BIST compare
+       would sign off near zero.
+     - high
+     - Measured by path class on the 3.0 RTL built at 6.25 ns: 0.04 ns or
+       less on register classes, up to 0.40 ns either way on port classes
+       with over 0.7 ns to spare. The plan's gate (+0.40 ns top, +0.25 ns
+       partition at global route) was kept.
+     - runs/closure160.rst (base-625 against its sign-off timing); sign-off
+       ``slack`` of ``dsk_adc_160`` and ``angara_dsk_160``.
+   * - G3
+     - Both grades sign off one GDS, and a top takes the newest passing
+       partition run on it. With ``dsk_adc`` run after ``dsk_adc_160``, the
+       160 MHz top would count 26.24 mW a partition instead of about 32 mW
+       and read a lower drop.
+     - medium
+     - Each top configuration names its own grade's partition report under
+       the ``dsk_adc`` macro, and ``make signoff`` runs each grade's
+       partition before its top.
+     - ``check-grade-order`` in ``make signoff``, which reruns the 160 MHz
+       top's power, size and levels after the 133 MHz partition run and
+       compares them with the whole run; ``check-grade-order-case`` without
+       the report key, which must differ.
+
 The review also checked the following and found them sound:
 
 * the D = 0 bypass, and that D = 1 to 255 never read the address being

@@ -10,24 +10,26 @@ north and south edges. The ports and registers are specified in Angara-DSK
 interface, and the sizes and budgets behind the numbers below are derived in
 Angara-DSK specification.
 
-Four releases exist, and 2.1 is the one handed off. Release 1.1 added a
+Five releases exist, and 3.0 is the one handed off. Release 1.1 added a
 calibration abort to the top's registers as an ECO on the routed 1.0 top.
 Release 2.0 is a new base (every mask) with 1.1's function built from the
 RTL, spare cells and decap at both levels, revision cells behind the ID
 registers, and the macros' supply joined so that the column's current no
 longer runs along their pins. Release 2.1 adds a FIFO overflow flag to the
 partition's STATUS register and new revision values, as a change of Metal1
-to Metal3 on the routed 2.0 databases of both levels. Pins, outline, supply
-taps, ports and clocks are those of 1.0 in every release, so a chip
-floorplan made for any of them takes 2.1 unchanged. The figures below come
-from the clean run of release 2.1 (runs/release.rst) unless they name
-another release.
+to Metal3 on the routed 2.0 databases of both levels. Outline, supply taps,
+ports and clocks are those of 1.0 in every release, and so are the pins up
+to 2.1. Figures below that name no release come from the clean run of
+release 2.1 (runs/release.rst); those of release 3.0 name it.
 
-This tree holds revision 4, the base of release 3.0, which is not released.
-It has 2.1's function, with the overflow flag written in the RTL, and is
-laid out anew at 133 MHz with the 2.0 flow; its run is recorded in
-runs/base30.rst. Its hand-off (``make handoff``) has the files below, for a
-trial integration only.
+Release 3.0 is a new base (every mask) for two speed grades of one die,
+160 MHz and 133 MHz. It has 2.1's function, with the overflow flag written
+in the RTL, and revision 4 in its ID registers. It is laid out once at
+6.25 ns and signed off on that layout at 6.25 ns and at 7.52 ns, so the
+pins, views, netlist and parasitics are the same at both grades and only
+the constraints differ (section Speed grades). Its outline and supply taps
+are those of 1.0; the scan ports of chains 0 to 7 moved to the north edge
+(section Outline and pins).
 
 Releases
 --------
@@ -216,16 +218,17 @@ column gives it.
      - slow, typical, fast
      - ``build/handoff/angara_dsk_<corner>.spef`` and
        ``build/handoff/dsk_adc_<corner>.spef``
-   * - ``angara_dsk_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
-     - the block's constraints, resolved so that they read without the
-       project's scripts, every exception with its reason
-     - ``func``, ``shift``, ``mbist``
-     - ``build/handoff/angara_dsk_<mode>.sdc``
-   * - ``reports/ir_em_angara_dsk.rpt``, ``reports/ir_em_dsk_adc.rpt``
-     - static drop and EM at 1.25 times peak power, with the current of each
-       tap and a count of the supply shapes and vias covered
-     - peak workload
-     - ``check-ir-em``
+   * - ``angara_dsk_<mode>_160.sdc``, ``angara_dsk_<mode>_133.sdc``
+     - the block's constraints for each grade, resolved so that they read
+       without the project's scripts, every exception with its reason
+     - ``func``, ``shift``, ``mbist`` at 6.25 ns and at 7.52 ns
+     - ``build/handoff/angara_dsk_<mode>_<grade>.sdc``
+   * - ``reports/ir_em_<level>_160.rpt``, ``reports/ir_em_<level>_133.rpt``
+     - static drop and EM at 1.25 times each grade's workload power, with
+       the current of each tap and a count of the supply shapes and vias
+       covered
+     - each grade's workload
+     - ``check-ir-em-160``, ``check-ir-em-133``
    * - ``reports/clock_trunks_angara_dsk.rpt``,
        ``reports/clock_trunks_dsk_adc.rpt``
      - every clock trunk net of both levels, its width on each layer and each
@@ -233,8 +236,8 @@ column gives it.
      - one
      - ``check-trunks``
    * - ``reports/mbist_final.rpt``
-     - memory BIST on the final netlists, clean and with a fault held from
-       outside
+     - memory BIST on the final netlists at 6.25 ns, clean and with a fault
+       held from outside
      - functional
      - ``mbist-final``
    * - ``reports/spares_angara_dsk.rpt``, ``reports/spares_dsk_adc.rpt``
@@ -257,6 +260,20 @@ column gives it.
 
 runs/handoff.rst records how each file was read as it is read here, and
 what differed.
+
+Speed grades
+------------
+
+A part that passes the 160 MHz screen runs its core and link clocks at
+6.25 ns, and one that passes only the 133 MHz screen at 7.52 ns. The chip
+uses the same GDS, LEF, netlist, parasitics and Liberty views for both,
+since the views carry arcs and insertion, not the period. Only the
+constraints change: time the block with the ``_160`` set at 160 MHz and
+with the ``_133`` set at 133 MHz. In each set the setup uncertainty is 3%
+of the period and the block's own pin budgets are those of the port
+timing table below, which stay in nanoseconds at both grades. The ring,
+TAP and scan shift run at 25 MHz at both grades. The power, drop and EM
+figures of each grade come from its own workload run.
 
 The timing model carries the block's insertion as clock tree path arcs, so
 it must be timed with propagated clocks. It must also be timed with the
@@ -305,12 +322,13 @@ the block's lower left corner.
      - y 1,316.7, 1,320.9 and 1,325.1, in the gap between the macros
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
-       ``ring_out_valid``, ``ring_out_data[7:0]``, ``step_fire``
+       ``ring_out_valid``, ``ring_out_data[7:0]``, ``step_fire``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2 and Metal4
-     - x 1,107.8 to 1,168.3, ``step_fire`` at 1,237.4
+     - x 1,107.8 to 1,185.6, ``step_fire`` at 1,185.6
    * - south
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+       ``scan_en``, ``scan_in[17:8]``, ``scan_out[17:8]``
      - Metal2 and Metal4
      - x 1,107.8 to 1,310.9
 
@@ -370,7 +388,7 @@ model is correct as it stands.
      - output, 16 ns left to the receiving register
      - output, 16 ns on ``core_clk``
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
-     - south
+     - north (7:0), south (17:8)
      - ``core_clk``, rising
      - 3.0 ns each way, held by ``scan_en`` at 0
      - 16 ns each way

@@ -122,8 +122,9 @@ Setup uncertainty is 3% of each period (0.226 ns at 7.52 ns, 1.2 ns at
 slow corner (1.08 V, 125 C) and hold at both the slow and the fast corner.
 
 The core and link period is one setting a speed grade, ``CORE_PERIOD_NS``:
-7.52 ns for 133 MHz and 6.25 ns for the 160 MHz grade that release 3.0
-plans. The flow and every sign-off mode set it, and the constraints stop
+7.52 ns for 133 MHz and 6.25 ns for the 160 MHz grade of release 3.0. The
+layout is built at 6.25 ns and signed off at both. The flow and every
+sign-off mode set it, and the constraints stop
 without it. What follows the period is derived from it in the SDC: the
 setup uncertainty (3%, 0.1875 ns at 6.25 ns), the bounds on the crossings
 between the core and the link and ring clocks (one core period), the
@@ -521,7 +522,12 @@ part of the two clock paths is larger than such a path's delay, so the
 balance of the tree alone does not cover it.
 
 Each ``linkN_clk`` enters on the west edge at its partition's height and
-has a tree inside the partition, within the same 2.7 ns.
+has a tree inside the partition, within the same 2.7 ns. The 25 registers
+behind the link pins hang on a short branch of their own from the link
+test mux, because their hold padding grows with their clock's insertion
+(section Release 3.0). Each SRAM takes its clock from an earlier net of the
+tree than its read registers, through a buffer of its own (the same
+section).
 ``ring_clk`` enters on the north edge and ``tck`` on the south edge. Their
 first cells, the ring tree's root and the TAP's test mux, stand 695 um and
 287 um from the pins, so each of the two ports, like ``core_clk``, drives
@@ -1253,3 +1259,72 @@ their registers, the solver and FIR logic depth, and the BIST compare's
 fanout at the top. The 3.0 plan starts from that record, and the RTL
 changes that answer the solver, the FIR and the BIST compare are listed
 under RTL freeze.
+
+
+Release 3.0: the 160 MHz grade
+------------------------------
+
+Release 3.0 is revision 4 laid out at 6.25 ns and signed off at 133 and
+160 MHz on the same databases: ``dsk_adc`` and ``angara_dsk`` with the
+133 MHz limits, ``dsk_adc_160`` and ``angara_dsk_160`` with the 160 MHz
+limits (setup uncertainty 0.1875 ns, everything else as at 133 MHz). Each
+grade has its own design description, so the testbench, the workload and
+power run at the grade's period. A part either runs at 160 MHz or is
+screened to 133 MHz, with the same pins, views and revision.
+
+Margins
+~~~~~~~
+
+Closure aims at +0.10 ns of setup at the slow corner at each level and in
+flat timing, and +0.02 ns of hold at the fast corner. The loss from global
+route to sign-off was measured by path class on the 3.0 RTL at 6.25 ns
+(runs/closure160.rst): under 0.04 ns on register classes, where the wires
+are known by global route, and up to 0.40 ns either way on port classes,
+whose budgets count from a tree arrival that repair still moves. A port
+class keeps over 0.7 ns at global route. We route a build only once it has
++0.40 ns at the top and +0.25 ns in the partition at global route with no
+overflow. The 133 MHz sign-off of the same layout has 1.27 ns more on every
+path held to the core period and about 0.35 ns more on the partition's core
+pins, whose budgets are shares of the period.
+
+SRAM read skew
+~~~~~~~~~~~~~~
+
+The SRAM read is the binding path at both levels and has no logic to
+remove. At the slow corner the capture macro's access time is 5.56 ns after
+derate and the read register's setup 0.32 ns, so with 0.19 ns of
+uncertainty a read that starts and ends on the same clock arrival has
+6.25 - 5.56 - 0.32 - 0.19 = 0.18 ns, less the wire to the register. We
+therefore clock each SRAM 0.15 to 0.25 ns before its read registers. The
+lower bound makes the read path at least as good as the solver and FIR
+classes, and the upper bound keeps the write path into the SRAM, which
+loses the same amount, far from its own limit (over 1.6 ns at the top).
+The flow tries every net of the tree above the SRAM's old leaf, four sizes
+of its buffer and a second buffer at the pins, and keeps the largest lead
+inside the bounds with an edge of 0.15 ns at most. A slower edge costs
+access time, 0.28 ns for each ns of clock slew in the kit's model. With 5%
+derates on the clock path that the SRAM and its registers no longer share,
+sign-off sees about 0.05 ns less lead than the tree stage.
+
+Other classes
+~~~~~~~~~~~~~
+
+The solver, the FIR and the BIST compare got the RTL changes listed under
+RTL freeze. The two copies of the BIST expected bit are fixed in the row
+nearest their macro's read data before global placement, as is the
+``step_fire`` register at its north pin, whose 4.1 ns outside budget leaves
+2.15 ns of the period inside. The scan ports of chains 0 to 7, which run
+through ``u_adc0`` and ``u_adc1``, stand on the north edge and the rest on
+the south edge, and each partition's scan ports sit at 255 to 295 um on its
+east edge, so no scan wire crosses more than about 1.2 mm. The link input
+registers' branch is described under Clock tree; it removes one of the two
+delay cells that their hold needs at the fast corner.
+
+Macro supply at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is designed for the 160 MHz power, which is the larger. The
+capture macros join the supply trunks only within 100 um of their middle
+(section Macro supply), and each grade's IR drop and EM are checked at 1.25
+times its own workload power.
+
