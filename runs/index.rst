@@ -349,3 +349,58 @@ wires.
      - 
      - die 773,932
      - `partition static drop <partition_ir.rst>`_
+   * - base-625 (203ec3b)
+     - dsk_adc
+     - sign-off timing at 6.25 ns
+     - +0.317 (global route +0.309)
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 3.0 base RTL
+     - die 773,932
+     - `closure at 6.25 ns <closure160.rst>`_
+   * - base-625 (203ec3b)
+     - angara_dsk
+     - sign-off timing at 6.25 ns
+     - +0.124 (global route +0.164)
+     - 0.00
+     - +0.127
+     - 0
+     - 0
+     - 3.0 base RTL
+     - die 4,372,806
+     - `closure at 6.25 ns <closure160.rst>`_
+   * - clocks (0c5a4ce)
+     - dsk_adc
+     - sign-off timing at 6.25 and 7.52 ns
+     - +0.400 at 6.25, +0.872 at 7.52
+     - 0.00
+     - +0.065
+     - 0
+     - 0
+     - 3.0 base RTL
+     - die 773,932
+     - `closure at 6.25 ns <closure160.rst>`_
+   * - clocks (0c5a4ce)
+     - angara_dsk
+     - sign-off timing at 6.25 and 7.52 ns
+     - +0.378 at 6.25, +1.257 at 7.52
+     - 0.00
+     - +0.133
+     - 0
+     - 0
+     - 3.0 base RTL
+     - die 4,372,806
+     - `closure at 6.25 ns <closure160.rst>`_
+   * - macro-supply (82fcc11)
+     - angara_dsk
+     - power and IR at 6.25 ns on a 7.52 ns layout with the new grid
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - die 4,372,806
+     - `macro supply at 160 MHz <macro_supply160.rst>`_
