@@ -404,3 +404,14 @@ wires.
      - 
      - die 4,372,806
      - `macro supply at 160 MHz <macro_supply160.rst>`_
+   * - release 3.0 (e3065f6)
+     - both, two grades
+     - clean make signoff, SIGNOFF PASS at all four configurations
+     - +0.370 / +0.364 at 6.25, +0.823 / +1.596 at 7.52
+     - 0.00
+     - +0.043 / +0.129
+     - 0
+     - 0
+     - 18,937 and 9,371 placed
+     - die 773,932 and 4,372,806
+     - `releases <release.rst>`_

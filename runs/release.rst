@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release commit e3065f6b2c1d5750d1923d62d4fc2e1b4c0fd7f4. A fresh clone with
+an empty build folder ran ``make signoff THREADS=8`` (every sign-off run
+with 8 cores) in 80 min 17 s with exit 0. It built both levels at 6.25 ns
+and ran the four configurations in the order that the 160 MHz top needs:
+
+::
+
+    SIGNOFF PASS dsk_adc_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS angara_dsk_160: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen, rebuilt, faults
+
+Then every project check passed at both grades (flat timing in every mode
+at 6.25 and 7.52 ns, the link ports, insertion, trunks, IR and EM at each
+grade's workload, scan shift, the four-state reset run, memory BIST on the
+final netlists at 6.25 ns, the floorplan checks), the hand-off was built
+and read (MANIFEST: release 3.0, e3065f6), every bad-input case failed as
+expected, and the grade-order check reran the 160 MHz top's power, size
+and levels after the 133 MHz partition run and found them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 160 MHz
+     - 133 MHz
+   * - setup WNS, partition / top (ns)
+     - +0.370 / +0.364
+     - +0.823 / +1.596
+   * - hold WNS at the fast corner (ns)
+     - +0.043 / +0.129
+     - the same
+   * - power, partition / top (mW)
+     - 31.86 / 147.62
+     - 26.39 / 119.62
+   * - static drop at 1.25x, top VDD / VSS
+     - 1.09% / 1.18%
+     - 0.88% / 0.96%
+   * - static drop at 1.25x, partition VDD / VSS
+     - 0.12% / 0.08%
+     - 0.10% / 0.06%
+   * - worst macro supply pin, share of its EM allowance
+     - 0.61 (north coefficient macro ``VSS!``)
+     - 0.50
+   * - worst supply via / Metal1 rail, share of allowance
+     - 0.72 / 0.57
+     - 0.59 / 0.47
+
+Every figure equals that of the recording run of af83990 (same layout, same
+reports byte for byte where compared), whose figures are in runs/signoff.csv.
+
 Release 2.1
 -----------
 
