@@ -5,9 +5,10 @@
 # one buffer of its own beside the clock pins: the read registers are then
 # clocked block(macro_clock_lead) later than the macro. The buffer drives only
 # the macro's clock pins, so the edge at the pin is sharp, since the access time
-# in the timing model grows with clock slew. The branch is moved one net up the
-# tree at a time until the lead is reached, and never past a cell that is not a
-# buffer, such as a test mux or a clock gate.
+# in the timing model grows with clock slew. Every net up the tree to the first
+# cell that is not a buffer (a test mux or a clock gate) is tried, with each
+# buffer size and with and without a second buffer at the pins, and the best
+# lead inside the bounds is kept.
 set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign $block(macro_clock_lead) lead_min lead_max
@@ -51,6 +52,11 @@ foreach inst [$block_db getInsts] {
     }
   }
   set clock [lindex $clock_pins 0]
+  set box [$clock getBBox]
+  set pins {}
+  foreach iterm $clock_pins {
+    lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+  }
 
   # Earliest clock among the registers behind the read data
   set reads {}
@@ -81,11 +87,6 @@ foreach inst [$block_db getInsts] {
     set buffer [$driver getInst]
     $buffer setDoNotTouch 0
   } else {
-    set box [$clock getBBox]
-    set pins {}
-    foreach iterm $clock_pins {
-      lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
-    }
     set buffer [insert_buffer -buffer_cell $block(macro_clock_buffer) -load_pins $pins \
       -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
         [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
@@ -104,11 +105,6 @@ foreach inst [$block_db getInsts] {
       break
     }
     lappend nets [[[$upper getInst] findITerm A] getNet]
-  }
-  set box [$clock getBBox]
-  set pins {}
-  foreach iterm $clock_pins {
-    lappend pins [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
   }
   set best ""
   set buffer_sta [sta::find_instance [$buffer getName]]
