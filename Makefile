@@ -367,6 +367,7 @@ clean:
 	rm -rf build/dsk_adc build/angara_dsk build/checks build/handoff build/signoff
 
 include checks.mk
+include power.mk
 include ci.mk
 include handoff.mk
 include digest.mk
