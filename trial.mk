@@ -28,7 +28,7 @@ $(TRIAL)/%/summary.txt: FORCE
 	git archive HEAD | tar -x -C $(TRIAL)/$*/src
 	ln -s ../build $(TRIAL)/$*/src/build
 	for patch in $(call trial_patches,$*); do \
-	  git apply --directory=$(TRIAL)/$*/src --unsafe-paths $$patch || exit 1; done
+	  (cd $(TRIAL)/$*/src && git apply $(CURDIR)/$$patch) || exit 1; done
 	$(MAKE) -C $(TRIAL)/$*/src angara_dsk THREADS=$(TRIAL_THREADS) CORE_PERIOD_NS=6.25 \
 	  > $(TRIAL)/$*/flow.log 2>&1 || { tail -30 $(TRIAL)/$*/flow.log; exit 1; }
 	cd $(TRIAL)/$*/src && signoff run signoff/dsk_adc_160.toml -j $(TRIAL_THREADS) --only power,lvs,ir \
