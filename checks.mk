@@ -137,10 +137,10 @@ own-checks: check-floorplan scan-shift reset-x own-checks-top
 # The top's checks, on its routed layout. Scan shift runs at 25 MHz and the
 # reset, trunk and insertion checks have no period in them, so they run once.
 own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion check-trunks \
-  check-ir-em check-link mbist-final
+  check-ir-em check-link mbist-final check-power-window power-tables
 
 own-check-cases: check-floorplan-case top-check-case spare-report-case scan-shift-case reset-x-case check-phys-cases \
-  mbist-final-case handoff-read-cases handoff-sdc-case
+  mbist-final-case handoff-read-cases handoff-sdc-case check-power-window-case power-tables-case
 
 # Flat timing of both levels in every mode, slow and fast, at each grade
 check-flat: $(call grade_targets,check-flat)
@@ -291,3 +291,37 @@ check-phys-cases:
 	  SPEF_SLOW=$(SO_dsk_adc)/parasitics/$(rc_slow).spef SPEF_FAST=$(SO_dsk_adc)/parasitics/$(rc_fast).spef \
 	  $(OPENROAD_RUN) scripts/link_check.tcl,build/checks/case_link.log,FAIL link_check)
 	@echo "every bad input failed as expected"
+
+# Power window: every core cycle inside each grade's [power] window has the
+# calibration running, the capture buffer armed and every lane valid, by the
+# timeline probe on the top's RTL workload run
+WINDOW_WORK := build/checks/power_window
+WINDOW_RTL := $(sort $(dsk_adc_RTL) $(angara_dsk_RTL))
+WINDOW_SRAM_MODELS := $(foreach macro,$(dsk_adc_MACROS) $(angara_dsk_MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+window_bounds = $(shell python3 -c 'import sys, tomllib; \
+  windows = {(power.get("from_ns"), power.get("to_ns")) for power in \
+  (tomllib.load(open(f"signoff/{level}$(GRADE_CONFIG_$(1)).toml", "rb")).get("power", {}) for level in ("dsk_adc", "angara_dsk"))}; \
+  print(*windows.pop()) if len(windows) == 1 else print("differ")')
+# $(call window_run,PERIOD,FROM,TO,LOG)
+window_run = $(call sim_rtl_run,angara_dsk_tb) $(WINDOW_WORK)/files.f --top window_probe +incdir+tb +test=workload \
+  +period_ns=$(1) +from_ns=$(2) +to_ns=$(3) > $(4) 2>&1 && python3 scripts/window_judge.py $(4)
+
+$(WINDOW_WORK)/files.f: $(WINDOW_RTL) tb/dsk_model_pkg.sv tb/angara_dsk_tb.sv scripts/window_probe.sv
+	@mkdir -p $(@D)
+	@ls $(WINDOW_RTL) $(WINDOW_SRAM_MODELS) tb/dsk_model_pkg.sv tb/angara_dsk_tb.sv scripts/window_probe.sv > $@
+
+.PHONY: check-power-window check-power-window-case $(call grade_targets,check-power-window)
+check-power-window: $(call grade_targets,check-power-window)
+
+$(call grade_targets,check-power-window): check-power-window-%: $(WINDOW_WORK)/files.f
+	@bounds="$(call window_bounds,$*)"; set -- $$bounds; \
+	  test $$# -eq 2 || { echo "FAIL power window at $* MHz: the levels' [power] windows are missing or differ ($$bounds)"; exit 1; }; \
+	  $(call window_run,$(GRADE_PERIOD_$*),$$1,$$2,$(WINDOW_WORK)/window_$*.log)
+
+# A window that opens before the calibration starts must fail
+check-power-window-case: $(WINDOW_WORK)/files.f
+	@$(call expect_fail,$(call window_run,6.25,80000,85800,$(WINDOW_WORK)/case_early.log),\
+	  $(WINDOW_WORK)/case_early.judge,FAIL power window)
+	@echo "the window opening before the calibration failed as expected"

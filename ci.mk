@@ -2,7 +2,8 @@
 
 .PHONY: ci ci-lock ci-bench ci-part-bench ci-part-bench-case ci-early ci-top-check
 
-ci: ci-lock ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case
+ci: ci-lock ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case \
+  check-power-window check-power-window-case power-tables-case
 
 # The locked bench, pending list and limits of both grades, and each sign-off
 # configuration on its own grade's locked limits

@@ -5,3 +5,9 @@ design = "designs/dsk_adc.json"
 # the constraints
 [vars]
 core_period_ns = "7.52"
+
+# Peak window: inside the calibration, the capture buffer writing every cycle
+# (derived in doc/plan.rst, Power grid and IR drop; make check-power-window)
+[power]
+from_ns = 83800
+to_ns = 87000

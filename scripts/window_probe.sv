@@ -1,0 +1,56 @@
+// Timeline probe of the top's workload run, a second top beside its bench
+`timescale 1ns/1ps
+module window_probe;
+  real from_ns = 0.0, to_ns = 0.0;
+  longint cycles, armed, out_valid, parts_valid, links_valid, busy, writes;
+  longint edge_cycles [2], edge_armed [2], edge_out [2], edge_parts [2], edge_links [2];
+  int fires = 0;
+  real first_fire = -1.0, last_fire = -1.0;
+  logic busy_q = 1'b0, armed_q = 1'b0, measure_q = 1'b0, fire_q = 1'b0;
+
+  initial begin
+    void'($value$plusargs("from_ns=%f", from_ns));
+    void'($value$plusargs("to_ns=%f", to_ns));
+    cycles = 0; armed = 0; out_valid = 0; parts_valid = 0; links_valid = 0; busy = 0; writes = 0;
+    for (int i = 0; i < 2; i++) begin
+      edge_cycles[i] = 0; edge_armed[i] = 0; edge_out[i] = 0; edge_parts[i] = 0; edge_links[i] = 0;
+    end
+  end
+
+  always @(posedge angara_dsk_tb.dut.core_clk) begin
+    automatic real now = $realtime;
+    automatic logic is_busy = angara_dsk_tb.dut.u_solver.busy;
+    automatic logic is_armed = angara_dsk_tb.dut.u_capture.armed;
+    automatic logic all_parts = &angara_dsk_tb.dut.adc_out_valid;
+    automatic logic all_links = angara_dsk_tb.dut.link0_valid & angara_dsk_tb.dut.link1_valid
+                                & angara_dsk_tb.dut.link2_valid & angara_dsk_tb.dut.link3_valid;
+    automatic logic is_out = angara_dsk_tb.dut.out_valid;
+    if (is_busy !== busy_q) $display("PROBE %0.3f ns solver busy %b", now, is_busy);
+    if (is_armed !== armed_q) $display("PROBE %0.3f ns capture armed %b", now, is_armed);
+    if (angara_dsk_tb.measure_on !== measure_q) $display("PROBE %0.3f ns bench measure %b", now, angara_dsk_tb.measure_on);
+    if (angara_dsk_tb.dut.step_fire && !fire_q) begin
+      fires++;
+      if (first_fire < 0) first_fire = now;
+      last_fire = now;
+    end
+    busy_q = is_busy; armed_q = is_armed; measure_q = angara_dsk_tb.measure_on; fire_q = angara_dsk_tb.dut.step_fire;
+    if (to_ns > from_ns && now > from_ns && now <= to_ns) begin
+      cycles++; armed += is_armed; out_valid += is_out; parts_valid += all_parts; links_valid += all_links;
+      busy += is_busy;
+      for (int i = 0; i < 2; i++)
+        if ((i == 0 && now <= from_ns + 1000.0) || (i == 1 && now > to_ns - 1000.0)) begin
+          edge_cycles[i]++; edge_armed[i] += is_armed; edge_out[i] += is_out; edge_parts[i] += all_parts;
+          edge_links[i] += all_links;
+        end
+    end
+  end
+
+  final begin
+    $display("PROBE step_fire rises %0d, first %0.3f ns, last %0.3f ns", fires, first_fire, last_fire);
+    $display("PROBE window %0.1f to %0.1f ns: cycles %0d, solver busy %0d, capture armed %0d, east valid %0d, four partitions valid %0d, four links valid %0d",
+             from_ns, to_ns, cycles, busy, armed, out_valid, parts_valid, links_valid);
+    for (int i = 0; i < 2; i++)
+      $display("PROBE %s microsecond: cycles %0d, capture armed %0d, east valid %0d, four partitions valid %0d, four links valid %0d",
+               i == 0 ? "first" : "last", edge_cycles[i], edge_armed[i], edge_out[i], edge_parts[i], edge_links[i]);
+  end
+endmodule
