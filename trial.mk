@@ -14,6 +14,10 @@ TRIAL := build/trial160
 TRIAL_CANDIDATES ?= base
 TRIAL_THREADS ?= $(THREADS)
 
+# Normal streaming after the commit, with the solved coefficients and delays
+# and the capture buffer writing: the run's busiest stretch at 6.25 ns
+TRIAL_AFTER_NS := 94000 112000
+
 trial_patches = $(if $(filter base,$(1)),,$(foreach patch,$(subst +, ,$(1)),trial/$(patch).patch))
 
 trial160: $(foreach candidate,$(TRIAL_CANDIDATES),$(TRIAL)/$(candidate)/summary.txt)
@@ -35,6 +39,15 @@ $(TRIAL)/%/summary.txt: FORCE
 	  > ../dsk_adc_160.log 2>&1; grep -q '^PASS  power' ../dsk_adc_160.log || { tail -20 ../dsk_adc_160.log; exit 1; }
 	cd $(TRIAL)/$*/src && signoff run signoff/angara_dsk_160.toml -j $(TRIAL_THREADS) --only power,ir \
 	  > ../angara_dsk_160.log 2>&1; grep -q '^PASS  power' ../angara_dsk_160.log || { tail -20 ../angara_dsk_160.log; exit 1; }
+	cd $(TRIAL)/$*/src && sed -e 's/^from_ns = .*/from_ns = $(word 1,$(TRIAL_AFTER_NS))/' \
+	  -e 's/^to_ns = .*/to_ns = $(word 2,$(TRIAL_AFTER_NS))/' signoff/dsk_adc_160.toml > signoff/after_dsk_adc_160.toml && \
+	  sed -e 's/^from_ns = .*/from_ns = $(word 1,$(TRIAL_AFTER_NS))/' -e 's/^to_ns = .*/to_ns = $(word 2,$(TRIAL_AFTER_NS))/' \
+	  -e 's#build/signoff/dsk_adc_160/report.json#build/signoff/after_dsk_adc_160/report.json#' \
+	  signoff/angara_dsk_160.toml > signoff/after_angara_dsk_160.toml
+	cd $(TRIAL)/$*/src && signoff run signoff/after_dsk_adc_160.toml -j $(TRIAL_THREADS) --only power,lvs \
+	  > ../after_dsk_adc_160.log 2>&1; grep -q '^PASS  power' ../after_dsk_adc_160.log || { tail -20 ../after_dsk_adc_160.log; exit 1; }
+	cd $(TRIAL)/$*/src && signoff run signoff/after_angara_dsk_160.toml -j $(TRIAL_THREADS) --only power,ir \
+	  > ../after_angara_dsk_160.log 2>&1; grep -q '^PASS  power' ../after_angara_dsk_160.log || { tail -20 ../after_angara_dsk_160.log; exit 1; }
 	$(MAKE) -C $(TRIAL)/$*/src power-tables-160 > $(TRIAL)/$*/tables.log 2>&1 || { tail -20 $(TRIAL)/$*/tables.log; exit 1; }
 	python3 scripts/trial_summary.py --candidate $* --build $(TRIAL)/$*/build > $@.new && mv $@.new $@
 	cat $@

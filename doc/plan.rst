@@ -592,7 +592,53 @@ At 1.2 V these are 13.4 mV and 5.8 mV.
 
 The peak workload is a step calibration while all eight channels stream
 full-scale noise through the filters and the capture buffer writes. The
-testbench's sustained workload run produces its activity.
+testbench's workload run produces its activity, and the sign-off's power
+reads a window of it (``[power]`` ``from_ns`` and ``to_ns`` in each grade's
+configuration). Up to release 3.0 there was no window, so power, drop and
+current were those of the run's average, bring-up and tail included.
+
+The window comes from the run's own timeline, which a probe beside the bench
+prints (``scripts/window_probe.sv``). The bench arms the capture buffer and
+spends about 67 us writing the step plan and the coefficient rows over the
+ring before it starts the calibration. The solver is then busy for about
+10 us while the sequencer fires 16 steps, and the capture buffer freezes
+255 words after each marker, so the bench re-arms it between steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload run
+     - 7.52 ns
+     - 6.25 ns
+   * - capture buffer armed
+     - 15.27 to 87.21 us
+     - 15.14 to 85.96 us
+   * - solver busy
+     - 83.59 to 95.38 us
+     - 82.34 to 92.14 us
+   * - step_fire, 16 rises
+     - 83.60 to 94.42 us
+     - 82.35 to 91.35 us
+   * - window
+     - 83.8 to 87.0 us, 425 cycles
+     - 82.5 to 85.8 us, 528 cycles
+
+The window is the part of the calibration before the capture buffer first
+freezes, with about 0.2 us left at each end. In every cycle of it the solver
+is busy, the capture buffer writes, and all four links, all four partitions
+and the east port are valid (``make check-power-window`` counts each cycle
+and fails otherwise). Both enables of the capture macros are then high
+throughout, so the power tool's product of their probabilities is exact.
+The partition's power comes from ``u_adc0`` in the same window.
+
+The bench calibrates from reset, so during the calibration every filter has
+its reset coefficients (one tap) and every delay line its reset delay. After
+the commit the filters and delay lines run with the solved values, and the
+partition draws much more: 43.0 mW at 6.25 ns against 30.2 mW in the
+window. A calibration repeated on committed coefficients would draw about as
+much as the stretch after the commit, so the window understates the peak
+that the specification means. That stretch is recorded beside the window in
+runs/power_window.rst, with its drop and current.
 
 The partition's sign-off drop at 1.25 times peak power rose from 0.067%
 (VDD) in 1.1 to 0.137% in 2.0 and reads 0.17% on the 3.0 base, because of

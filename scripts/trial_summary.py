@@ -15,15 +15,16 @@ def fail(message):
     sys.exit(1)
 
 
-def figures(report):
+def figures(report, with_drop=True):
     if not report.is_file():
         fail(f"no {report}")
     data = json.loads(report.read_text())
     found = data.get("figures", {})
-    missing = [name for name in POWER_FIGURES if name not in found]
+    names = POWER_FIGURES if with_drop else POWER_FIGURES[:-1]
+    missing = [name for name in names if name not in found]
     if missing:
         fail(f"{report} lacks {', '.join(missing)}")
-    return {name: float(found[name]) for name in POWER_FIGURES}
+    return {name: float(found[name]) for name in names}
 
 
 def slack(report):
@@ -80,6 +81,8 @@ def main():
     for level, config in (("dsk_adc", "dsk_adc_160"), ("angara_dsk", "angara_dsk_160")):
         power = figures(args.build / "signoff" / config / "report.json")
         print(f"{level} power " + " ".join(f"{name}={value:.3f}" for name, value in power.items()))
+        after = figures(args.build / "signoff" / f"after_{config}" / "report.json", level == "angara_dsk")
+        print(f"{level} power after the commit " + " ".join(f"{name}={value:.3f}" for name, value in after.items()))
         for stage in ("global_route", "final"):
             setup, hold = slack(args.build / level / "reports" / f"{stage}_slack.rpt")
             print(f"{level} {stage} setup={setup:+.3f} hold={hold:+.3f}")
