@@ -415,3 +415,25 @@ wires.
      - 18,937 and 9,371 placed
      - die 773,932 and 4,372,806
      - `releases <release.rst>`_
+   * - power window (e3065f6 layout, windows of 650785a)
+     - both, two grades
+     - power and IR over the peak window and after the commit
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - die 773,932 and 4,372,806
+     - `power over the peak window <power_window.rst>`_
+   * - power tables (e3065f6)
+     - both, two grades
+     - power by unit and class, idle registers
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `power by unit and class <power_units.rst>`_

@@ -192,6 +192,58 @@ idle at 8.443 mW, 910 of them in the FIR. The window is shorter than 1,000
 cycles, so the count of registers that toggle less than once per 1,000
 cycles equals the idle count there.
 
+After the commit
+----------------
+
+Normal streaming after the commit, with the solved coefficients and delays
+(94 to 112 us of the 6.25 ns run, runs/power_window.rst), is the run's
+busiest stretch. ``make power-tables`` with ``POWER_SO_*`` on those runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dsk_adc`` at 6.25 ns (mW)
+     - window
+     - after the commit
+   * - FIR filters
+     - 11.385
+     - 19.408
+   * - delay lines and SRAMs
+     - 7.828
+     - 12.539
+   * - clock network
+     - 5.372
+     - 5.372
+   * - link FIFO
+     - 2.831
+     - 2.899
+   * - timestampers
+     - 1.653
+     - 1.658
+   * - total
+     - 30.205
+     - 43.031
+   * - class: register clock pins
+     - 12.805
+     - 12.828
+   * - class: register data
+     - 3.321
+     - 6.872
+   * - class: combinational
+     - 2.574
+     - 7.276
+   * - class: macros
+     - 5.994
+     - 10.545
+   * - idle registers at the full rate
+     - 1,197 (910 FIR), 8.443
+     - 527 (185 FIR, 160 timestamper), 3.848
+
+The FIR's products and sums toggle once the rows are no longer the reset
+row, and port B of each delay-line SRAM reads every cycle once the delay is
+set (in the window it is idle). The clock network and the register clock
+pins do not move.
+
 Not checked
 -----------
 
@@ -200,7 +252,7 @@ power is in no row. The split of a register's clock pin assumes that the pin
 costs the same whether the data toggles or not, which the conditional
 Liberty tables hold to within 4% for the states that functional mode uses.
 The lock-up latches take the Liberty's energy over the whole run, because
-none of them is steady there. ``make power-tables`` on the default sign-off
-folders in build/signoff was not run, because this build folder holds no
-sign-off run. A top read with the other grade's partition table fails the
+none of them is steady there. The tables here were made from the release's runs in
+place, not by ``make power-tables`` on the default folders, which ``make
+signoff`` now runs among its own checks. A top read with the other grade's partition table fails the
 0.1% check (125.740 against 147.624 mW at 160 MHz), which we tried by hand.
