@@ -51,3 +51,13 @@ $(TRIAL)/%/summary.txt: FORCE
 	$(MAKE) -C $(TRIAL)/$*/src power-tables-160 > $(TRIAL)/$*/tables.log 2>&1 || { tail -20 $(TRIAL)/$*/tables.log; exit 1; }
 	python3 scripts/trial_summary.py --candidate $* --build $(TRIAL)/$*/build > $@.new && mv $@.new $@
 	cat $@
+
+# Power by unit and class of each candidate against the base candidate's
+# (make trial160 TRIAL_CANDIDATES=base first, or TRIAL_BASE_TABLES=folder)
+TRIAL_BASE_TABLES ?= $(TRIAL)/base/build/checks
+
+.PHONY: trial160-compare
+trial160-compare:
+	@for candidate in $(filter-out base,$(TRIAL_CANDIDATES)); do \
+	  echo "== $$candidate"; python3 scripts/trial_compare.py --base $(TRIAL_BASE_TABLES) \
+	    --candidate $(TRIAL)/$$candidate/build/checks || exit 1; done
