@@ -12,7 +12,7 @@ from pathlib import Path
 
 # Unit rules of each level: key, name in the tables, instance pattern. Every
 # named instance must match exactly one rule.
-CONNECTED = r"(_\d+_|(rebuffer|fanout|hold|input|output|load_slew|remap|max_cap|max_length|macro_branch|select_buffer)\d+)$"
+CONNECTED = r"(_\d+_|(rebuffer|fanout|hold|input|output|load_slew|remap|max_cap|max_length|macro_branch|select_buffer)\d+(_\d+)?)$"
 CLOCK_TREE = r"(clkbuf_|clock_port_buffer_|link_clock_(leaf|branch)\d|macro_clock_pin\d)"
 UNITS = {
     "dsk_adc": [
