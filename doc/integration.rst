@@ -224,9 +224,10 @@ column gives it.
      - ``func``, ``shift``, ``mbist`` at 6.25 ns and at 7.52 ns
      - ``build/handoff/angara_dsk_<mode>_<grade>.sdc``
    * - ``reports/ir_em_<level>_160.rpt``, ``reports/ir_em_<level>_133.rpt``
-     - static drop and EM at 1.25 times each grade's workload power, with
-       the current of each tap and a count of the supply shapes and vias
-       covered
+     - static drop and EM at 1.25 times each grade's power over the peak
+       window of the workload (release 3.0's reports used the whole run's
+       average), with the current of each tap and a count of the supply
+       shapes and vias covered
      - each grade's workload
      - ``check-ir-em-160``, ``check-ir-em-133``
    * - ``reports/clock_trunks_angara_dsk.rpt``,
@@ -524,7 +525,12 @@ every TopMetal2 strap of a rail as its supply pin, but the IR and EM
 figures below hold only for a feed at these taps.
 
 The currents are those of the peak workload (119.1 mW, 99 mA a rail) and
-at 1.25 times that, from the hand-off's ``reports/ir_em_angara_dsk.rpt``.
+at 1.25 times that, from the hand-off's ``reports/ir_em_angara_dsk.rpt`` of
+release 2.1, which read the whole workload run's average. The reports now
+read the peak window inside the calibration; runs/power_window.rst gives
+release 3.0's layout at both grades that way, and over normal streaming
+after the commit, where the 160 MHz top draws 197 mW and its drop at 1.25
+times exceeds the top's 1.4% share.
 The taps nearest the middle of the die feed the most, so a core ring sized
 for an even share of 16.5 mA a tap would be short at the inner ones.
 

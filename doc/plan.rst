@@ -640,6 +640,27 @@ much as the stretch after the commit, so the window understates the peak
 that the specification means. That stretch is recorded beside the window in
 runs/power_window.rst, with its drop and current.
 
+The release 3.0 run measured drop and current at the whole run's average.
+On the same layout the window gives the following, at 1.25 times each
+run's power (runs/power_window.rst; the recording run of commit 650785a
+reads the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top drop, VDD / VSS
+     - 160 MHz
+     - 133 MHz
+   * - release 3.0 run, whole run
+     - 1.09%, 1.18%
+     - 0.88%, 0.96%
+   * - window
+     - 1.07%, 1.16%
+     - 0.89%, 0.97%
+   * - after the commit
+     - 1.45%, 1.58%
+     - 1.12%, 1.22% (no capture writes)
+
 The partition's sign-off drop at 1.25 times peak power rose from 0.067%
 (VDD) in 1.1 to 0.137% in 2.0 and reads 0.17% on the 3.0 base, because of
 the decap cells, not the spares, the macro stacks or the power map
