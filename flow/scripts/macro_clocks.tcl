@@ -75,14 +75,30 @@ foreach inst [$block_db getInsts] {
   # The macro's own buffer: the leaf driver when it serves these pins alone,
   # else a new one beside the first clock pin
   set net [$clock getNet]
+
+  # The tree may share a macro's clock pins out over two leaves. They join
+  # the first pin's net, and a leaf buffer left without loads goes.
+  foreach iterm $clock_pins {
+    set other [$iterm getNet]
+    if {$other eq $net} {
+      continue
+    }
+    puts "macro clocks: [[$iterm getMTerm] getName] of $name moves from [$other getName] to [$net getName]"
+    $iterm disconnect
+    $iterm connect $net
+    set left [net_driver $other]
+    if {[llength [$other getITerms]] == 1 && $left ne "" && [is_clock_buffer [$left getInst]]} {
+      set unused [$left getInst]
+      $unused setDoNotTouch 0
+      odb::dbInst_destroy $unused
+      odb::dbNet_destroy $other
+    } elseif {[llength [$other getITerms]] < 2} {
+      error "macro clocks: [$other getName] is left without loads"
+    }
+  }
   set driver [net_driver $net]
   set own [expr {$driver ne "" && [is_clock_buffer [$driver getInst]] \
     && [llength [$net getITerms]] == [llength $clock_pins] + 1}]
-  foreach iterm $clock_pins {
-    if {[$iterm getNet] ne $net} {
-      error "macro clocks: the clock pins of $name are on different nets"
-    }
-  }
   if {$own} {
     set buffer [$driver getInst]
     $buffer setDoNotTouch 0
