@@ -33,10 +33,14 @@ proc pin_arrival {iterm} {
 
 set report [open [stage_report macro_clocks.rpt] w]
 puts $report [format "%-44s %8s %8s %8s %8s  %s" macro macro_ns reads_ns lead_ns slew_ns "branch net"]
+# Macros first, since a branch can remove a leaf buffer
+set macros {}
 foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] ni $block(macros)} {
-    continue
+  if {[[$inst getMaster] getName] in $block(macros)} {
+    lappend macros $inst
   }
+}
+foreach inst $macros {
   set name [$inst getName]
   set clock_pins {}
   set data_pins {}
