@@ -437,3 +437,14 @@ wires.
      - 
      - 
      - `power by unit and class <power_units.rst>`_
+   * - trial160 (3dcd26a to 3cad628)
+     - both
+     - power trial candidates through the final stage at 6.25 ns
+     - see record
+     - 0.00
+     - see record
+     - 0
+     - 
+     - 
+     - die 773,932 and 4,372,806
+     - `power-recovery trial at 160 MHz <trial_power160.rst>`_

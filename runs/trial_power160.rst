@@ -103,6 +103,14 @@ release's sign-off read +0.370 and +0.364 where the flow read +0.336 and
      - +0.391 / +0.380, +0.073
      - +0.206 / +0.271, +0.117
      - 15,940 / 5,095, 79 / 31
+   * - ``gate_other`` and ``spare_clock``
+     - 28.60 / 137.66
+     - 8.17 (5.6%)
+     - 41.31 / 187.82
+     - 9.39 (4.8%)
+     - +0.496 / +0.453, +0.061
+     - +0.320 / +0.368, +0.139
+     - 15,852 / 5,128, 43 / 31
    * - ``gate_all`` and ``spare_clock``
      - 23.79 / 118.41
      - 27.42 (18.8%)
@@ -149,8 +157,10 @@ after the final stage, and a 3.1 build would need the release's closure
 steps for the capture reads again.
 
 Worth taking into 3.1: ``gate_other`` and ``spare_clock`` together, which
-save in both runs, about 8.5 mW in the window and 9.7 mW after the commit
-by adding the two rows (the combined build is recorded below). ``gate_fir``
+save in both runs, 8.2 mW (5.6%) at the top in the window and 9.4 mW (4.8%)
+after the commit, with the top at +0.368 ns after the final stage (its worst
+path from ``u_adc2`` into the solver's sums) and the partition at +0.453 ns.
+``gate_fir``
 saves 18.9 mW only while the filters hold their reset rows, which is what
 the window measures on the bench as it stands. Taken with a window in the
 calibration it would make most of the 3.1 saving (27.4 mW for everything),
@@ -161,7 +171,16 @@ reset.
 
 None of the candidates brings the top's drop after the commit under its
 share: with everything, the sign-off's IR reads 1.205% at that power
-(1.506% at 1.25 times, limit 1.4%), against 1.263% for the release.
+(1.506% at 1.25 times, limit 1.4%), against 1.263% for the release, and
+1.201% with ``gate_other`` and ``spare_clock``.
+
+The first build of ``gate_other`` with ``spare_clock`` stopped at the
+partition's tree stage: the tree builder had put port B's clock pins of one
+delay-line SRAM on a different leaf from port A's, and the SRAM branch
+script refused that. It now moves them to the first pin's net and removes a
+leaf buffer that is left without loads (6cf1b74, 3cad628), and the
+release's tree comes out byte for byte the same. That candidate's figures
+come from the second build.
 
 Not run
 -------
