@@ -9,7 +9,7 @@ angara_dsk,exceptions,18
 angara_dsk,hold_slack_ns,0.128676
 angara_dsk,max_delays_ns,47.52
 angara_dsk,period_ns,7.52
-angara_dsk,power_mw,119.617
+angara_dsk,power_mw,121.352
 angara_dsk,setup_slack_ns,1.59632
 angara_dsk,synth_cells,5124
 angara_dsk,timed_endpoints,12466
@@ -24,7 +24,7 @@ angara_dsk_160,exceptions,18
 angara_dsk_160,hold_slack_ns,0.128676
 angara_dsk_160,max_delays_ns,46.25
 angara_dsk_160,period_ns,6.25
-angara_dsk_160,power_mw,147.624
+angara_dsk_160,power_mw,145.832
 angara_dsk_160,setup_slack_ns,0.364421
 angara_dsk_160,synth_cells,5124
 angara_dsk_160,timed_endpoints,12466
@@ -69,7 +69,7 @@ dsk_adc,exceptions,13
 dsk_adc,hold_slack_ns,0.04342
 dsk_adc,max_delays_ns,7.52
 dsk_adc,period_ns,7.52
-dsk_adc,power_mw,26.3894
+dsk_adc,power_mw,25.1299
 dsk_adc,setup_slack_ns,0.82283
 dsk_adc,synth_cells,15885
 dsk_adc,timed_endpoints,21292
@@ -84,7 +84,7 @@ dsk_adc_160,exceptions,13
 dsk_adc_160,hold_slack_ns,0.04342
 dsk_adc_160,max_delays_ns,6.25
 dsk_adc_160,period_ns,6.25
-dsk_adc_160,power_mw,31.8605
+dsk_adc_160,power_mw,30.2049
 dsk_adc_160,setup_slack_ns,0.370187
 dsk_adc_160,synth_cells,15885
 dsk_adc_160,timed_endpoints,21292
