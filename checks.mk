@@ -193,13 +193,14 @@ $(call grade_targets,check-ir-em): check-ir-em-%: $(TOP_SUPPLY_TAPS)
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(dsk_adc_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
 	  --supply 1.2 --drop-limit 0.6 --report $(CHECKS)/ir_em_dsk_adc_$*.tsv \
-	  --handoff $(HANDOFF)/reports/ir_em_dsk_adc_$*.rpt
+	  --power-report $(IR_dsk_adc_$*)/../report.json --handoff $(HANDOFF)/reports/ir_em_dsk_adc_$*.rpt
 	python3 scripts/ir_em.py --level angara_dsk --grade "$* MHz ($(GRADE_PERIOD_$*) ns)" \
 	  --ir $(IR_angara_dsk_$*) --def $(IR_DEF_angara_dsk_$*) \
 	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
 	  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk_$*.tsv \
-	  --taps $(TOP_SUPPLY_TAPS) --handoff $(HANDOFF)/reports/ir_em_angara_dsk_$*.rpt
+	  --taps $(TOP_SUPPLY_TAPS) --power-report $(IR_angara_dsk_$*)/../report.json \
+	  --handoff $(HANDOFF)/reports/ir_em_angara_dsk_$*.rpt
 
 # Link capture against the link clock's edge at the port, after the clock
 # tree, at each grade
@@ -265,6 +266,10 @@ check-phys-cases:
 	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/via_over_limit \
 	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
 	  --report build/checks/case_ir_em.tsv,build/checks/case_ir_em.log,over its)
+	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/via_over_limit \
+	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
+	  --power-report tests/cases/ir_em/power_without_span.json --handoff build/checks/case_ir_power.rpt \
+	  --report build/checks/case_ir_power.tsv,build/checks/case_ir_power.log,no power and workload span)
 	@$(call expect_fail,python3 scripts/ir_em.py --ir tests/cases/ir_em/unknown_layer \
 	  --def tests/cases/ir_em/grid.def --lef $(TECH_LEF) --supply 1.2 --drop-limit 0.6 \
 	  --report build/checks/case_ir_layer.tsv,build/checks/case_ir_layer.log,is not in the technology LEF)

@@ -2,6 +2,7 @@
 """Static IR drop and supply electromigration at 1.25 times peak power."""
 
 import argparse
+import json
 import csv
 import hashlib
 import math
@@ -491,6 +492,7 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="voltage of the power nets in the files (V)")
     parser.add_argument("--drop-limit", type=float, required=True, help="static drop limit at the scaled power (%% of supply)")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
+    parser.add_argument("--power-report", help="the sign-off's report.json of the run, for its power and window")
     parser.add_argument("--report", required=True, help="file for every shape and via")
     parser.add_argument("--handoff", help="summary report for integration (reStructuredText)")
     parser.add_argument("--level", default="", help="name in the summary lines")
@@ -927,6 +929,17 @@ def worst_records(records, key):
     return worst, counts
 
 
+def power_text(path):
+    if not path:
+        return "the workload's"
+    try:
+        figures = json.loads(Path(path).read_text())["figures"]
+        power, span = float(figures["power_mw"]), float(figures["workload_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SystemExit(f"FAIL ir_em: no power and workload span in {path}: {error}")
+    return f"the sign-off's {power:.3f} mW, its power over {span:,.0f} ns of the workload run"
+
+
 def handoff_text(options, lef, files, rails, records, coverage, placement, terminals, failures, taps, macro_pins):
     share = LIFETIME_DERATE * EM_SHARE
     level = options.level or Path(options.def_path).stem
@@ -938,7 +951,7 @@ def handoff_text(options, lef, files, rails, records, coverage, placement, termi
             f":Layout: {options.def_path}",
             f":Layout sha256: {sha256(options.def_path)}",
             f":IR results: {options.ir}",
-            f":Power: {options.scale:g} times the workload's",
+            f":Power: {options.scale:g} times {power_text(options.power_report)}",
             f":Supply: {options.supply:g} V",
             f":Drop limit: {options.drop_limit:g}% of {options.supply:g} V",
             f":EM limit: {100 * share:g}% of the DC current limit in the technology LEF", ""]
