@@ -14,7 +14,10 @@ each partition grade and ``--only power,ir`` for each top, every run in its
 own folder and each top reading its own window's partition run. Drop and
 current are from ``make check-ir-em-133`` and ``check-ir-em-160`` with
 ``IR_<level>_<grade>`` pointing at those runs. The "whole run" columns are
-the release run's own.
+the release run's own. The ``make signoff`` of commit 650785a, the first
+with the window in its configurations, read the same power, drop and
+current on the same layout, gave ``SIGNOFF PASS`` at all four
+configurations and recorded the window's power in runs/signoff.csv.
 
 Window
 ------
