@@ -572,6 +572,15 @@ module angara_dsk (
   logic        bist_busy;
   logic        bist_done;
   logic [11:0] bist_fail;
+  logic        bist_control_rst_n;
+
+  // The core reset for the TAP's MBIST_CTRL bits, released on tck
+  reset_sync u_bist_control_reset (
+    .clk       (tap_clock),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (bist_control_rst_n)
+  );
 
   dsk_mbist u_mbist (
     .clk           (core_clk),
@@ -604,17 +613,18 @@ module angara_dsk (
   dsk_tap #(
     .REVISION (REVISION)
   ) u_tap (
-    .tck          (tap_clock),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .start_toggle (bist_start_toggle),
-    .inject       (bist_inject),
-    .inject_macro (bist_inject_macro),
-    .bist_busy    (bist_busy),
-    .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .tck           (tap_clock),
+    .trst_n        (trst_n),
+    .control_rst_n (bist_control_rst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .start_toggle  (bist_start_toggle),
+    .inject        (bist_inject),
+    .inject_macro  (bist_inject_macro),
+    .bist_busy     (bist_busy),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
   );
 
 endmodule

@@ -41,7 +41,6 @@ module dsk_mbist (
   // Start from the TAP clock
   logic [5:0] control_seen;
   logic       toggle_seen;
-  logic [1:0] settle;
   logic       start;
 
   sync_2ff #(
@@ -53,20 +52,16 @@ module dsk_mbist (
     .q     (control_seen)
   );
 
-  // Edges are ignored until the synchronizer holds the real toggle level
-  // after a core reset, because the TAP keeps its toggle through that reset.
-  // The start waits one more cycle so that the inject bits have settled too.
+  // The TAP clears its toggle with the same core reset, so every change of
+  // the level is an Update-DR. The start waits one more cycle so that the
+  // inject bits have settled too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
-      settle      <= 2'd0;
       start       <= 1'b0;
     end else begin
       toggle_seen <= control_seen[0];
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
-      start <= (settle == 2'd3) && (control_seen[0] != toggle_seen);
+      start       <= control_seen[0] != toggle_seen;
     end
   end
 

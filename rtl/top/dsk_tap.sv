@@ -4,6 +4,7 @@ module dsk_tap #(
 ) (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        control_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -146,9 +147,11 @@ module dsk_tap #(
     end
   end
 
-  // MBIST_CTRL update
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // MBIST_CTRL update. These bits clear with the core reset, released on
+  // tck, and never with trst_n, because the BIST controller reads any change
+  // of start_toggle as a start and takes the inject bits with it.
+  always_ff @(posedge tck or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       start_toggle <= 1'b0;
       inject       <= 1'b0;
       inject_macro <= 4'd0;

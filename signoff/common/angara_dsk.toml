@@ -84,7 +84,7 @@ reason = "the BIST start toggle, its fault select and the BIST status each pass 
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "mbist"]
-reason = "trst_n clears the TAP directly, as IEEE 1149.1 allows, and is released while tms is high, which holds the TAP in Test-Logic-Reset on any tck edge"
+reason = "trst_n clears only the TAP state machine, instruction register, tdo and the TAP's copy of the BIST status, directly as IEEE 1149.1 allows, and is released while tms is high, which holds the TAP in Test-Logic-Reset on any tck edge. The MBIST_CTRL start toggle and fault select clear with the core reset instead, so a TAP reset neither starts a BIST run nor changes the one under way."
 
 # Resets
 [[crossing]]
