@@ -126,13 +126,28 @@ module dsk_solver (
     assign mean[n]        = sum[22:5];
   end
 
+  // REF_ADC and BASE_DELAY are taken when the run starts, because a write
+  // between two compute cycles would otherwise give the ADCs different ones
+  logic [1:0] run_ref_adc;
+  logic [7:0] run_base_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ref_adc    <= 2'd0;
+      run_base_delay <= 8'd0;
+    end else if (start_accept) begin
+      run_ref_adc    <= ref_adc;
+      run_base_delay <= base_delay;
+    end
+  end
+
   // Delay of the current ADC
   logic [1:0]         adc;
   logic signed [19:0] raw_delay;
   logic [13:0]        new_delay;
   logic               new_clamp;
 
-  assign raw_delay = $signed({6'd0, base_delay, 6'd0}) + $signed({2'd0, mean[ref_adc]}) - $signed({2'd0, mean[adc]});
+  assign raw_delay = $signed({6'd0, run_base_delay, 6'd0}) + $signed({2'd0, mean[run_ref_adc]}) - $signed({2'd0, mean[adc]});
 
   always_comb begin
     if (raw_delay < 0) begin
