@@ -86,7 +86,7 @@ mbist-final: $(if $(MBIST_BENCH),$(MBIST_BENCH)/dsk_model_pkg.sv $(MBIST_BENCH)/
 # the bench that ignores the period it is given.
 mbist-final-case:
 	@mkdir -p build/checks/mbist_final/period_ignored
-	@cp $(addprefix $(or $(MBIST_BENCH),tb)/,dsk_model_pkg.sv abort_tests.svh) build/checks/mbist_final/period_ignored/
+	@cp $(addprefix $(or $(MBIST_BENCH),tb)/,dsk_model_pkg.sv abort_tests.svh setting_tests.svh) build/checks/mbist_final/period_ignored/
 	@sed -f tests/cases/mbist_final/period_ignored.sed $(or $(MBIST_BENCH),tb)/angara_dsk_tb.sv \
 	  > build/checks/mbist_final/period_ignored/angara_dsk_tb.sv
 	@! cmp -s $(or $(MBIST_BENCH),tb)/angara_dsk_tb.sv build/checks/mbist_final/period_ignored/angara_dsk_tb.sv

@@ -2465,8 +2465,8 @@ module angara_dsk_tb;
       "ringreset":  return 600.0;
       "latency":    return 450.0;
       "resets":     return 1200.0;
-      "mbist":      return 300.0;
-      "testmode":   return 1700.0;
+      "mbist":      return 700.0;
+      "testmode":   return 2200.0;
       "shortreset": return 1100.0;
       default:      return 10.0;
     endcase
@@ -2522,8 +2522,8 @@ module angara_dsk_tb;
       "ringreset":  test_ringreset();
       "latency":    test_latency();
       "resets":     begin test_resets(); start_abort_run(2); end
-      "mbist":      test_mbist();
-      "testmode":   begin test_testmode(); start_abort_run(1); end
+      "mbist":      begin test_mbist(); start_setting_run(1); end
+      "testmode":   begin test_testmode(); start_abort_run(1); start_setting_run(2); end
       "shortreset": test_shortreset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2532,5 +2532,6 @@ module angara_dsk_tb;
   end
 
 `include "abort_tests.svh"
+`include "setting_tests.svh"
 
 endmodule

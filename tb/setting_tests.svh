@@ -1,0 +1,281 @@
+  // ---------------------------------------------------------------------------
+  // A TAP reset after memory BIST runs, and REF_ADC and BASE_DELAY written
+  // while the solver computes
+
+  // East port against the model while the lanes are off, so that a disturbed
+  // stretch fails once instead of in every cycle
+  bit east_quiet_on    = 1'b0;
+  int east_quiet_count = 0;
+  int east_quiet_bad   = 0;
+  int east_quiet_first = 0;
+
+  always @(negedge core_clk) begin
+    if (east_quiet_on && core_rst_n)
+      east_quiet_check(core_count);
+  end
+
+  task automatic east_quiet_check(int cycle);
+    bit valid;
+    bit good;
+    int sample0;
+    int sample1;
+    good = (out_valid === 1'b1);
+    for (int adc = 0; adc < ADCS; adc++)
+      if (!lane_expect(adc, cycle, lane_offset[adc], lane_coef[adc], lane_first[adc], valid, sample0, sample1)
+          || !valid || sample0 != east_sample(out_data, 2*adc) || sample1 != east_sample(out_data, 2*adc+1))
+        good = 1'b0;
+    if (!good && east_quiet_bad == 0)
+      east_quiet_first = cycle;
+    if (!good)
+      east_quiet_bad++;
+    east_quiet_count++;
+  endtask
+
+  task automatic east_quiet_begin();
+    east_quiet_count = 0;
+    east_quiet_bad   = 0;
+    east_quiet_on    = 1'b1;
+    for (int adc = 0; adc < ADCS; adc++)
+      lane_state[adc] = LANE_OFF;
+  endtask
+
+  // The lanes go back to tracking only if every word matched
+  task automatic east_quiet_end(string what);
+    east_quiet_on = 1'b0;
+    if (east_quiet_bad != 0) begin
+      fail($sformatf("%s: the east port left the model in %0d of %0d cycles, first in cycle %0d",
+                     what, east_quiet_bad, east_quiet_count, east_quiet_first));
+      return;
+    end
+    for (int adc = 0; adc < ADCS; adc++)
+      lane_state[adc] = LANE_TRACK;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Memory BIST and TAP resets
+
+  logic [11:0] bist_forced = '0;
+
+  function automatic logic [15:0] bist_result(int fault);
+    logic [11:0] fails;
+    fails = bist_forced;
+    if (fault >= 0)
+      fails[fault] = 1'b1;
+    return {fails, 1'b0, fails == '0, 2'b10};
+  endfunction
+
+  task automatic bist_run(int fault, string what);
+    logic [31:0] captured;
+    logic [15:0] status;
+    int          polls;
+    for (int adc = 0; adc < ADCS; adc++)
+      lane_state[adc] = LANE_OFF;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(8, (fault < 0) ? 32'h01 : (32'h03 | (fault << 4)), captured);
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      repeat (900) @(posedge core_clk);
+      mbist_status(status);
+      polls++;
+    end while (status[0] === 1'b1 && polls < 40);
+    $display("%s: MBIST_STATUS 0x%04h after %0d polls", what, status, polls);
+    if (status !== bist_result(fault))
+      fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h", what, status, bist_result(fault)));
+    lanes_restart(1'b0);
+    wait_lanes(600, what);
+  endtask
+
+  // trst_n low for low_ns, five tck with tms high, and MBIST_STATUS read
+  // settle core cycles later. Nothing may start, so the status keeps the
+  // last result and the delay lines keep their words.
+  task automatic bist_tap_reset(real low_ns, int settle, int fault, string what);
+    logic [15:0] status;
+    repeat (3000) @(posedge core_clk);
+    wait_lanes(600, what);
+    east_quiet_begin();
+    @(negedge tck);
+    trst_n = 1'b0;
+    #(low_ns);
+    trst_n = 1'b1;
+    tap_reset();
+    repeat (settle) @(posedge core_clk);
+    tap_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    repeat (200) @(posedge core_clk);
+    east_quiet_end(what);
+    if (status !== bist_result(fault))
+      fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h as before the reset", what, status,
+                     bist_result(fault)));
+  endtask
+
+  // After the mbist run. The delay lines are read from the macros at D 16, so
+  // a run that starts on its own shows at the east port. The first TAP reset
+  // follows one start and the second two, so that both counts are covered
+  // whatever the earlier rounds left.
+  task automatic bist_after_tap_resets();
+    int forced_macro;
+    if ($value$plusargs("mbist_fault_macro=%d", forced_macro) && forced_macro >= 0 && forced_macro < MACROS)
+      bist_forced[forced_macro] = 1'b1;
+
+    set_steps(FIRE_WIDTH, WINDOW, INTERVAL);
+    launch(default_plan(), "before the TAP resets");
+    wait_fired(INJECTIONS);
+    finish_full("before the TAP resets");
+
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    trst_n = 1'b1;
+    tap_reset();
+    bist_run(-1, "BIST after a TAP reset");
+    bist_tap_reset(1000.0, 20, -1, "TAP reset after one BIST start");
+    bist_run(5, "BIST with a fault in macro 5 after the TAP reset");
+    bist_tap_reset(3000.0, 200, 5, "TAP reset after two BIST starts");
+    bist_run(10, "BIST with a fault in macro 10 after the TAP reset");
+
+    for (int phase = 0; phase < PHASES; phase++)
+      table_known[phase] = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // REF_ADC and BASE_DELAY written during a calibration, in test mode. The
+  // write latency and r are known here, so each write acts in a chosen
+  // cycle relative to the solver's computes. The result must come from the
+  // settings at the start.
+
+  typedef struct {
+    int address;
+    int value;
+    int offset;
+  } setting_point_t;
+
+  function automatic string setting_name(int address);
+    return (address == REG_REF_ADC) ? "REF_ADC" : "BASE_DELAY";
+  endfunction
+
+  // Each ADC's delay is named by the settings it came from. The lanes are
+  // off over the commit, and the east port must then carry the D and taps
+  // of the delays loaded at the FIFO crossing it had before.
+  task automatic setting_write(cal_plan_t p, setting_point_t point);
+    cal_plan_t      written;
+    solver_result_t start_result;
+    solver_result_t written_result;
+    int             report;
+    int             status;
+    int             data;
+    int             delays [ADCS];
+    bit             matched;
+    string          what;
+    string          from;
+
+    written = p;
+    if (point.address == REG_REF_ADC)
+      written.ref_adc = point.value;
+    else
+      written.base_delay = point.value;
+    write_needed_rows(written);
+
+    launch(p, "setting write");
+    wait_fired(INJECTIONS);
+    report = last_report();
+    what = $sformatf("%s %0d written in r %s %0d (%s)", setting_name(point.address), point.value,
+                     point.offset < 0 ? "-" : "+", point.offset < 0 ? -point.offset : point.offset,
+                     solver_state(report, report + point.offset));
+    for (int adc = 0; adc < ADCS; adc++) begin
+      commit_pending[adc] = 1'b0;
+      lane_state[adc]     = LANE_OFF;
+    end
+    write_at(report + point.offset - write_latency, point.address, point.value, what);
+    if (point.address == REG_REF_ADC)
+      reg_ref = point.value;
+    else
+      reg_base = point.value;
+
+    wait_cycle(commit_cycle(report) + 4);
+    host_read(TOP_HOP, REG_STATUS, what, status);
+    start_result   = cal_expected;
+    written_result = solve_delays(cal_sum, cal_found, written.ref_adc, written.base_delay, active_delay);
+    matched        = 1'b1;
+    from           = "";
+    for (int adc = 0; adc < ADCS; adc++) begin
+      host_read(TOP_HOP, REG_DELAY0 + adc, what, delays[adc]);
+      if (delays[adc] == start_result.delay[adc]) begin
+        from = {from, " start"};
+      end else if (delays[adc] == written_result.delay[adc]) begin
+        from = {from, " written"};
+        matched = 1'b0;
+      end else begin
+        from = {from, " neither"};
+        matched = 1'b0;
+      end
+    end
+    if (!matched || (status & STATUS_CAL) != ('h0002 | (int'(start_result.clamped) << 8)))
+      fail($sformatf("%s: STATUS 0x%04h, DELAY0..3 %0d %0d %0d %0d from the settings:%s; those at the start give %0d %0d %0d %0d, those written %0d %0d %0d %0d",
+                     what, status, delays[0], delays[1], delays[2], delays[3], from,
+                     start_result.delay[0], start_result.delay[1], start_result.delay[2], start_result.delay[3],
+                     written_result.delay[0], written_result.delay[1], written_result.delay[2],
+                     written_result.delay[3]));
+    else
+      $display("%s: DELAY0..3 %0d %0d %0d %0d, from the settings at the start", what, delays[0], delays[1],
+               delays[2], delays[3]);
+    check_first_fire(what);
+
+    // The east port follows the delays loaded
+    for (int adc = 0; adc < ADCS; adc++) begin
+      host_expect(adc + 1, PART_DELAY, 'hFFFF, (delays[adc] >> 6) * 257, $sformatf("%s: partition DELAY", what));
+      active_delay[adc] = delays[adc];
+      lane_delay[adc]   = delays[adc] >> 6;
+      lane_offset[adc]  = fifo_offset[adc] + lane_delay[adc];
+      lane_coef[adc]    = active_row(coef_row_lookup(table_taps, delays[adc]));
+      lane_first[adc]   = -NEVER;
+    end
+    cal_active  = 1'b0;
+    start_frame = NEVER;
+    east_quiet_begin();
+    repeat (300) @(posedge core_clk);
+    east_quiet_end(what);
+  endtask
+
+  // ADC 1 is the reference. ADCs 0, 2 and 3 lag it by 378, 146 and 154
+  // sixty-fourths, so every ADC's delay changes with either setting.
+  task automatic solver_setting_writes();
+    cal_plan_t      p;
+    setting_point_t points [$];
+    int             gaps [5];
+    watch_on = 1'b1;
+    program_thresholds(100, 20);
+    set_steps(FIRE_WIDTH, WINDOW, INTERVAL);
+    p = late_plan(1, 63, 378, 0, 146, 154);
+
+    // Before the last report, between two computes, and after the last
+    gaps = '{-40, 14, 36, 58, 80};
+    foreach (gaps[i])
+      points.push_back('{REG_BASE_DELAY, 76, gaps[i]});
+    for (int i = 1; i < 4; i++)
+      points.push_back('{REG_REF_ADC, 3, gaps[i]});
+    foreach (points[i])
+      setting_write(p, points[i]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each continuation runs in a process of its own, as those of the abort
+
+  int setting_run      = 0;
+  bit setting_run_over = 1'b0;
+
+  initial begin
+    wait (setting_run == 1);
+    bist_after_tap_resets();
+    setting_run_over = 1'b1;
+  end
+
+  initial begin
+    wait (setting_run == 2);
+    solver_setting_writes();
+    setting_run_over = 1'b1;
+  end
+
+  task automatic start_setting_run(int number);
+    setting_run = number;
+    wait (setting_run_over);
+  endtask
