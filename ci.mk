@@ -1,6 +1,6 @@
 # Checks run on every landing
 
-.PHONY: ci ci-lock ci-bench ci-part-bench ci-part-bench-case ci-early ci-top-check
+.PHONY: ci ci-lock ci-bench ci-part-bench ci-part-bench-case ci-setting-bench-case ci-early ci-top-check
 
 ci: ci-lock ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case \
   check-power-window check-power-window-case power-tables-case
@@ -21,7 +21,7 @@ ci-top-check: top-check
 # The partition is tested where it stands, so its bench is the top's.
 # Mutants and coverage run on the top alone, since one mutant run of the top
 # takes about ten minutes.
-ci-bench: ci-part-bench ci-part-bench-case
+ci-bench: ci-part-bench ci-part-bench-case ci-setting-bench-case
 	signoff run signoff/angara_dsk_160.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc_160.toml --only lock,design,bench --out build/ci/dsk_adc_bench
 
@@ -72,6 +72,30 @@ ci-part-bench-case:
 	  && test `grep -c '^FAIL' build/ci/part_bench_case/case.log` -eq 2 \
 	  || { cat build/ci/part_bench_case/case.log; exit 1; }
 	@echo "the partition bench failed as expected on the broken flag model"
+
+# The quiet watches of the TAP resets and the setting writes must fail on a
+# bench that starts a BIST run itself after each TAP reset and follows the
+# loaded delays one cycle off. Both runs must end BENCH FAIL with those
+# messages, at 7.52 ns, on the RTL of the tree.
+SETTING_CASE := build/ci/setting_bench_case
+
+ci-setting-bench-case:
+	@rm -rf $(SETTING_CASE) && mkdir -p $(SETTING_CASE)/tb
+	@cp tb/dsk_model_pkg.sv tb/angara_dsk_tb.sv tb/abort_tests.svh tb/setting_tests.svh $(SETTING_CASE)/tb/
+	@patch -s -d $(SETTING_CASE) -p1 < tests/cases/setting_bench/unasked_run.patch
+	@ls $(WINDOW_RTL) $(WINDOW_SRAM_MODELS) $(SETTING_CASE)/tb/dsk_model_pkg.sv $(SETTING_CASE)/tb/angara_dsk_tb.sv \
+	  > $(SETTING_CASE)/files.f
+	@for test in mbist testmode; do \
+	  $(call sim_rtl_run,angara_dsk_tb) $(SETTING_CASE)/files.f +incdir+$(SETTING_CASE)/tb +test=$$test \
+	    +period_ns=7.52 > $(SETTING_CASE)/$$test.log 2>&1; \
+	  tail -n 4 $(SETTING_CASE)/$$test.log | grep -q '^BENCH FAIL' \
+	    || { echo "FAIL setting bench case: +test=$$test did not fail, log $(SETTING_CASE)/$$test.log"; exit 1; }; \
+	done
+	@grep -q 'ERROR TAP reset after one BIST start: the east port left the model' $(SETTING_CASE)/mbist.log \
+	  && grep -q 'ERROR TAP reset after one BIST start: MBIST_STATUS 0x0001' $(SETTING_CASE)/mbist.log \
+	  && grep -q 'ERROR BASE_DELAY 76 written in r + 80 (.*): the east port left the model' $(SETTING_CASE)/testmode.log \
+	  || { grep -h ERROR $(SETTING_CASE)/mbist.log $(SETTING_CASE)/testmode.log; exit 1; }
+	@echo "the TAP-reset and setting-write watches failed as expected on the broken bench"
 
 # The top's early run times the partition through its views, so the
 # partition is taken to its routed views first
