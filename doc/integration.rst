@@ -486,7 +486,8 @@ FIFO_ERROR and needs a new calibration.
 
 A link clock may stop and restart. The lanes of that partition then go
 invalid, FIFO_ERROR is set, and the FIFO restarts by itself once the clock
-is back. The delays stay loaded but must be calibrated again because the
+is back. The word sampled at the last edge before the stop is written into
+the FIFO at the first edge after the restart. The delays stay loaded but must be calibrated again because the
 crossing may have moved.
 
 Resets
@@ -507,7 +508,10 @@ released inside the block on their own clocks. ``ring_rst_n`` is driven on
   half-received frame is lost, so the host should resend a frame whose answer
   it has not seen.
 * ``trst_n``: hold low at power-up. The TAP can also be reset at any time
-  by five ``tck`` cycles with ``tms`` high.
+  by five ``tck`` cycles with ``tms`` high. A TAP reset leaves MBIST_CTRL
+  and a BIST run alone. Those bits clear with ``core_rst_n`` and are
+  released on ``tck``, so a BIST start needs a core reset since power-up
+  and a few ``tck`` cycles after it.
 
 After every core reset, and after power-up, a calibration is needed before
 the output is aligned. After power-up the coefficient table holds unknown
@@ -626,7 +630,7 @@ ring cycles before it treats a frame as lost.
 
 A typical bring-up after the resets runs as follows:
 
-#. Read ID at hop 0 (0xD5C0) and at hops 1 to 4 (0xD5A0) to check the ring.
+#. Read ID at hop 0 (0xD5C4) and at hops 1 to 4 (0xD5A2) to check the ring.
 #. Write 0 to COEF_ADDR, then the 512 coefficients to COEF_DATA, row by
    row and tap 0 to 7 within a row. COEF_DATA increments the address.
 #. Write THRESH0 and THRESH1 in each partition to the middle of the step as
@@ -652,12 +656,12 @@ registers are shifted in and out least significant bit first, as usual for
 IEEE 1149.1.
 
 #. Reset the TAP with ``trst_n`` or with five ``tck`` cycles with ``tms``
-   high. IDCODE reads 0x0D5C0A01.
+   high. IDCODE reads 0x4D5C0A01.
 #. Shift instruction 1000 (MBIST_CTRL) and data 0x01. The run starts on
    Update-DR.
 #. Shift instruction 1001 (MBIST_STATUS) and capture and shift its 16 bits
-   until bit 1 (done) is set. A run takes roughly 10,000 core cycles
-   (about 80 us).
+   until bit 1 (done) is set. A run takes about 5,200 core cycles (39 us
+   at 7.52 ns, 33 us at 6.25 ns).
 #. Bit 2 set means every macro passed. Otherwise bits [15:4] show which of
    the 12 macros failed, numbered as in Angara-DSK interface, section
    Memory BIST.

@@ -254,10 +254,11 @@ moves by up to one cycle at a core reset.
 Edge timestamper
 ~~~~~~~~~~~~~~~~
 
-Each channel has a timestamper. A search opens on the cycle in which
-``step_arm`` is first seen high and stays open while it is high. At the top,
-the search of every channel opens two cycles after ``step_fire`` rises at
-the north port and stays open for STEP_WINDOW cycles. Let the
+Each channel has a timestamper. A search opens in the first cycle in which
+the partition's ``step_arm`` pin register is high, and stays open while that
+register is high. At the top, the search of every channel opens one cycle
+after ``step_fire`` rises at the north port and stays open for STEP_WINDOW
+cycles. Let the
 samples that leave the FIFO during the search be numbered ``x[0]``,
 ``x[1]``, and so on, with ``x[0]`` the sample in the FIFO read register in
 the cycle the search opens. The first ``n >= 1`` with ``x[n-1] < T`` and
@@ -354,7 +355,8 @@ Partition load interface
 
 Taps at or beyond FIR_TAPS are accepted and ignored. ``load_commit`` copies
 every shadow register into the active one in one cycle, for both channels
-at once. The active D and coefficients change between two samples: the word
+at once. A load word in the cycle of ``load_commit`` goes to its shadow
+register only and takes effect at the next commit. The active D and coefficients change between two samples: the word
 that leaves the read register in the cycle after the commit is read at the
 new distance, so samples around a change of D are skipped or repeated, and
 the filter history mixes old and new delays for FIR_TAPS - 1 words. The
@@ -389,9 +391,11 @@ to the last one has left ``ring_out``.
 
 Each node stores a whole frame before it acts. A write or read whose hop is
 0 is for this node: the node performs it and sends on an answer frame with
-the same address, the read data (or the written data), hop 0 and a status.
-A write to a read-only register is answered done and changes nothing. A
-request with hop above 0 leaves with hop minus 1. Answers pass unchanged.
+the same address, hop 0, a status and, for a read, the read data. The answer
+to a write carries the request's data unchanged, also for a read-only
+register, where the write is answered done and changes nothing. A request
+with hop above 0 leaves with hop minus 1. Answers and idle frames (kind 0)
+pass every node and the top exit unchanged.
 The top node has hop 0 and ``u_adcN`` hop N + 1. A request that comes back to
 the top exit unanswered leaves as an answer with status 4. Each node adds a
 delay of at most 6 ring cycles plus the access time. At a node, a read and a write reach
@@ -432,10 +436,13 @@ without a synchronizer, so a frame may start in the first ring cycle after
 the reset ends. After a ring reset every node is idle and any half-received
 frame is lost.
 
+Every register of the top and the partitions is 16 bits. Unused bits read 0
+and ignore writes.
+
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
 
-Registers are 16 bits. Unused bits read 0 and ignore writes.
+A read of the write-only CAL_CTRL or CAP_CTRL is answered done with data 0.
 
 .. list-table::
    :header-rows: 1
@@ -486,12 +493,14 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
      - STEP_WIDTH
      - RW
      - 8
-     - [7:0] cycles that ``step_fire`` stays high, at least 1
+     - [7:0] cycles that ``step_fire`` stays high; 0 acts as 1 and reads
+       back as 0
    * - 0x07
      - STEP_WINDOW
      - RW
      - 1024
-     - [11:0] cycles that ``step_arm`` stays high, at least 2
+     - [11:0] cycles that ``step_arm`` stays high; 0 and 1 act as 2 and
+       read back as written
    * - 0x08
      - CAP_CTRL
      - W
@@ -511,13 +520,14 @@ Registers are 16 bits. Unused bits read 0 and ignore writes.
      - CAP_DATA
      - R
      - 0
-     - [11:0] the sample at CAP_ADDR, relative to the oldest word; then
-       CAP_ADDR increments
+     - [11:0] the sample at CAP_ADDR, counted from the oldest word written
+       since arming; then CAP_ADDR increments
    * - 0x0C
      - CAP_MARK
      - R
      - 0
      - [7:0] position of the marker word, counted from the oldest word
+       written since arming
    * - 0x10
      - COEF_ADDR
      - RW
@@ -716,7 +726,13 @@ stamp-missing bits of STATUS.
 The sequencer fires 16 times. Each firing raises ``step_fire`` for STEP_WIDTH
 cycles and ``step_arm`` for STEP_WINDOW cycles, both starting in the same
 cycle, to all four partitions through the same number of registers. Firings
-start STEP_INTERVAL cycles apart.
+start STEP_INTERVAL cycles apart. A write of STEP_INTERVAL, STEP_WIDTH or
+STEP_WINDOW during a calibration acts from the cycle after the write, on the
+firing under way too.
+
+A calibration takes REF_ADC and BASE_DELAY in the cycle its start is
+accepted and uses that pair for all four ADCs, so a later write of either
+acts from the next calibration.
 
 The solver waits for all 16 reports of each of the eight channels. It adds
 the found stamps of both channels of each ADC (23-bit sums). If an ADC has
@@ -838,21 +854,26 @@ Arming clears the frozen and no-marker flags and starts writing the east-port
 word (the value on ``out_data``) into the two 256x48 macros every cycle, as
 a ring of 256 words. The first word after arming whose reference lane
 (channel ``2 * REF_ADC``) carries a marker is the marker word. CAP_POST
-words after it, the buffer freezes. If the first search window after arming
-closes and 272 cycles later (the longest pipeline from a crossing to the
-east port) no marker word has been seen, it freezes with the no-marker flag.
-Writing bit 1 of CAP_CTRL freezes it at once. A freeze while not armed does
-nothing, and a write with both bits set leaves the buffer frozen with no new
-words. While armed, a CAP_DATA read
+words after it, the buffer freezes. If no marker word has been seen, it
+freezes with the no-marker flag after writing the east-port word of the
+272nd cycle after ``step_arm`` falls at the partition pins at the end of the
+first search window after arming (272 cycles being the longest pipeline from
+a crossing to the east port). Writing bit 1 of CAP_CTRL freezes it at once.
+A freeze while not armed does nothing. A write with both bits set arms and
+freezes the buffer at once: the earlier record is dropped, CAP_MARK reads 0
+and no new word is written. While armed, a CAP_DATA read
 completes at once with status busy.
 
 Memory BIST
 -----------
 
 The BIST runs March C- on each of the 12 macros through its BIST ports, at
-the full core clock, with solid backgrounds of all zeros and all ones:
-up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0). Two-port
-macros are tested once through port A and once through port B. All macros
+the full core clock, on one solid background whose first element writes 0:
+up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0). March C-
+writes and reads both values in every cell in both address orders, so one
+background is complete. Two-port macros are tested once through port A and
+once through port B, so a delay-line macro takes 256 x 10 x 2 = 5,120
+accesses and a run is done about 5,200 core cycles after Update-DR. All macros
 run in parallel; the 64-word coefficient macros finish early. While BIST
 runs, functional writes to the macros are blocked, so a calibration or
 capture in progress is spoiled and must be repeated.
@@ -891,11 +912,13 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
    * - MBIST_CTRL
      - 1000
      - 8 bits; on Update-DR with bit 0 set the BIST starts; bit 1 asks for a
-       fault to be injected into the macro numbered in bits [7:4]; captures 0
+       fault to be injected into the macro numbered in bits [7:4] (12 to 15
+       inject nothing); captures 0
    * - MBIST_STATUS
      - 1001
-     - 16 bits captured on Capture-DR: [0] busy, [1] done, [2] all passed,
-       [15:4] fail flag of macro 11..0
+     - 16 bits captured on Capture-DR: [0] busy, [1] done, [2] all passed
+       (reads 1 only together with bit 1), [15:4] fail flag of macro 11..0,
+       set as soon as its mismatch is found during the run
    * - BYPASS
      - 1111 and every other code
      - 1 bit
@@ -903,8 +926,9 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register
 An injected fault inverts the data written to word 37 by the first w1
 element of that macro (bit 0 of a top macro's word, every bit of a
 delay-line word, whose background bit is the macro's own at the partition's
-pins), so the following r1 must fail in that macro and in no other. A start while busy
-is ignored. The status clears when a new run starts.
+pins), so the following r1 must fail in that macro and in no other. A run starts
+only on an Update-DR of MBIST_CTRL with bit 0 set, never on a TAP reset. A
+start while busy is ignored. The status clears when a new run starts.
 
 Resets
 ------
@@ -918,14 +942,18 @@ Resets
    * - ``core_rst_n``
      - every core-clock register at the top and in the partitions; the link
        write sides, through a synchronizer on each link clock; the core halves
-       of the ring handshakes
-     - ring nodes, TAP, macro contents, coefficient table
+       of the ring handshakes; the MBIST_CTRL start and fault-select bits,
+       through a synchronizer on ``tck``
+     - ring nodes, TAP state machine and instruction register, macro
+       contents, coefficient table
    * - ``ring_rst_n``
      - the ring nodes (frame buffers, request and acknowledge on the ring side)
      - everything on ``core_clk`` and ``tck``
    * - ``trst_n``
-     - the TAP (Test-Logic-Reset, IDCODE selected)
-     - the BIST controller, which runs on ``core_clk``
+     - the TAP state machine and instruction register (Test-Logic-Reset,
+       IDCODE selected)
+     - the MBIST_CTRL bits and the BIST controller, so a TAP reset never
+       starts, stops or changes a BIST run
 
 During a core reset the east port shows ``out_valid`` low, the calibration
 and capture state is cleared and the loaded delays return to D = 0 with tap 0

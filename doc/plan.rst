@@ -189,8 +189,14 @@ ends the access in flight and answers new ones with status 2, and it also
 ends an access with status 2 when no acknowledge comes within 64 ring
 cycles.
 
-``trst_n`` alone resets only the TAP into Test-Logic-Reset with IDCODE
-selected. The BIST controller runs on ``core_clk`` and keeps going. In
+``trst_n`` alone resets only the TAP's state machine and instruction
+register into Test-Logic-Reset with IDCODE selected. The BIST controller
+runs on ``core_clk`` and keeps going. The MBIST_CTRL bits (the start toggle
+and the fault select) clear with the core reset, through a ``reset_sync`` on
+``tck``, and not with ``trst_n``. The controller reads every change of the
+toggle as a start, so a TAP reset that cleared a toggle left high by the
+last start would itself start a run. Clearing both sides with one reset
+keeps them equal. In
 ``test_mode`` the reset synchronizers are bypassed so that scan controls the
 resets directly. The link write side then leaves reset with the core, and
 the first word that it writes is the one already in the link pin register,
@@ -734,9 +740,10 @@ partition room to grow to 3,600 flops and the top to 1,800 before the
 
 Memory BIST runs March C- on all 12 macros at 7.52 ns in the ``mbist``
 mode, both ports of each two-port macro, with pass and fail per macro read
-through the TAP. A 256-word two-port macro takes
-256 x 10 x 2 backgrounds x 2 ports = 10,240 accesses, about 77 us at one
-access a cycle.
+through the TAP. March C- on one solid background already writes and reads
+both values in every cell in both address orders. A 256-word two-port macro
+takes 256 x 10 x 2 ports = 5,120 accesses, about 39 us at one access a
+cycle.
 
 Checks
 ------
@@ -844,6 +851,20 @@ failing test, and is recorded with it.
      - Release 3.0. In the same trial the expected bit travelled 1.7 mm
        from the central register to the compares through 2.1 ns of buffers,
        and the top's BIST compare had 0.327 ns.
+   * - The TAP's MBIST_CTRL bits reset with ``core_rst_n`` through a
+       ``reset_sync`` on ``tck`` instead of ``trst_n``, and ``dsk_mbist``
+       drops its edge guard after a core reset (``dsk_tap``, ``dsk_mbist``,
+       ``angara_dsk``).
+     - Release 3.1. In 3.0 a TAP reset after an odd number of BIST starts
+       began a run with no Update-DR, and one just after the Update-DR of a
+       fault run dropped the fault (testbench run ``mbist``; Angara-DSK
+       interface, sections Resets and Test access port).
+   * - The solver takes REF_ADC and BASE_DELAY in the cycle it accepts the
+       start (``dsk_solver``).
+     - Release 3.1. In 3.0 a BASE_DELAY write between two compute cycles
+       gave DELAY0 to DELAY3 = 3654, 4032, 4718, 4710 in place of 3654,
+       4032, 3886, 3878 (testbench run ``testmode``; Angara-DSK interface,
+       section Calibration).
 
 Release 1.1
 -----------

@@ -16,7 +16,7 @@ set_output_delay {*}$writer -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$writer -min 0.0 [get_ports scan_out*]
 
 # Core reset
-# core_rst_n is asynchronous and only reaches the reset synchronizer here. Bound it to one
+# core_rst_n is asynchronous and only reaches the reset synchronizers on core_clk and tck here. Bound it to one
 # core period and drop the hold check, which has no clock to refer to.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

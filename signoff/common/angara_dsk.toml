@@ -78,7 +78,7 @@ reason = "address, data and answer are held while the request or acknowledge is 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.start_toggle*", "u_tap.inject*", "u_mbist.busy*", "u_mbist.done*", "u_capture.bist_fail*", "u_coef_table.bist_fail*", "u_adc*mbist_fail*"]
-reason = "the BIST start toggle, its fault select and the BIST status each pass a two-flop synchronizer, and change only between runs"
+reason = "the BIST start toggle, its fault select and the BIST status each pass a two-flop synchronizer; the fault select changes on the same tck edge as the toggle and the controller takes it one core cycle after it sees the toggle change, and each status bit is a single-bit level"
 
 [[crossing]]
 scheme = "other"
