@@ -4,7 +4,8 @@
 # sign-off's power at the peak window, the power tables and the timing by
 # path class at global route and after the final stage. The candidate named
 # base takes no patch. Release 3.0's trial to global route ran from an
-# earlier form of this file (commit 40c3792).
+# earlier form of this file (commit 40c3792). The patches apply to the
+# release 3.0 tree (commit c0b0a85), which TRIAL_COMMIT names.
 #
 #   make trial160 TRIAL_CANDIDATES="base gate_fir gate_fir+spare_clock"
 
@@ -13,6 +14,7 @@
 TRIAL := build/trial160
 TRIAL_CANDIDATES ?= base
 TRIAL_THREADS ?= $(THREADS)
+TRIAL_COMMIT ?= c0b0a85
 
 # Normal streaming after the commit, with the solved coefficients and delays
 # and the capture buffer writing: the run's busiest stretch at 6.25 ns
@@ -22,14 +24,15 @@ trial_patches = $(if $(filter base,$(1)),,$(foreach patch,$(subst +, ,$(1)),tria
 
 trial160: $(foreach candidate,$(TRIAL_CANDIDATES),$(TRIAL)/$(candidate)/summary.txt)
 
-# The copy holds committed files only, so that a candidate rebuilds from the
-# repository; stage keys inside it keep a rerun to the stages a patch changed
+# The copy holds the committed files of TRIAL_COMMIT only, so that a
+# candidate rebuilds from the repository; stage keys inside it keep a rerun
+# to the stages a patch changed
 $(TRIAL)/%/summary.txt: FORCE
 	@test -n "$(THREADS)" || { echo "trial160: set THREADS"; exit 1; }
 	@for patch in $(call trial_patches,$*); do \
 	  test -f $$patch || { echo "trial160: no $$patch"; exit 1; }; done
 	rm -rf $(TRIAL)/$*/src && mkdir -p $(TRIAL)/$*/src $(TRIAL)/$*/build
-	git archive HEAD | tar -x -C $(TRIAL)/$*/src
+	git archive $(TRIAL_COMMIT) | tar -x -C $(TRIAL)/$*/src
 	ln -s ../build $(TRIAL)/$*/src/build
 	for patch in $(call trial_patches,$*); do \
 	  (cd $(TRIAL)/$*/src && git apply $(CURDIR)/$$patch) || exit 1; done
