@@ -726,9 +726,10 @@ stamp-missing bits of STATUS.
 The sequencer fires 16 times. Each firing raises ``step_fire`` for STEP_WIDTH
 cycles and ``step_arm`` for STEP_WINDOW cycles, both starting in the same
 cycle, to all four partitions through the same number of registers. Firings
-start STEP_INTERVAL cycles apart. A write of STEP_INTERVAL, STEP_WIDTH or
-STEP_WINDOW during a calibration acts from the cycle after the write, on the
-firing under way too.
+start STEP_INTERVAL cycles apart. Each firing takes STEP_WIDTH and
+STEP_WINDOW in its first cycle and keeps them to its end, so a write of
+either during a calibration acts from the next firing. A STEP_INTERVAL write
+acts from the cycle after it, on the firing under way too.
 
 A calibration takes REF_ADC and BASE_DELAY in the cycle its start is
 accepted and uses that pair for all four ADCs, so a later write of either

@@ -865,6 +865,14 @@ failing test, and is recorded with it.
        gave DELAY0 to DELAY3 = 3654, 4032, 4718, 4710 in place of 3654,
        4032, 3886, 3878 (testbench run ``testmode``; Angara-DSK interface,
        section Calibration).
+   * - Each firing holds STEP_WIDTH and STEP_WINDOW from its first cycle,
+       and the interval's lower bound uses the held window
+       (``dsk_step_seq``).
+     - Release 3.1. In 3.0 a write during a firing could cut a pulse to
+       neither width, or shrink the window and start the next firing with
+       ``step_arm`` still high, so that a timestamper gave one report for
+       two firings (Angara-DSK interface, sections Edge timestamper and
+       Calibration).
 
 Release 1.1
 -----------
