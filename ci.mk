@@ -91,8 +91,8 @@ ci-setting-bench-case:
 	  tail -n 4 $(SETTING_CASE)/$$test.log | grep -q '^BENCH FAIL' \
 	    || { echo "FAIL setting bench case: +test=$$test did not fail, log $(SETTING_CASE)/$$test.log"; exit 1; }; \
 	done
-	@grep -q 'ERROR TAP reset after one BIST start: the east port left the model' $(SETTING_CASE)/mbist.log \
-	  && grep -q 'ERROR TAP reset after one BIST start: MBIST_STATUS 0x0001' $(SETTING_CASE)/mbist.log \
+	@grep -q 'ERROR TAP reset after one BIST start: MBIST_STATUS 0x0001' $(SETTING_CASE)/mbist.log \
+	  && grep -q 'ERROR TAP reset after one BIST start, east port: the east port left the model' $(SETTING_CASE)/testmode.log \
 	  && grep -q 'ERROR BASE_DELAY 76 written in r + 80 (.*): the east port left the model' $(SETTING_CASE)/testmode.log \
 	  || { grep -h ERROR $(SETTING_CASE)/mbist.log $(SETTING_CASE)/testmode.log; exit 1; }
 	@echo "the TAP-reset and setting-write watches failed as expected on the broken bench"

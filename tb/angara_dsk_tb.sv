@@ -161,6 +161,7 @@ module angara_dsk_tb;
   endtask
 
   task automatic finish_bench();
+    $display("test %s: %0.1f us simulated", test_name, $realtime / 1000.0);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -582,6 +583,8 @@ module angara_dsk_tb;
     int broken_adc;
     int broken_injection;
     int late_adc;
+    int shifted_injection;
+    int shift;
   } cal_plan_t;
 
   cal_plan_t      plan;
@@ -596,6 +599,8 @@ module angara_dsk_tb;
   int  fire_time   = 0;
   int  fire_width  = 0;
   bit  fire_last   = 1'b0;
+  int  rise_width  = 0;
+  int  rise_window = 0;
   int  first_fire_crossing [CHANNELS];
   int  last_crossing       [CHANNELS];
 
@@ -625,11 +630,13 @@ module angara_dsk_tb;
   // Crossing time in 1/64 samples of link word indices
   function automatic int crossing_time(int adc, int ch, int injection, int fire_cycle, int link_now);
     int late_position;
+    int shift;
+    shift = (plan.shifted_injection == injection) ? 64 * plan.shift : 0;
     if (plan.late_adc == adc) begin
       late_position = fire_cycle + ARM_GUESS + EAST_LATENCY + WINDOW - LATE_MARGIN - fifo_offset[adc];
-      return 64 * (late_position - 1) + plan.skew[adc] + plan.offset[ch] + jitter_of(injection, 2*adc+ch);
+      return 64 * (late_position - 1) + plan.skew[adc] + plan.offset[ch] + jitter_of(injection, 2*adc+ch) + shift;
     end
-    return 64 * (link_now + LEAD) + plan.skew[adc] + plan.offset[ch] + jitter_of(injection, 2*adc+ch);
+    return 64 * (link_now + LEAD) + plan.skew[adc] + plan.offset[ch] + jitter_of(injection, 2*adc+ch) + shift;
   endfunction
 
   task automatic plan_word(int channel, int index, int sample);
@@ -769,9 +776,9 @@ module angara_dsk_tb;
       if (!cal_active || cal_fired >= INJECTIONS) begin
         fail($sformatf("step_fire rose at cycle %0d with no firing due", cycle));
       end else begin
-        if (cal_fired > 0 && cycle - fire_time != firing_interval(reg_interval, reg_window))
-          fail($sformatf("firings %0d cycles apart, expected %0d", cycle - fire_time,
-                         firing_interval(reg_interval, reg_window)));
+        if (cal_fired > 0 && cycle - fire_time != firing_interval(reg_interval, rise_window))
+          fail($sformatf("firings %0d cycles apart, expected %0d from STEP_INTERVAL %0d and the last window of %0d",
+                         cycle - fire_time, firing_interval(reg_interval, rise_window), reg_interval, rise_window));
         fire_time = cycle;
         if (cal_fired == 0 && capture_armed) begin
           capture_marker_due   = 1'b1;
@@ -782,11 +789,13 @@ module angara_dsk_tb;
           capture_marker_cycle = first_fire_crossing[2*plan.ref_adc] + lane_offset[plan.ref_adc];
         cal_fired++;
       end
-      fire_width = 1;
+      fire_width  = 1;
+      rise_width  = reg_width;
+      rise_window = reg_window;
     end else if (step_fire) begin
       fire_width++;
-    end else if (fire_last && fire_width != reg_width) begin
-      fail($sformatf("step_fire high for %0d cycles, STEP_WIDTH is %0d", fire_width, reg_width));
+    end else if (fire_last && fire_width != rise_width) begin
+      fail($sformatf("step_fire high for %0d cycles, STEP_WIDTH was %0d when it rose", fire_width, rise_width));
     end
     fire_last = step_fire;
   endtask
@@ -1176,16 +1185,18 @@ module angara_dsk_tb;
 
   function automatic cal_plan_t default_plan();
     cal_plan_t p;
-    p.ref_adc          = 0;
-    p.base_delay       = 16;
-    p.skew             = '{0, 0, 0, 0};
-    p.offset           = '{0, 0};
-    p.jitter           = 1'b0;
-    p.missed_channel   = -1;
-    p.missed_injection = -1;
-    p.broken_adc       = -1;
-    p.broken_injection = -1;
-    p.late_adc         = -1;
+    p.ref_adc           = 0;
+    p.base_delay        = 16;
+    p.skew              = '{0, 0, 0, 0};
+    p.offset            = '{0, 0};
+    p.jitter            = 1'b0;
+    p.missed_channel    = -1;
+    p.missed_injection  = -1;
+    p.broken_adc        = -1;
+    p.broken_injection  = -1;
+    p.late_adc          = -1;
+    p.shifted_injection = -1;
+    p.shift             = 0;
     return p;
   endfunction
 
@@ -2098,6 +2109,7 @@ module angara_dsk_tb;
       // The delay lines were overwritten, so the lanes are found again
       lanes_restart(1'b0);
       wait_lanes(600, $sformatf("after BIST round %0d", round));
+      bist_round_tap_reset(round, status);
     end
   endtask
 
@@ -2465,8 +2477,8 @@ module angara_dsk_tb;
       "ringreset":  return 600.0;
       "latency":    return 450.0;
       "resets":     return 1200.0;
-      "mbist":      return 700.0;
-      "testmode":   return 2200.0;
+      "mbist":      return 300.0;
+      "testmode":   return 2600.0;
       "shortreset": return 1100.0;
       default:      return 10.0;
     endcase
@@ -2522,8 +2534,8 @@ module angara_dsk_tb;
       "ringreset":  test_ringreset();
       "latency":    test_latency();
       "resets":     begin test_resets(); start_abort_run(2); end
-      "mbist":      begin test_mbist(); start_setting_run(1); end
-      "testmode":   begin test_testmode(); start_abort_run(1); start_setting_run(2); end
+      "mbist":      test_mbist();
+      "testmode":   begin test_testmode(); start_abort_run(1); start_setting_run(1); end
       "shortreset": test_shortreset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,6 +1,6 @@
   // ---------------------------------------------------------------------------
-  // A TAP reset after memory BIST runs, and REF_ADC and BASE_DELAY written
-  // while the solver computes
+  // TAP resets after memory BIST runs, and settings written while a
+  // calibration runs
 
   // East port against the model while the lanes are off, so that a disturbed
   // stretch fails once instead of in every cycle
@@ -54,11 +54,9 @@
   // ---------------------------------------------------------------------------
   // Memory BIST and TAP resets
 
-  logic [11:0] bist_forced = '0;
-
   function automatic logic [15:0] bist_result(int fault);
     logic [11:0] fails;
-    fails = bist_forced;
+    fails = '0;
     if (fault >= 0)
       fails[fault] = 1'b1;
     return {fails, 1'b0, fails == '0, 2'b10};
@@ -88,12 +86,9 @@
 
   // trst_n low for low_ns, five tck with tms high, and MBIST_STATUS read
   // settle core cycles later. Nothing may start, so the status keeps the
-  // last result and the delay lines keep their words.
-  task automatic bist_tap_reset(real low_ns, int settle, int fault, string what);
+  // last result.
+  task automatic bist_tap_reset(real low_ns, int settle, logic [15:0] last, string what);
     logic [15:0] status;
-    repeat (3000) @(posedge core_clk);
-    wait_lanes(600, what);
-    east_quiet_begin();
     @(negedge tck);
     trst_n = 1'b0;
     #(low_ns);
@@ -102,39 +97,54 @@
     repeat (settle) @(posedge core_clk);
     tap_instruction(IR_MBIST_STATUS);
     mbist_status(status);
-    repeat (200) @(posedge core_clk);
-    east_quiet_end(what);
-    if (status !== bist_result(fault))
-      fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h as before the reset", what, status,
-                     bist_result(fault)));
+    if (status !== last)
+      fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h as before the reset", what, status, last));
   endtask
 
-  // After the mbist run. The delay lines are read from the macros at D 16, so
-  // a run that starts on its own shows at the east port. The first TAP reset
-  // follows one start and the second two, so that both counts are covered
-  // whatever the earlier rounds left.
-  task automatic bist_after_tap_resets();
-    int forced_macro;
-    if ($value$plusargs("mbist_fault_macro=%d", forced_macro) && forced_macro >= 0 && forced_macro < MACROS)
-      bist_forced[forced_macro] = 1'b1;
+  // After rounds 1 and 2 of the mbist run. Round 0 leaves the start toggle
+  // at its reset level (two starts, then a TAP reset), so the reset after
+  // round 1 follows one start and the reset after round 2 two, and round 2
+  // is a start after a TAP reset.
+  task automatic bist_round_tap_reset(int round, logic [15:0] last);
+    if (round == 1)
+      bist_tap_reset(1000.0, 20, last, "TAP reset after one BIST start");
+    else if (round == 2)
+      bist_tap_reset(3000.0, 200, last, "TAP reset after two BIST starts");
+  endtask
 
-    set_steps(FIRE_WIDTH, WINDOW, INTERVAL);
-    launch(default_plan(), "before the TAP resets");
-    wait_fired(INJECTIONS);
-    finish_full("before the TAP resets");
-
+  // In test mode, one BIST start at D 0, where the east port does not read
+  // the macros. A core reset brings every D to 0, and the coefficient table
+  // is written again after the run.
+  task automatic bist_start_east();
+    core_reset(4);
+    wait_lanes(300, "core reset before the BIST start");
     trst_n = 1'b0;
     repeat (3) @(posedge tck);
     trst_n = 1'b1;
     tap_reset();
-    bist_run(-1, "BIST after a TAP reset");
-    bist_tap_reset(1000.0, 20, -1, "TAP reset after one BIST start");
-    bist_run(5, "BIST with a fault in macro 5 after the TAP reset");
-    bist_tap_reset(3000.0, 200, 5, "TAP reset after two BIST starts");
-    bist_run(10, "BIST with a fault in macro 10 after the TAP reset");
-
+    bist_run(-1, "BIST in test mode");
     for (int phase = 0; phase < PHASES; phase++)
       table_known[phase] = 1'b0;
+  endtask
+
+  // After a calibration to D 40, which reads the delay lines from their
+  // macros, so that a BIST run started by the TAP reset shows at the east
+  // port
+  task automatic bist_tap_reset_east();
+    string what;
+    what = "TAP reset after one BIST start, east port";
+    program_thresholds(100, 20);
+    @(negedge core_clk);
+    launch(even_plan(), "calibration before the TAP reset");
+    wait_fired(INJECTIONS);
+    finish_full("calibration before the TAP reset");
+    for (int adc = 0; adc < ADCS; adc++)
+      if (lane_delay[adc] == 0)
+        fail($sformatf("bench: %s, ADC %0d at D 0", what, adc));
+    east_quiet_begin();
+    bist_tap_reset(1000.0, 20, bist_result(-1), what);
+    repeat (200) @(posedge core_clk);
+    east_quiet_end(what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -258,6 +268,85 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // STEP_WIDTH and STEP_WINDOW written during a firing, in test mode. A
+  // firing keeps the width and window it started with, and its interval
+  // counts from its own window, so the bench takes each setting from the
+  // cycle that the write acts in and check_fire holds every pulse and
+  // interval to the settings of its rise. The writes act far from any rise,
+  // because the cycle in which a step register takes a write is known only
+  // to be near that of CAL_CTRL.
+
+  localparam int STEP_WIDE     = 8;
+  localparam int STEP_NARROW   = 3;
+  localparam int STEP_OPEN     = 90;
+  localparam int STEP_SHUT     = 30;
+  localparam int STEP_CUT      = 50;
+  localparam int STEP_LATE     = 55;
+  localparam int NARROW_FIRING = 3;
+  localparam int SHUT_FIRING   = 9;
+
+  // A write of a step register that acts in cycle target
+  task automatic step_write_at(int target, int address, int value, string what);
+    int status;
+    int echo;
+    frame_at(target - write_latency, what);
+    host_begin(1'b0, 1'b1, TOP_HOP, address, value);
+    wait_cycle(target);
+    if (address == REG_STEP_WIDTH)
+      reg_width = value;
+    else
+      reg_window = value;
+    host_end(status, echo);
+    if (status != RING_DONE)
+      fail($sformatf("%s: answered with status %0d", what, status));
+  endtask
+
+  // Skews set from the model so that every ADC gets D 40, each with its own
+  // phase row
+  function automatic cal_plan_t even_plan();
+    cal_plan_t      p;
+    solver_result_t preview;
+    int             phases [ADCS];
+    p            = default_plan();
+    p.ref_adc    = 2;
+    p.base_delay = 40;
+    p.offset     = '{0, 9};
+    phases       = '{17, 45, 0, 30};
+    preview      = preview_calibration(p);
+    for (int adc = 0; adc < ADCS; adc++)
+      if (adc != p.ref_adc)
+        p.skew[adc] = preview.delay[adc] - (64 * p.base_delay + phases[adc]);
+    return p;
+  endfunction
+
+  // STEP_INTERVAL 0, so every interval is the firing's window plus 16.
+  // STEP_WIDTH falls from 8 to 3 in the fifth cycle of a pulse, and
+  // STEP_WINDOW from 90 to 30 in the 50th cycle of a window whose crossings
+  // sit 55 samples late, past the cut, so that a window cut short loses them.
+  // A new window below 34 has its gap over at the cut, which makes the next
+  // firing due at once on a sequencer that reads the window live.
+  task automatic step_setting_writes();
+    cal_plan_t p;
+    string     what;
+    what = "STEP_WIDTH and STEP_WINDOW written during a firing";
+    set_steps(STEP_WIDE, STEP_OPEN, 0);
+    @(negedge core_clk);
+    p                   = even_plan();
+    p.shifted_injection = SHUT_FIRING;
+    p.shift             = STEP_LATE;
+    launch(p, what);
+
+    wait_fired(NARROW_FIRING);
+    step_write_at(fire_rise_at + firing_interval(0, STEP_OPEN) + 4, REG_STEP_WIDTH, STEP_NARROW,
+                  $sformatf("%s: STEP_WIDTH %0d", what, STEP_NARROW));
+    wait_fired(SHUT_FIRING + 1);
+    step_write_at(fire_rise_at + STEP_CUT, REG_STEP_WINDOW, STEP_SHUT, $sformatf("%s: STEP_WINDOW %0d", what, STEP_SHUT));
+    wait_fired(INJECTIONS);
+    finish_full(what);
+    set_steps(FIRE_WIDTH, WINDOW, INTERVAL);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Each continuation runs in a process of its own, as those of the abort
 
   int setting_run      = 0;
@@ -265,13 +354,10 @@
 
   initial begin
     wait (setting_run == 1);
-    bist_after_tap_resets();
-    setting_run_over = 1'b1;
-  end
-
-  initial begin
-    wait (setting_run == 2);
     solver_setting_writes();
+    bist_start_east();
+    bist_tap_reset_east();
+    step_setting_writes();
     setting_run_over = 1'b1;
   end
 
