@@ -324,7 +324,8 @@
   // STEP_WINDOW from 90 to 30 in the 50th cycle of a window whose crossings
   // sit 55 samples late, past the cut, so that a window cut short loses them.
   // A new window below 34 has its gap over at the cut, which makes the next
-  // firing due at once on a sequencer that reads the window live.
+  // firing due at once on a sequencer that reads the window live. BASE_DELAY
+  // 44 moves every delay away from those of the calibration before.
   task automatic step_setting_writes();
     cal_plan_t p;
     string     what;
@@ -332,6 +333,7 @@
     set_steps(STEP_WIDE, STEP_OPEN, 0);
     @(negedge core_clk);
     p                   = even_plan();
+    p.base_delay        = 44;
     p.shifted_injection = SHUT_FIRING;
     p.shift             = STEP_LATE;
     launch(p, what);
