@@ -1398,33 +1398,48 @@ module angara_dsk_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
-  // Peak workload: a calibration with full-scale noise on every channel and the
-  // capture buffer writing, re-armed each time it freezes
+  // Peak workload: full-scale noise on every channel and the capture buffer
+  // writing, re-armed each time it freezes, through two calibrations. The
+  // second one runs on the filter rows and delays that the first committed.
   task automatic test_workload();
-    cal_plan_t p;
+    cal_plan_t plans [2];
+    string     names [2];
     int        status;
     real       per_cycle;
     int        lowest;
     bring_up(1.1, 2.9, 4.7, 6.3);
     program_thresholds(900, 10);
-    p = default_plan();
-    p.ref_adc = 1;
-    p.base_delay = 20;
-    p.skew = '{3 * 64 + 17, 0, -(2 * 64 + 45), 5 * 64 + 3};
-    p.offset = '{0, 9};
-    p.jitter = 1'b1;
+    plans[0] = default_plan();
+    plans[0].ref_adc = 1;
+    plans[0].base_delay = 20;
+    plans[0].skew = '{3 * 64 + 17, 0, -(2 * 64 + 45), 5 * 64 + 3};
+    plans[0].offset = '{0, 9};
+    plans[0].jitter = 1'b1;
+    names[0] = "workload";
+
+    // Skews moved by whole samples change the other three ADCs' delays but
+    // keep every phase, so the second calibration needs no new row
+    plans[1] = plans[0];
+    plans[1].skew = '{17, 0, -45, 4 * 64 + 3};
+    names[1] = "workload again";
+
+    // The reference ADC always solves to phase 0. Its row must not be the
+    // reset row, or its filters would stay on one tap after the commit.
+    write_row(0, test_row(PHASES / 2));
 
     measure_on = 1'b1;
-    arm_capture(255);
-    start_calibration(p);
-    do begin
+    for (int run = 0; run < 2; run++) begin
       arm_capture(255);
-      reg_read(TOP_HOP, REG_STATUS, status);
-    end while (status[0]);
-    if (cal_fired != INJECTIONS)
-      fail($sformatf("workload calibration ended after %0d firings", cal_fired));
-    check_calibration("workload");
-    wait_commit("workload");
+      start_calibration(plans[run]);
+      do begin
+        arm_capture(255);
+        reg_read(TOP_HOP, REG_STATUS, status);
+      end while (status[0]);
+      if (cal_fired != INJECTIONS)
+        fail($sformatf("%s calibration ended after %0d firings", names[run], cal_fired));
+      check_calibration(names[run]);
+      wait_commit(names[run]);
+    end
     repeat (300) @(posedge core_clk);
     measure_on = 1'b0;
 
