@@ -297,9 +297,10 @@ check-phys-cases:
 	  $(OPENROAD_RUN) scripts/link_check.tcl,build/checks/case_link.log,FAIL link_check)
 	@echo "every bad input failed as expected"
 
-# Power window: every core cycle inside each grade's [power] window has the
-# calibration running, the capture buffer armed and every lane valid, by the
-# timeline probe on the top's RTL workload run
+# Power window: every core cycle inside each grade's [power] window lies in
+# the workload's second calibration, with every filter on a committed row,
+# the capture buffer armed and every lane valid, by the timeline probe on the
+# top's RTL workload run
 WINDOW_WORK := build/checks/power_window
 WINDOW_RTL := $(sort $(dsk_adc_RTL) $(angara_dsk_RTL))
 WINDOW_SRAM_MODELS := $(foreach macro,$(dsk_adc_MACROS) $(angara_dsk_MACROS),$(SRAM_VIEWS)/verilog/$(macro).v) \
@@ -325,8 +326,13 @@ $(call grade_targets,check-power-window): check-power-window-%: $(WINDOW_WORK)/f
 	  test $$# -eq 2 || { echo "FAIL power window at $* MHz: the levels' [power] windows are missing or differ ($$bounds)"; exit 1; }; \
 	  $(call window_run,$(GRADE_PERIOD_$*),$$1,$$2,$(WINDOW_WORK)/window_$*.log)
 
-# A window that opens before the calibration starts must fail
+# A window that opens before the second calibration starts must fail on the
+# solver alone, and the release 3.0 window, which lies in the calibration from
+# reset, on the filters' rows and the calibration's count alone
 check-power-window-case: $(WINDOW_WORK)/files.f
-	@$(call expect_fail,$(call window_run,6.25,80000,85800,$(WINDOW_WORK)/case_early.log),\
-	  $(WINDOW_WORK)/case_early.judge,FAIL power window)
-	@echo "the window opening before the calibration failed as expected"
+	@$(call expect_fail,$(call window_run,6.25,112000,116450,$(WINDOW_WORK)/case_early.log),\
+	  $(WINDOW_WORK)/case_early.judge,cycles. solver busy [0-9]*. second calibration [0-9]*$$)
+	@echo "the window opening before the second calibration failed as expected"
+	@$(call expect_fail,$(call window_run,6.25,82500,85800,$(WINDOW_WORK)/case_reset.log),\
+	  $(WINDOW_WORK)/case_reset.judge,cycles. second calibration 0. filters committed 0$$)
+	@echo "the window in the calibration from reset failed as expected"

@@ -3,7 +3,8 @@
 import re
 import sys
 
-FIELDS = ["solver busy", "capture armed", "east valid", "four partitions valid", "four links valid"]
+FIELDS = ["solver busy", "second calibration", "capture armed", "east valid", "four partitions valid",
+          "four links valid", "filters committed"]
 
 
 def main():
@@ -35,8 +36,8 @@ def main():
     if cycles == 0 or short:
         print(f"FAIL power window {start} to {end} ns: {cycles} cycles, " + ", ".join(short or ["no cycle"]))
         return 1
-    print(f"PASS power window {start} to {end} ns: all {cycles} cycles with the calibration running, "
-          "the capture buffer armed and every lane valid")
+    print(f"PASS power window {start} to {end} ns: all {cycles} cycles in the second calibration, with every "
+          "filter on a committed row, the capture buffer armed and every lane valid")
     return 0
 
 

@@ -15,8 +15,9 @@ gds = "build/dsk_adc/final.gds"
 lib = { slow = "build/dsk_adc/dsk_adc_slow.lib", typical = "build/dsk_adc/dsk_adc_typ.lib", fast = "build/dsk_adc/dsk_adc_fast.lib" }
 report = "build/signoff/dsk_adc/report.json"
 
-# Peak window: inside the calibration, the capture buffer writing every cycle
-# (derived in doc/plan.rst, Power grid and IR drop; make check-power-window)
+# Peak window: the workload's second calibration, on committed filter rows,
+# the capture buffer writing every cycle (derived in Angara-DSK specification,
+# IR drop; make check-power-window)
 [power]
-from_ns = 83800
-to_ns = 87000
+from_ns = 113900
+to_ns = 117600

@@ -6,8 +6,9 @@ design = "designs/dsk_adc.json"
 [vars]
 core_period_ns = "7.52"
 
-# Peak window: inside the calibration, the capture buffer writing every cycle
-# (derived in doc/plan.rst, Power grid and IR drop; make check-power-window)
+# Peak window: the workload's second calibration, on committed filter rows,
+# the capture buffer writing every cycle (derived in Angara-DSK specification,
+# IR drop; make check-power-window)
 [power]
-from_ns = 83800
-to_ns = 87000
+from_ns = 113900
+to_ns = 117600

@@ -5,8 +5,9 @@ design = "designs/dsk_adc_160.json"
 [vars]
 core_period_ns = "6.25"
 
-# Peak window: inside the calibration, the capture buffer writing every cycle
-# (derived in doc/plan.rst, Power grid and IR drop; make check-power-window)
+# Peak window: the workload's second calibration, on committed filter rows,
+# the capture buffer writing every cycle (derived in Angara-DSK specification,
+# IR drop; make check-power-window)
 [power]
-from_ns = 82500
-to_ns = 85800
+from_ns = 112750
+to_ns = 116450
