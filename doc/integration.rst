@@ -527,10 +527,9 @@ figures below hold only for a feed at these taps.
 The currents are those of the peak workload (119.1 mW, 99 mA a rail) and
 at 1.25 times that, from the hand-off's ``reports/ir_em_angara_dsk.rpt`` of
 release 2.1, which read the whole workload run's average. The reports now
-read the peak window inside the calibration; runs/power_window.rst gives
-release 3.0's layout at both grades that way, and over normal streaming
-after the commit, where the 160 MHz top draws 197 mW and its drop at 1.25
-times exceeds the top's 1.4% share.
+read the peak window, in a calibration on committed rows. On release 3.0's
+layout the 160 MHz top draws 195 mW there and its drop at 1.25 times
+exceeds the top's 1.4% share (runs/power_peak.rst).
 The taps nearest the middle of the die feed the most, so a core ring sized
 for an even share of 16.5 mA a tap would be short at the inner ones.
 

@@ -594,15 +594,24 @@ The peak workload is a step calibration while all eight channels stream
 full-scale noise through the filters and the capture buffer writes. The
 testbench's workload run produces its activity, and the sign-off's power
 reads a window of it (``[power]`` ``from_ns`` and ``to_ns`` in each grade's
-configuration). Up to release 3.0 there was no window, so power, drop and
-current were those of the run's average, bring-up and tail included.
+configuration).
+
+The workload run calibrates twice. The first calibration starts from reset,
+when every filter has its reset row (unity in tap 0) and every delay line
+its reset delay, so it does not show the peak. Its commit loads the solved
+rows and delays, and the second calibration runs on them. Its skews differ
+from the first by whole samples, so at its commit the delays of the three
+ADCs other than the reference change and every row stays. The reference ADC always solves to phase 0, and the bench
+writes a six-tap test row there. With a unity row at phase 0 the reference
+ADC's two filters would do almost nothing, so the window covers the heavier
+case.
 
 The window comes from the run's own timeline, which a probe beside the bench
-prints (``scripts/window_probe.sv``). The bench arms the capture buffer and
-spends about 67 us writing the step plan and the coefficient rows over the
-ring before it starts the calibration. The solver is then busy for about
-10 us while the sequencer fires 16 steps, and the capture buffer freezes
-255 words after each marker, so the bench re-arms it between steps.
+prints (``scripts/window_probe.sv``). The solver is busy for about 10 us
+while the sequencer fires 16 steps. The capture buffer freezes 255 words
+after the first marker it sees, so the bench re-arms it between steps, and
+it writes in three stretches during each calibration. Between the two
+calibrations the bench reads the first one's results over the ring.
 
 .. list-table::
    :header-rows: 1
@@ -610,56 +619,80 @@ ring before it starts the calibration. The solver is then busy for about
    * - workload run
      - 7.52 ns
      - 6.25 ns
-   * - capture buffer armed
-     - 15.27 to 87.21 us
-     - 15.14 to 85.96 us
-   * - solver busy
-     - 83.59 to 95.38 us
+   * - first calibration, solver busy
+     - 83.47 to 95.26 us
      - 82.34 to 92.14 us
-   * - step_fire, 16 rises
-     - 83.60 to 94.42 us
-     - 82.35 to 91.35 us
+   * - filters leave the reset row
+     - 95.27 us
+     - 92.15 us
+   * - second calibration, solver busy
+     - 113.87 to 125.66 us
+     - 112.74 to 122.53 us
+   * - capture buffer writing in it
+     - start to 117.65, 118.67 to 121.26, 121.87 to 124.15 us
+     - start to 116.48, 117.54 to 119.48, 120.74 to 122.48 us
    * - window
-     - 83.8 to 87.0 us, 425 cycles
-     - 82.5 to 85.8 us, 528 cycles
+     - 113.90 to 117.60 us, 492 cycles
+     - 112.75 to 116.45 us, 592 cycles
+   * - end of the run
+     - 144.8 us
+     - 143.2 us
 
-The window is the part of the calibration before the capture buffer first
-freezes, with about 0.2 us left at each end. In every cycle of it the solver
-is busy, the capture buffer writes, and all four links, all four partitions
-and the east port are valid (``make check-power-window`` counts each cycle
-and fails otherwise). Both enables of the capture macros are then high
-throughout, so the power tool's product of their probabilities is exact.
-The partition's power comes from ``u_adc0`` in the same window.
+The window is the first writing stretch of the second calibration, from
+the solver's start to the capture buffer's first freeze, with a few cycles
+left at each end. The buffer was armed before the calibration started, so
+this stretch is the longest (3.7 us against at most 2.6 us for the others).
+In every cycle of the window the solver is busy in the second calibration,
+all eight filters have a committed row other than the reset row, the
+capture buffer writes, and all four links, all four partitions and the east
+port are valid (``make check-power-window`` counts each cycle and fails
+otherwise). Both enables of the capture macros are high throughout, so the
+power tool's product of their probabilities is exact. The partition's power
+comes from ``u_adc0`` in the same window.
 
-The bench calibrates from reset, so during the calibration every filter has
-its reset coefficients (one tap) and every delay line its reset delay. After
-the commit the filters and delay lines run with the solved values, and the
-partition draws much more: 43.0 mW at 6.25 ns against 30.2 mW in the
-window. A calibration repeated on committed coefficients would draw about as
-much as the stretch after the commit, so the window understates the peak
-that the specification means. That stretch is recorded beside the window in
-runs/power_window.rst, with its drop and current.
+Around each step ramp the bench keeps the noise below the channel's
+threshold, so that only the ramp can cross it. This quiet noise spans the
+lower 72% of the code range and lasts about 55 of the 96 cycles between
+steps, in either calibration.
 
-The release 3.0 run measured drop and current at the whole run's average.
-On the same layout the window gives the following, at 1.25 times each
-run's power (runs/power_window.rst; the recording run of commit 650785a
-reads the same).
+On the release 3.0 layout the window gives the following
+(runs/power_peak.rst). Drop is at 1.25 times each grade's power, and EM is
+the worst shape of the top as a fraction of its allowance.
 
 .. list-table::
    :header-rows: 1
 
-   * - top drop, VDD / VSS
+   * - window
      - 160 MHz
      - 133 MHz
-   * - release 3.0 run, whole run
-     - 1.09%, 1.18%
-     - 0.88%, 0.96%
-   * - window
-     - 1.07%, 1.16%
-     - 0.89%, 0.97%
-   * - after the commit
-     - 1.45%, 1.58%
-     - 1.12%, 1.22% (no capture writes)
+     - limit
+   * - partition power
+     - 42.57 mW
+     - 35.25 mW
+     -
+   * - top power
+     - 195.31 mW
+     - 161.91 mW
+     -
+   * - top drop, VDD / VSS
+     - **1.436%, 1.564%**
+     - 1.190%, 1.296%
+     - 1.4%
+   * - partition drop, VDD / VSS
+     - 0.117%, 0.082%
+     - 0.096%, 0.068%
+     - 0.6%
+   * - top EM, worst (Via4 at a north tap)
+     - 0.946
+     - 0.783
+     - 1
+
+At 160 MHz the top's drop is over its 1.4% share on both rails, and the
+sign-off's own ``ir`` check fails it at the workload's power (1.149% and
+1.251% against 1.12%). With the partition's 0.12% the block stays under the
+requirement's 2%, but the top's share needs about 10% less current or a
+lower grid resistance between the taps and ``u_adc2``. The
+133 MHz grade and every EM class keep their limits.
 
 The partition's sign-off drop at 1.25 times peak power rose from 0.067%
 (VDD) in 1.1 to 0.137% in 2.0 and reads 0.17% on the 3.0 base, because of

@@ -448,3 +448,14 @@ wires.
      - 
      - die 773,932 and 4,372,806
      - `power-recovery trial at 160 MHz <trial_power160.rst>`_
+   * - peak window (c0b0a85 layout, bench and windows of d011302)
+     - both, two grades
+     - power, LVS and IR in the second calibration; top IR fails at 160 MHz
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - die 773,932 and 4,372,806
+     - `power at the peak workload <power_peak.rst>`_

@@ -4,9 +4,10 @@ Power, drop and current over the peak window
 Up to release 3.0 the sign-off's power was the average of the whole
 ``test=workload`` run: bring-up, the ring writes that set up the
 calibration, the calibration itself and the tail after the commit. Drop and
-current were taken at 1.25 times that average. Each grade's configuration
-now sets a power window inside the calibration (doc/plan.rst, Power grid,
-IR drop), and we reran power and IR on the release 3.0 layout with it.
+current were taken at 1.25 times that average. This record is of the
+first power window, inside the run's only calibration, which starts from
+reset, rerun on the release 3.0 layout. The window now lies in a second
+calibration on committed rows (runs/power_peak.rst).
 
 All figures come from the release 3.0 build of commit e3065f6 (the layout
 serves both grades), with ``signoff run CONFIG --only power,lvs,ir`` for
@@ -23,8 +24,8 @@ Window
 ------
 
 The timeline probe (``scripts/window_probe.sv``, beside the bench on the
-RTL) gave the bounds in doc/plan.rst. ``make check-power-window`` counted
-every cycle of each window:
+RTL) gave 83.8 to 87.0 us at 7.52 ns and 82.5 to 85.8 us at 6.25 ns.
+``make check-power-window`` counted every cycle of each window:
 
 ::
 
@@ -207,15 +208,12 @@ at 0.955 of their allowance. At 7.52 ns the stretch after the commit passes.
 With the capture buffer writing as well it would add about 13.6 mW, which by
 scaling gives about 1.33% (VSS), still under 1.4%.
 
-What this leaves open
----------------------
+What followed
+-------------
 
-The window follows the specification's peak workload on the locked bench,
-which calibrates from reset. A workload that calibrates a second time on
-committed coefficients, or a window after the commit, would measure the
-peak that the requirement means, and at 160 MHz the top's grid, or the
-power, has to change for it (about 11% less top current, or a lower grid
-resistance between the taps and ``u_adc2``). Both need the bench and the
-limits to be set by the next release; nothing was changed here. The
-partitions' own drop and every EM class keep their margins in all three
-runs.
+The workload run now calibrates a second time on the committed rows and
+delays, and each grade's window lies in that calibration
+(runs/power_peak.rst). At 6.25 ns it reads 42.57 mW a partition and
+195.31 mW in all, within 1% of the stretch after the commit above, and the
+top's drop at 1.25 times is 1.436% (VDD) and 1.564% (VSS), over its 1.4%
+share. The 133 MHz grade passes at 1.190% and 1.296%.
