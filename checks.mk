@@ -140,7 +140,8 @@ own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion 
   check-ir-em check-link mbist-final check-power-window power-tables
 
 own-check-cases: check-floorplan-case top-check-case spare-report-case scan-shift-case reset-x-case check-phys-cases \
-  mbist-final-case handoff-read-cases handoff-sdc-case check-power-window-case power-tables-case
+  mbist-final-case handoff-read-cases handoff-sdc-case check-power-window-case power-tables-case \
+  check-macro-supply-case
 
 # Flat timing of both levels in every mode, slow and fast, at each grade
 check-flat: $(call grade_targets,check-flat)
@@ -201,6 +202,36 @@ $(call grade_targets,check-ir-em): check-ir-em-%: $(TOP_SUPPLY_TAPS)
 	  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --report $(CHECKS)/ir_em_angara_dsk_$*.tsv \
 	  --taps $(TOP_SUPPLY_TAPS) --power-report $(IR_angara_dsk_$*)/../report.json \
 	  --handoff $(HANDOFF)/reports/ir_em_angara_dsk_$*.rpt
+
+# Drop and current in the capture macros' own supply wiring, which the IR
+# solver takes as one node a pin (scripts/macro_supply.py, from the kit's GDS)
+.PHONY: check-macro-supply check-macro-supply-case $(call grade_targets,check-macro-supply)
+
+CAPTURE_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+macro_supply_run = python3 scripts/macro_supply.py --macro $(CAPTURE_MACRO) \
+  --gds $(SRAM_VIEWS)/gds/$(CAPTURE_MACRO).gds --layers $(KIT_LAYERS) --tech-lef $(TECH_LEF) \
+  --macro-lef $(SRAM_VIEWS)/lef/$(CAPTURE_MACRO).lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(filter-out $(CAPTURE_MACRO),$(angara_dsk_MACROS)),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
+  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4
+
+check-macro-supply: $(call grade_targets,check-macro-supply)
+
+$(call grade_targets,check-macro-supply): check-macro-supply-%:
+	@mkdir -p $(CHECKS)
+	$(macro_supply_run) --def $(IR_DEF_angara_dsk_$*) --ir $(IR_angara_dsk_$*) \
+	  --power $(SO_angara_dsk_$*)/power/instances.tsv --report $(CHECKS)/macro_supply_$*.rst --label "at $* MHz"
+
+# Ten times the capture macros' power must fail on a net that passes at the
+# real power, and a missing solver result must fail before any model is built
+check-macro-supply-case:
+	@mkdir -p build/checks
+	@$(call expect_fail,$(macro_supply_run) --def $(IR_DEF_angara_dsk_160) --ir $(IR_angara_dsk_160) \
+	  --power tests/cases/macro_supply/capture_power_x10.tsv --report build/checks/case_macro_supply.rst,\
+	  build/checks/case_macro_supply.log,FAIL macro_supply: VSS! of u_capture.g_macro.1..u_sram.u_macro drops)
+	@$(call expect_fail,$(macro_supply_run) --def $(IR_DEF_angara_dsk_160) --ir tests/cases/macro_supply \
+	  --power tests/cases/macro_supply/capture_power_x10.tsv --report build/checks/case_macro_supply_ir.rst,\
+	  build/checks/case_macro_supply_ir.log,FAIL macro_supply: no tests/cases/macro_supply/VDD.voltage.csv)
 
 # Link capture against the link clock's edge at the port, after the clock
 # tree, at each grade
