@@ -529,7 +529,7 @@ def run_case(network, fixed, pads, loads, lef):
         stacks.append(-inflow)
         for layer, cuts in pad["cuts"].items():
             remember(worst, layer, numpy.abs(inflow) / cuts / (lef.limit[layer] * share), numpy.abs(inflow) / cuts,
-                     pad["where"], cuts)
+                     pad["where"], pad["stack"][layer])
     return drops[:pieces], worst, stacks, sum(1 for node in floating if node < pieces)
 
 
@@ -690,16 +690,27 @@ def check(options):
                     under = network.pieces_under(3, crossing)
                     if not under:
                         continue
+                    key = (round(crossing[0], 3), round(crossing[1], 3))
                     if position == 0:
-                        pads.append({"column": network.column_of(under[len(under) // 2]), "cuts": cuts,
-                                     "links": [(node, cuts["Via4"] / cut_resistance["Via4"] / len(under)) for node in under],
-                                     "top_conductance": cuts["TopVia1"] / cut_resistance["TopVia1"],
-                                     "trunk": [0.0] * (2 * len(names)), "where": ((crossing[0] + crossing[2]) / 2,
-                                                                           (crossing[1] + crossing[3]) / 2),
-                                     "key": (round(crossing[0], 3), round(crossing[1], 3))})
-                    pad = next(pad for pad in pads if pad["key"] == (round(crossing[0], 3), round(crossing[1], 3)))
-                    pad["trunk"][position] = pin_drops[position] + profile_at(steps, y) - profile_at(steps, middle)
-                    pad["trunk"][len(names) + position] = profile_at(steps, y) - profile_at(steps, middle)
+                        # One pad a column of cells under the stack, each with
+                        # its part of the cuts, so no resistor spans two columns
+                        groups = defaultdict(list)
+                        for node in under:
+                            groups[network.column_of(node)].append(node)
+                        for column, group in sorted(groups.items()):
+                            part = len(group) / len(under)
+                            pads.append({"column": column, "key": key, "stack": cuts,
+                                         "cuts": {layer: count * part for layer, count in cuts.items()},
+                                         "links": [(node, cuts["Via4"] / cut_resistance["Via4"] / len(under))
+                                                   for node in group],
+                                         "top_conductance": part * cuts["TopVia1"] / cut_resistance["TopVia1"],
+                                         "trunk": [0.0] * (2 * len(names)),
+                                         "where": ((crossing[0] + crossing[2]) / 2, (crossing[1] + crossing[3]) / 2)})
+                    for pad in pads:
+                        if pad["key"] == key:
+                            pad["trunk"][position] = pin_drops[position] + profile_at(steps, y) - profile_at(steps, middle)
+                            pad["trunk"][len(names) + position] = profile_at(steps, y) - profile_at(steps, middle)
+
         # The trunks' own difference alone, without the macro's load, gives
         # the column current that the full join would carry through the macro
         unloaded = {node: numpy.concatenate([value, numpy.zeros(len(names))]) for node, value in loads.items()}
@@ -801,7 +812,7 @@ def report_text(options, names, instances, power, results, failures):
             ratio, current, where, size = entry["layers"][layer]
             place = instances[entry["instance"]]["forward"](*where)
             table.append([entry["net"], f"``{entry['instance']}``", entry["model"], layer, f"{current:.4g}",
-                          f"{size} cuts" if layer in CUTS + list(STACK_LAYERS) else f"{size:.3f} um",
+                          f"{size:g} cuts" if layer in CUTS + list(STACK_LAYERS) else f"{size:.3f} um",
                           f"{ratio:.3f}", f"{place[0]:.2f}", f"{place[1]:.2f}"])
     text.append(rst_table(["net", "instance", "model", "layer", "worst (mA)", "metal or cuts", "share", "x (um)",
                            "y (um)"], table))
