@@ -21,10 +21,8 @@ for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
 import numpy  # noqa: E402
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from ir_em import CannotRun, Def, Lef, number, rst_table, transform  # noqa: E402
+from ir_em import EM_SHARE, LIFETIME_DERATE, CannotRun, Def, Lef, number, rst_table, transform  # noqa: E402
 
-LIFETIME_DERATE = 0.5
-EM_SHARE = 0.7
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 CUTS = ["Via1", "Via2", "Via3"]
 NETS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
