@@ -1093,6 +1093,86 @@ shapes stay below 3% of their share. The IR and EM check now judges every
 macro and partition supply pin like a strap and fails above 35% of the DC
 limit.
 
+Capture macro wiring
+~~~~~~~~~~~~~~~~~~~~
+
+Because the solver takes each macro pin as one node, its reports say
+nothing about the wiring inside a capture macro, where the current of the
+44 to 48 stripes that are not joined runs to the joined ones. The kit's GDS
+shows how the macro ties its Metal4 stripes (2.81 um wide, pitch 11.24 um)
+together along its 596 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - Metal4 stripes
+     - joined at the top
+     - wiring along the macro
+   * - ``VDD!``
+     - 48 in the periphery (38.8 um long), 4 full height in the decoder
+     - 8
+     - Metal3 lines 0.77 to 6.66 um wide and Metal1 rails in the periphery
+   * - ``VDDARRAY!``
+     - 48 over the array (73.3 um long)
+     - 4
+     - 66 Metal3 lines 0.28 um wide, 6 of them through the decoder
+   * - ``VSS!``
+     - 52 full height
+     - 8
+     - 64 Metal3 lines 0.28 um wide over the array, wider Metal3 and Metal1
+       in the periphery
+
+Metal1 has 0.135 ohm/sq, Metal2 to Metal4 0.103 ohm/sq and each Via1 to
+Via3 cut 20 ohm (technology LEF). ``make check-macro-supply-160`` builds a
+resistor network of every Metal1 to Metal4 shape and cut of each pin from
+the GDS and draws the macro's whole current from each pin, evenly over the
+contacts under its Metal1. The Liberty gives all of the macro's power to
+``VDD`` and names no split with ``VDDARRAY``. The joined stripes are held
+at the solver's pin voltage, and every figure is at 1.25 times the
+workload power (8.21 mW a macro, 8.55 mA). The north capture macro is the
+worse of the two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - north capture macro
+     - ``VDD!``
+     - ``VDDARRAY!``
+     - ``VSS!``
+   * - drop at the pin (solver)
+     - 11.21 mV
+     - 12.02 mV
+     - 12.59 mV
+   * - drop inside the macro
+     - 6.23 mV
+     - 5.39 mV
+     - 3.02 mV
+   * - total, limit 1.4%
+     - 1.453%
+     - 1.451%
+     - 1.301%
+   * - busiest shape, of its share
+     - 1.058 (Metal3)
+     - 0.575 (Metal3)
+     - 0.632 (Metal1)
+
+The partial feed therefore misses the drop limit by 0.05% on ``VDD!`` and
+``VDDARRAY!``, and the 0.26 um neck of the ``VDD!`` Metal3 line beside the
+outermost joined stripe carries 1.06 times its share (1.00 with cells of
+half the size, where the drop is 0.02% higher). Both grow with the
+current, so a pin would pass if it drew no more than 89% of the macro's
+current, but the kit's data does not show that. The south capture macro
+passes the drop (1.04%) and misses only the same Metal3 neck.
+
+With every stripe joined, the same network ties each stripe to each trunk
+through a stack like the layout's, at the trunk's drop along its length.
+The drop inside falls to 0.8 to 3.0 mV, but the trunks' difference then
+drives up to 3.3 mA of column current through the south macro's ``VSS!``,
+and a ``VDD!`` Metal1 shape of that macro reaches 1.02 of its share. The
+figures are at the 160 MHz workload power of the 3.0 power window
+(runs/macro_supply_model.rst).
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 

@@ -448,3 +448,14 @@ wires.
      - 
      - die 773,932 and 4,372,806
      - `power-recovery trial at 160 MHz <trial_power160.rst>`_
+   * - macro-supply-model (c0b0a85)
+     - angara_dsk
+     - capture macro wiring from the kit's GDS, 160 MHz power and IR
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - die 4,372,806
+     - `capture macro supply wiring model <macro_supply_model.rst>`_
