@@ -213,14 +213,18 @@ macro_supply_run = python3 scripts/macro_supply.py --macro $(CAPTURE_MACRO) \
   --gds $(SRAM_VIEWS)/gds/$(CAPTURE_MACRO).gds --layers $(KIT_LAYERS) --tech-lef $(TECH_LEF) \
   --macro-lef $(SRAM_VIEWS)/lef/$(CAPTURE_MACRO).lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(filter-out $(CAPTURE_MACRO),$(angara_dsk_MACROS)),--lef $(SRAM_VIEWS)/lef/$(macro).lef) \
-  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4
+  --lef $(PART_BUILD)/dsk_adc.lef --supply 1.2 --drop-limit 1.4 --setup flow/angara_dsk/setup.tcl
+
+# The span in setup.tcl is judged, and these others are reported beside it
+MACRO_SUPPLY_STUDY := 100 200 300 400 596
 
 check-macro-supply: $(call grade_targets,check-macro-supply)
 
 $(call grade_targets,check-macro-supply): check-macro-supply-%:
 	@mkdir -p $(CHECKS)
 	$(macro_supply_run) --def $(IR_DEF_angara_dsk_$*) --ir $(IR_angara_dsk_$*) \
-	  --power $(SO_angara_dsk_$*)/power/instances.tsv --report $(CHECKS)/macro_supply_$*.rst --label "at $* MHz"
+	  --power $(SO_angara_dsk_$*)/power/instances.tsv --study $(MACRO_SUPPLY_STUDY) \
+	  --report $(CHECKS)/macro_supply_$*.rst --label "at $* MHz"
 
 # Ten times the capture macros' power must fail on a net that passes at the
 # real power, and a missing solver result must fail before any model is built

@@ -554,6 +554,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply voltage (V)")
     parser.add_argument("--drop-limit", type=float, required=True, help="static drop limit at the scaled power (%% of supply)")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
+    parser.add_argument("--setup", required=True, help="the layout's settings, for block(capture_supply_span)")
+    parser.add_argument("--study", type=float, nargs="*", default=[], help="other spans to report, not judged (um)")
     parser.add_argument("--cell", type=float, nargs=2, default=(1.405, 1.07), help="largest cell of the network (um)")
     parser.add_argument("--report", required=True, help="report file (reStructuredText)")
     parser.add_argument("--label", default="", help="name in the summary lines")
@@ -629,140 +631,233 @@ def check(options):
                 item["trunks"][net].append(box)
 
     kit = Kit(options.gds, options.layers, lef, options.macro)
+    built_span = setup_span(options.setup)
+    spans = [built_span] + [span for span in options.study if span != built_span]
     summary = [f"{options.macro}: {len(kit.nets)} supply nets read from {options.gds}, "
-               f"cells up to {options.cell[0]:g} x {options.cell[1]:g} um"]
+               f"cells up to {options.cell[0]:g} x {options.cell[1]:g} um, "
+               f"joined within {span_name(built_span)} as {options.setup} names"]
     failures = []
     results = []
+    profiles = {}
     for net, top_net in NETS.items():
         network = Network(kit, net, options.cell, sheet, cut_resistance)
-        nominal = options.supply if top_net == "VDD" else 0.0
         currents = numpy.array([power[name] / options.supply * options.scale for name in names])
         total = sum(network.loads.values())
         loads = {node: currents * count / total for node, count in network.loads.items()}
-
-        # The layout as it is: the joined stripes held at the pin's voltage
-        pin_drops = []
         for name in names:
             if (name, net) not in pins:
                 raise CannotRun(f"{ir_folder / (top_net + '.voltage.csv')}: no voltage for {name} {net}")
-            pin_drops.append(abs(pins[(name, net)] - nominal) * options.scale)
-        held_sets = []
-        for name in names:
-            item = instances[name]
-            held = set()
-            for stack in item["stacks"][top_net]:
-                if stack["cut"] == "Via4":
-                    footprint = macro_box(item["backward"], stack["box"])
-                    held.update(network.pieces_under(3, footprint))
-            held_sets.append(held)
-        if any(held != held_sets[0] for held in held_sets[1:]):
-            raise CannotRun(f"{net}: the capture macros are joined at different stripes, which one network cannot hold")
-        if not held_sets[0]:
+        anchors = trunk_anchors(options, kit, top_net, names, instances, pins, ir_folder, sheet, cut_resistance,
+                                profiles, summary)
+        crossings = net_crossings(options, network, net, top_net, names, instances, anchors, ir_folder, sheet,
+                                  cut_resistance, profiles)
+
+        # The layout's own stacks must be the ones that its span keeps
+        kept = {key for key, crossing in crossings.items() if all(crossing["built"])}
+        chosen = {key for key, crossing in crossings.items() if all(crossing["within"](built_span))}
+        if not kept:
             raise CannotRun(f"{net}: no stack of the DEF lands on a {net} stripe")
-        fixed = {node: numpy.array(pin_drops) for node in held_sets[0]}
-        joined = {stripe for stripe in range(len(kit.stripes(net)))
-                  if any(overlap(kit.stripes(net)[stripe], box_of(network, node)) for node in held_sets[0])}
-        drops, worst, _, floating = run_case(network, fixed, [], loads, lef)
-        results.append(judge(options, net, names, instances, network, drops, worst, pin_drops, "partial",
-                             len(joined), len(kit.stripes(net)), currents, floating, failures, summary))
+        if kept != chosen:
+            raise CannotRun(f"{net}: the DEF joins {len(kept)} crossings, a span of {span_name(built_span)} "
+                            f"would join {len(chosen)}, so the DEF was not built with {options.setup}")
 
-        # Every stripe joined at every trunk that crosses it
-        pads = []
-        for position, name in enumerate(names):
-            item = instances[name]
-            for trunk in item["trunks"][top_net]:
-                cuts = {}
-                for stack in item["stacks"][top_net]:
-                    if trunk[0] <= stack["x"] <= trunk[2] and stack["cut"] in STACK_LAYERS:
-                        cuts[stack["cut"]] = stack["cuts"]
-                if set(cuts) != set(STACK_LAYERS):
-                    raise CannotRun(f"{name}: the {top_net} trunk at x {trunk[0]:.2f} has no stack to copy")
-                steps = trunk_profile(ir_folder / f"{top_net}.current.csv", trunk, options.scale, sheet["TopMetal1"])
-                middle = (item["outline"][1] + item["outline"][3]) / 2
-                for stripe in kit.stripes(net):
-                    crossing = overlap(macro_box(item["backward"], trunk), stripe)
-                    if not crossing:
-                        continue
-                    top_box = [item["forward"](crossing[0], crossing[1]), item["forward"](crossing[2], crossing[3])]
-                    y = (top_box[0][1] + top_box[1][1]) / 2
-                    under = network.pieces_under(3, crossing)
-                    if not under:
-                        continue
-                    key = (round(crossing[0], 3), round(crossing[1], 3))
-                    if position == 0:
-                        # One pad a column of cells under the stack, each with
-                        # its part of the cuts, so no resistor spans two columns
-                        groups = defaultdict(list)
-                        for node in under:
-                            groups[network.column_of(node)].append(node)
-                        for column, group in sorted(groups.items()):
-                            part = len(group) / len(under)
-                            pads.append({"column": column, "key": key, "stack": cuts,
-                                         "cuts": {layer: count * part for layer, count in cuts.items()},
-                                         "links": [(node, cuts["Via4"] / cut_resistance["Via4"] / len(under))
-                                                   for node in group],
-                                         "top_conductance": part * cuts["TopVia1"] / cut_resistance["TopVia1"],
-                                         "trunk": [0.0] * (2 * len(names)),
-                                         "where": ((crossing[0] + crossing[2]) / 2, (crossing[1] + crossing[3]) / 2)})
-                    for pad in pads:
-                        if pad["key"] == key:
-                            pad["trunk"][position] = pin_drops[position] + profile_at(steps, y) - profile_at(steps, middle)
-                            pad["trunk"][len(names) + position] = profile_at(steps, y) - profile_at(steps, middle)
-
-        # The trunks' own difference alone, without the macro's load, gives
-        # the column current that the full join would carry through the macro
+        # One solve a span: the macro's load on the trunks' drop, and the
+        # trunks' difference alone for the column current through the macro
         unloaded = {node: numpy.concatenate([value, numpy.zeros(len(names))]) for node, value in loads.items()}
-        drops, worst, stacks, floating = run_case(network, {}, pads, unloaded, lef)
-        through = [sum(max(0.0, float(feed[len(names) + column])) for feed in stacks) for column in range(len(names))]
-        results.append(judge(options, net, names, instances, network, drops, worst, pin_drops, "full",
-                             len(kit.stripes(net)), len(kit.stripes(net)), currents, floating, None, summary, through))
+        for span in spans:
+            joined = [crossing for crossing in crossings.values() if all(crossing["within"](span))]
+            if not joined:
+                results.append([])
+                summary.append(f"{net:9} span {span_name(span)}: no crossing of a stripe and a trunk")
+                continue
+            pads = [pad for crossing in joined for pad in crossing["pads"]]
+            drops, worst, stacks, floating = run_case(network, {}, pads, unloaded, lef)
+            through = [sum(max(0.0, float(feed[len(names) + column])) for feed in stacks)
+                       for column in range(len(names))]
+            grid = [max(crossing["trunk"][column] for crossing in joined) for column in range(len(names))]
+            stripes = {crossing["stripe"] for crossing in joined}
+            results.append(judge(options, net, names, instances, network, drops, worst, grid, span, len(stripes),
+                                 len(kit.stripes(net)), currents, floating,
+                                 failures if span == built_span else None, summary, through))
 
     report = Path(options.report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    report.write_text(report_text(options, names, instances, power, results, failures))
+    report.write_text(report_text(options, names, instances, power, results, failures, built_span))
     summary.append(f"report in {report}")
     return failures, summary
 
 
-def box_of(network, node):
-    level, column, row = network.place[node][:3]
-    dbu = network.kit.dbu
-    return (network.x_edges[column] * dbu, network.y_edges[row] * dbu,
-            network.x_edges[column + 1] * dbu, network.y_edges[row + 1] * dbu)
+def setup_span(path):
+    """block(capture_supply_span) of the layout's settings, or no limit where it is not set."""
+    found = re.findall(r"^\s*set\s+block\(capture_supply_span\)\s+(\S+)", Path(path).read_text(), re.MULTILINE)
+    if not found:
+        return math.inf
+    return number(found[-1], f"{path}: block(capture_supply_span)")
 
 
-def judge(options, net, names, instances, network, drops, worst, pin_drops, model, joined, stripes, currents,
-          floating, failures, summary, through=None):
+def span_name(span):
+    return "the whole macro" if math.isinf(span) else f"{span:g} um"
+
+
+def stack_cuts(item, top_net, trunk):
+    cuts = {}
+    for stack in item["stacks"][top_net]:
+        if trunk[0] <= stack["x"] <= trunk[2] and stack["cut"] in STACK_LAYERS:
+            cuts[stack["cut"]] = stack["cuts"]
+    return cuts
+
+
+def cached_profile(options, profiles, path, trunk, sheet):
+    if (path, tuple(trunk)) not in profiles:
+        profiles[(path, tuple(trunk))] = trunk_profile(path, trunk, options.scale, sheet["TopMetal1"])
+    return profiles[(path, tuple(trunk))]
+
+
+def solver_stacks(path):
+    """Current of every Via4 in the solver's results, at its Metal4 node."""
+    found = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        next(reader, None)
+        for row in reader:
+            if {row[0], row[3]} == {"Metal4", "Metal5"}:
+                lower = row[1:3] if row[0] == "Metal4" else row[4:6]
+                found.append((float(lower[0]), float(lower[1]), abs(float(row[6]))))
+    return found
+
+
+def trunk_anchors(options, kit, top_net, names, instances, pins, ir_folder, sheet, cut_resistance, profiles,
+                  summary):
+    """Drop of each trunk at the south end of its profile, for each instance.
+
+    The solver gives no voltage on a trunk, only on the macro's one-node pin.
+    So each of the layout's stacks on the trunk gives the trunk's drop as the
+    pin's drop less its own current times its resistance, and the profile
+    carries that along the trunk."""
+    path = ir_folder / f"{top_net}.current.csv"
+    key = ("stacks", path)
+    if key not in profiles:
+        profiles[key] = solver_stacks(path)
+    nominal = options.supply if top_net == "VDD" else 0.0
+    anchors = {}
+    for position, name in enumerate(names):
+        item = instances[name]
+        for trunk in item["trunks"][top_net]:
+            cuts = stack_cuts(item, top_net, trunk)
+            if set(cuts) != set(STACK_LAYERS):
+                raise CannotRun(f"{name}: the {top_net} trunk at x {trunk[0]:.2f} has no stack to copy")
+            resistance = sum(cut_resistance[layer] / cuts[layer] for layer in STACK_LAYERS)
+            steps = cached_profile(options, profiles, path, trunk, sheet)
+            estimates = []
+            for stack in item["stacks"][top_net]:
+                if stack["cut"] != "Via4" or not trunk[0] <= stack["x"] <= trunk[2]:
+                    continue
+                x, y = macro_box(item["backward"], (stack["x"], stack["y"], stack["x"], stack["y"]))[:2]
+                owner = [net for net, other in NETS.items() if other == top_net
+                         and any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in kit.stripes(net))]
+                if len(owner) != 1:
+                    raise CannotRun(f"{name}: the {top_net} stack at ({stack['x']:.2f}, {stack['y']:.2f}) "
+                                    f"lands on {len(owner)} stripes of the macro")
+                box = stack["box"]
+                amps = sum(current for sx, sy, current in profiles[key]
+                           if box[0] - 0.5 <= sx <= box[2] + 0.5 and box[1] - 0.5 <= sy <= box[3] + 0.5)
+                if amps == 0:
+                    raise CannotRun(f"{path}: no Via4 current at the stack ({stack['x']:.2f}, {stack['y']:.2f})")
+                pin = abs(pins[(name, owner[0])] - nominal) * options.scale
+                estimates.append(pin - amps * options.scale * resistance - profile_at(steps, stack["y"]))
+            if not estimates:
+                raise CannotRun(f"{name}: the {top_net} trunk at x {trunk[0]:.2f} holds no stack of the DEF")
+            anchors[(position, tuple(trunk))] = sum(estimates) / len(estimates)
+            summary.append(f"{top_net} trunk at x {trunk[0]:.2f} over {name}: drop {1e3 * anchors[(position, tuple(trunk))]:.3f} mV "
+                           f"at its south end from {len(estimates)} stacks, spread "
+                           f"{1e3 * (max(estimates) - min(estimates)):.3f} mV")
+    return anchors
+
+
+def net_crossings(options, network, net, top_net, names, instances, anchors, ir_folder, sheet, cut_resistance,
+                  profiles):
+    """Every crossing of a stripe of the net and a trunk, with its stack, its trunk drop and its place."""
+    crossings = {}
+    stripes = network.kit.stripes(net)
+    for position, name in enumerate(names):
+        item = instances[name]
+        middle = (item["outline"][1] + item["outline"][3]) / 2
+        via4 = [macro_box(item["backward"], (stack["x"], stack["y"], stack["x"], stack["y"]))[:2]
+                for stack in item["stacks"][top_net] if stack["cut"] == "Via4"]
+        for trunk in item["trunks"][top_net]:
+            cuts = stack_cuts(item, top_net, trunk)
+            steps = cached_profile(options, profiles, ir_folder / f"{top_net}.current.csv", trunk, sheet)
+            anchor = anchors[(position, tuple(trunk))]
+            for index, stripe in enumerate(stripes):
+                crossing = overlap(macro_box(item["backward"], trunk), stripe)
+                if not crossing:
+                    continue
+                under = network.pieces_under(3, crossing)
+                if not under:
+                    continue
+                top_box = [item["forward"](crossing[0], crossing[1]), item["forward"](crossing[2], crossing[3])]
+                y = (top_box[0][1] + top_box[1][1]) / 2
+                key = (round(crossing[0], 3), round(crossing[1], 3))
+                if key not in crossings:
+                    # One pad a column of cells under the stack, each with its
+                    # part of the cuts, so no resistor spans two columns
+                    groups = defaultdict(list)
+                    for node in under:
+                        groups[network.column_of(node)].append(node)
+                    pads = []
+                    for column, group in sorted(groups.items()):
+                        part = len(group) / len(under)
+                        pads.append({"column": column, "key": key, "stack": cuts,
+                                     "cuts": {layer: count * part for layer, count in cuts.items()},
+                                     "links": [(node, cuts["Via4"] / cut_resistance["Via4"] / len(under))
+                                               for node in group],
+                                     "top_conductance": part * cuts["TopVia1"] / cut_resistance["TopVia1"],
+                                     "trunk": [0.0] * (2 * len(names)),
+                                     "where": ((crossing[0] + crossing[2]) / 2, (crossing[1] + crossing[3]) / 2)})
+                    crossings[key] = {"stripe": index, "pads": pads, "trunk": [0.0] * len(names),
+                                      "offset": [math.inf] * len(names), "built": [False] * len(names)}
+                entry = crossings[key]
+                difference = profile_at(steps, y) - profile_at(steps, middle)
+                entry["trunk"][position] = anchor + profile_at(steps, y)
+                entry["offset"][position] = abs(y - middle)
+                entry["built"][position] = any(crossing[0] - 0.01 <= x <= crossing[2] + 0.01
+                                               and crossing[1] - 0.01 <= y_stack <= crossing[3] + 0.01
+                                               for x, y_stack in via4)
+                for pad in entry["pads"]:
+                    pad["trunk"][position] = entry["trunk"][position]
+                    pad["trunk"][len(names) + position] = difference
+    for entry in crossings.values():
+        if any(math.isinf(offset) for offset in entry["offset"]):
+            raise CannotRun(f"{net}: the capture macros' trunks cross the stripes at different places, "
+                            f"which one network cannot hold")
+        entry["within"] = lambda span, offsets=entry["offset"]: [offset <= span / 2 + 1e-6 for offset in offsets]
+    return crossings
+
+
+def judge(options, net, names, instances, network, drops, worst, grid, span, joined, stripes, currents,
+          floating, failures, summary, through):
     rows = []
     for column, name in enumerate(names):
-        extra = drops[:, column] - pin_drops[column]
         node = int(numpy.nanargmax(drops[:, column]))
         total = float(drops[node, column])
         percent = 100 * total / options.supply
         spot = instances[name]["forward"](*network.centre(node))
         layers = {layer: value for (layer, index), value in worst.items() if index == column}
         ratio_layer = max(layers, key=lambda layer: layers[layer][0])
-        entry = {"net": net, "instance": name, "model": model, "joined": joined, "stripes": stripes,
-                 "current": float(currents[column]) * 1e3, "pin": pin_drops[column] * 1e3,
-                 "extra": float(numpy.nanmax(extra)) * 1e3, "total": total * 1e3, "percent": percent,
-                 "at": spot, "layers": layers, "through": through[column] if through else None,
+        entry = {"net": net, "instance": name, "span": span, "joined": joined, "stripes": stripes,
+                 "current": float(currents[column]) * 1e3, "grid": grid[column] * 1e3,
+                 "extra": (total - grid[column]) * 1e3, "total": total * 1e3, "percent": percent,
+                 "at": spot, "layers": layers, "worst": ratio_layer, "through": through[column],
                  "floating": floating, "pieces": [sum(1 for place in network.place if place[0] == level)
                                                   for level in range(len(METALS))],
                  "shapes": [network.kit.nets[net][layer].count() for layer in METALS],
                  "cuts": [network.cut_count[cut] for cut in CUTS], "contacts": sum(network.loads.values())}
-        # Drop and current inside grow with the current, so the share of the
-        # macro's current that this net could carry within both limits follows
-        room = options.drop_limit / 100 * options.supply * 1e3 - entry["pin"]
-        entry["fits"] = min(room / entry["extra"] if entry["extra"] > 0 else math.inf,
-                            1 / max(value[0] for value in layers.values()))
         rows.append(entry)
-        text = (f"{net:9} {model:7} {name}: {joined}/{stripes} stripes joined, {entry['current']:.3f} mA, "
-                f"drop {entry['pin']:.3f} mV at the pin + {entry['extra']:.3f} mV inside = {percent:.3f}% "
-                f"(limit {options.drop_limit:g}%) at ({spot[0]:.2f}, {spot[1]:.2f}), worst share "
-                f"{layers[ratio_layer][0]:.3f} on {ratio_layer}")
-        if through is not None:
-            text += f", {through[column]:.3f} mA passing through"
-        summary.append(text)
+        summary.append(f"{net:9} span {span_name(span)} {name}: {joined}/{stripes} stripes joined, "
+                       f"{entry['current']:.3f} mA, drop {entry['grid']:.3f} mV at the stacks + "
+                       f"{entry['extra']:.3f} mV inside = {percent:.3f}% (limit {options.drop_limit:g}%) at "
+                       f"({spot[0]:.2f}, {spot[1]:.2f}), worst share {layers[ratio_layer][0]:.3f} on {ratio_layer}, "
+                       f"{through[column]:.3f} mA passing through")
         if failures is None:
             continue
         if percent > options.drop_limit:
@@ -777,30 +872,33 @@ def judge(options, net, names, instances, network, drops, worst, pin_drops, mode
     return rows
 
 
-def report_text(options, names, instances, power, results, failures):
+def report_text(options, names, instances, power, results, failures, built_span):
     rows = [entry for group in results for entry in group]
     title = f"Capture macro supply wiring{' ' + options.label if options.label else ''}"
     text = [title, "=" * len(title), ""]
     text.append(f"Model of the supply wiring inside ``{options.macro}`` from the kit's GDS, one net at a time, "
                 f"with the macro's whole current drawn from each of ``VDD!``, ``VDDARRAY!`` and ``VSS!`` "
                 f"evenly over the contacts under the net's Metal1, at {options.scale:g} times the sign-off's power. "
-                f"The layout as built holds its joined stripes at the solver's pin voltage. The full join ties "
-                f"every stripe to every trunk that crosses it through a stack like the layout's, at the trunk's "
-                f"drop taken from the solver's currents. Shares are of {LIFETIME_DERATE * EM_SHARE:.0%} of the "
-                f"technology LEF's DC limits.\n")
+                f"Every crossing of a stripe and a trunk within half the span of the macro's middle gets a stack "
+                f"like the layout's, held at the trunk's drop there, taken from the solver's currents. The layout "
+                f"is built with a span of {span_name(built_span)}, and only that span is judged. Shares are of "
+                f"{LIFETIME_DERATE * EM_SHARE:.0%} of the technology LEF's DC limits.\n")
     text.append(rst_table(["instance", "power (mW)", "current a net (mA)"],
                           [[f"``{name}``", f"{power[name] * 1e3:.3f}",
                             f"{power[name] / options.supply * options.scale * 1e3:.3f}"] for name in names]))
     text += ["Drop", "----", ""]
     text.append(rst_table(
-        ["net", "instance", "model", "stripes joined", "at the pin (mV)", "inside (mV)", "total (mV)", "total (%)",
-         "x (um)", "y (um)", "current within limits (%)"],
-        [[entry["net"], f"``{entry['instance']}``", entry["model"], f"{entry['joined']} of {entry['stripes']}",
-          f"{entry['pin']:.3f}", f"{entry['extra']:.3f}", f"{entry['total']:.3f}", f"{entry['percent']:.3f}",
-          f"{entry['at'][0]:.2f}", f"{entry['at'][1]:.2f}", f"{100 * entry['fits']:.0f}"] for entry in rows]))
-    text.append(f"The limit is {options.drop_limit:g}% of {options.supply:g} V for the layout as built. The last "
-                f"column is the largest part of the macro's current that the net can carry with its drop and "
-                f"every share within limits, as both grow with the current.\n")
+        ["span", "net", "instance", "stripes joined", "at the stacks (mV)", "inside (mV)", "total (mV)",
+         "total (%)", "x (um)", "y (um)", "worst share", "through (mA)"],
+        [[span_name(entry["span"]), entry["net"], f"``{entry['instance']}``",
+          f"{entry['joined']} of {entry['stripes']}", f"{entry['grid']:.3f}", f"{entry['extra']:.3f}",
+          f"{entry['total']:.3f}", f"{entry['percent']:.3f}", f"{entry['at'][0]:.2f}", f"{entry['at'][1]:.2f}",
+          f"{entry['layers'][entry['worst']][0]:.3f} ({entry['worst']})", f"{entry['through']:.3f}"]
+         for entry in rows]))
+    text.append(f"The limit is {options.drop_limit:g}% of {options.supply:g} V. The drop at the stacks is the "
+                f"largest trunk drop among the joined crossings, and the inside part runs from there through the "
+                f"stacks and the macro's wiring. The last column is the current that the trunks' difference "
+                f"alone drives through the macro.\n")
     text += ["Current", "-------", ""]
     table = []
     for entry in rows:
@@ -809,16 +907,13 @@ def report_text(options, names, instances, power, results, failures):
                 continue
             ratio, current, where, size = entry["layers"][layer]
             place = instances[entry["instance"]]["forward"](*where)
-            table.append([entry["net"], f"``{entry['instance']}``", entry["model"], layer, f"{current:.4g}",
+            table.append([span_name(entry["span"]), entry["net"], f"``{entry['instance']}``", layer,
+                          f"{current:.4g}",
                           f"{size:g} cuts" if layer in CUTS + list(STACK_LAYERS) else f"{size:.3f} um",
                           f"{ratio:.3f}", f"{place[0]:.2f}", f"{place[1]:.2f}"])
-    text.append(rst_table(["net", "instance", "model", "layer", "worst (mA)", "metal or cuts", "share", "x (um)",
+    text.append(rst_table(["span", "net", "instance", "layer", "worst (mA)", "metal or cuts", "share", "x (um)",
                            "y (um)"], table))
     text.append("A via's current is given a cut. Metal is judged where it crosses each cell edge of the model.\n")
-    full = [entry for entry in rows if entry["through"] is not None]
-    text += ["Column current with every stripe joined", "---------------------------------------", ""]
-    text.append(rst_table(["net", "instance", "current through the macro (mA)"],
-                          [[entry["net"], f"``{entry['instance']}``", f"{entry['through']:.3f}"] for entry in full]))
     text += ["Coverage", "--------", ""]
     seen = {}
     for entry in rows:
@@ -830,7 +925,8 @@ def report_text(options, names, instances, power, results, failures):
          + [str(count) for count in entry["cuts"]] + [str(entry["contacts"]), str(entry["floating"])]
          for net, entry in seen.items()]))
     text += ["Result", "------", ""]
-    text += [f"- {failure}" for failure in failures] or ["Drop and every share within limits for the layout as built."]
+    text += [f"- {failure}" for failure in failures] or [
+        f"Drop and every share within limits for the layout as built, joined within {span_name(built_span)}."]
     return "\n".join(text) + "\n"
 
 
