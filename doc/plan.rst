@@ -1128,50 +1128,61 @@ Via3 cut 20 ohm (technology LEF). ``make check-macro-supply-160`` builds a
 resistor network of every Metal1 to Metal4 shape and cut of each pin from
 the GDS and draws the macro's whole current from each pin, evenly over the
 contacts under its Metal1. The Liberty gives all of the macro's power to
-``VDD`` and names no split with ``VDDARRAY``. The joined stripes are held
-at the solver's pin voltage, and every figure is at 1.25 times the
-workload power (8.21 mW a macro, 8.55 mA). The north capture macro is the
-worse of the two:
+``VDD`` and names no split with ``VDDARRAY``. Every stripe whose crossing
+with a trunk lies within half of ``block(capture_supply_span)`` of the
+macro's middle gets a stack like the layout's (12 Via4 and 4 TopVia1
+cuts), held at the trunk's drop there, so the check never uses the
+solver's one-node pin. The span is read from ``setup.tcl``, and the check
+fails when the DEF's stacks differ from it. Other spans are reported
+beside it.
+
+At 1.25 times the peak window's power at 160 MHz (8.56 mA a macro), the
+worst pin of each macro reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - north capture macro
-     - ``VDD!``
-     - ``VDDARRAY!``
-     - ``VSS!``
-   * - drop at the pin (solver)
-     - 11.21 mV
-     - 12.02 mV
-     - 12.59 mV
-   * - drop inside the macro
-     - 6.23 mV
-     - 5.39 mV
-     - 3.02 mV
-   * - total, limit 1.4%
-     - 1.453%
-     - 1.451%
-     - 1.301%
-   * - busiest shape, of its share
-     - 1.058 (Metal3)
-     - 0.575 (Metal3)
-     - 0.632 (Metal1)
+   * - span (um)
+     - north, trunk + inside
+     - south, trunk + inside
+     - busiest shape, of its share
+     - column current, south ``VSS!``
+   * - 100 (3.0)
+     - 14.0 + 8.3 mV, 1.86%
+     - 8.1 + 8.0 mV, 1.34%
+     - 1.66 (``VDD!`` Metal1)
+     - 0.9 mA
+   * - 200
+     - 14.2 + 5.7 mV, 1.66%
+     - 8.6 + 5.3 mV, 1.16%
+     - 1.05
+     - 1.9 mA
+   * - 300
+     - 14.4 + 3.5 mV, 1.49%
+     - 9.3 + 3.1 mV, 1.03%
+     - 1.05
+     - 2.7 mA
+   * - 400
+     - 16.4 + 0.5 mV, 1.41%
+     - 9.8 + 1.8 mV, 0.97%
+     - 1.21
+     - 3.5 mA
+   * - 596 (all)
+     - 16.5 - 0.1 mV, 1.37%
+     - 12.1 - 0.4 mV, 0.97%
+     - 1.30
+     - 4.4 mA
 
-The partial feed therefore misses the drop limit by 0.05% on ``VDD!`` and
-``VDDARRAY!``, and the 0.26 um neck of the ``VDD!`` Metal3 line beside the
-outermost joined stripe carries 1.06 times its share (1.00 with cells of
-half the size, where the drop is 0.02% higher). Both grow with the
-current, so a pin would pass if it drew no more than 89% of the macro's
-current, but the kit's data does not show that. The south capture macro
-passes the drop (1.04%) and misses only the same Metal3 neck.
-
-With every stripe joined, the same network ties each stripe to each trunk
-through a stack like the layout's, at the trunk's drop along its length.
-The drop inside falls to 0.8 to 3.0 mV, but the trunks' difference then
-drives up to 3.3 mA of column current through the south macro's ``VSS!``,
-and a ``VDD!`` Metal1 shape of that macro reaches 1.02 of its share. The
-figures are at the 160 MHz workload power of the 3.0 power window
-(runs/macro_supply_model.rst).
+The limits are 1.4% of 1.2 V and a share of 1. A short span leaves the
+macro's own wiring to carry its current along the bar, and a long one lets
+the trunks' difference drive column current through the south macro, so
+no span meets both limits at 160 MHz. The 300 um span misses least on
+both, by 0.09% of drop with 3.5 mV inside and by 5% of share in one
+``VDD!`` Metal1 shape of the south macro, and it is the span we plan to
+build once the strengthened top grid takes 1.1 mV off the north trunk at
+the stacks. At 133 MHz the 300 um span passes both, with 1.24% and 0.87
+of its share (runs/macro_supply_model.rst, from the peak window's sign-off
+runs on the 3.0 layout).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -10,15 +10,12 @@ gives the kit's data for that wiring, a resistor model of it
 (``scripts/macro_supply.py``, ``make check-macro-supply-160``) and its
 figures for the layout as built and for every stripe joined.
 
-All figures come from the 3.0 base build of commit c0b0a85, copied as it
-was (every stage key matched, so nothing was rebuilt), with
-``signoff run signoff/dsk_adc_160.toml --only power,lvs`` (partition
-30.205 mW) and then ``signoff run signoff/angara_dsk_160.toml --only
-power,ir`` (top 145.83 mW), each into its own folder. The power is that of
-the 3.0 window (82,500 to 85,800 ns of the 160 MHz workload). That window
-is due to move to a calibration on committed coefficients, where the
-capture macros draw about 8.2 mW each at 6.25 ns before the 1.25 factor,
-so the figures here will change with it, the pin drops most.
+All figures come from the sign-off runs of the peak window's calibration
+on committed coefficients, made on the 3.0 layout (the DEF is the same
+byte for byte as that of the 3.0 base build of commit c0b0a85). The top
+draws 195.31 mW at 6.25 ns and 161.91 mW at 7.52 ns, and each capture
+macro 8.22 mW at both grades. The ``runs`` results of the 3.0 window
+(145.83 mW) are kept only where a row says so.
 
 Kit data
 --------
@@ -77,17 +74,25 @@ over 1.2 V, is drawn from each of the three pins in turn, evenly over the
 contacts under its Metal1. Taking the whole current on each pin is an upper
 bound, since the kit does not split it.
 
-For the layout as built, the Metal4 pieces under each Via4 stack of the DEF
-are held at the solver's voltage of that pin, scaled by 1.25. For every
-stripe joined, each crossing of a stripe and a trunk of its net gets a
-stack like the layout's (12 Via4 and 4 TopVia1 cuts), held at the trunk's
-drop there. That drop is summed from the solver's TopMetal1 currents along
-the trunk and pinned to the solver's pin voltage at the macro's middle. The
-solver's file gives currents without sign, so the profile is taken as
-rising northward over both macros. The trunks' current is least at about
-y = 1,232 um, just north of the north capture macro, which puts the peak
-of their drop there. The column current is the current that the trunks' difference alone drives
-into the macro.
+Each crossing of a stripe and a trunk of its net within half the span of
+the macro's middle gets a stack like the layout's (12 Via4 and 4 TopVia1
+cuts), held at the trunk's drop there, and the other stripes are left
+unjoined. ``block(capture_supply_span)`` is read from the layout's
+``setup.tcl``, and the check fails when the DEF's own stacks are not
+exactly the crossings that this span keeps. Other spans (``--study``) are
+reported beside it but not judged.
+
+The trunk's drop along its length is summed from the solver's TopMetal1
+currents. The solver reports no voltage on the trunk itself, so we anchor
+each trunk at the layout's stacks: the drop of the macro pin that a stack
+lands on, less the solver's Via4 current of that stack times the stack's
+resistance, averaged over the 8 stacks of each trunk (they agree within
+0.3 to 1.4 mV at 160 MHz). The solver's file gives currents without sign, so the
+profile is taken as rising northward over both macros. The column current
+is the current that the trunks' difference alone drives into the macro.
+The drop at the stacks is the largest trunk drop among the joined
+crossings, and the inside part is the rest, through the stacks and the
+macro's own wiring.
 
 The network holds 28,000 (``VDD!``) to 114,000 (``VSS!``) nodes a net,
 solved directly column by column, and the whole check runs in about 110 s
@@ -99,111 +104,144 @@ counts the stripes, cuts and the split of the lines at the decoder.
 Results
 -------
 
-``make check-macro-supply-160`` fails::
+``make check-macro-supply-160`` fails on the layout as built (span
+100 um)::
 
-  FAIL macro_supply at 160 MHz: VDD! of u_capture.g_macro[0].u_sram.u_macro drops 1.453% at 1.25 times peak power, over 1.4%
-  FAIL macro_supply at 160 MHz: VDD! Metal3 of u_capture.g_macro[0].u_sram.u_macro at (1345.94, 966.61) carries 0.1926 mA, 1.058 of its share
-  FAIL macro_supply at 160 MHz: VDD! Metal3 of u_capture.g_macro[1].u_sram.u_macro at (1346.45, 350.12) carries 0.1924 mA, 1.057 of its share
-  FAIL macro_supply at 160 MHz: VDDARRAY! of u_capture.g_macro[0].u_sram.u_macro drops 1.451% at 1.25 times peak power, over 1.4%
+  FAIL macro_supply at 160 MHz: VDD! of u_capture.g_macro[0].u_sram.u_macro drops 1.863% at 1.25 times peak power, over 1.4%
+  FAIL macro_supply at 160 MHz: VDD! Metal1 of u_capture.g_macro[0].u_sram.u_macro at (1361.43, 946.81) carries 0.08526 mA, 1.499 of its share
+  FAIL macro_supply at 160 MHz: VDD! Metal1 of u_capture.g_macro[1].u_sram.u_macro at (1361.43, 330.32) carries 0.09281 mA, 1.656 of its share
+  FAIL macro_supply at 160 MHz: VDDARRAY! of u_capture.g_macro[0].u_sram.u_macro drops 1.860% at 1.25 times peak power, over 1.4%
 
-Each macro draws 8.21 mW, 8.55 mA at 1.25 times. Drop at 1.25 times, in mV
-and % of 1.2 V (limit 1.4%):
-
-.. list-table::
-   :header-rows: 1
-
-   * - pin, macro
-     - at the pin
-     - inside, as built
-     - total, as built
-     - inside, all joined
-     - total, all joined
-   * - ``VDD!``, north
-     - 11.21
-     - 6.23
-     - 1.453%
-     - 2.33
-     - 1.128%
-   * - ``VDD!``, south
-     - 6.22
-     - 6.22
-     - 1.037%
-     - 2.97
-     - 0.766%
-   * - ``VDDARRAY!``, north
-     - 12.02
-     - 5.39
-     - 1.451%
-     - 0.79
-     - 1.067%
-   * - ``VDDARRAY!``, south
-     - 7.28
-     - 5.39
-     - 1.056%
-     - 2.77
-     - 0.838%
-   * - ``VSS!``, north
-     - 12.59
-     - 3.02
-     - 1.301%
-     - 1.07
-     - 1.138%
-   * - ``VSS!``, south
-     - 7.24
-     - 3.02
-     - 0.855%
-     - 2.69
-     - 0.827%
-
-Busiest shape or cut of each layer as built, share of the allowance (both
-macros alike within 0.001):
+The whole list also names ``VSS!`` of the north macro (1.633%) and
+``VDD!`` and ``VDDARRAY!`` of the south one (1.331% and 1.339% pass). Each
+macro draws 8.56 mA at 1.25 times. Per span at 160 MHz, the worse pin of
+each macro (drop in mV, limit 1.4% of 1.2 V, which is 16.8 mV):
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
-     - ``VDD!``
-     - ``VDDARRAY!``
-     - ``VSS!``
-   * - Metal1
-     - 0.921
-     - 0.008
-     - 0.632
-   * - Metal2
-     - 0.350
-     - 0.027
-     - 0.229
-   * - Metal3
-     - 1.058 (0.193 mA in a 0.26 um neck beside the outermost joined stripe)
-     - 0.575
-     - 0.423
-   * - Metal4
-     - 0.514 (1.01 mA in a joined stripe)
-     - 0.227
+   * - span (um)
+     - stripes joined, ``VDD!``/``VDDARRAY!``/``VSS!``
+     - north, at the stacks + inside
+     - north total
+     - south, at the stacks + inside
+     - south total
+     - column current, north/south (mA)
+   * - 100 (as built)
+     - 8/4/8
+     - 14.02 + 8.34 (``VDD!``)
+     - 1.863%
+     - 8.11 + 7.96 (``VDDARRAY!``)
+     - 1.339%
+     - 0.40/0.88 (``VSS!``)
+   * - 200
+     - 16/12/18
+     - 14.21 + 5.71 (``VDD!``)
+     - 1.660%
+     - 9.79 + 1.81 (``VSS!``), 8.59 + 5.29 (``VDD!``)
+     - 1.157%
+     - 0.87/1.91
+   * - 300
+     - 26/22/26
+     - 14.39 + 3.53 (``VDD!``)
+     - 1.493%
+     - 9.30 + 3.09 (``VDD!``)
+     - 1.033%
+     - 1.22/2.75
+   * - 400
+     - 34/30/36
+     - 16.42 + 0.49 (``VSS!``)
+     - 1.410%
+     - 9.82 + 1.80 (``VDD!``)
+     - 0.969%
+     - 1.52/3.53
+   * - 596 (all)
+     - 52/48/52
+     - 16.54 - 0.09 (``VSS!``)
+     - 1.371%
+     - 12.06 - 0.43 (``VSS!``)
+     - 0.969%
+     - 1.79/4.36
+
+The inside part of the worst pin of the north macro falls from 8.3 mV
+(100 um) to 5.7, 3.5, 2.2 and 1.6 mV (``VDD!``). With every stripe joined
+it turns negative for ``VSS!``, because the column current lifts the
+macro's wiring between the trunks' ends. Busiest shape or cut of each
+layer over both macros and all three pins, share of the allowance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - span (um)
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Via1, Via2, Via3
+     - Via4, TopVia1
+   * - 100
+     - 1.656
+     - 0.413
+     - 0.985
+     - 0.312
+     - 0.421, 0.234, 0.194
+     - 0.748, 0.641
+   * - 200
+     - 1.052
+     - 0.368
+     - 0.811
+     - 0.247
+     - 0.409, 0.221, 0.168
+     - 0.566, 0.485
+   * - 300
+     - 1.049
+     - 0.354
+     - 0.626
+     - 0.211
+     - 0.404, 0.216, 0.146
+     - 0.491, 0.421
+   * - 400
+     - 1.214
+     - 0.351
+     - 0.610
      - 0.187
-   * - Via1, Via2, Via3
-     - 0.404, 0.214, 0.261
-     - 0.008, 0.014, 0.096
-     - 0.194, 0.111, 0.094
+     - 0.403, 0.215, 0.131
+     - 0.438, 0.376
+   * - 596
+     - 1.303
+     - 0.349
+     - 0.629
+     - 0.139
+     - 0.403, 0.214, 0.079
+     - 0.238, 0.204
 
-With every stripe joined, the trunks' difference drives 0.50, 0.70 and
-1.35 mA through the north macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and
-1.26, 2.11 and 3.30 mA through the south one's. The busiest shape is then a
-``VDD!`` Metal1 shape of the south macro at 1.024 of its share and a
-``VSS!`` Metal1 shape at 0.825. The added stacks stay below 0.2 of their
-share (Via4 0.191, TopVia1 0.164 a cut).
+The Metal1 figure is a ``VDD!`` Metal1 shape in every row. At 100 um it
+sits near the macro's middle and carries the macro's own current toward
+the few stacks; from 200 um on it is in the south macro and follows the
+column current, which grows with the span. No span meets both limits at
+160 MHz. The 300 um span comes nearest on both: its worst share is 1.049
+(200 um gives 1.052 with 0.17% more drop), and its drop misses by 0.093%
+with only 3.5 mV inside, so the north trunk must fall by 1.1 mV at the
+stacks. Longer spans trade drop for column current, and at 596 um the
+drop passes but the south macro's ``VDD!`` Metal1 reaches 1.303.
 
-Drop and shares grow with the current, so the last column of the check's
-report gives the part of the macro's current that a pin could carry within
-both limits as built: 90% for ``VDD!`` and 89% for ``VDDARRAY!`` of the
-north macro, 139% for its ``VSS!``. The partial feed would pass if neither
-supply pin drew more than 89% of the macro's current, which the kit's data
-cannot show. As it stands this is a miss by 0.05% of drop on ``VDD!`` and
-``VDDARRAY!`` of the north macro and by up to 6% of current share in one
-``VDD!`` Metal3 neck of each macro.
+At 133 MHz (7.12 mA a macro) ``make check-macro-supply-133`` fails on the
+100 um span with 1.547% on ``VDD!`` of the north macro (11.63 + 6.94 mV)
+and a ``VDD!`` Metal1 shape at 1.375. The 300 um span passes both limits
+there, with 1.239% (11.93 + 2.94 mV) and a worst share of 0.870 in the
+south macro's ``VDD!`` Metal1, carrying 1.05 mA of column current.
+
+With the stacks held ideal and the trunks flat, the same network gives
+1.453% for ``VDD!`` of the north macro on the 3.0 window run, as the
+earlier one-node model did. On that run the 100 um span now reads 1.587%
+(10.74 + 8.31 mV), so about 2 mV of the rise comes from the stacks' own
+resistance and the trunks' slope, and the rest from the new window.
 
 Cell size
 ---------
+
+On the 3.0 window run, with the joined stripes held at the pin's voltage
+(the model before the stacks were drawn):
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +286,12 @@ Bad-input case
 --------------
 
 ``make check-macro-supply-case`` runs the check with the capture macros at
-ten times their power (``tests/cases/macro_supply/capture_power_x10.tsv``,
-the two rows of the sign-off's power table with every figure times ten) and
-expects ``VSS!`` of the south macro, which passes at the real power, to
-fail on its drop. It failed at 3.121%, with every layer of ``VDD!`` over
-its share. It then points the check at a folder without the solver's files
-and expects ``FAIL macro_supply: no tests/cases/macro_supply/VDD.voltage.csv``.
-Both failed as expected.
+ten times their power (``tests/cases/macro_supply/capture_power_x10.tsv``)
+and expects ``VSS!`` of the south macro, which passes at the real power,
+to fail on its drop. It then points the check at a folder without the
+solver's files and expects ``FAIL macro_supply: no
+tests/cases/macro_supply/VDD.voltage.csv``. Both failed as expected with
+the span model.
 
 What the model leaves out
 -------------------------
@@ -271,17 +308,21 @@ What the model leaves out
   layer's minimum width is judged at that width.
 - Contacts, devices and the substrate below Metal1, and the Metal5 pads
   of the added stacks.
-- The trunk profile's direction, since the solver's currents carry no sign,
-  and the change that joining every stripe would make to the trunks' own
-  voltages. Both bear on the full join only.
+- The trunk profile's direction, since the solver's currents carry no
+  sign, and the change that more stacks would make to the trunks' own
+  currents. The profile comes from the 100 um layout for every span.
+- The trunk's own voltage. It is anchored at the layout's stacks through
+  the solver's pin voltages and stack currents, and the 8 estimates of a
+  trunk spread by up to 1.4 mV, mostly between ``VDD!`` and ``VDDARRAY!``
+  stacks.
+- A cell-size study of the span model. The Metal1 shares that set the
+  verdict were not checked at a finer grid.
 
 What failed or was not run
 --------------------------
 
-- ``make check-macro-supply-160`` fails as listed. It is not part of
-  ``own-checks-top``, so the top's own checks still pass on the layout as
-  built. The 133 MHz target was not run, because no 133 MHz sign-off run of
-  this build exists here.
+- ``make check-macro-supply-160`` and ``-133`` fail on the layout as built,
+  as listed. They are not part of ``own-checks-top``.
 - The coefficient macros were not modelled. They stay joined along their
   whole length.
 - No full sign-off ran, and the top's IR and EM script was not run on these
