@@ -1155,6 +1155,97 @@ shapes stay below 3% of their share. The IR and EM check now judges every
 macro and partition supply pin like a strap and fails above 35% of the DC
 limit.
 
+Capture macro wiring
+~~~~~~~~~~~~~~~~~~~~
+
+Because the solver takes each macro pin as one node, its reports say
+nothing about the wiring inside a capture macro, where the current of the
+44 to 48 stripes that are not joined runs to the joined ones. The kit's GDS
+shows how the macro ties its Metal4 stripes (2.81 um wide, pitch 11.24 um)
+together along its 596 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - Metal4 stripes
+     - joined at the top
+     - wiring along the macro
+   * - ``VDD!``
+     - 48 in the periphery (38.8 um long), 4 full height in the decoder
+     - 8
+     - Metal3 lines 0.77 to 6.66 um wide and Metal1 rails in the periphery
+   * - ``VDDARRAY!``
+     - 48 over the array (73.3 um long)
+     - 4
+     - 66 Metal3 lines 0.28 um wide, 6 of them through the decoder
+   * - ``VSS!``
+     - 52 full height
+     - 8
+     - 64 Metal3 lines 0.28 um wide over the array, wider Metal3 and Metal1
+       in the periphery
+
+Metal1 has 0.135 ohm/sq, Metal2 to Metal4 0.103 ohm/sq and each Via1 to
+Via3 cut 20 ohm (technology LEF). ``make check-macro-supply-160`` builds a
+resistor network of every Metal1 to Metal4 shape and cut of each pin from
+the GDS and draws the macro's whole current from each pin, evenly over the
+contacts under its Metal1. The Liberty gives all of the macro's power to
+``VDD`` and names no split with ``VDDARRAY``. Every stripe whose crossing
+with a trunk lies within half of ``block(capture_supply_span)`` of the
+macro's middle gets a stack like the layout's (12 Via4 and 4 TopVia1
+cuts), held at the trunk's drop there, so the check never uses the
+solver's one-node pin. The span is read from ``setup.tcl``, and the check
+fails when the DEF's stacks differ from it. Other spans are reported
+beside it.
+
+At 1.25 times the peak window's power at 160 MHz (8.56 mA a macro), the
+worst pin of each macro reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - span (um)
+     - north, trunk + inside
+     - south, trunk + inside
+     - busiest shape, of its share
+     - column current, south ``VSS!``
+   * - 100 (3.0)
+     - 14.0 + 8.3 mV, 1.86%
+     - 8.1 + 8.0 mV, 1.34%
+     - 1.66 (``VDD!`` Metal1)
+     - 0.9 mA
+   * - 200
+     - 14.2 + 5.7 mV, 1.66%
+     - 8.6 + 5.3 mV, 1.16%
+     - 1.05
+     - 1.9 mA
+   * - 300
+     - 14.4 + 3.5 mV, 1.49%
+     - 9.3 + 3.1 mV, 1.03%
+     - 1.05
+     - 2.7 mA
+   * - 400
+     - 16.4 + 0.5 mV, 1.41%
+     - 9.8 + 1.8 mV, 0.97%
+     - 1.21
+     - 3.5 mA
+   * - 596 (all)
+     - 16.5 - 0.1 mV, 1.37%
+     - 12.1 - 0.4 mV, 0.97%
+     - 1.30
+     - 4.4 mA
+
+The limits are 1.4% of 1.2 V and a share of 1. A short span leaves the
+macro's own wiring to carry its current along the bar, and a long one lets
+the trunks' difference drive column current through the south macro, so
+no span meets both limits at 160 MHz. The 300 um span misses least on
+both, by 0.09% of drop with 3.5 mV inside and by 5% of share in one
+``VDD!`` Metal1 shape of the south macro, and it is the span we plan to
+build once the strengthened top grid takes 1.1 mV off the north trunk at
+the stacks. At 133 MHz the 300 um span passes both, with 1.24% and 0.87
+of its share (runs/macro_supply_model.rst, from the peak window's sign-off
+runs on the 3.0 layout).
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
