@@ -137,7 +137,7 @@ own-checks: check-floorplan scan-shift reset-x own-checks-top
 # The top's checks, on its routed layout. Scan shift runs at 25 MHz and the
 # reset, trunk and insertion checks have no period in them, so they run once.
 own-checks-top: top-check scan-shift-top reset-x-top check-flat check-insertion check-trunks \
-  check-ir-em check-link mbist-final check-power-window power-tables
+  check-ir-em check-macro-supply check-link mbist-final check-power-window power-tables
 
 own-check-cases: check-floorplan-case top-check-case spare-report-case scan-shift-case reset-x-case check-phys-cases \
   mbist-final-case handoff-read-cases handoff-sdc-case check-power-window-case power-tables-case \
