@@ -62,7 +62,11 @@ set block(strap_offset) 12.0
 # stacks leave most of the Metal2 and Metal4 tracks under the strap free for
 # the north-south buses. A row draws a few microamperes at each strap.
 set block(rail_via_columns) 2
-set block(top_strap_width) 10.0
+# The corridor straps carry a third of the column's current beside the
+# trunks, so they are wider than those over the channels (derived in the
+# plan)
+set block(corridor_strap_width) 16.0
+set block(top_strap_width) 18.0
 set block(strip_strap_width) 2.0
 set block(strip_strap_spacing) 1.64
 set block(strip_strap_offset) 1.2

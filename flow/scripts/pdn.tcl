@@ -33,12 +33,38 @@ if {[info exists block(supply_trunk_width)]} {
     }
   }
   set trunk_x [expr {double($column_x) / $dbu - $block(supply_trunk_overhang)}]
+  set last_width $block(strap_width)
+  if {[info exists block(corridor_strap_width)]} {
+    set last_width $block(corridor_strap_width)
+  }
   set room [expr {$trunk_x - $block(supply_trunk_spacing) - double([$core xMin]) / $dbu \
-    - $block(strap_offset) - $block(strap_pitch) / 2 - $block(strap_width)}]
+    - $block(strap_offset) - $block(strap_pitch) / 2 - $last_width}]
   set strap_count [list -number_of_straps [expr {int(floor($room / $block(strap_pitch))) + 1}]]
 }
-add_pdn_stripe -grid core -layer TopMetal1 -width $block(strap_width) \
-  -pitch $block(strap_pitch) -offset $block(strap_offset) {*}$strap_count
+if {[info exists block(corridor_strap_width)]} {
+  # Corridor straps
+  # Only the straps east of the partitions' halo are wider. Those over the
+  # channels keep the regular width, which leaves room beside the input
+  # strip's own pair. A pair joins the corridor once its ground strap at the
+  # corridor width clears the halo.
+  set column_edge 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $block(partitions)} {
+      set column_edge [expr {max($column_edge, [[$inst getBBox] xMax])}]
+    }
+  }
+  set column_edge [expr {double($column_edge) / $dbu + $block(halo_x)}]
+  set column_pairs [expr {int(ceil(($column_edge - double([$core xMin]) / $dbu - $block(strap_offset) \
+    + $block(corridor_strap_width) / 2) / $block(strap_pitch)))}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $block(strap_width) \
+    -pitch $block(strap_pitch) -offset $block(strap_offset) -number_of_straps $column_pairs
+  add_pdn_stripe -grid core -layer TopMetal1 -width $block(corridor_strap_width) \
+    -pitch $block(strap_pitch) -number_of_straps [expr {[lindex $strap_count 1] - $column_pairs}] \
+    -offset [expr {$block(strap_offset) + $column_pairs * $block(strap_pitch)}]
+} else {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $block(strap_width) \
+    -pitch $block(strap_pitch) -offset $block(strap_offset) {*}$strap_count
+}
 set rail_vias {}
 if {[info exists block(rail_via_columns)]} {
   set rail_vias [list -max_columns $block(rail_via_columns)]

@@ -10,8 +10,8 @@ read_db $flow(build)/6_final.odb
 set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Trunks are the TopMetal1 straps wider than the regular ones
-set trunk_width [expr {round($block(strap_width) * $dbu)}]
+# Trunks are the TopMetal1 straps of the trunk width
+set trunk_width [expr {round($block(supply_trunk_width) * $dbu)}]
 
 set taps [open $flow(build)/supply_taps.txt w]
 puts $taps "# net layer x_um y_um edge"
@@ -28,7 +28,7 @@ foreach net_name {VDD VSS} {
       set layer [[$box getTechLayer] getName]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$layer eq "TopMetal1" && [$box getDY] > [$box getDX] && [$box getDX] > $trunk_width} {
+      if {$layer eq "TopMetal1" && [$box getDY] > [$box getDX] && [$box getDX] == $trunk_width} {
         lappend trunks $x
       }
       if {$layer eq "TopMetal2" && [$box getDX] > [$box getDY]} {
