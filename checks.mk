@@ -286,6 +286,11 @@ check-phys-cases:
 	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) --lef build/dsk_adc/dsk_adc.lef \
 	  --supply 1.2 --drop-limit 1.4 --report build/checks/case_ir_tap.tsv --taps tests/cases/ir_em/tap_on_ground_strap.txt,\
 	  build/checks/case_ir_tap.log,VDD tap at (700.00$(comma) 1523.78) on TopMetal2 feeds no current)
+	@$(call expect_fail,python3 scripts/ir_em.py --level angara_dsk --ir $(IR_angara_dsk_160) --def $(IR_DEF_angara_dsk_160) \
+	  --lef $(TECH_LEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(angara_dsk_MACROS),--lef $(SRAM_VIEWS)/lef/$(macro).lef) --lef build/dsk_adc/dsk_adc.lef \
+	  --supply 1.2 --drop-limit 1.4 --report build/checks/case_ir_taps.tsv --taps tests/cases/ir_em/taps_without_south_vdd.txt \
+	  --power-report $(IR_angara_dsk_160)/../report.json,build/checks/case_ir_taps.log,VDD taps feed .* mA together$(comma) not the)
 	@$(call expect_fail,LEVEL=dsk_adc CLOCK_PORTS="$(dsk_adc_CLOCKS)" PARTITION_NETLIST=$(SO_dsk_adc)/layout/final.v \
 	  PARTITION_SPEF=$(SO_dsk_adc)/parasitics/$(rc_slow).spef REPORT=build/checks/case_insertion.rpt \
 	  CASE=tests/cases/insertion/late_core_clock.tcl $(STA_RUN) scripts/insertion.tcl,build/checks/case_insertion.log,FAIL dsk_adc core_clk)

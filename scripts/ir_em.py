@@ -498,7 +498,8 @@ def main():
     parser.add_argument("--level", default="", help="name in the summary lines")
     parser.add_argument("--grade", default="", help="speed grade whose power the results are at, for the lines")
     parser.add_argument("--taps", help="supply taps, one 'net layer x y edge' line each, for their currents")
-    parser.add_argument("--tap-size", type=float, default=10.0, help="side of the square feed at a tap (um)")
+    parser.add_argument("--tap-size", type=float, help="side of the square feed at a tap (um); "
+                        "default: the width of the strap under the tap")
     options = parser.parse_args()
     label = " ".join(part for part in ("ir_em", options.level, options.grade and f"at {options.grade}") if part)
     try:
@@ -781,7 +782,7 @@ def check(options):
         summary.append(f"{net:4} coverage   {kit_pins} pin shapes of cells, macros and partitions not counted")
 
     macro_pins = macro_pin_table(grid, lef, share, summary)
-    taps = tap_currents(options, ir_folder, failures, summary) if options.taps else []
+    taps = tap_currents(options, ir_folder, layout, failures, summary) if options.taps else []
 
     report = Path(options.report)
     report.parent.mkdir(parents=True, exist_ok=True)
@@ -828,7 +829,7 @@ def macro_pin_table(grid, lef, share, summary):
     return table
 
 
-def tap_currents(options, ir_folder, failures, summary):
+def tap_currents(options, ir_folder, layout, failures, summary):
     taps = []
     try:
         lines = Path(options.taps).read_text().splitlines()
@@ -844,7 +845,17 @@ def tap_currents(options, ir_folder, failures, summary):
                      "y": number(words[3], options.taps), "edge": words[4], "current": 0.0})
     if not taps:
         raise CannotRun(f"{options.taps} lists no tap")
-    half = options.tap_size / 2
+
+    # The solver spreads a tap's feed over the nodes across its strap, so a
+    # square narrower than the strap misses part of it
+    for tap in taps:
+        straps = [width for net, layer, box, width, _ in layout.wires
+                  if net == tap["net"] and layer == tap["layer"] and inside(box, tap["x"], tap["y"])]
+        tap["size"] = options.tap_size or max(straps, default=10.0)
+
+    drawn = None
+    if options.power_report:
+        drawn = float(json.loads(Path(options.power_report).read_text())["figures"]["power_mw"]) / options.supply
     for net in sorted({tap["net"] for tap in taps}):
         stem = re.sub(r"[^\w.!-]", "_", net)
         path = ir_folder / f"{stem}.current.csv"
@@ -853,6 +864,8 @@ def tap_currents(options, ir_folder, failures, summary):
             raise CannotRun(f"{unread[0]} cannot be read")
         mine = [tap for tap in taps if tap["net"] == net]
         for tap in mine:
+            half = tap["size"] / 2
+
             def feeds(layer, x, y):
                 return layer == tap["layer"] and abs(x - tap["x"]) <= half and abs(y - tap["y"]) <= half
             for layer_a, xa, ya, layer_b, xb, yb, current in rows:
@@ -867,6 +880,9 @@ def tap_currents(options, ir_folder, failures, summary):
             if tap["current"] <= 0.0:
                 failures.append(f"{net} tap at ({tap['x']:.2f}, {tap['y']:.2f}) on {tap['layer']} feeds no current: "
                                 f"no row of {path} leaves it")
+        if drawn and abs(total * 1e3 - drawn) > 0.02 * drawn:
+            failures.append(f"{net} taps feed {total * 1e3:.2f} mA together, not the {drawn:.2f} mA that the "
+                            f"sign-off's power draws: a tap is missing or its square misses part of its feed")
     return taps
 
 
@@ -974,9 +990,10 @@ def handoff_text(options, lef, files, rails, records, coverage, placement, termi
          for rail in rails])]
 
     if taps:
+        sizes = " and ".join(sorted({f"{tap['size']:g}" for tap in taps}))
         text += [heading("Supply taps", "-"),
                  paragraph(f"The current that each tap feeds into the block, counted over the rows that "
-                           f"leave a {options.tap_size:g} um square on its layer around the tap. The "
+                           f"leave a {sizes} um square on its layer around the tap. The "
                            f"analysis feeds each rail at these taps alone.")]
         text += [rst_table(
             ["rail", "edge", "layer", "x (um)", "y (um)", "workload (mA)", f"at {options.scale:g}x (mA)",
