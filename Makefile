@@ -19,7 +19,7 @@ export CORE_PERIOD_NS
 
 # The top's own checks and the hand-off read the routed top. Releases 1.0,
 # 1.1, 2.0 and 2.1 are rebuilt from their own commits (README).
-RELEASE := 3.0
+RELEASE := 3.1
 TOP_BUILD := build/angara_dsk
 TOP_SIGNOFF := angara_dsk
 TOP_SCAN_REPORT := build/angara_dsk/place.log

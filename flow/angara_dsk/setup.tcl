@@ -66,7 +66,7 @@ set block(rail_via_columns) 2
 # trunks, so they are wider than those over the channels (derived in the
 # plan)
 set block(corridor_strap_width) 16.0
-set block(top_strap_width) 18.0
+set block(top_strap_width) 14.0
 set block(strip_strap_width) 2.0
 set block(strip_strap_spacing) 1.64
 set block(strip_strap_offset) 1.2
@@ -81,9 +81,10 @@ set block(supply_trunk_overhang) 6.0
 # Each macro supply pin joins a trunk through a stack two cuts wide, so the
 # column's current stays in the trunks instead of running along the pins
 set block(macro_via_columns) 2
-# A capture macro's supply pins join the trunks only within 100 um of its
-# 596 um, about its middle, so the column's current stays in the trunks
-set block(capture_supply_span) 100.0
+# A capture macro's supply pins join the trunks only within 300 um of its
+# 596 um, about its middle. A shorter span loads the macro's own wiring to
+# its far stripes, a longer one drives the column's current through it.
+set block(capture_supply_span) 300.0
 
 # Placement
 set block(density) 0.60
