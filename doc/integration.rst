@@ -684,8 +684,8 @@ Scan runs with ``test_mode`` high, which puts every flop on ``core_clk``
 and bypasses the reset synchronizers. The other clock inputs are not used
 in test mode. Shift runs at up to 25 MHz with ``scan_en`` high through the
 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Chains 4N to 4N + 3
-run through partition ``u_adcN`` and hold 671 flops each, and chains 16 and
-17 run through the top and hold 539 and 538. A bit shifted in appears at
+run through partition ``u_adcN`` and hold 661, 661, 661 and 658 flops, and
+chains 16 and 17 run through the top and hold 589 and 588. A bit shifted in appears at
 ``scan_out`` after that many shift cycles on the final netlists
 (``make scan-shift scan-shift-top``). Where a chain passes from one clock
 tree to another, a lockup latch holds the bit for half a cycle.
