@@ -66,7 +66,7 @@ set block(rail_via_columns) 2
 # trunks, so they are wider than those over the channels (derived in the
 # plan)
 set block(corridor_strap_width) 16.0
-set block(top_strap_width) 18.0
+set block(top_strap_width) 14.0
 set block(strip_strap_width) 2.0
 set block(strip_strap_spacing) 1.64
 set block(strip_strap_offset) 1.2
