@@ -545,27 +545,72 @@ Power grid
 
 Supply enters at six TopMetal2 taps per rail, three on the north edge and
 three on the south edge, from the chip's core ring. TopMetal2 straps
-(horizontal, 10 um at a 60 um pitch) cross the whole die and land on the
+(horizontal, 14 um at a 60 um pitch) cross the whole die and land on the
 partitions' TopMetal1 pins. The macros' ``VDD!`` and ``VDDARRAY!`` connect
 to VDD and ``VSS!`` to VSS.
 
 The whole column's current runs north-south to the taps at both ends, and
-it does so in TopMetal1, which carries no signal at the top. At 1.25 times
-the measured 119 mW, about 124 mA a rail drawn evenly over 2,990 um and fed
-from both ends, TopMetal1 at 0.021 ohm/sq drops I R / 8 = 0.97 / W volts at
-mid-column for W um of TopMetal1 a rail. 1.4% of 1.2 V is 16.8 mV, so W
-must be well above 58 um to leave room for the TopMetal2 straps, the vias
-and the rails. The macro column is the place for it. Its macros block
-Metal1 to Metal4 and no rows lie under it, so three pairs of 18.6 um
-TopMetal1 trunks (2.4 um apart, ground first) stand over it and reach no
-rail. The turned macros' supply pins lie east-west on Metal4 under them and
-join them through via stacks, whose Metal5 pads are the only Metal5 over
-the macros, so the lanes cross there on Metal5. Ground comes first because
-the macros' ``VSS!`` pins lie only in the 38.8 um next to their pin edge.
-The corridor keeps the regular 6 um straps at a 50.4 um pitch, which run
-the full height too, so each rail has 3 x 18.6 = 55.8 um of trunk plus 30 um
-(VDD) or 24 um (VSS) of corridor straps, about 80 um in all, or 12 mV at
-mid-column by the estimate above.
+it does so in TopMetal1, which carries no signal at the top. We size it for
+the peak at 6.25 ns, 197 mW with every filter on committed coefficients
+(IR drop below). At 1.25 times that, about 205 mA a rail drawn evenly over
+2,990 um and fed from both ends, TopMetal1 at 0.021 ohm/sq drops
+I R / 8 = 1.61 / W volts at mid-column for W um of TopMetal1 a rail. The
+top's share of the drop is 1.4% of 1.2 V, 16.8 mV, and the taps and the way
+west to the partitions take part of it, so W must be well above 96 um. The
+macro column is the place for most of it. Its macros block Metal1 to Metal4
+and no rows lie under it, so three pairs of 18.6 um TopMetal1 trunks
+(2.4 um apart, ground first) stand over it and reach no rail. The turned
+macros' supply pins lie east-west on Metal4 under them and join them
+through via stacks, whose Metal5 pads are the only Metal5 over the macros,
+so the lanes cross there on Metal5. Ground comes first because the macros'
+``VSS!`` pins lie only in the 38.8 um next to their pin edge. The four
+straps a rail in the corridor run the full height too, 16 um wide at a
+50.4 um pitch (``block(corridor_strap_width)``). The straps over the
+channels keep 6 um, which leaves room beside the input strip's own pair.
+Each rail then has 3 x 18.6 = 55.8 um of trunk and 64 um of corridor
+straps, about 120 um in all, or 13 mV at mid-column by the estimate above.
+
+The drop divides into three parts, which we read from the corridor cells'
+supply voltages in the sign-off's IR results. The busiest tap of each rail,
+the one on the westmost trunk, sends most of its current west along its
+TopMetal2 strap to the corridor, the column carries it to mid-height, and
+each partition takes its current from about twelve TopMetal2 straps a rail,
+each of which lands on its 2.2 um pins through one column of TopVia2 cuts
+(4 cuts on a 10 um strap, 7 on 14 um). The first and last parts scale with
+the TopMetal2 width and the middle one with the TopMetal1 width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop at 1.25 times 197 mW, VDD / VSS (mV)
+     - 10 um TopMetal2, 6 um corridor straps
+     - 14 um TopMetal2, 16 um corridor straps
+   * - taps to the corridor beside them
+     - 4.4 / 4.7
+     - 3.5 / 3.8
+   * - along the column to ``u_adc2``'s height
+     - 11.3 / 12.3
+     - 8.3 / 8.9
+   * - corridor to ``u_adc2``
+     - 1.7 / 1.9
+     - 1.3 / 1.4
+   * - total, % of 1.2 V
+     - 17.4 / 18.9, 1.45% / 1.58%
+     - 13.0 / 14.0, 1.09% / 1.17%
+
+The TopMetal2 width is set by the kit's rule TM2.bR, which asks for 5 um
+between TopMetal2 lines over a parallel run of more than 50 um once one of
+them is wider than 5 um. In three channels between partitions the grid tool
+adds a narrow strap of the rail that has none there, centred at 730, 1,510
+and 2,258 um and narrowed until it fits. At 14 um it is 3.5 um wide and
+stands 5.03 um from its neighbour. At 16 to 18 um it is narrowed to about
+2 um but stands only 4.2 to 4.8 um away, which breaks the rule (the
+sign-off's DRC flagged both straps at 18 um).
+Straps of the two rails stand 16 um apart on TopMetal2 and 9.2 um apart in
+the corridor. TopMetal2 covers 46% of the die, inside its 25% to 70%
+density window, and no strap reaches the 30 um width above which a slot is
+required. The widths leave every strap's centre line, and so the taps on
+them, in place.
 
 The taps stand where the outermost TopMetal2 strap of each rail crosses
 that rail's three trunks. The rails join each corridor strap through a via
@@ -643,7 +688,8 @@ runs/power_window.rst, with its drop and current.
 The release 3.0 run measured drop and current at the whole run's average.
 On the same layout the window gives the following, at 1.25 times each
 run's power (runs/power_window.rst; the recording run of commit 650785a
-reads the same).
+reads the same). The last row is the top rebuilt with the wider straps of
+the grid above (runs/grid_peak160.rst).
 
 .. list-table::
    :header-rows: 1
@@ -660,6 +706,9 @@ reads the same).
    * - after the commit
      - 1.45%, 1.58%
      - 1.12%, 1.22% (no capture writes)
+   * - after the commit, 14 um TopMetal2 and 16 um corridor straps
+     - 1.09%, 1.17%
+     - not run
 
 The partition's sign-off drop at 1.25 times peak power rose from 0.067%
 (VDD) in 1.1 to 0.137% in 2.0 and reads 0.17% on the 3.0 base, because of
@@ -712,12 +761,13 @@ if the six taps share it evenly. Each tap then needs at least
 29 / 5.6 = 5.2 um of TopMetal2 and 9 TopVia2 cuts. These figures are
 estimates until the power analysis of the routed design.
 
-The routed block draws 118.8 mW at the workload, 99 mA a rail, and the
-taps do not share it evenly: those nearest the middle of the die feed the
-most, 25.6 mA at the workload and 32 mA at 1.25 times (Angara-DSK
-integration notes, section Supply taps). The 10 um TopMetal2 strap at the
-busiest VDD tap runs at 0.33 of its allowance, and the busiest TopVia2
-array (45 cuts, at a VSS tap) at 0.16.
+At the peak of 197 mW after the commit, 164 mA a rail, the taps do not
+share the current evenly. The two on each rail's westmost trunk, nearest
+the partitions, feed 46 to 50 mA each (up to 62 mA at 1.25 times), and the
+other four 14 to 23 mA. At 1.25 times, the 14 um TopMetal2 strap beside the
+busiest VSS tap runs at 0.48 of its allowance and the busiest TopVia2 cut at
+0.14. The busiest Via4 cut, in a coefficient macro's stack under a north VSS
+tap, runs at 0.80.
 
 Test
 ----
