@@ -448,3 +448,14 @@ wires.
      - 
      - die 773,932 and 4,372,806
      - `power-recovery trial at 160 MHz <trial_power160.rst>`_
+   * - grid-peak160 (c0b0a85 layout, grid of this record)
+     - angara_dsk
+     - top rebuilt from the floorplan, power and IR after the commit at 6.25 ns, sign-off DRC
+     - +0.403 (flow)
+     - 0.00
+     - +0.142 (fast, flow)
+     - 
+     - 0
+     - 
+     - die 4,372,806
+     - `top grid for the peak at 160 MHz <grid_peak160.rst>`_
