@@ -498,18 +498,20 @@ through.
        passing through it, which reaches about 0.89 of its share at 160 MHz
        and more with more connections.
      - high
-     - The capture macros join the trunks only within 100 um of their
-       middle (stacks elsewhere removed after the grid is built). The 1.68
+     - The capture macros join the trunks only within 300 um of their
+       middle (stacks elsewhere removed after the grid is built), and a
+       model of the macro's own wiring from the kit's GDS judges the drop
+       and current to the unjoined stripes. The 1.68
        times power rise is explained in runs/macro_supply160.rst: more
        writes per microsecond in the workload at 6.25 ns, squared by the
        power tool's reading of the macro's enable and write enable as
        independent. No TopMetal1 was added beside the south pair: the
        9 um left there took no strap from the grid generator, and the drop
        stays within its limit without one.
-     - ``make check-ir-em`` at 1.25 times each grade's workload power
-       (``check-ir-em-160``, ``check-ir-em-133``); sign-off ``ir`` of
-       ``angara_dsk_160``; worst shape before and after in
-       runs/macro_supply160.rst.
+     - ``make check-ir-em`` and ``make check-macro-supply`` at 1.25 times
+       each grade's peak window power (``-160``, ``-133``); sign-off ``ir``
+       of ``angara_dsk_160``; worst shape before and after in
+       runs/macro_supply160.rst and runs/macro_supply_model.rst.
    * - G2
      - The loss from global route to sign-off was taken from 2.1, not from
        the 3.0 RTL. Applied at 6.25 ns, the solver and the BIST compare

@@ -1185,15 +1185,13 @@ of 45,000).
 
 At 160 MHz the capture macros draw more, and the south one's ``VSS!`` rose
 to 0.89 of its share with two-cut stacks, almost all of it column current
-again. Release 3.0 therefore joins each capture macro to the trunks only
-within 100 um about its middle (``block(capture_supply_span)``), 8 of the 52
-shapes of each pin. The column's current cannot pass along the bar over
-100 um, and the macro's own 6 mA at 1.25 times its power leaves through 24
-stacks a net. At 1.25 times the 160 MHz workload power the south capture
-macro's ``VSS!`` reads 0.37 of its share, and the top's drop 1.08% and
-1.18% (runs/macro_supply160.rst). The coefficient macros keep their stacks
-along the whole length, and the north one's ``VSS!`` at 0.61 is now the worst
-macro pin.
+again. The capture macros therefore join the trunks only within part of
+their length about the middle (``block(capture_supply_span)``), 300 um in
+release 3.1, so that little column current passes along the bar. The
+solver's one-node pin says nothing about the stripes left unjoined, so the
+span is judged by a model of the macro's own wiring (section Capture macro
+wiring below). The coefficient macros keep their stacks along the whole
+length.
 
 The partition's delay-line macros stand upright, and their Metal4 pins are
 crossed by Metal5 stripes every 12 um, fed from all 21 of the partition's
@@ -1245,8 +1243,8 @@ solver's one-node pin. The span is read from ``setup.tcl``, and the check
 fails when the DEF's stacks differ from it. Other spans are reported
 beside it.
 
-At 1.25 times the peak window's power at 160 MHz (8.56 mA a macro), the
-worst pin of each macro reads:
+On the release 3.0 layout, at 1.25 times the peak window's power at
+160 MHz (8.56 mA a macro), the worst pin of each macro read:
 
 .. list-table::
    :header-rows: 1
@@ -1284,14 +1282,34 @@ worst pin of each macro reads:
 
 The limits are 1.4% of 1.2 V and a share of 1. A short span leaves the
 macro's own wiring to carry its current along the bar, and a long one lets
-the trunks' difference drive column current through the south macro, so
-no span meets both limits at 160 MHz. The 300 um span misses least on
-both, by 0.09% of drop with 3.5 mV inside and by 5% of share in one
-``VDD!`` Metal1 shape of the south macro, and it is the span we plan to
-build once the strengthened top grid takes 1.1 mV off the north trunk at
-the stacks. At 133 MHz the 300 um span passes both, with 1.24% and 0.87
-of its share (runs/macro_supply_model.rst, from the peak window's sign-off
-runs on the 3.0 layout).
+the trunks' difference drive column current through the south macro. On
+the 3.0 grid no span met both limits at 160 MHz, and 300 um missed least,
+so release 3.1 joins each capture macro within 300 um of its middle
+(``block(capture_supply_span)``: 26 of the 52 ``VDD!`` and ``VSS!`` stripes
+and 22 of the 48 ``VDDARRAY!`` stripes). With the wider top straps of
+section Power grid the trunks' drop at the stacks fell by about 4 mV, and
+the as-built layout reads, at 1.25 times the 160 MHz peak window's power
+(``make check-macro-supply-160``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin, 300 um span
+     - north, trunk + inside
+     - south, trunk + inside
+     - busiest shape, of its share
+   * - ``VDD!``
+     - 10.3 + 3.6 mV, 1.16%
+     - 6.1 + 3.3 mV, 0.78%
+     - 0.67 (south, Metal1)
+   * - ``VDDARRAY!``
+     - 10.3 + 2.9 mV, 1.10%
+     - 6.2 + 2.6 mV, 0.73%
+     - 0.37 (Metal3)
+   * - ``VSS!``
+     - 11.5 + 1.5 mV, 1.08%
+     - 7.2 + 1.2 mV, 0.70%
+     - 0.65 (south, Metal1)
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1591,7 +1609,7 @@ Macro supply at 160 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is designed for the 160 MHz power, which is the larger. The
-capture macros join the supply trunks only within 100 um of their middle
+capture macros join the supply trunks only within 300 um of their middle
 (section Macro supply), and each grade's IR drop and EM are checked at 1.25
-times its own workload power.
+times its own peak window's power.
 
