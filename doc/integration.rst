@@ -10,7 +10,7 @@ north and south edges. The ports and registers are specified in Angara-DSK
 interface, and the sizes and budgets behind the numbers below are derived in
 Angara-DSK specification.
 
-Five releases exist, and 3.0 is the one handed off. Release 1.1 added a
+Six releases exist, and 3.1 is the one handed off. Release 1.1 added a
 calibration abort to the top's registers as an ECO on the routed 1.0 top.
 Release 2.0 is a new base (every mask) with 1.1's function built from the
 RTL, spare cells and decap at both levels, revision cells behind the ID
@@ -31,6 +31,15 @@ the constraints differ (section Speed grades). Its outline and supply taps
 are those of 1.0; the scan ports of chains 0 to 7 moved to the north edge
 (section Outline and pins).
 
+Release 3.1 is a new layout of both levels with 3.0's outline, pins, taps,
+ports, register map and revision 4 identities. A TAP reset no longer starts
+or alters a BIST run, a calibration takes REF_ADC and BASE_DELAY when it
+starts, and each firing holds its STEP_WIDTH and STEP_WINDOW (Angara-DSK
+interface, sections Resets and Calibration). The top's TopMetal2 and
+corridor TopMetal1 straps are wider and the capture macros join the
+trunks within 300 um of their middle, so its IR and EM figures hold at the
+peak workload on committed coefficients. Figures of release 3.1 name it.
+
 Releases
 --------
 
@@ -40,10 +49,13 @@ Releases
    * - release
      - commit
      - how it is rebuilt
-   * - 3.0 base, revision 4 (not released)
-     - this tree
+   * - 3.1 (handed off), revision 4
+     - this tree (release run of b86043247f2ff465d086b0d6bfb6b4f4327a78fd)
      - ``make signoff``: both levels, their sign-off, the project's checks
        and the hand-off in ``build/handoff``
+   * - 3.0, revision 4
+     - e3065f6b2c1d5750d1923d62d4fc2e1b4c0fd7f4
+     - check out that commit, then ``make signoff``
    * - 2.1 (handed off)
      - f40e87cde4b91bedbbff7e54ef4f8578dc1d8141
      - check out that commit, then ``make signoff``: the 2.0 levels, the
@@ -225,8 +237,8 @@ column gives it.
      - ``build/handoff/angara_dsk_<mode>_<grade>.sdc``
    * - ``reports/ir_em_<level>_160.rpt``, ``reports/ir_em_<level>_133.rpt``
      - static drop and EM at 1.25 times each grade's power over the peak
-       window of the workload (release 3.0's reports used the whole run's
-       average), with the current of each tap and a count of the supply
+       window of the workload, with the current of each tap and a count of
+       the supply
        shapes and vias covered
      - each grade's workload
      - ``check-ir-em-160``, ``check-ir-em-133``
@@ -528,14 +540,11 @@ twelve taps, each over a 10 by 10 um square of its strap. The LEF gives
 every TopMetal2 strap of a rail as its supply pin, but the IR and EM
 figures below hold only for a feed at these taps.
 
-The currents are those of the peak workload (119.1 mW, 99 mA a rail) and
-at 1.25 times that, from the hand-off's ``reports/ir_em_angara_dsk.rpt`` of
-release 2.1, which read the whole workload run's average. The reports now
-read the peak window, in a calibration on committed rows. On release 3.0's
-layout the 160 MHz top draws 195 mW there and its drop at 1.25 times
-exceeds the top's 1.4% share (runs/power_peak.rst).
-The taps nearest the middle of the die feed the most, so a core ring sized
-for an even share of 16.5 mA a tap would be short at the inner ones.
+The currents are those of release 3.1 at the 160 MHz peak window (196.0 mW,
+163 mA a rail) and at 1.25 times that, from the hand-off's
+``reports/ir_em_angara_dsk_160.rpt``. At 133 MHz they scale with the power
+(162.5 mW). The taps on the westmost trunk feed the most, so a core ring
+sized for an even share of 27 mA a tap would be short there.
 
 .. list-table::
    :header-rows: 1
@@ -548,61 +557,62 @@ for an even share of 16.5 mA a tap would be short at the inner ones.
    * - VDD
      - 1,351.1
      - 2,933.78 (north), 53.78 (south)
-     - 24.64, 24.08
-     - 30.80, 30.10
+     - 48.72, 46.43
+     - 60.90, 58.03
    * - VDD
      - 1,393.1
      - 2,933.78, 53.78
-     - 14.99, 14.01
-     - 18.74, 17.52
+     - 21.80, 17.05
+     - 27.25, 21.31
    * - VDD
      - 1,435.1
      - 2,933.78, 53.78
-     - 9.27, 12.25
-     - 11.59, 15.32
+     - 13.89, 15.44
+     - 17.36, 19.30
    * - VSS
      - 1,330.1
      - 2,963.78 (north), 23.78 (south)
-     - 25.60, 24.38
-     - 32.00, 30.47
+     - 46.78, 45.49
+     - 58.47, 56.86
    * - VSS
      - 1,372.1
      - 2,963.78, 23.78
-     - 13.59, 12.60
-     - 16.99, 15.75
+     - 22.38, 18.11
+     - 27.97, 22.64
    * - VSS
      - 1,414.1
      - 2,963.78, 23.78
-     - 10.20, 12.88
-     - 12.75, 16.10
+     - 14.80, 15.75
+     - 18.50, 19.69
 
 Power, IR drop and electromigration
 -----------------------------------
 
-Power at the peak workload (a calibration while all eight channels stream
-full-scale noise through the filters and the capture buffer writes) is
-119.1 mW for the block, from the sign-off runs' power check on the final
-netlists with their parasitics at the typical corner. Each partition draws
-26.3 mW (registers 14.2, clock tree 4.4, its two SRAMs 5.1, other logic
-2.6), and the top's own logic and four SRAMs the remaining 13.9 mW.
+Power at the peak workload (a step calibration on committed coefficients
+while all eight channels stream full-scale noise through the filters and
+the capture buffers write) is 196.0 mW for the block at 160 MHz and
+162.5 mW at 133 MHz, from the release 3.1 sign-off runs' power check on the
+final netlists with their parasitics at the typical corner, over the peak
+window of the workload run. Each partition draws 42.6 mW and 35.2 mW.
 
 The block holds its static drop at 1.25 times peak power, counted from the
-taps, to 0.754% (VDD) and 0.852% (VSS) of 1.2 V in the top and 0.137% and
-0.120% in each partition, against 1.4% and 0.6% of the 2% limit. Any drop
-in the core ring up to the taps belongs to the chip's budget.
+taps, to 1.135% (VDD) and 1.146% (VSS) of 1.2 V in the top and 0.117% and
+0.082% in each partition at 160 MHz (0.943%, 0.950%, 0.096% and 0.068% at
+133 MHz), against 1.4% and 0.6% of the 2% limit. Any drop in the core ring
+up to the taps belongs to the chip's budget.
 
 Every supply shape and via at both levels, and every supply pin of the
 macros and partitions, stays within 35% of its DC limit in the technology
-LEF at 1.25 times peak power. The worst are the south capture macro's own
-``VSS!`` pin (0.706 of that allowance), the Metal4 vias of the stacks at
-the north VSS taps (0.540), the Metal1 rails (0.519 at the top, 0.362 in a
-partition) and the TopMetal2 straps at the north VDD taps (0.343). The
-macros' pins join the TopMetal1 trunks through stacks two cut columns
-wide, so the column's current no longer runs along them (1.71 times the
-allowance in 1.1). The reports list every macro and partition supply pin
-with its current, and count every special-wiring segment and via of VDD
-and VSS in the final DEFs to show that each one is covered by the
-analysis.
+LEF at 1.25 times peak power. At 160 MHz the worst are the Metal4 vias of
+the stacks at the north VSS taps (0.789 of that allowance), the north
+coefficient macro's ``VSS!`` pin (0.674), the Metal1 rails (0.548 at the
+top, 0.492 in a partition) and the TopMetal2 straps (0.478). The capture
+macros join the trunks within 300 um of their middle, and their own wiring
+to the stripes beyond stays within 1.16% of drop and 0.67 of its allowance
+(``make check-macro-supply``). The reports list every macro and partition
+supply pin with its current, and count every special-wiring segment and
+via of VDD and VSS in the final DEFs to show that each one is covered by
+the analysis.
 
 Driving the register ring
 -------------------------

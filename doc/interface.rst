@@ -7,9 +7,8 @@ cycle on the east edge. This document gives what is seen at the ports and in
 the registers, for the top (``angara_dsk``) and for the hardened partition
 (``dsk_adc``, placed as ``u_adc0`` to ``u_adc3`` from north to south). The
 numbers that the testbench needs are stated here once. The document
-describes revision 4 of the die, the base of release 3.0, which has the
-function of release 2.1. The section Releases lists what differs in 1.0 to
-2.1.
+describes release 3.1, revision 4 of the die. The section Releases lists
+what differs in 1.0 to 3.0.
 
 Conventions
 -----------
@@ -634,8 +633,12 @@ reset alone, the first read reads the flags as they were before it.
 Releases
 --------
 
-Revision 4, the base of release 3.0, has the ports, pins, register map and
-function of 2.1 and new revision values. Release 2.1 has the ports, pins and
+Release 3.1 has the ports, pins, register map and identities of 3.0
+(revision 4). In 3.0 a TAP reset cleared the MBIST_CTRL bits and could
+start a BIST run, the solver read REF_ADC and BASE_DELAY in each ADC's
+compute cycle, and the sequencer read STEP_WIDTH and STEP_WINDOW in every
+cycle of a firing. Revision 4, the base of release 3.0, has the ports,
+pins, register map and function of 2.1 and new revision values. Release 2.1 has the ports, pins and
 register map of 2.0 with one bit more, partition STATUS bit 2
 (FIFO_OVERFLOW), and new revision values. Release 2.0 has the ports, pins
 and register map of 1.1, and the two differ only in the top's ID and the
