@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release commit b86043247f2ff465d086b0d6bfb6b4f4327a78fd. A fresh clone with
+an empty build folder ran ``make signoff THREADS=8 SIGNOFF_RECORD=--record``
+(every sign-off run with 8 cores), which built both levels at 6.25 ns and
+ran the four configurations in the order that the 160 MHz top needs:
+
+::
+
+    SIGNOFF PASS dsk_adc_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS angara_dsk_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS dsk_adc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS angara_dsk: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The record check is not applicable in a run that writes runs/signoff.csv,
+which this run renewed for the peak window's power. The partition's RTL,
+flow settings and layout are those of 3.0, and its figures equal 3.0's
+apart from power, which follows the new window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 160 MHz, 3.0
+     - 160 MHz, 3.1
+     - 133 MHz, 3.1
+   * - setup WNS, partition / top (ns)
+     - +0.370 / +0.364
+     - +0.370 / +0.356
+     - +0.823 / +1.588
+   * - hold WNS at the fast corner (ns)
+     - +0.043 / +0.129
+     - +0.043 / +0.113
+     - the same
+   * - power in the peak window, partition / top (mW)
+     - 42.57 / 195.31 (3.0 layout, runs/power_peak.rst)
+     - 42.57 / 196.00
+     - 35.25 / 162.48
+   * - static drop at 1.25x, top VDD / VSS
+     - 1.436% / 1.564%
+     - 1.135% / 1.146%
+     - 0.943% / 0.950%
+   * - static drop at 1.25x, partition VDD / VSS
+     - 0.117% / 0.082%
+     - 0.117% / 0.082%
+     - 0.096% / 0.068%
+   * - worst top via, macro pin, TopMetal2 strap (share of allowance)
+     - 0.946 / 0.808 / 0.603
+     - 0.789 / 0.674 / 0.478
+     - 0.654 / 0.559 / 0.396
+   * - capture macro wiring, worst drop / share (check-macro-supply)
+     - 1.863% / 1.656 (100 um span)
+     - 1.156% / 0.669 (300 um span)
+     - 0.959% / 0.555
+   * - cells synthesized, partition / top
+     - 15,885 / 5,124
+     - 15,885 / 5,243
+     - the same layout
+   * - top scan chains
+     - 574 / 573
+     - 589 / 588
+     - the same layout
+
+The top gained 119 synthesized cells: the reset synchronizer on ``tck``
+for the MBIST_CTRL bits, the solver's copies of REF_ADC and BASE_DELAY, and
+the sequencer's held width and window.
+
 Release 3.0
 -----------
 
