@@ -481,3 +481,14 @@ wires.
      - 
      - die 4,372,806
      - `top grid for the peak at 160 MHz <grid_peak160.rst>`_
+   * - release 3.1 (b860432)
+     - both, two grades
+     - sign-off, SIGNOFF PASS at all four configurations
+     - +0.370 / +0.356 (160 MHz)
+     - 0.00
+     - +0.043 / +0.113 (fast)
+     - 0
+     - 0
+     - 18,937 and 9,472 placed (85,220 in all)
+     - die 773,932 and 4,372,806
+     - `releases <release.rst>`_
