@@ -35,7 +35,7 @@ UNITS = {
         ("step_seq", "step sequencer", r"(u_step_seq\.|step_(fire|arm)\$)"),
         ("mbist", "memory BIST", r"u_mbist\."),
         ("register_ring", "register ring", r"(u_ring_node\.|u_ring_exit\.|u_regs\.(?!u_revision\.))"),
-        ("tap", "TAP", r"u_tap\.(?!u_revision\.)"),
+        ("tap", "TAP", r"(u_tap\.(?!u_revision\.)|u_bist_control_reset\.)"),
         ("core_reset", "core reset", r"(u_core_reset\.|reset_stage\[\d+\]\$)"),
         ("ports", "port registers and buffers", r"out_(data\[\d+\]|valid)\$"),
         ("clock_network", "clock network", CLOCK_TREE),
