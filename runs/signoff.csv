@@ -1,34 +1,34 @@
 name,figure,value
 angara_dsk,bench_partition_samples_per_cycle,2
 angara_dsk,bench_samples_per_cycle,8
-angara_dsk,cell_area_um2,152032
+angara_dsk,cell_area_um2,155042
 angara_dsk,core_area_um2,4.3331e+06
 angara_dsk,die_area_um2,4.37281e+06
-angara_dsk,excepted_endpoints,512
+angara_dsk,excepted_endpoints,500
 angara_dsk,exceptions,18
-angara_dsk,hold_slack_ns,0.128676
+angara_dsk,hold_slack_ns,0.113241
 angara_dsk,max_delays_ns,47.52
 angara_dsk,period_ns,7.52
-angara_dsk,power_mw,121.352
-angara_dsk,setup_slack_ns,1.59632
-angara_dsk,synth_cells,5124
-angara_dsk,timed_endpoints,12466
-angara_dsk,wire_length_um,966847
+angara_dsk,power_mw,162.481
+angara_dsk,setup_slack_ns,1.58773
+angara_dsk,synth_cells,5243
+angara_dsk,timed_endpoints,12765
+angara_dsk,wire_length_um,957318
 angara_dsk_160,bench_partition_samples_per_cycle,2
 angara_dsk_160,bench_samples_per_cycle,8
-angara_dsk_160,cell_area_um2,152032
+angara_dsk_160,cell_area_um2,155042
 angara_dsk_160,core_area_um2,4.3331e+06
 angara_dsk_160,die_area_um2,4.37281e+06
-angara_dsk_160,excepted_endpoints,512
+angara_dsk_160,excepted_endpoints,500
 angara_dsk_160,exceptions,18
-angara_dsk_160,hold_slack_ns,0.128676
+angara_dsk_160,hold_slack_ns,0.113241
 angara_dsk_160,max_delays_ns,46.25
 angara_dsk_160,period_ns,6.25
-angara_dsk_160,power_mw,145.832
-angara_dsk_160,setup_slack_ns,0.364421
-angara_dsk_160,synth_cells,5124
-angara_dsk_160,timed_endpoints,12466
-angara_dsk_160,wire_length_um,966847
+angara_dsk_160,power_mw,196.003
+angara_dsk_160,setup_slack_ns,0.355834
+angara_dsk_160,synth_cells,5243
+angara_dsk_160,timed_endpoints,12765
+angara_dsk_160,wire_length_um,957318
 angara_dsk_eco1,bench_partition_samples_per_cycle,2
 angara_dsk_eco1,bench_samples_per_cycle,8
 angara_dsk_eco1,cell_area_um2,144479
@@ -69,7 +69,7 @@ dsk_adc,exceptions,13
 dsk_adc,hold_slack_ns,0.04342
 dsk_adc,max_delays_ns,7.52
 dsk_adc,period_ns,7.52
-dsk_adc,power_mw,25.1299
+dsk_adc,power_mw,35.2494
 dsk_adc,setup_slack_ns,0.82283
 dsk_adc,synth_cells,15885
 dsk_adc,timed_endpoints,21292
@@ -84,7 +84,7 @@ dsk_adc_160,exceptions,13
 dsk_adc_160,hold_slack_ns,0.04342
 dsk_adc_160,max_delays_ns,6.25
 dsk_adc_160,period_ns,6.25
-dsk_adc_160,power_mw,30.2049
+dsk_adc_160,power_mw,42.5668
 dsk_adc_160,setup_slack_ns,0.370187
 dsk_adc_160,synth_cells,15885
 dsk_adc_160,timed_endpoints,21292
