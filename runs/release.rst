@@ -17,7 +17,23 @@ ran the four configurations in the order that the 160 MHz top needs:
     SIGNOFF PASS angara_dsk: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The record check is not applicable in a run that writes runs/signoff.csv,
-which this run renewed for the peak window's power. The partition's RTL,
+which this run renewed for the peak window's power (committed afterwards,
+6dee3bd). That file is the one change that the hand-off's MANIFEST means by
+"with changes not committed".
+
+Every project check passed at both grades but the last, the power tables:
+``power-tables-133`` stopped on the two flops of the new reset
+synchronizer of the TAP's MBIST_CTRL bits, which matched no unit
+(``FAIL power_units: unit rules: 2 instances match none``), so
+``own_checks.status`` read 2 and ``power-tables-160`` did not run. The
+unit rule was added (02a91af) and ``make power-tables`` was rerun on the
+release run's sign-off folders and netlists with the fixed script. All four
+tables passed, each within 0.1% of the sign-off's power, and so did
+``power-tables-case``. The checks before it in the run passed: floorplan,
+scan shift of all 18 chains, the four-state reset runs, flat timing in
+every mode and corner at both grades, insertion, trunks, IR and EM, the
+capture macros' wiring, the link ports, memory BIST on the final netlists
+and the power window. The partition's RTL,
 flow settings and layout are those of 3.0, and its figures equal 3.0's
 apart from power, which follows the new window.
 
