@@ -1,6 +1,7 @@
 # Checks run on every landing
 
-.PHONY: ci ci-lock ci-bench ci-part-bench ci-part-bench-case ci-setting-bench-case ci-early ci-top-check
+.PHONY: ci ci-lock ci-bench ci-part-bench ci-part-bench-case ci-setting-bench-case ci-mbist-length-case ci-early \
+  ci-top-check
 
 ci: ci-lock ci-bench ci-flow equiv check-floorplan-case ci-early ci-top-check top-check-case \
   check-power-window check-power-window-case power-tables-case
@@ -21,7 +22,7 @@ ci-top-check: top-check
 # The partition is tested where it stands, so its bench is the top's.
 # Mutants and coverage run on the top alone, since one mutant run of the top
 # takes about ten minutes.
-ci-bench: ci-part-bench ci-part-bench-case ci-setting-bench-case
+ci-bench: ci-part-bench ci-part-bench-case ci-setting-bench-case ci-mbist-length-case
 	signoff run signoff/angara_dsk_160.toml --only lock,design,bench,mutants,coverage --out build/ci/angara_dsk_bench
 	signoff run signoff/dsk_adc_160.toml --only lock,design,bench --out build/ci/dsk_adc_bench
 
@@ -96,6 +97,32 @@ ci-setting-bench-case:
 	  && grep -q 'ERROR BASE_DELAY 76 written in r + 80 (.*): the east port left the model' $(SETTING_CASE)/testmode.log \
 	  || { grep -h ERROR $(SETTING_CASE)/mbist.log $(SETTING_CASE)/testmode.log; exit 1; }
 	@echo "the TAP-reset and setting-write watches failed as expected on the broken bench"
+
+# The memory BIST run-length bounds of the mbist run must fail on RTL whose
+# march takes its two descending elements over address 0 alone (a run 2,040
+# cycles short) and on RTL whose march adds a seventh element (1,024 cycles
+# long). Each run must end BENCH FAIL with the bound's message in round 0, at
+# 7.52 ns, with the bench of the tree.
+MBIST_LENGTH_CASE := build/ci/mbist_length_case
+
+ci-mbist-length-case:
+	@rm -rf $(MBIST_LENGTH_CASE) && mkdir -p $(MBIST_LENGTH_CASE)
+	@for fault in descending_never extra_element; do \
+	  mkdir -p $(MBIST_LENGTH_CASE)/$$fault/rtl/top && cp rtl/top/dsk_mbist.sv $(MBIST_LENGTH_CASE)/$$fault/rtl/top/ && \
+	  patch -s -d $(MBIST_LENGTH_CASE)/$$fault -p1 < tests/cases/mbist_length/$$fault.patch && \
+	  ls $(filter-out rtl/top/dsk_mbist.sv,$(WINDOW_RTL)) $(MBIST_LENGTH_CASE)/$$fault/rtl/top/dsk_mbist.sv \
+	    $(WINDOW_SRAM_MODELS) tb/dsk_model_pkg.sv tb/angara_dsk_tb.sv > $(MBIST_LENGTH_CASE)/$$fault/files.f || exit 1; \
+	  $(call sim_rtl_run,angara_dsk_tb) $(MBIST_LENGTH_CASE)/$$fault/files.f +incdir+tb +test=mbist +period_ns=7.52 \
+	    > $(MBIST_LENGTH_CASE)/$$fault/mbist.log 2>&1; \
+	  tail -n 4 $(MBIST_LENGTH_CASE)/$$fault/mbist.log | grep -q '^BENCH FAIL' \
+	    || { echo "FAIL mbist length case: +test=mbist passed with $$fault, log $(MBIST_LENGTH_CASE)/$$fault/mbist.log"; exit 1; }; \
+	done
+	@grep -q 'ERROR BIST round 0: MBIST_STATUS 0x0006 done [0-9]* core cycles after the start, before the 5120 accesses' \
+	  $(MBIST_LENGTH_CASE)/descending_never/mbist.log \
+	  && grep -q 'ERROR BIST round 0: MBIST_STATUS 0x0001 still busy 5400 core cycles after the start, expected done by 5400' \
+	  $(MBIST_LENGTH_CASE)/extra_element/mbist.log \
+	  || { grep ERROR $(MBIST_LENGTH_CASE)/*/mbist.log; exit 1; }
+	@echo "the memory BIST run-length bounds failed as expected on the short and the long march"
 
 # The top's early run times the partition through its views, so the
 # partition is taken to its routed views first

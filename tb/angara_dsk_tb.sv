@@ -1051,6 +1051,55 @@ module angara_dsk_tb;
     status = value[15:0];
   endtask
 
+  // Memory BIST run length. A run makes 256 words x 10 operations of March
+  // C- through each of the two ports of a delay-line macro, one access a
+  // cycle, so its 5,120 accesses take at least 5,120 core cycles from the
+  // Update-DR that starts it, and it is done about 5,200 cycles after that
+  // Update-DR. No status may therefore read done before 5,120 cycles, nor
+  // busy 5,400 cycles after the start, where one poll is placed. A run that
+  // leaves out part of an element, or adds one, shows here. started_before
+  // and started_after are core_count just before and just after the
+  // MBIST_CTRL scan; each status scan is bracketed the same way, so the
+  // bounds hold whatever the TAP and synchronizer latencies.
+  localparam int BIST_ACCESSES   = 5120;
+  localparam int BIST_CYCLES_MAX = 5400;
+
+  task automatic mbist_poll(int started_before, int started_after, string what,
+                            output logic [15:0] status, output int polls);
+    int asked;
+    int answered;
+    int busy_at;
+    int next;
+    bit late;
+    late    = 1'b0;
+    polls   = 0;
+    busy_at = -1;
+    do begin
+      // Every 900 cycles, and once at the upper bound: a poll due less than
+      // 300 cycles before it, which a status scan could outlast, moves there
+      next = core_count + 900;
+      if (core_count < started_after + BIST_CYCLES_MAX && next > started_after + BIST_CYCLES_MAX - 300)
+        next = started_after + BIST_CYCLES_MAX;
+      while (core_count < next)
+        @(posedge core_clk);
+      asked = core_count;
+      mbist_status(status);
+      answered = core_count;
+      polls++;
+      if (status[0] === 1'b1)
+        busy_at = asked - started_after;
+      if (status[0] === 1'b1 && !late && asked - started_after >= BIST_CYCLES_MAX) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%04h still busy %0d core cycles after the start, expected done by %0d",
+                       what, status, asked - started_after, BIST_CYCLES_MAX));
+        late = 1'b1;
+      end
+      if (status[1:0] === 2'b10 && answered - started_before < BIST_ACCESSES)
+        fail($sformatf("%s: MBIST_STATUS 0x%04h done %0d core cycles after the start, before the %0d accesses of a run",
+                       what, status, answered - started_before, BIST_ACCESSES));
+    end while (status[0] === 1'b1 && polls < 40);
+    $display("%s: busy %0d and not busy %0d core cycles after the start", what, busy_at, answered - started_before);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Bench state on resets
 
@@ -2060,6 +2109,8 @@ module angara_dsk_tb;
     logic [11:0] forced;
     int          forced_macro;
     int          polls;
+    int          started_before;
+    int          started_after;
 
     // A fault forced into the netlist from outside fails one more macro in
     // every round, named by +mbist_fault_macro
@@ -2088,7 +2139,9 @@ module angara_dsk_tb;
         lane_state[adc] = LANE_OFF;
 
       tap_instruction(IR_MBIST_CTRL);
+      started_before = core_count;
       tap_dr(8, control, unused);
+      started_after = core_count;
       if (unused[7:0] !== 8'h00)
         fail($sformatf("MBIST_CTRL captured 0x%02h", unused[7:0]));
       tap_instruction(IR_MBIST_STATUS);
@@ -2107,12 +2160,7 @@ module angara_dsk_tb;
         tap_instruction(IR_MBIST_STATUS);
       end
 
-      polls = 0;
-      do begin
-        repeat (900) @(posedge core_clk);
-        mbist_status(status);
-        polls++;
-      end while (status[0] === 1'b1 && polls < 40);
+      mbist_poll(started_before, started_after, $sformatf("BIST round %0d", round), status, polls);
       $display("mbist round %0d: status 0x%04h after %0d polls", round, status, polls);
       if (status[1:0] !== 2'b10)
         fail($sformatf("BIST round %0d did not finish: 0x%04h", round, status));

@@ -66,17 +66,16 @@
     logic [31:0] captured;
     logic [15:0] status;
     int          polls;
+    int          started_before;
+    int          started_after;
     for (int adc = 0; adc < ADCS; adc++)
       lane_state[adc] = LANE_OFF;
     tap_instruction(IR_MBIST_CTRL);
+    started_before = core_count;
     tap_dr(8, (fault < 0) ? 32'h01 : (32'h03 | (fault << 4)), captured);
+    started_after = core_count;
     tap_instruction(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      repeat (900) @(posedge core_clk);
-      mbist_status(status);
-      polls++;
-    end while (status[0] === 1'b1 && polls < 40);
+    mbist_poll(started_before, started_after, what, status, polls);
     $display("%s: MBIST_STATUS 0x%04h after %0d polls", what, status, polls);
     if (status !== bist_result(fault))
       fail($sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h", what, status, bist_result(fault)));
