@@ -85,6 +85,36 @@ The top gained 119 synthesized cells: the reset synchronizer on ``tck``
 for the MBIST_CTRL bits, the solver's copies of REF_ADC and BASE_DELAY, and
 the sequencer's held width and window.
 
+Sign-off with the memory BIST run-length checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 0fa709c adds the bench's memory BIST run-length bounds
+(tb/README.rst, Memory BIST run length) and the power tables' unit rule of
+02a91af is in it too; the RTL, constraints, flow settings and layout inputs
+are those of the release commit. A fresh clone with an empty build folder
+ran ``make signoff THREADS=8`` (no ``--record``), which rebuilt both levels
+and exited 0 after 4,683 s (78 min):
+
+::
+
+    SIGNOFF PASS dsk_adc_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS angara_dsk_160: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS dsk_adc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS angara_dsk: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed in all four (17 of 17 figures each, equal to
+runs/signoff.csv, which the release run wrote), so timing, power and area
+are the release's. Every project check at both grades, the power tables
+included, every bad-input case, the grade-order check and the hand-off
+(MANIFEST: release 3.1, built from 0fa709c) passed. The mutant survivors
+and the top's coverage (99.1% of lines, 95.1% of branches) are as in the
+release run. Every memory BIST run of the sign-off's bench (RTL, synthesized
+and final netlists) and of ``make mbist-final`` kept to the bounds: at
+6.25 ns the last busy read came 4,209 to 4,477 and the first not-busy one
+5,619 cycles after the start, at 7.52 ns 4,097 to 4,320 and 5,579 to 5,580,
+and in ``testmode`` 4,598 and 5,435. ``mbist`` now simulates 118.2 us at
+6.25 ns and 139.2 us at 7.52 ns.
+
 Release 3.0
 -----------
 
